@@ -1,0 +1,628 @@
+Interface
+=========
+
+This chapter defines what is seen at the ports and registers of the subchannel
+partition ``rdp_subch`` and of the top ``lepus_rdp``. It is the reference for the
+RTL, the reference model and the testbench. Cycle numbers count ``clk_dfi``
+cycles. A value is "in cycle c" when it is present between rising edges c and
+c+1 and sampled at edge c+1. "At the end of cycle c" means at edge c+1.
+
+Conventions
+-----------
+
+* The DFI runs at a frequency ratio of 1:4. A ``clk_dfi`` cycle carries four
+  phases of two unit intervals (UI) each, so a lane delivers 8 bits a cycle.
+  Phase p of cycle c has the absolute phase number 4c+p.
+* Bit vectors hold the earliest UI or sample in the lowest bit.
+* A burst is BL16: 16 UI, or 8 consecutive phases. It may start on any phase.
+* The tag of a rank state is {FSP, rank}, 6 bits, FSP in the upper three.
+* ``W`` is the parameter ``ALIGN_WINDOW_UI`` (12 to 24, default 16) and
+  ``V`` is ceil((W-1)/8), which is 2 for W from 12 to 16 and 3 for W from 17
+  to 24.
+
+Partition ports
+---------------
+
+The analog-side ports are on the south edge, ordered by nibble from west to
+east. All other ports are on the north edge. Every input is registered at the
+port and every output is driven by a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - content
+   * - ``clk_dfi``
+     - in
+     - 1
+     - DFI clock, 1,100 MHz
+   * - ``rst_dfi_n``
+     - in
+     - 1
+     - synchronous reset, active low, from the top's reset pipeline
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, also the test enable of every clock gate
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8, 8
+     - scan chains (stitched after placement, ``scan_out`` is low in the RTL)
+   * - ``ana_dq_sample``
+     - in
+     - 320
+     - lane i at bits 8i+7..8i
+   * - ``ana_dqs_sample``
+     - in
+     - 320
+     - nibble k at bits 32k+31..32k, 4 samples a UI
+   * - ``ana_dq_trim``
+     - out
+     - 280
+     - lane i at bits 7i+6..7i
+   * - ``ana_dqs_delay``
+     - out
+     - 100
+     - nibble k at bits 10k+9..10k
+   * - ``ana_gate_code``
+     - out
+     - 80
+     - nibble k at bits 8k+7..8k
+   * - ``ana_gate_en``
+     - out
+     - 10
+     - gate enable of nibble k at bit k
+   * - ``dfi_rddata``
+     - out
+     - 320
+     - lane i at bits 8i+7..8i, phase p in bits 8i+2p+1..8i+2p
+   * - ``dfi_rddata_valid``
+     - out
+     - 4
+     - valid of phase p at bit p
+   * - ``cmd_rank_valid``
+     - in
+     - 1
+     - one pulse for every read burst
+   * - ``cmd_rank``
+     - in
+     - 6
+     - tag of the burst
+   * - ``cmd_rank_lead``
+     - in
+     - 5
+     - cycles from the pulse to the burst's first phase on ``cmd_gate`` (6 to 16)
+   * - ``cmd_gate``
+     - in
+     - 4
+     - burst phases at zero gate offset, phase p at bit p
+   * - ``cfg_enable``
+     - in
+     - 1
+     - subchannel enabled
+   * - ``cfg_track_en``
+     - in
+     - 1
+     - phase loops update the strobe delay codes
+   * - ``cfg_train_en``
+     - in
+     - 1
+     - preamble detection updates the gate codes
+   * - ``cfg_kp``, ``cfg_ki``
+     - in
+     - 2, 2
+     - loop gains as left shifts (0 to 3)
+   * - ``cfg_sticky_clear``
+     - in
+     - 1
+     - one-cycle pulse that clears every sticky status bit
+   * - ``mem_req``
+     - in
+     - 1
+     - one-cycle pulse that starts a rank-store access
+   * - ``mem_write``
+     - in
+     - 1
+     - the access is a write
+   * - ``mem_addr``
+     - in
+     - 11
+     - entry (tag) in bits 10..5, 32-bit word (0 to 23) in bits 4..0
+   * - ``mem_wdata``
+     - in
+     - 32
+     - write data
+   * - ``mem_ack``
+     - out
+     - 1
+     - one-cycle pulse that ends the access
+   * - ``mem_rdata``
+     - out
+     - 32
+     - read data, valid with ``mem_ack``
+   * - ``sts_ready``
+     - out
+     - 1
+     - the reset fill is complete
+   * - ``sts_retrain``
+     - out
+     - 10
+     - sticky, nibble k refused a UI wrap
+   * - ``sts_preamble_miss``
+     - out
+     - 10
+     - sticky, nibble k found no preamble in a training burst
+   * - ``sts_queue_overflow``
+     - out
+     - 1
+     - sticky, a rank change found the change queue full
+
+The ``cfg_`` inputs are quasi-static. The register block changes them only
+with the subchannel disabled or tracking and training off, with the exception
+of ``cfg_track_en``, ``cfg_train_en`` and ``cfg_sticky_clear``, which may change
+in any cycle.
+
+Rank-store entry
+----------------
+
+An entry holds 768 bits. Nibble k (0 to 9) owns the 76 bits from 76k, so the
+fields are ordered by nibble and each of the three macros holds a contiguous
+third (bits 256m+255..256m in macro m). Bits 767..760 are reserved, read as
+zero and are never stored in a register.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits (from 76k)
+     - reset fill value
+     - meaning
+   * - trim
+     - 27..0, lane 4k+j at 7j+6..7j
+     - 64
+     - per-bit trim code, driven on ``ana_dq_trim``
+   * - align
+     - 47..28, lane 4k+j at 28+5j+4..28+5j
+     - 0
+     - alignment code d of the lane, 0 to W-1
+   * - delay
+     - 57..48
+     - 384
+     - strobe delay code, 256 codes a UI, driven on ``ana_dqs_delay``
+   * - gate
+     - 65..58
+     - 0
+     - gate position in eighths of a sample, driven on ``ana_gate_code``
+   * - integrator
+     - 75..66
+     - 0
+     - phase-loop integrator, two's complement
+
+Register word w (0 to 23) of an entry is bits 32w+31..32w.
+
+State copies
+------------
+
+The partition holds four copies of rank state: the rank store (64 entries in
+three ``fakeram7_64x256`` macros), the active state, the shadow and the
+write-back buffer. The active state has one tag for each nibble, because
+nibbles switch at different edges. The shadow and the write-back buffer have
+one tag each and a valid bit.
+
+A tagged write (a loop update, a training update or a rank-store write from a
+register access) changes the named fields of nibble k in every copy whose tag
+for nibble k equals the write's tag. Where a copy is loaded from another copy at
+the same edge, the load is made first and the write is applied to the loaded
+value. A copy therefore never loses a write that lands in the cycle in which it
+is loaded.
+
+Reset and fill
+--------------
+
+``rst_dfi_n`` is sampled at the rising edge. While it is low every output is
+low except ``ana_dq_trim``, ``ana_dqs_delay`` and ``ana_gate_code``, which show
+the fill values of the active state, and the change queue, the sticky bits, the
+shadow and the write-back buffer are cleared. In the first cycle after reset is
+released the partition starts writing the fill entry to all 64 entries, one a
+cycle. ``sts_ready`` rises after the 64th fill write and stays high until the next
+reset. The active state of every nibble holds the fill
+entry with tag 0.
+
+Until ``sts_ready`` is high the partition ignores ``cmd_rank_valid``,
+``cmd_gate`` and ``mem_req``, drives ``dfi_rddata_valid`` low and does not
+update any code. ``mem_ack`` stays low for a request that is ignored. The
+register block never sends such requests, because it answers them with an
+error itself. While ``cfg_enable`` is low the partition ignores
+``cmd_rank_valid`` and ``cmd_gate`` in the same way, and rank-store accesses
+are served.
+
+Read path
+---------
+
+The read path has no handshake. In each cycle the partition registers one
+sample word from every lane and returns one DFI word.
+
+Alignment
+~~~~~~~~~
+
+Lane i's input bits form a stream b(u), where b(8c+j) is bit 8i+j of
+``ana_dq_sample`` in cycle c. With alignment code d, aligned word m of the lane
+is the eight bits b(8m-d) to b(8m-d+7), earliest in the low bit. The code d of
+aligned word m is the lane's align field in the nibble's active state in cycle
+m, with one exception: from the cycle after a swap of the nibble until the
+first cycle in which the nibble's window (below) is active again, the codes
+held in the cycle of the swap stay in use.
+
+Output
+~~~~~~
+
+In cycle n, lane i's bits of ``dfi_rddata`` are aligned word n-4, with the two
+bits of every phase whose valid is low forced to zero. ``dfi_rddata_valid[p]``
+in cycle n equals ``cmd_gate[p]`` in cycle n-7-V.
+
+So a burst whose first phase is on ``cmd_gate`` in cycle T is delivered in
+cycles T+7+V onwards. A lane whose beats reach ``ana_dq_sample`` s UI after the
+zero-offset position (8(T+3)+2p for a burst on phase p of cycle T) must be given
+the code d = 8V-s, with 0 <= d <= W-1. A bit on ``ana_dq_sample`` in cycle c is
+on ``dfi_rddata`` at the latest in cycle c+4+V. That is 6 cycles for W = 16,
+in every subchannel, rank and code.
+
+Gate and strobe path
+--------------------
+
+Nibble window
+~~~~~~~~~~~~~
+
+The coarse gate position of nibble k is c_k, bits 7..6 of its gate code in the
+active state (0 to 3 phases). The nibble's window in cycle c has phase p active
+when ``cmd_gate`` had the phase with absolute number 4c+p-12-c_k active, with
+c_k taken from cycle c. The window marks the phases in which the nibble's
+strobe carries the burst.
+
+``ana_gate_en[k]`` in cycle c is high when the window, computed with the c_k of
+cycle c-1, has any phase active in cycle c+1. ``ana_gate_code`` drives the gate
+field of the active state, so bits 5..0 place the analog gate within a phase.
+
+Edge detection
+~~~~~~~~~~~~~~
+
+Let s(0..31) be nibble k's strobe samples in cycle c and s(-1) the last raw
+sample of cycle c-1. The filtered samples are f(i) = majority(s(i-1), s(i),
+s(i+1)) for i from 0 to 30, and f(31) = s(31). The transition vector is
+t(i) = f(i) xor f(i-1), where f(-1) is the filtered sample f(31) of cycle c-1.
+UI u (0 to 7) covers samples 4u to 4u+3. It gives an edge when window phase
+floor(u/2) is active in cycle c and exactly one of t(4u) to t(4u+3) is set.
+Its edge position q is the index of that bit within the UI (0 to 3).
+
+Phase loop
+~~~~~~~~~~
+
+For the samples of cycle c the phase error is e, the sum of 2q-3 over the UIs
+that give an edge (-24 to 24), and n is the number of such UIs. If
+``cfg_track_en`` is high in cycle c, n > 0 and the partition is ready, the loop
+makes a tagged write for the tag held by nibble k's active state in cycle c:
+
+* integrator' = saturate(integrator + e * 2^ki) to -512..511
+* delta = e * 2^kp + floor(integrator' / 8)
+* code = delay - delta
+
+where integrator and delay are the values of that tag's copy. If code is 512 or
+more and every align code of the nibble is below W-1, the write stores
+code-256 and adds 1 to the four align codes (a UI wrap). If code is below 256
+and every align code is above 0, it stores code+256 and subtracts 1 from the
+four align codes. Otherwise the code is saturated to 0..1023 and stored, and if
+it lies outside 256..511 ``sts_retrain[k]`` is set. The write lands at the end
+of cycle c+3, so its delay code is on ``ana_dqs_delay`` in cycle c+4 when the
+tag is still active.
+
+Preamble detection
+~~~~~~~~~~~~~~~~~~
+
+When ``cfg_train_en`` is high, the partition is ready, and cycle c holds the
+first active window phase of a burst (absolute phase F whose preceding phase is
+inactive), nibble k searches the filtered samples of the span that starts 16
+samples before sample 8F and is 24 samples long (the 2 tCK preamble and the
+first phase). Samples are numbered 0 to 23 within the span. The detector takes
+the first rising edge r (t set and f high). The preamble matches when a falling
+edge lies at r+3, r+4 or r+5 and a rising edge at r+7, r+8 or r+9, all within
+the span. The expected position of r is 8.
+
+On a match the gate field becomes saturate(gate + 8(r-8)) to 0..255. Without a
+match ``sts_preamble_miss[k]`` is set and nothing is written. The update is a
+tagged write for the burst's tag, made at the end of the first cycle after c in
+which the nibble's window is inactive.
+
+Rank switch
+-----------
+
+Change queue
+~~~~~~~~~~~~
+
+A pulse on ``cmd_rank_valid`` in cycle t announces a burst with tag X whose
+first phase is on ``cmd_gate`` in cycle T = t + ``cmd_rank_lead``. If X differs
+from the tag of the previous pulse (tag 0 after reset), the change {X, T} is
+queued. The queue holds four changes. A change that finds it full is dropped
+and sets ``sts_queue_overflow``.
+
+Traffic rules
+~~~~~~~~~~~~~
+
+The memory controller keeps these rules, and the testbench asserts them:
+
+* The lead is 6 to 16 cycles, and pulses come in the order of their bursts.
+* The first phases of consecutive bursts are at least 8 phases apart, and at
+  least 20 phases (5 cycles) apart when the tags differ.
+* Coarse gate positions c_k lie in 0..3.
+
+Swap
+~~~~
+
+For the change at the head of the queue with tag X and cycle T, nibble k swaps
+at the end of the first cycle x with x >= T in which its window is inactive.
+At that edge the nibble's active fields are loaded from the shadow and the
+write-back buffer's nibble k fields are loaded from the active fields, with the
+tags. The new codes are on the ``ana_`` outputs in cycle x+1. When all ten
+nibbles have swapped, the change leaves the queue.
+
+With the traffic rules every x lies in T..T+2, which is at most two cycles
+after the nibble's last beat of the old rank and before its first beat of the
+new one. The rank swap is therefore within the 3 cycles allowed.
+
+Prefetch
+~~~~~~~~
+
+The shadow is loaded with the head change's entry at the end of cycle r+1,
+where r is the first cycle in which the head is not yet loaded, no nibble
+still waits to swap for the previous change, and no write-back uses the
+macros. If the write-back buffer is valid and holds tag X, the shadow is loaded
+from it. Otherwise the three macros are read at tag X in cycle r.
+
+Write-back
+~~~~~~~~~~
+
+After the last nibble of a change swaps at the end of cycle x, the write-back
+buffer is valid and is written to the three macros at its tag at the end of
+cycle x+3. All loop updates of the outgoing rank have landed by then. The
+buffer stays valid with its contents until the next swap reloads it.
+
+Rank-store access
+~~~~~~~~~~~~~~~~~
+
+A rank-store access uses the macros in cycles that prefetch and write-back
+leave free, and is acknowledged within 16 cycles of ``mem_req``. A read
+returns word w of the entry as held in the macros. An entry that has been
+tracked since its last write-back can be newer in the active state, the shadow
+or the write-back buffer. A write is a tagged write of word w to every copy
+holding the tag and a read-modify-write of the entry's row in one macro. The
+order of a write against prefetch, swap and write-back is free, and the
+outcome is that every copy that holds the tag and the macro row contain the
+new word when it is acknowledged.
+
+Top ports
+---------
+
+The DFI ports of subchannel k (0 to 7) are above partition k. The APB ports
+are at the centre of the north edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - content
+   * - ``clk_dfi``
+     - in
+     - 1
+     - DFI clock, 1,100 MHz
+   * - ``clk_apb``
+     - in
+     - 1
+     - APB clock, 100 MHz, asynchronous to ``clk_dfi``
+   * - ``rst_dfi_n``
+     - in
+     - 1
+     - asynchronous reset of the DFI domain, active low, at least 4 cycles with the clock running
+   * - ``rst_apb_n``
+     - in
+     - 1
+     - asynchronous reset of the APB domain, active low, at least 4 cycles with the clock running
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 69, 69
+     - chains 0 to 63 are the partitions' (8k+j is chain j of partition k), 64 to 67 the top's ``clk_dfi`` chains, 68 the ``clk_apb`` chain
+   * - ``ana_dq_sample``, ``ana_dqs_sample``
+     - in
+     - 2560 each
+     - partition k at bits 320k+319..320k
+   * - ``ana_dq_trim``
+     - out
+     - 2240
+     - partition k at bits 280k+279..280k
+   * - ``ana_dqs_delay``
+     - out
+     - 800
+     - partition k at bits 100k+99..100k
+   * - ``ana_gate_code``
+     - out
+     - 640
+     - partition k at bits 80k+79..80k
+   * - ``ana_gate_en``
+     - out
+     - 80
+     - partition k at bits 10k+9..10k
+   * - ``dfi_rddata``
+     - out
+     - 2560
+     - subchannel k at bits 320k+319..320k
+   * - ``dfi_rddata_valid``
+     - out
+     - 32
+     - subchannel k at bits 4k+3..4k
+   * - ``dfi_rddata_en``
+     - in
+     - 32
+     - subchannel k, phase p at bit 4k+p
+   * - ``dfi_rddata_cs``
+     - in
+     - 256
+     - subchannel k, phase p, rank r at bit 32k+8p+r, active high
+   * - ``dfi_init_complete``
+     - out
+     - 8
+     - subchannel k ready and enabled
+   * - ``apb_psel``, ``apb_penable``, ``apb_pwrite``
+     - in
+     - 1 each
+     - APB4 control
+   * - ``apb_paddr``
+     - in
+     - 18
+     - byte address
+   * - ``apb_pwdata``, ``apb_prdata``
+     - in, out
+     - 32 each
+     - data
+   * - ``apb_pstrb``, ``apb_pprot``
+     - in
+     - 4, 3
+     - write strobes, protection (ignored)
+   * - ``apb_pready``, ``apb_pslverr``
+     - out
+     - 1 each
+     - transfer end and error
+
+Read commands
+-------------
+
+A read burst of subchannel k is presented on ``dfi_rddata_en`` as 8
+consecutive phases, and the rank is the one-hot ``dfi_rddata_cs`` in its first
+phase. The subchannel's read decoder registers the DFI inputs, finds each
+burst's first phase and rank and forms the tag from the FSP field of CTRL. For
+a burst whose first phase is on ``dfi_rddata_en`` in cycle t it sends
+``cmd_rank_valid`` to the partition in cycle t+2 with ``cmd_rank_lead`` =
+RL-2, and the burst's phases on ``cmd_gate`` in cycle t+RL, where RL is the
+read latency of CTRL (8 to 18). The data is on ``dfi_rddata`` in cycle
+t+RL+7+V, that is t+RL+9 for W = 16.
+
+A first phase with no bit or more than one bit of ``dfi_rddata_cs`` set is
+dropped and sets the sticky bit ``bad_cs``. While the subchannel is not ready or
+not enabled the decoder drops every burst and sets ``dropped_read`` for each.
+
+A write of a new read latency takes effect in the first cycle in which the
+decoder's delay line holds no phase. Until then bursts keep the old value.
+
+Registers
+---------
+
+Address map
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``apb_paddr`` bits 17..14
+     - target
+   * - 0
+     - interface registers
+   * - 1 to 8
+     - subchannel 0 to 7: registers at offset 0x0000, rank store at 0x2000
+   * - 9 to 15
+     - none, the access ends with an error
+
+Bits 1..0 of the address are ignored. A write whose ``apb_pstrb`` is not 0xF
+ends with an error and changes nothing.
+
+Interface registers
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - content
+   * - 0x0000
+     - ID
+     - RO
+     - 0x52445031
+   * - 0x0004
+     - READY
+     - RO
+     - bit k: subchannel k's ``sts_ready``, synchronized to ``clk_apb``
+
+Other offsets read as zero. Writes to interface registers are ignored and end
+without error.
+
+Subchannel registers
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - offset
+     - name
+     - access
+     - bits
+   * - 0x0000
+     - CTRL
+     - RW
+     - 0 enable (0), 1 track_en (0), 2 train_en (0), 4..3 kp (1), 6..5 ki (1), 10..8 fsp (0), 20..16 read latency (8)
+   * - 0x0004
+     - STATUS
+     - RO, a write clears
+     - 0 ready, 1 queue_overflow, 2 dropped_read, 3 bad_cs, 13..4 retrain, 25..16 preamble_miss
+   * - 0x2000 + 128e + 4w
+     - rank store
+     - RW
+     - word w (0 to 23) of entry e (0 to 63)
+
+Reset values are in brackets. Any write to STATUS clears every sticky bit
+(all but ready). A CTRL write with a read latency outside 8 to 18 ends with an
+error and changes nothing. Other offsets below 0x2000 read as zero and ignore
+writes. Words 24 to 31 of a rank-store entry end with an error.
+
+Access outcomes
+~~~~~~~~~~~~~~~
+
+The APB interface answers its own registers and errors with ``apb_pready`` in
+the first access cycle. A subchannel access goes through a four-phase request
+and acknowledge handshake into the DFI domain and holds ``apb_pready`` low
+until the answer returns. Only one access is outstanding at a time.
+
+A subchannel access ends with ``apb_pslverr`` and has no effect when
+
+* the subchannel's ``sts_ready``, as synchronized to ``clk_apb``, is low when the
+  access starts, or falls while it waits;
+* the DFI domain finds itself not ready when the request arrives;
+* it is a rank-store write while CTRL.track_en is high.
+
+A rank-store access is thus answered only when the subchannel is ready. A
+register access made in the first cycle after ``sts_ready`` rises completes
+normally.
+
+Resets
+------
+
+A reset of the DFI domain alone (``rst_dfi_n``) resets the read decoders, the
+register blocks, the DFI halves of the handshakes and the partitions. The
+configuration returns to its reset values, every trained code is lost and the
+rank store is filled again. While it is low and until ``sts_ready`` rises,
+``dfi_rddata_valid`` and ``dfi_init_complete`` are low, reads are dropped and
+subchannel accesses end with an error. An access outstanding when the reset
+arrives ends with an error. The reset is synchronized once and reaches every
+partition and top unit through a pipeline of equal depth, so the whole DFI
+domain leaves reset in the same cycle.
+
+A reset of the APB domain alone (``rst_apb_n``) resets the APB interface and
+the APB halves of the handshakes. The DFI domain keeps its configuration and
+its traffic. An access in flight in the DFI domain is completed there and its
+answer is dropped. The first access after the reset is served normally once
+the DFI side's acknowledge has fallen.
