@@ -1,0 +1,9 @@
+module rdp_top (a, b, y);
+  input a;
+  input b;
+  output y;
+  wire n1;
+
+  NAND2xp5_ASAP7_75t_R u_nand (.A(a), .B(b), .Y(n1));
+  INVx2_ASAP7_75t_R u_inv (.A(n1), .Y(y));
+endmodule
