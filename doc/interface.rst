@@ -16,8 +16,12 @@ Conventions
 * Bit vectors hold the earliest UI or sample in the lowest bit.
 * A burst is BL16: 16 UI, or 8 consecutive phases. It may start on any phase.
 * The tag of a rank state is {FSP, rank}, 6 bits, FSP in the upper three.
+* A higher strobe delay code delays the nibble's sampled strobe and data. The
+  strobe edges move to later samples by one sample for every 64 codes, and the
+  lanes' bits by one UI for every 256 codes. The slices take the samples of a
+  cycle with the codes driven in the same cycle.
 * ``W`` is the parameter ``ALIGN_WINDOW_UI`` (12 to 24, default 16) and
-  ``V`` is ceil((W-1)/8), which is 2 for W from 12 to 16 and 3 for W from 17
+  ``V`` is ceil((W-1)/8), which is 2 for W from 12 to 17 and 3 for W from 18
   to 24.
 
 Partition ports
@@ -251,9 +255,9 @@ Lane i's input bits form a stream b(u), where b(8c+j) is bit 8i+j of
 ``ana_dq_sample`` in cycle c. With alignment code d, aligned word m of the lane
 is the eight bits b(8m-d) to b(8m-d+7), earliest in the low bit. The code d of
 aligned word m is the lane's align field in the nibble's active state in cycle
-m, with one exception: from the cycle after a swap of the nibble until the
-first cycle in which the nibble's window (below) is active again, the codes
-held in the cycle of the swap stay in use.
+m, with one exception. After a swap of the nibble, the codes held in the cycle
+of the swap stay in use up to aligned word f+V-3, where f is the first cycle
+after the swap in which the nibble's window (below) is active.
 
 Output
 ~~~~~~
@@ -282,7 +286,7 @@ c_k taken from cycle c. The window marks the phases in which the nibble's
 strobe carries the burst.
 
 ``ana_gate_en[k]`` in cycle c is high when the window, computed with the c_k of
-cycle c-1, has any phase active in cycle c+1. ``ana_gate_code`` drives the gate
+cycle c, has any phase active in cycle c+1. ``ana_gate_code`` drives the gate
 field of the active state, so bits 5..0 place the analog gate within a phase.
 
 Edge detection
@@ -308,14 +312,18 @@ makes a tagged write for the tag held by nibble k's active state in cycle c:
 * delta = e * 2^kp + floor(integrator' / 8)
 * code = delay - delta
 
-where integrator and delay are the values of that tag's copy. If code is 512 or
-more and every align code of the nibble is below W-1, the write stores
-code-256 and adds 1 to the four align codes (a UI wrap). If code is below 256
-and every align code is above 0, it stores code+256 and subtracts 1 from the
-four align codes. Otherwise the code is saturated to 0..1023 and stored, and if
-it lies outside 256..511 ``sts_retrain[k]`` is set. The write lands at the end
-of cycle c+3, so its delay code is on ``ana_dqs_delay`` in cycle c+4 when the
-tag is still active.
+where integrator and delay are the values of that tag's copy in cycle c+3, so
+that updates in consecutive cycles build on each other. A UI wrap is due when
+code is 512 or more (the write stores code-256 and adds 1 to the four align
+codes) or below 256 (it stores code+256 and subtracts 1). The wrap is taken
+only when the nibble's window is inactive in cycles c+1, c+2 and c+3 and every
+align code stays within 0..W-1 after the step. The step changes which UI each
+lane reads, so data still in the alignment stages would come out one UI off if
+the wrap were taken during a burst. When no wrap is taken the code is
+saturated to 0..1023 and stored, and a later update in a gap takes the wrap.
+``sts_retrain[k]`` is set when a due wrap is refused by the align limits and
+when the code saturates. The write lands at the end of cycle c+3, so its delay
+code is on ``ana_dqs_delay`` in cycle c+4 when the tag is still active.
 
 Preamble detection
 ~~~~~~~~~~~~~~~~~~
@@ -343,7 +351,7 @@ Change queue
 A pulse on ``cmd_rank_valid`` in cycle t announces a burst with tag X whose
 first phase is on ``cmd_gate`` in cycle T = t + ``cmd_rank_lead``. If X differs
 from the tag of the previous pulse (tag 0 after reset), the change {X, T} is
-queued. The queue holds four changes. A change that finds it full is dropped
+queued and is in the queue from cycle t+1. The queue holds four changes. A change that finds it full is dropped
 and sets ``sts_queue_overflow``.
 
 Traffic rules
@@ -522,7 +530,7 @@ Registers
 ---------
 
 Address map
-~~~~~~~~~~
+~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
