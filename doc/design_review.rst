@@ -1,0 +1,197 @@
+Design review
+=============
+
+Each row is a fault of the plan, shown by a concrete failing case. The plan
+was changed for every row except where the row gives the reason for leaving
+it. Bench runs are those of the top-level testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix or reason
+     - covered by
+   * - DR-1
+     - high
+     - A to B at the tightest interval. The alignment codes were part of the
+       active state and changed at the swap while A's last two words were
+       still in the alignment stages, so they left with B's codes. A UI wrap
+       between bursts of one rank shifted words by one UI in the same way.
+     - The alignment codes travel with the data. ``rdp_align`` keeps its own
+       copy, used as given in Interface, Read path. A due UI wrap is taken
+       only by an update whose window has been idle for three cycles
+       (Interface, Phase loop), so no word in the alignment stages is read
+       with a stepped code.
+     - Bench run rank_switch with two ranks at codes 0 and 9 UI on every
+       lane, A to B and A to B to A at 5 cycles, every word against the
+       model. Bench run wrap with a forced wrap between same-rank bursts one
+       cycle apart.
+   * - DR-2
+     - high
+     - A to B to A at 5 cycles. A's loop updates from its last beats landed
+       in the write-back buffer after the shadow had taken A, so A came back
+       without them and in steady A-B-A-B traffic neither rank tracked. A
+       register write to a shadowed or active tag was lost the same way.
+     - Every tagged write goes in the same cycle to every copy that holds the
+       tag. The loop takes 4 cycles and the write-back comes after the last
+       update.
+     - Bench run rank_switch with A-B-A-B and A-B-C at 5 cycles under a
+       strobe phase ramp, both ranks' codes and integrators against the model,
+       and an assertion that no tagged update is dropped. Bench run registers
+       with writes to the shadowed and active tags in every free slot.
+   * - DR-3
+     - high
+     - The read path was counted as 5 cycles for every code. A lane at code
+       15 takes its oldest bit two words back, 8 cycles pin to pin, and a
+       24 UI window needed 9.
+     - The port register is the newest history word and the gate
+       qualification is part of the output register. The longest path is
+       4 + V cycles, 6 for 12 to 17 UI and 7 for 18 to 24 UI.
+     - Bench run workload with a per-lane assertion at the largest code, in
+       every subchannel and rank. Parameter builds at 12, 17, 18 and 24 UI
+       outside sign-off.
+   * - DR-4
+     - high
+     - One swap edge for the whole partition had to wait for the latest
+       lane. Counted from the earliest lane's last beat that is W/8 + 1
+       cycles, 4 at 24 UI.
+     - The tag compare is common and each nibble swaps at its own edge, when
+       its window closes after the old rank's last beat.
+     - Bench run rank_switch with a per-nibble assertion that the new codes
+       are on the pins within 3 cycles of the last beat, at the tightest
+       interval, with nibbles at different coarse positions.
+   * - DR-5
+     - medium
+     - A gapless same-rank stream with a 6-cycle lead had three tags waiting
+       in a queue of two. A lead of 10 at the 5-cycle interval overflowed it
+       as well.
+     - Only rank changes are queued, with their swap cycle. The lead is 6 to
+       16 cycles and the queue holds four. An overflow sets a sticky bit under
+       an assertion.
+     - Bench run queue with a gapless same-rank stream at RL 18, and A, B, C,
+       D at 5 cycles with lead 16.
+   * - DR-6
+     - medium
+     - At 1:4 a burst on phase 2 starts 4 UI into a word and spans three
+       words, which one valid bit can't mark.
+     - ``dfi_rddata_valid`` has one bit per phase, and bursts may start on
+       any phase.
+     - Bench run workload with reads on each phase, and bench run
+       rank_switch with A to B where B is on phase 2, word by word.
+   * - DR-7
+     - high
+     - A DFI reset alone. A 5-cycle pulse was missed by a synchronizer on the
+       APB clock about half the time, a toggle handshake reset on one side
+       gave a false acknowledge, configuration copies disagreed, and nine
+       synchronizers could resolve one short pulse differently.
+     - ``rst_dfi_n`` is synchronized once and distributed as a pipelined
+       synchronous reset of equal depth, with a minimum pulse of 4 cycles.
+       Handshakes are four-phase and idle after a reset of either side. The
+       configuration lives only in the DFI domain.
+     - Bench run dfi_reset with pulses of 4, 11 and 30 cycles at each phase
+       of an outstanding register access, rank-store write and read, and the
+       registers read back after ``sts_ready``.
+   * - DR-8
+     - high
+     - A write to rank-store entry 40 in the first cycles after a DFI reset
+       was accepted and then overwritten by the fill. A read in the first
+       cycle after release needed the macro port that the fill owns.
+     - Everything counts as reset until ``sts_ready``. Accesses end with
+       ``apb_pslverr`` and the decoder drops reads with a sticky bit.
+       ``dfi_init_complete`` is ready and enabled.
+     - Bench run dfi_reset with APB writes to entries 40 and 63 and a DFI read
+       in the first cycle after release and in fill cycle 63.
+   * - DR-9
+     - high
+     - An APB reset alone pushed reset values into the DFI domain mid-stream,
+       a new read latency regated bursts in flight, and an access outstanding
+       across the reset was taken as the next transfer's acknowledge.
+     - The configuration lives only in the DFI domain, and an APB reset
+       resets only the APB interface and the APB halves of the handshakes. A
+       new read latency waits for an empty delay line.
+     - Bench run apb_reset during full streaming with a non-default read
+       latency and tracking on, checking exactly one valid word per command
+       with its data, and again with an access outstanding.
+   * - DR-10
+     - medium
+     - A lane at code 0 whose nibble wrapped downward got code 31, and code
+       W-1 stepping up gave W. The lane returned undefined bits with valid
+       high.
+     - No wrap is taken that would carry a lane outside 0 to W-1. The delay
+       code saturates, its range reaching beyond one UI, and a sticky bit
+       asks for retraining.
+     - Bench run wrap with lanes at 0 and W-1 and the strobe ramped both ways
+       through a wrap, at 12, 16 and 24 UI, and an assertion that every
+       alignment code stays below W.
+   * - DR-11
+     - high
+     - The 20 um band has about 550 usable east-west tracks, but a central
+       register file needed about 720 nets through the cut beside the centre.
+       The overflow went to M2 and an 800 um path missed 909 ps.
+     - A register block and the DFI half of its handshake sit above each
+       partition. One APB segment of about 80 wires, timed at 10 ns, runs
+       along the band.
+     - Top floorplan with the partition abstracts through global routing with
+       no overflow. Flat timing at SS with parasitics on every ``cfg_``,
+       ``sts_`` and ``mem_`` path.
+   * - DR-12
+     - medium
+     - With the macros at mid-height the south band held about 2,840 um2 of
+       cells in 3,350 um2 (85%, over 90% after routing), while the north band
+       was 3% full.
+     - The macro row moves up, leaving a north band of about 6 um for the DFI
+       registers and a south band of about 32 um.
+     - The floorplan check in CI reports utilization per band after global
+       placement and fails above 60%.
+   * - DR-13
+     - medium
+     - At about 1.1 W/mm2 with one feed point per bump at a 50 um pitch, the
+       top's drop came to 1.7 to 2.0%, over its 1.5% share.
+     - Each bump is modelled over its 16 um pad, as the integration notes
+       state. The 2% is shared as 0.4% in the partition and 1.6% at the top.
+     - Sign-off IR at both levels with the bump map as sources, and a script
+       that adds the two levels per rail against 2%.
+   * - DR-14
+     - medium
+     - Coarse gate positions reaching 2 cycles spread one change's swaps over
+       up to 3 cycles. With a burst on phase 3 and a nibble whose outgoing
+       rank sits at 6 phases and incoming rank at 0, the nibble swaps at the
+       end of T+3, in the cycle of the new rank's first beat. From 9 phases
+       on, the next change at the 5-cycle interval also reloads the
+       write-back buffer before the outgoing rank is written back (burst on
+       phase 0, last swap at the end of T+3, reload at the end of T+5,
+       write-back at the end of T+6).
+     - Coarse positions are limited to 0 to 3 phases, one cycle, in gate code
+       bits 7..6, and bits 5..0 are the analog fine position. Every swap then
+       lies in T to T+2, before the new rank's first window cycle.
+     - Bench run rank_switch with nibbles at coarse positions 0 and 3,
+       including ranks that differ on one nibble, and an assertion that the
+       write-back precedes every reload of the buffer. Bench run training
+       across the coarse range.
+   * - DR-15
+     - medium
+     - A rank-store read returns the macro's copy, which can trail an entry
+       that has been tracked since its last write-back.
+     - Stated as the read's outcome in Interface, Rank switch (Rank-store
+       access).
+     - Bench run registers.
+   * - DR-16
+     - low
+     - The locked planned sizes (48,000 cells for the partition and 24,000
+       for the top) are twice the estimates of 24,000 cells per partition and
+       12,000 at the top, so the size check allows 1.5 times the doubled
+       figure.
+     - No change to the locked limit. The project holds each level to the
+       estimate with its own count, and the item stays listed as pending.
+     - Own cell count of each synthesized netlist against 24,000 and 12,000.
+   * - DR-17
+     - low
+     - V = ceil((W-1)/8) is 2 at W = 17, but the range was given as 2 for 12
+       to 16 UI and 3 for 17 to 24 UI, so a 17 UI build would have been held
+       to a 7-cycle path.
+     - The ranges are 12 to 17 UI (V = 2, 6 cycles) and 18 to 24 UI (V = 3,
+       7 cycles) in Interface, Conventions and in the Specification.
+     - Parameter builds at 17 and 18 UI with the per-lane path assertion.

@@ -1,0 +1,985 @@
+Specification
+=============
+
+Lepus-RDP is the read-path strobe tracker of a four-channel DDR5-8800 PHY.
+It takes the deserialized read data and the oversampled strobes from the
+analog slices, tracks every strobe's phase in the background, aligns every
+lane and returns DFI read data. It drives the per-bit trim, strobe delay and
+gate codes back to the slices and keeps them for every rank and frequency set
+point. A processor with twelve DDR5 channels carries three of these blocks.
+The block is built on ASAP7 with the yield-approved cell list and runs its DFI
+clock at 1,100 MHz.
+
+The ports, the registers and the behaviour cycle by cycle are defined in the
+Interface chapter and are not repeated here.
+
+Design
+------
+
+Levels
+~~~~~~
+
+The design has two levels. The partition ``rdp_subch`` serves one DDR5
+subchannel of 40 DQ lanes and ten x4 strobes, with up to eight ranks on two
+DIMMs. It is hardened once. The top ``lepus_rdp`` places it eight times in one
+row along the analog edge and adds the read-command decoders, the register
+blocks, the APB4 interface and the clock-domain crossings.
+
+The DFI runs at a ratio of 1:4. A ``clk_dfi`` cycle carries four phases of
+2 UI, so a lane delivers 8 bits and a strobe 32 samples a cycle. Each
+subchannel returns one 320-bit word a cycle, which gives the block
+8 x 320 bit x 1.1 GHz = 2,816 Gb/s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - contains
+     - clocks
+   * - top
+     - ``lepus_rdp``
+     - eight partitions, eight read decoders, eight register blocks, the APB
+       interface and the crossings
+     - ``clk_dfi``, ``clk_apb``
+   * - partition
+     - ``rdp_subch``
+     - five units and three ``fakeram7_64x256`` macros
+     - ``clk_dfi``
+
+Partition units
+~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - count
+     - function
+   * - edge detection
+     - ``rdp_edge_detect``
+     - 10
+     - filters a nibble's 32 strobe samples with the last sample of the
+       previous cycle and gives the edge position in each UI
+   * - preamble detection
+     - ``rdp_preamble``
+     - 10
+     - matches the read preamble inside the nibble's window and moves its gate
+       code
+   * - phase loop
+     - ``rdp_phase_loop``
+     - 10
+     - second-order loop from the edge positions to the strobe delay code,
+       with UI wraps
+   * - trim and alignment
+     - ``rdp_align``
+     - 1
+     - forwards the trim codes, aligns each lane within ``ALIGN_WINDOW_UI`` UI
+       and qualifies the output with the gate
+   * - rank store
+     - ``rdp_rank_store``
+     - 1
+     - 64 entries of 768 bits in three macros behind ``rdp_sram``, the change
+       queue, the active state, the shadow and the write-back buffer
+   * - clock gates
+     - ``rdp_clock_gate``
+     - per register group
+     - ASAP7 ICG cell with its test enable on ``scan_en``
+
+Top units
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - clock
+     - place
+   * - read decoder, one per subchannel
+     - ``rdp_read_decode``
+     - ``clk_dfi``
+     - band, above its partition
+   * - register block, one per subchannel
+     - ``rdp_subch_regs``
+     - ``clk_dfi``
+     - band, above its partition
+   * - APB4 interface
+     - ``rdp_apb_if``
+     - ``clk_apb``
+     - centre of the band
+   * - crossings
+     - ``rdp_cdc_handshake``, ``rdp_sync``, ``rdp_reset_sync``
+     - both
+     - beside each register block, and at the reset pins
+   * - partitions
+     - ``rdp_subch`` x8
+     - ``clk_dfi``
+     - south row
+
+The configuration and status of a subchannel live only in its register
+block, in the DFI domain. The APB interface reaches a register block through
+a four-phase request and acknowledge handshake.
+
+Data flow
+---------
+
+Read data enters at the south edge. The 320 bits of ``ana_dq_sample`` are
+registered in the port register, which is the newest word of each lane's
+history. ``rdp_align`` picks each lane's aligned word from that history in two
+mux stages in the south band. The word then crosses the macro row to the
+output register in the north band, which drives ``dfi_rddata`` and forces the
+bits of inactive phases to zero.
+
+The strobe samples go from their port register to edge detection and then to
+the nibble's phase loop. The loop writes the new delay code, and the new
+integrator, to every copy of rank state that holds the nibble's tag. The
+active state drives ``ana_dqs_delay`` directly. Preamble detection reads the
+same filtered samples and writes the gate code in the same way.
+
+The read decoder at the top announces each burst with its tag and lead. A
+change of tag enters the change queue. The rank store prefetches the entry
+into the shadow, swaps each nibble at its own edge and writes the outgoing
+rank back to the macros. Register accesses reach the macros through the
+``mem_`` port in the cycles that the rank switch leaves free.
+
+Read path
+~~~~~~~~~
+
+A lane's aligned word at code d is taken from stream position 8m-d. With
+d = 8a + e (e from 0 to 7), its bits lie in history words a and a+1 back. The
+path has these registers:
+
+#. The port register holds history word 0. V further words of history follow
+   it, where V = ceil((W-1)/8).
+#. Stage 1 selects, for each lane, the two adjacent words a and a+1.
+#. Stage 2 shifts those 16 bits by e down to 8 bits.
+#. The output register drives ``dfi_rddata`` with the phases whose valid is
+   low forced to zero, and ``dfi_rddata_valid`` from ``cmd_gate`` delayed by
+   7+V cycles.
+
+The newest bit passes four registers, so it is on ``dfi_rddata`` four cycles
+after it was on ``ana_dq_sample``. The oldest bit waits V more cycles in the
+history. Which code applies to which word is given in Interface, Read path.
+``rdp_align`` holds its own copy of the codes for that purpose, because the
+active state changes at the swap while the outgoing rank's last words are
+still in the stages.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``ALIGN_WINDOW_UI`` (W)
+     - V
+     - longest path, pin to pin
+     - data after ``dfi_rddata_en``
+     - history flops
+   * - 12 to 17
+     - 2
+     - 6 cycles
+     - RL+9 cycles
+     - 640
+   * - 18 to 24
+     - 3
+     - 7 cycles
+     - RL+10 cycles
+     - 960
+
+The planned value is 16, so the read path is 6 cycles against the 8 allowed
+and the DFI data follows the first phase on ``dfi_rddata_en`` by RL+9 cycles.
+The window moves the size through V alone. Going from 17 to 18 UI adds one
+history word and widens stage 1 from three to four inputs on all 320 bits.
+The align field stays at 5 bits a lane, which covers 24 UI.
+
+Phase loop
+~~~~~~~~~~
+
+The loop has four steps from the pins to the code.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - step
+   * - c
+     - strobe samples on ``ana_dqs_sample``, registered at the end of c
+   * - c+1
+     - majority filter, transition vector and edge positions
+   * - c+2
+     - phase error e and edge count n
+   * - c+3
+     - integrator, delta, new code and wrap decision from the values held for
+       the tag, written at the end of c+3 to every copy that holds it
+   * - c+4
+     - new code on ``ana_dqs_delay``
+
+The arithmetic is in the last step on purpose. It reads the copy's values in
+the cycle of the write, so updates from consecutive cycles build on each
+other. The four-cycle loop latency fixes the write-back point below.
+
+Rank switch
+-----------
+
+The state copies, the change queue, the swap, the prefetch and the write-back
+are defined in Interface, Rank switch. This section derives their timing.
+
+Swap timing
+~~~~~~~~~~~
+
+Let T be the cycle in which the new rank's first phase is on ``cmd_gate``, p
+that phase and c_k the coarse gate position of nibble k (0 to 3 phases), taken
+from the outgoing rank until the swap and from the new rank after it. The
+nibble's window is ``cmd_gate`` delayed by 12 + c_k phases. Bursts of
+different tags start at least 20 phases apart, so the old rank's last phase on
+``cmd_gate`` is at absolute phase 4T+p-13 or earlier. Its last window phase is
+then at 4T+p-1+c_k, in cycle T+1 at the latest, and the new rank's window
+starts at 4T+p+12+c_k, in cycle T+3 or T+4. The nibble therefore swaps at the
+end of
+
+  x = T + ceil((p + c_k) / 4)
+
+at the tightest interval. A longer interval can only move x earlier, to T at
+the earliest, because x is the first cycle from T on in which the window is
+inactive. The new codes are on the pins in x+1. That is at most two cycles
+after the nibble's last beat of the old rank, within the 3 allowed, and at
+least one cycle before its first beat of the new rank.
+
+The last loop update of the old rank comes from its last window cycle, x-1 or
+earlier, and lands at the end of x+2. The write-back of the outgoing rank is
+made at the end of x_last + 3, where x_last is the last nibble's swap, so it
+holds every update.
+
+Macro port
+~~~~~~~~~~
+
+The three macros share one port schedule. The prefetch of the next change
+reads the macros in x_last + 1, or copies the write-back buffer, and loads the
+shadow at the end of x_last + 2. The write-back uses the port in x_last + 3.
+The next change is already queued in x_last + 1, because its pulse comes at
+least 6 cycles before its T' >= T+5. Its first swap is at x'_first >= T+5 >=
+x_last + 3 and its prefetch at x'_last + 1 >= x_last + 4. Prefetch and
+write-back therefore never share a port cycle, and the write-back is never
+later than the next reload of the buffer. When x'_first = x_last + 3, the
+write-back takes the buffer's contents before that edge and the reload
+replaces them at it. In every 5-cycle interval the rank switch uses two port
+cycles and register accesses get the other three.
+
+The coarse position is limited to one cycle (bits 7..6 of the gate code), and
+bits 5..0 place the analog gate within the phase. With this limit the swaps of
+one change lie within two adjacent cycles, and every swap precedes the new
+rank's first window cycle whatever the two ranks' positions are. Design
+review DR-14 gives the cases that a wider range breaks.
+
+Cycle tables
+~~~~~~~~~~~~
+
+All cycles are relative to T of the change named. "End of x" means the rising
+edge that ends cycle x. The first table is one nibble at the tightest interval,
+with the same coarse position c_k in both ranks.
+
+.. list-table:: Swap of one nibble, bursts 20 phases apart
+   :header-rows: 1
+
+   * - p
+     - c_k
+     - last window cycle of old rank
+     - swap at end of
+     - new codes on pins
+     - last old loop update at end of
+     - first window cycle of new rank
+     - ``ana_gate_en`` high from
+   * - 0
+     - 0
+     - T-1
+     - T
+     - T+1
+     - T+2
+     - T+3
+     - T+2
+   * - 0
+     - 3
+     - T
+     - T+1
+     - T+2
+     - T+3
+     - T+3
+     - T+2
+   * - 1
+     - 0
+     - T
+     - T+1
+     - T+2
+     - T+3
+     - T+3
+     - T+2
+   * - 1
+     - 3
+     - T
+     - T+1
+     - T+2
+     - T+3
+     - T+4
+     - T+3
+   * - 2
+     - 0
+     - T
+     - T+1
+     - T+2
+     - T+3
+     - T+3
+     - T+2
+   * - 2
+     - 3
+     - T+1
+     - T+2
+     - T+3
+     - T+4
+     - T+4
+     - T+3
+   * - 3
+     - 0
+     - T
+     - T+1
+     - T+2
+     - T+3
+     - T+3
+     - T+2
+   * - 3
+     - 3
+     - T+1
+     - T+2
+     - T+3
+     - T+4
+     - T+4
+     - T+3
+
+The next table is back-to-back changes A to B to C at the 5-cycle interval. B
+has its first phase on phase p of cycle T and C on phase p of cycle T+5. The
+partition has nibbles at coarse positions 0 and 3, so the first swap of a
+change is that of a position-0 nibble and the last that of a position-3
+nibble. The rows for a partition with every nibble at one position follow from
+the first table.
+
+.. list-table:: A to B to C at the 5-cycle interval, nibbles at 0 and 3
+   :header-rows: 1
+
+   * - p
+     - swaps to B, end of
+     - macro read for C
+     - shadow holds C from end of
+     - write-back of A, end of
+     - swaps to C, end of
+     - write-back of B, end of
+     - free port cycles
+   * - 0
+     - T, T+1
+     - T+2
+     - T+3
+     - T+4
+     - T+5, T+6
+     - T+9
+     - T+3, T+5, T+6
+   * - 1
+     - T+1, T+1
+     - T+2
+     - T+3
+     - T+4
+     - T+6, T+6
+     - T+9
+     - T+3, T+5, T+6
+   * - 2
+     - T+1, T+2
+     - T+3
+     - T+4
+     - T+5
+     - T+6, T+7
+     - T+10
+     - T+4, T+6, T+7
+   * - 3
+     - T+1, T+2
+     - T+3
+     - T+4
+     - T+5
+     - T+6, T+7
+     - T+10
+     - T+4, T+6, T+7
+
+For A to B to A the swaps fall in the same cycles. The write-back buffer holds
+A after B's last swap, so the prefetch copies it into the shadow at the end of
+x_last + 2 and reads no macro. A's last loop updates land in the buffer up to
+that same edge and reach the shadow, since a load is made before a write at
+one edge.
+
+.. list-table:: A to B to A at the 5-cycle interval, nibbles at 0 and 3
+   :header-rows: 1
+
+   * - p
+     - swaps to B, end of
+     - shadow copied from buffer, end of
+     - write-back of A, end of
+     - swaps back to A, end of
+     - free port cycles
+   * - 0
+     - T, T+1
+     - T+3
+     - T+4
+     - T+5, T+6
+     - T+2, T+3, T+5, T+6
+   * - 1
+     - T+1, T+1
+     - T+3
+     - T+4
+     - T+6, T+6
+     - T+2, T+3, T+5, T+6
+   * - 2
+     - T+1, T+2
+     - T+4
+     - T+5
+     - T+6, T+7
+     - T+3, T+4, T+6, T+7
+   * - 3
+     - T+1, T+2
+     - T+4
+     - T+5
+     - T+6, T+7
+     - T+3, T+4, T+6, T+7
+
+The last table covers the remaining cases. A pulse in cycle t enters the queue
+at the end of t, so its prefetch comes no earlier than t+1.
+
+.. list-table:: Other rank-switch cases
+   :header-rows: 1
+
+   * - case
+     - cycles
+   * - switch right after reset
+     - The fill ends and ``sts_ready`` rises in cycle R. The first pulse with
+       a tag other than 0 comes in cycle t >= R, with T = t + lead. The macros
+       are read in t+1 and the shadow is loaded at the end of t+2. No window
+       is active, so every nibble swaps at the end of T for every p and c_k,
+       and the new codes are on the pins in T+1. The fill entry of tag 0 is
+       written back at the end of T+3. The new rank's first window cycle is
+       T+3 for p + c_k <= 3 (p = 0 to 3 at 0, p = 0 at 3) and T+4 otherwise.
+   * - FSP change
+     - A change of the FSP field gives the same rank a new tag, so the first
+       read after it is a rank change. At the tightest interval it follows the
+       A to B table. When the old set point's last phase on ``cmd_gate`` is
+       16 or more phases before cycle T begins, every nibble swaps at the end
+       of T, as after reset. Entries of the old set point stay in the macros.
+   * - queue at the longest lead
+     - Changes at T, T+5, T+10 and T+15 are announced with lead 16 in cycles
+       T-16, T-11, T-6 and T-1. From the end of T-1 the queue holds four. The
+       change at T leaves at the end of its last swap, T+1 for p = 0 and 1 and
+       T+2 for p = 2 and 3 with nibbles at 0 and 3 (the first table gives the
+       other cases). The next pulse comes in T+4 and finds three, so the queue
+       of four never overflows.
+
+Clocking
+--------
+
+``clk_dfi`` enters at the centre of the top's north edge. The top builds a
+balanced trunk along the band with one tap at each partition's clock pin, the
+centre of the partition's north edge. The taps are 206.02 um apart, so the
+trunk is a binary tree with branches of 412.0 um, 206.0 um and 103.0 um, and
+every tap is 721 um of trunk from the root. The read decoders and register
+blocks take their clock from the tap above their partition, and the top
+balances them to the partition's clock latency as given by the partition's
+timing view.
+
+Inside the partition, one register tree drives every flop and the three
+macros' clock pins. There is no separate macro tree, so the prefetch and
+write-back paths see only local skew. Clock gates are ASAP7 ICG cells behind
+``rdp_clock_gate``, with the test enable on ``scan_en``. They gate the shadow,
+the write-back buffer, each nibble's loop and preamble state and the
+alignment code copy. The read path's registers load every cycle and are not
+gated.
+
+``clk_apb`` also enters at the north edge centre. A small tree along the band
+serves the APB interface and the APB halves of the eight handshakes. The two
+clocks are asynchronous and meet only in ``rdp_cdc_handshake`` and
+``rdp_sync``.
+
+Reset
+-----
+
+``rst_dfi_n`` is synchronized once, by ``rdp_reset_sync`` beside its pin,
+and distributed as a pipelined synchronous reset of equal depth. The pipeline
+has a stage for each half of the row at its quarter point, a stage above each
+partition, and a last stage at the input of every unit, the partitions'
+port registers included. Every reset flop of the DFI domain is therefore three
+stages behind the synchronizer, and the whole domain leaves reset in the same
+cycle. The longest stage spans 412 um of the band, well within a cycle. Scan
+flops have no asynchronous reset.
+
+The pulse must last at least 4 ``clk_dfi`` cycles with the clock running,
+because the synchronizer samples the reset level and a shorter pulse can be
+missed. After release each partition fills all 64 entries and then raises
+``sts_ready``. Until then everything in the subchannel counts as reset, as
+given in Interface, Resets.
+
+``rst_apb_n`` has its own ``rdp_reset_sync`` and resets only the APB
+interface and the APB halves of the handshakes. The DFI domain carries on.
+
+Scan
+----
+
+Each partition has 8 chains of about 800 flops on ``clk_dfi``. They are
+stitched by location, starting and ending at the scan pins on the north
+edge. The top passes the 64 partition chains through to its pins above each
+partition, adds four ``clk_dfi`` chains for its own flops and one ``clk_apb``
+chain. No chain mixes clocks and none ends on the first
+stage of a synchronizer. ``scan_en`` is distributed on a buffer tree at both
+levels, and in shift mode both clock ports run at 10 ns.
+
+Floorplan
+---------
+
+These sizes are planned from the cell estimate and derived from the kit's LEF
+files. None has been measured on a placed design yet.
+
+Partition
+~~~~~~~~~
+
+The outline follows from the cell estimate at 52% utilization (cells, taps and
+macros over the core) and an aspect of 2.3:1. A ``fakeram7_64x256`` is
+33.25 x 46.8 um, so the three macros take 4,668 um2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - core area
+     - (4,000 + 4,668) um2 / 0.52
+     - 16,670 um2
+   * - height
+     - sqrt(16,670 / 2.3) = 85.1 um, rounded to 315 rows of 0.27 um
+     - 85.05 um
+   * - width
+     - 2.3 x 85.1 = 195.8 um, rounded to 3,630 sites of 0.054 um
+     - 196.02 um
+   * - utilization
+     - 8,668 um2 / (196.02 x 85.05) um2
+     - 52.0%
+
+The height is divided into three bands, with the macro row moved up so that
+the per-nibble logic has room.
+
+.. list-table::
+   :header-rows: 1
+
+   * - band
+     - height
+     - holds
+     - planned cells
+     - utilization
+   * - north
+     - 5.94 um (22 rows)
+     - DFI output registers under their pins, ``cmd_``, ``cfg_``, ``sts_`` and
+       ``mem_`` port registers
+     - about 160 um2 in 1,164 um2
+     - 14%
+   * - macro row
+     - 46.8 um
+     - three macros, and beside them the shadow, write-back buffer, swap muxes,
+       rank-store control and macro hold buffers
+     - about 1,230 um2 in 4,505 um2
+     - 27%
+   * - south
+     - 32.13 um (119 rows)
+     - port registers, active state, history, alignment stages, edge
+       detection, preamble detection and loops, sliced by nibble (19.6 um a
+       nibble)
+     - about 2,610 um2 in 6,298 um2
+     - 41%
+
+The remaining 0.18 um is the macros' halo. Every band is below the 60% that
+the floorplan check allows.
+
+The macros stand in one row, one over each third of the nibbles, since macro m
+holds bits 256m+255..256m of every entry. Their pins are all on one 46.8 um
+edge (the west edge in R0), so each is oriented to face the free part of its
+own third. Macro 0 is at the west end in MY, macros 1 and 2 at the east ends of
+their thirds in R0. That leaves a 64.2 um column for the registers of macros 0
+and 1 and a 32.1 um column for those of macro 2. Each macro input leaves room
+for about five unit-drive hold buffers, because the macro model asks for
+50 ps of hold.
+
+The macros block M1 to M4. Data and codes cross the macro row on M3 in the
+register columns and on M5 over the macros. About 2,100 wires cross it: 760
+from the shadow to the active state, 760 from the active state to the
+write-back buffer, about 280 loop and training updates and 320 data bits. The
+vertical tracks are about 2,670 on M3 (96.3 um at 0.036 um) and 4,080 on M5
+(196 um at 0.048 um), less 6% for power straps, so the crossing uses about a
+third of them.
+
+.. list-table:: Partition pins
+   :header-rows: 1
+
+   * - edge
+     - pins
+     - layers and pitch
+     - edge used
+   * - south
+     - 1,110 (``ana_``), 111 a nibble under its own slice
+     - M3 and M5, alternately, each at 0.144 um (4 M3 or 3 M5 tracks)
+     - 79.9 um a layer of 196 um, 8.1 um of each 19.6 um slice
+   * - north
+     - 467: ``dfi_rddata`` and valid 324, ``cmd_``, ``cfg_``, ``sts_`` and
+       ``mem_`` 124, clock, reset and scan 19
+     - M5 at 0.144 um, DFI bits of nibble k above slice k, the rest at the
+       centre
+     - 67.2 um of 196 um
+   * - east and west
+     - none
+     -
+     -
+
+Top
+~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - die width
+     - 8 x 196.02 um + 7 channels of 10 um, and 0.92 um at each end
+     - 1,640 um
+   * - die height
+     - 85.05 um of partition and a 20 um band
+     - 105.05 um
+   * - partition k
+     - R0, flush with the south edge, at x = 0.92 + 206.02k um
+     -
+   * - clock taps
+     - partition centres, x = 98.93 + 206.02k um
+     - symmetric about 820 um
+
+The partitions take M1 to M6, and over them the top has only M7, which is
+vertical. All east-west wiring therefore runs in the band. Each decoder and
+register block sits in the band above its partition, and the APB interface at
+the centre. The ``ana_`` ports lie directly below the partition pins on the
+same layers, so the top adds no wire there. The DFI pins of subchannel k stand
+above partition k (361 pins at 0.128 um on M7 take 46.2 um of its 196 um), and
+the APB, clock, reset and top scan pins are at the centre of the north edge.
+The north edge carries 3,125 pins and the south edge 8,880.
+
+The band's capacity is counted at the cut beside the APB interface, where the
+most wires cross.
+
+.. list-table:: East-west tracks in the 20 um band
+   :header-rows: 1
+
+   * - layer
+     - pitch
+     - tracks
+   * - M4
+     - 0.048 um
+     - 416
+   * - M6
+     - 0.064 um
+     - 312, less about 40 for straps
+   * - total, at 75% usable
+     -
+     - about 520
+
+.. list-table:: Nets across the cut beside the centre
+   :header-rows: 1
+
+   * - nets
+     - count
+   * - APB segment (offset 12, write 1, write data 32, read data 32, error 1)
+     - 78
+   * - request and acknowledge of four subchannels
+     - 8
+   * - ``sts_ready`` of four subchannels to the APB interface
+     - 4
+   * - ``clk_dfi`` trunk, ``clk_apb`` tree, two reset pipelines, ``scan_en``
+     - 5
+   * - top scan chains
+     - about 10
+   * - total
+     - about 105
+
+The cut uses about a fifth of the band's tracks. M2 is left to the band's
+cells, and no east-west net is routed over a partition.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - layer
+     - direction
+     - width
+     - pitch of a VDD and VSS pair
+     - role
+   * - partition
+     - M1, M2
+     - horizontal
+     - 0.018 um
+     - 0.54 um
+     - cell rails
+   * - partition
+     - M5
+     - vertical
+     - 0.12 um
+     - 5.4 um
+     - straps, joined to the macros' M4 pins
+   * - partition
+     - M6
+     - horizontal
+     - 0.288 um
+     - 5.4 um
+     - straps and the partition's power pins
+   * - top band
+     - M1, M2, M5, M6
+     -
+     -
+     -
+     - as in the partition
+   * - top
+     - M7
+     - vertical
+     - 0.544 um
+     - 5.4 um
+     - drops onto the partitions' M6 and the band's M6
+   * - top
+     - M8
+     - horizontal
+     - 2.0 um
+     - 5.0 um
+     - power only
+   * - top
+     - M9
+     - vertical
+     - 4.0 um, three under each bump
+     - 6.0 um within a bump column, columns 50 um apart
+     - power only, fed by the bumps
+
+The M5 and M6 straps take about 6% and 13% of those layers' tracks, which the
+macro-row crossing above allows for. The block sits under the bump field,
+with VDD and VSS bumps of 16 um at a 50 um pitch on the M9 straps. Each bump
+feeds the straps over its whole pad. The grid and the IR figures rest on that
+assumption, which the integration notes state.
+
+The drops of the two levels add, so the static drop of 2% per rail (14 mV at
+the typical 0.7 V) is shared out as 0.4% (2.8 mV) in the partition, measured
+from its M6 pins, and 1.6% (11.2 mV) at the top, from the bumps to the
+partitions' pins. Each macro counts with 2.5 mW. The estimates below take
+a planned density of about 1.1 W/mm2, which gives 18.3 mW (26 mA) per
+partition, 7.5 mW of it in the macros, and 190 mW (271 mA) for the die. Sheet
+resistances are the kit's for M1 to M7. The kit gives none for M8 and M9, so
+M7's 0.40 ohm/sq is taken for them.
+
+.. list-table:: Derived static drop
+   :header-rows: 1
+
+   * - level
+     - part
+     - estimate
+   * - partition
+     - M1 and M2 rails between M5 straps
+     - 0.07 mV
+   * - partition
+     - M5 straps between M6 straps
+     - 0.10 mV
+   * - partition
+     - via stacks from M2 to M6
+     - 0.4 mV
+   * - partition
+     - total, against 2.8 mV
+     - about 0.6 mV
+   * - top
+     - M8, 8 mA spreading 50 um each way from a bump column
+     - 1.9 mV
+   * - top
+     - M9, a bump's 8 mA spreading along its column, 27.5 um at most
+     - 1.9 mV
+   * - top
+     - M7 and via stacks
+     - about 0.5 mV
+   * - top
+     - total, against 11.2 mV
+     - about 4.3 mV
+
+These are hand estimates. The sign-off IR check at both levels, with the bump
+map as sources and a script that adds the two levels per rail, gives the
+figures that count.
+
+Timing budgets
+--------------
+
+Both clocks have a setup uncertainty of 30 ps and a hold uncertainty of 8 ps.
+``clk_dfi`` has a period of 909 ps in functional mode, ``clk_apb`` 10 ns, and
+both run at 10 ns in shift mode. Setup is met at SS (0.63 V, 100 C) with 5% OCV
+and hold also at FF. The port budgets count from the mean clock arrival at the
+port registers.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+
+   * - ports
+     - level
+     - outside delay, max
+     - inside, max
+     - set by
+   * - ``ana_*``
+     - top
+     - 320 ps
+     - 559 ps
+     - the locked limits
+   * - ``dfi_*``
+     - top
+     - 410 ps
+     - 469 ps
+     - the locked limits
+   * - ``apb_*``
+     - top
+     - 5 ns
+     - 4.97 ns
+     - the locked limits
+   * - ``ana_*``
+     - partition
+     - 320 ps
+     - 559 ps
+     - this specification, the pins abut
+   * - ``dfi_*``
+     - partition
+     - 470 ps
+     - 409 ps
+     - this specification, 60 ps kept for the band
+   * - ``cmd_*``, ``cfg_*``, ``mem_*`` in, ``sts_*``, ``mem_*`` out
+     - partition
+     - 579 ps
+     - 300 ps
+     - this specification
+
+Every minimum is 0 ps. For the partition's internal ports, the partition keeps
+300 ps of the cycle and the top 579 ps, with the 30 ps uncertainty counted
+once. The partition side is a port register next to its pin. An input costs a
+buffer and the setup (about 85 ps) and an output a clock-to-output and a
+buffer (about 110 ps). The top side is a register in the band and up to
+220 um of wire with two repeaters, about 240 ps with OCV. Both levels are
+also timed flat by the project's own script.
+
+Crossings between ``clk_dfi`` and ``clk_apb``, and the asynchronous reset
+inputs, are bounded at one ``clk_dfi`` period with their hold checks removed.
+
+Swap path
+~~~~~~~~~
+
+The rank swap is one cycle from the common tag compare to the 1,520 flops
+(760 active and 760 write-back) that a swap loads. The compare checks the head
+change's tag against the shadow's, qualified by its due flag. By the port
+schedule above, the shadow holds the head's entry before T. A gate per
+nibble adds that nibble's inactive window and the tree fans out to its 152
+loads. A tagged write is merged into both inputs ahead of the swap mux, so the
+select passes a single mux. The stage delays below are read from the kit's SS
+Liberty tables (RVT, 0.63 V, 100 C) at the loads listed. The wire RC is an
+Elmore estimate with the kit's layer values (trunk on M6 to 98 um each way,
+nibble nets on M4 and M5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - load
+     - delay
+   * - launch flop, clock to output
+     - DFFHQNx2
+     - 1.6 fF
+     - 77.7 ps
+   * - tag compare
+     - XNOR2x1, NAND3x1, NOR3x1
+     - 1.5 to 2.5 fF
+     - 94.2 ps
+   * - tree level 1, trunk at the centre
+     - BUFx12f
+     - 48.2 fF (10 gates, 220 um)
+     - 60.2 ps
+   * - tree level 2, nibble gate
+     - AND3x4
+     - 26.1 fF (4 buffers, 120 um)
+     - 96.3 ps
+   * - tree level 3
+     - BUFx6f
+     - 8.3 fF
+     - 52.9 ps
+   * - tree level 4
+     - BUFx4f
+     - 6.5 fF
+     - 38.2 ps
+   * - tree level 5
+     - BUFx4f
+     - 5.7 fF (10 mux selects)
+     - 37.1 ps
+   * - wire RC
+     - trunk 13 ps, nibble net 8 ps, leaves 1 ps
+     -
+     - 22.0 ps
+   * - swap mux
+     - AO22x1
+     - 0.8 fF
+     - 37.1 ps
+   * - sum
+     -
+     -
+     - 515.7 ps
+   * - with 5% OCV
+     -
+     -
+     - 541.5 ps
+   * - setup of the capturing flop
+     - DFFHQNx1
+     -
+     - 30.0 ps
+   * - setup uncertainty
+     -
+     -
+     - 30.0 ps
+   * - total
+     -
+     -
+     - 601.5 ps
+
+The path is budgeted at 680 ps of the 909 ps period. The derived 602 ps leaves
+about 80 ps of that budget for the routed tree's detours and local skew, and
+about 300 ps to the period. In LVT the same path comes to about 450 ps, so it
+closes without SLVT. The prefetch path starts at the macro's clock-to-output of
+218 ps, which the typical-only macro model gives and which is derated by 10%.
+With the shadow's load mux, the setup and the uncertainty it comes to about
+350 ps, an estimate because it rests on that model.
+
+Cell list and threshold voltage
+-------------------------------
+
+A project script builds the approved list from the installed kit at build
+time. It only removes cells, so the kit's decks still apply:
+
+* every logic cell below unit drive (``xp33``, ``xp5``, ``xp67`` and similar),
+* every AOI and OAI cell with three transistors in series in either network,
+* every SLVT flop, latch and clock gate.
+
+Synthesis, repair, clock tree and hold fixing use only approved cells. The
+kit's hold cells are below unit drive, so hold buffers are unit-drive buffers.
+SLVT combinational cells are held to 25% of the instances at each level. A
+second script checks each routed netlist against the list and counts the SLVT
+share. The swap path above closes in RVT and LVT, so SLVT is left to timing
+repair where it pays.
+
+Status of the figures
+---------------------
+
+Nothing in this chapter has been measured on a layout. The outline, bands,
+pin counts, track counts and grid are planned from the cell estimate and the
+kit's LEF files. The swap path and port figures are derived from the kit's SS
+Liberty tables with estimated wire loads, and the prefetch figure rests on the
+typical-only macro model. The IR figures are hand estimates. Each will be
+replaced by the figure of the run that measures it.
