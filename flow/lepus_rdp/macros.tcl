@@ -1,0 +1,105 @@
+source flow/open.tcl
+source flow/lepus_rdp/partitions.tcl
+
+# partitions
+set core [$block getCoreArea]
+set die [$block getDieArea]
+set side [microns [$core xMin]]
+set index 0
+set row_top 0.0
+foreach inst [partition_order] {
+    set width [microns [[$inst getMaster] getWidth]]
+    set pitch [expr {ceil(($width + $channel_width) / $placement_grid) * $placement_grid}]
+    set x [expr {$side + $index * $pitch}]
+    place_macro -macro_name [$inst getName] -location [list $x [microns [$die yMin]]] -orientation R0
+    $inst setPlacementStatus FIRM
+    set row_top [expr {max($row_top, [microns [[$inst getBBox] yMax]])}]
+    puts "macro [$inst getName]: subchannel $index, x [format %.3f $x] y 0 R0"
+    incr index
+}
+
+# The channels and the partition row stay free of cells: their rows go, and a blockage keeps
+# the placer's first spread out of them.
+set keep [$block micronsToDbu [expr {$row_top + $macro_halo}]]
+set removed 0
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMin] < $keep} {
+        odb::dbRow_destroy $row
+        incr removed
+    }
+}
+create_blockage -region [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [expr {$row_top + $macro_halo}]]
+puts "macro row: $removed rows removed below [format %.3f [expr {$row_top + $macro_halo}]] um"
+
+# unit regions
+# A region takes the registers named by the pattern and, for a partition, the registers that
+# drive its inputs directly or through buffers, such as the reset pipeline's leaves.
+proc unit_region {name left bottom right top pattern {partition {}}} {
+    set block [ord::get_db_block]
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$block micronsToDbu $left] [$block micronsToDbu $bottom] \
+        [$block micronsToDbu $right] [$block micronsToDbu $top]
+    set members {}
+    foreach inst [$block getInsts] {
+        if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
+            lappend members $inst
+        }
+    }
+    if {$partition ne ""} {
+        foreach iterm [$partition getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+                continue
+            }
+            set driver [input_register [$iterm getNet]]
+            if {$driver ne "" && [$driver getRegion] eq "NULL" && $driver ni $members} {
+                lappend members $driver
+            }
+        }
+    }
+    foreach inst $members {
+        $region addInst $inst
+    }
+    puts "macro region $name: [format {%.2f %.2f %.2f %.2f} $left $bottom $right $top], [llength $members] cells"
+}
+
+proc input_register {net} {
+    for {set depth 0} {$depth < 4} {incr depth} {
+        set driver {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            return {}
+        }
+        set master [[$driver getMaster] getName]
+        if {[regexp {^SDF} $master]} {
+            return $driver
+        }
+        if {![regexp {^(BUF|INV)} $master]} {
+            return {}
+        }
+        set net [[$driver getFirstInput] getNet]
+    }
+    return {}
+}
+
+set band_bottom [expr {$row_top + $macro_halo}]
+set band_top [microns [$core yMax]]
+set centre [expr {([microns [$core xMin]] + [microns [$core xMax]]) / 2}]
+set interface_left [expr {$centre - $interface_width / 2}]
+set interface_right [expr {$centre + $interface_width / 2}]
+set index 0
+foreach inst [partition_order] {
+    set middle [expr {([microns [[$inst getBBox] xMin]] + [microns [[$inst getBBox] xMax]]) / 2}]
+    set left [expr {$middle - $unit_width / 2}]
+    set right [expr {$middle + $unit_width / 2}]
+    unit_region subchannel_$index $left $band_bottom $right $band_top [format $unit_pattern $index] $inst
+    incr index
+}
+unit_region interface $interface_left $band_bottom $interface_right $band_top $interface_pattern
+
+check_macros
+save_stage

@@ -1,0 +1,59 @@
+# design
+set design lepus_rdp
+set netlist build/lepus_rdp/synth/result/lepus_rdp.v
+set sdc constraints/lepus_rdp.func.sdc
+set macro_masters {}
+set block_views {rdp_subch build/rdp_subch/abstract}
+
+# floorplan
+# Partition origins fall on a 0.432 um grid, where sites (0.054 um) and M5 tracks (0.048 um) meet,
+# so that the partitions' pins stand on the top's tracks.
+set partitions 8
+set channel_width 10.0
+set band_height 20.0
+set side_margin 1.0
+set top_margin 1.08
+set placement_grid 0.432
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# partition placement
+set macro_halo 1.08
+
+# unit regions
+# Registers of subchannel k (decoder, register block, handshake) are kept in a box of the band
+# centred over partition k, and those of the APB interface at the centre. Cells outside every
+# box may not enter one, so the boxes leave the rest of the band to the logic between them.
+set unit_pattern {subch\[%d\].*}
+set unit_width 60.0
+set interface_pattern {u_apb_if.*}
+set interface_width 60.0
+
+# pins
+set centre_pin clk_dfi
+set pin_layer M5
+set pin_corner_space 2.0
+
+# power grid
+set rail_pitch 0.54
+set m5_strap {0.12 0.072 5.4 0.300}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.128 10.8 1.0}
+set m8_strap {1.6 1.0 21.6 2.0}
+set m9_strap {1.6 23.4 50.0 10.0}
+set layer_resistance {M8 8.4e-3 M9 8.9e-3}
+
+# placement
+set min_routing_layer M2
+set max_routing_layer M7
+set place_density 0.60
+set scan_chains {clk_dfi 4 64 clk_apb 1 68}
+set asynchronous_inputs {rst_dfi_n rst_apb_n}
+set scan_enable scan_en
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 32
+set band_utilization_limit 60
+
+# reports
+set report_paths 10
+set port_buffer BUFx3_ASAP7_75t_L

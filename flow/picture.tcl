@@ -1,0 +1,20 @@
+set design $::env(DESIGN)
+source flow/$design/settings.tcl
+set platform $::env(FLOW_HOME)/platforms/asap7
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach master $macro_masters {
+    read_lef $platform/lef/$master.lef
+}
+foreach {master folder} $block_views {
+    read_lef $folder/$master.lef
+}
+read_def $::env(DEF)
+
+set die [[ord::get_db_block] getDieArea]
+set width [expr {[$die dx] / [[ord::get_db_block] getDbUnitsPerMicron]}]
+# cells and macros, without the supply nets over them
+save_image -display_option {Nets/Power false} -display_option {Nets/Ground false} -width [expr {min(4000, int(20 * $width))}] $::env(IMAGE)

@@ -1,0 +1,47 @@
+# design
+set design rdp_subch
+set netlist build/rdp_subch/synth/result/rdp_subch.v
+set sdc constraints/rdp_subch.func.sdc
+set macro_masters {fakeram7_64x256}
+set block_views {}
+
+# floorplan
+set utilization 0.52
+set aspect_ratio 2.3
+set core_margin 1.08
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# macro placement
+# The north band holds the DFI output registers under their pins. The strip at each pin edge
+# is kept free during placement, so that the hold buffers of every macro input fit there after
+# the clock tree.
+set macro_halo 1.08
+set north_band 6.0
+set hold_strip_width 2.16
+set hold_buffer BUFx2_ASAP7_75t_R
+
+# pins
+set centre_pin clk_dfi
+set nibbles 10
+set pin_layer M5
+set pin_corner_space 2.0
+
+# power grid
+set rail_pitch 0.54
+set m5_strap {0.12 0.072 5.4 0.300}
+set m6_strap {0.288 0.096 5.4 0.513}
+
+# placement
+set min_routing_layer M2
+set max_routing_layer M6
+set place_density 0.62
+set scan_chains {clk_dfi 8 0}
+set scan_enable scan_en
+set scan_enable_buffer BUFx4_ASAP7_75t_R
+set scan_enable_fanout 32
+set band_utilization_limit 60
+
+# reports
+set report_paths 10
+set port_buffer BUFx3_ASAP7_75t_L
