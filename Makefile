@@ -1,0 +1,112 @@
+.DEFAULT_GOAL := all
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+THREADS := 8
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# build folder
+# build/ is a link into the machine's cache, so that results outlive the work tree.
+BUILD_CACHE ?= /var/cache/lepus-rdp/build
+$(shell test -e build || { mkdir -p $(BUILD_CACHE) && ln -s $(BUILD_CACHE) build; })
+
+# kit
+FLOW_HOME ?= /opt/orfs/flow
+SIGNOFF_HOME ?= /opt/signoff
+ASAP7 := $(FLOW_HOME)/platforms/asap7
+ASAP7_LIB := $(ASAP7)/lib/NLDM
+ASAP7_LEF := $(ASAP7)/lef
+VT_LOGIC := RVT LVT SLVT
+VT_SEQUENTIAL := RVT LVT
+SYNTH_LIBS := \
+	$(foreach vt,$(VT_LOGIC),$(foreach group,AO OA SIMPLE,$(ASAP7_LIB)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_211120.lib.gz)) \
+	$(foreach vt,$(VT_LOGIC),$(ASAP7_LIB)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz) \
+	$(foreach vt,$(VT_SEQUENTIAL),$(ASAP7_LIB)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+SYNTH_MACRO_LIBS := $(ASAP7_LIB)/fakeram7_64x256.lib
+SYNTH_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
+	$(foreach tag,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(ASAP7_LEF)/fakeram7_64x256.lef
+
+# design
+RTL_ALL := $(sort $(wildcard rtl/*.sv))
+RTL_FILES := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
+CELL_DONT_USE ?= build/cells/dont_use.txt
+
+include tools/tools.mk
+include $(wildcard mk/cells.mk)
+include $(wildcard mk/sim.mk)
+include $(wildcard mk/flow.mk)
+
+# content stamps
+# A stage depends on a stamp of its inputs, not on their dates. The stamp is a digest of the input
+# files, the tool version and the stage's settings, and it is rewritten only when the digest changes.
+# $(call stamp,STAMP,FILES,SETTINGS,VERSION COMMAND)
+quote = '$(subst ','\'',$1)'
+stamp = mkdir -p $(dir $1) && { printf '%s\n' $(call quote,$3); $4; sha256sum $2; } | sha256sum >$1.$$$$.new \
+	&& { cmp -s $1.$$$$.new $1 || mv $1.$$$$.new $1; } && rm -f $1.$$$$.new
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis of the partition
+SUBCH_SYNTH ?= build/rdp_subch/synth
+SUBCH_PARAMS ?=
+SUBCH_SDC := constraints/rdp_subch.func.sdc
+SUBCH_INPUTS := $(RTL_FILES) $(SUBCH_SDC) constraints/rdp_subch.ports.sdc $(SIGNOFF_HOME)/sdc.tcl \
+	tools/synth.tcl $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) $(SYNTH_LEFS) $(CELL_DONT_USE)
+subch_synthesis = $(call synthesize,rdp_subch,$(SUBCH_SYNTH),$(SUBCH_SDC),$(if $(SUBCH_PARAMS),params '$(SUBCH_PARAMS)'))
+
+$(SUBCH_SYNTH)/inputs.sha: FORCE $(CELL_DONT_USE)
+	@$(call stamp,$@,$(SUBCH_INPUTS),$(subch_synthesis),$(SYNTH_VERSION))
+
+$(SUBCH_SYNTH)/result/rdp_subch.v: $(SUBCH_SYNTH)/inputs.sha
+	$(subch_synthesis)
+	@cat $(SUBCH_SYNTH)/counts.txt
+
+.PHONY: synth-subch equiv-subch
+synth-subch: $(SUBCH_SYNTH)/result/rdp_subch.v
+
+$(SUBCH_SYNTH)/equivalence.pass: $(SUBCH_SYNTH)/result/rdp_subch.v
+	$(call equivalence,rdp_subch,$(SUBCH_SYNTH),clk_dfi)
+
+equiv-subch: $(SUBCH_SYNTH)/equivalence.pass
+
+# synthesis of the top
+# The partition is a black box here. Once its timing views exist, TOP_BLOCK_LIBS names them.
+TOP_SYNTH ?= build/lepus_rdp/synth
+TOP_BLOCK_LIBS ?=
+TOP_SDC := constraints/lepus_rdp.func.sdc
+TOP_INPUTS := $(RTL_FILES) $(TOP_SDC) constraints/lepus_rdp.ports.sdc $(SIGNOFF_HOME)/sdc.tcl \
+	tools/synth.tcl $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) $(SYNTH_LEFS) $(CELL_DONT_USE) $(TOP_BLOCK_LIBS)
+top_synthesis = $(call synthesize,lepus_rdp,$(TOP_SYNTH),$(TOP_SDC),blackbox rdp_subch \
+	$(if $(TOP_BLOCK_LIBS),block_libs '$(TOP_BLOCK_LIBS)'))
+
+$(TOP_SYNTH)/inputs.sha: FORCE $(CELL_DONT_USE)
+	@$(call stamp,$@,$(TOP_INPUTS),$(top_synthesis),$(SYNTH_VERSION))
+
+$(TOP_SYNTH)/result/lepus_rdp.v: $(TOP_SYNTH)/inputs.sha
+	$(top_synthesis)
+	@cat $(TOP_SYNTH)/counts.txt
+
+.PHONY: synth-top equiv-top
+synth-top: $(TOP_SYNTH)/result/lepus_rdp.v
+
+$(TOP_SYNTH)/equivalence.pass: $(TOP_SYNTH)/result/lepus_rdp.v
+	$(call equivalence,lepus_rdp,$(TOP_SYNTH),clk_dfi clk_apb)
+
+equiv-top: $(TOP_SYNTH)/equivalence.pass
+
+# everything present so far
+# A goal joins once all the files that it starts from are in the tree.
+present = $(if $(filter-out $(wildcard $1),$1),,$2)
+BUILD_GOALS += $(call present,mk/cells.mk,cells)
+BUILD_GOALS += $(call present,mk/cells.mk rtl/rdp_subch.sv,synth-subch)
+BUILD_GOALS += $(call present,mk/cells.mk rtl/lepus_rdp.sv,synth-top)
+BUILD_GOALS += $(call present,mk/flow.mk rtl/rdp_subch.sv flow/rdp_subch/settings.tcl flow/detail_place.tcl,rdp_subch-place)
+BUILD_GOALS += $(call present,mk/flow.mk rtl/lepus_rdp.sv flow/lepus_rdp/settings.tcl flow/detail_place.tcl,lepus_rdp-place)
+
+.PHONY: all
+all: $(BUILD_GOALS)

@@ -1,0 +1,9 @@
+create_clock -name clk_dfi -period 10000 [get_ports clk_dfi]
+create_clock -name clk_apb -period 10000 [get_ports clk_apb]
+set_clock_uncertainty -setup 30 [get_clocks {clk_dfi clk_apb}]
+set_clock_uncertainty -hold 8 [get_clocks {clk_dfi clk_apb}]
+
+# Scan shift: every scan flop takes its scan input.
+set_case_analysis 1 [get_ports scan_en]
+
+source constraints/lepus_rdp.ports.sdc
