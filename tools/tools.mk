@@ -1,5 +1,6 @@
 SYNTH := gatesyn
 EQUIV := eqcheck
+EQUIV_VERSION := $(EQUIV) --version
 PNR := laypnr -exit
 PNR_VERSION := laypnr --version
 SIM := poppy
@@ -40,6 +41,40 @@ equivalence = cd $(realpath $2) && { \
 	status=$$?; grep -h 'Verdict' equivalence.out; \
 	if [ $$status -eq 0 ]; then touch equivalence.pass; else tail -n 20 equivalence.out; exit 1; fi
 
-.PHONY: eqcheck-subch eqcheck-top
+# A netlist with scan chains is compared in functional mode, with scan enable held low. The
+# reference is written again from the RTL without the scan outputs, which the RTL ties low and
+# the chains drive, and the netlist copy in result/ must lack them too.
+# $(call scan_equivalence,LEVEL,FOLDER,CLOCKS,SCAN ENABLE,SCAN OUTPUTS)
+EQUIV_THREADS ?= 4
+EQUIV_BUDGET_S ?= 3600
+scan_equivalence = mkdir -p $2/result && $(SYNTH) ref --top $1 \
+	$(foreach file,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),--lib $(file)) $(foreach port,$5,--remove-port $(port)) \
+	--threads $(EQUIV_THREADS) --findings $2/result/reference.findings -o $2/result/reference.v \
+	$(RTL_FILES) >$2/reference.log 2>&1 || { tail -n 20 $2/reference.log; exit 1; }; \
+	cd "$$(realpath $2)" && { \
+	echo "input_paths:"; \
+	echo "  - ['result/reference.v', 'result/reference.v.boxes']"; \
+	echo "  - ['result/$1.v', 'result/reference.v.boxes']"; \
+	echo "verilog_design1_top: '$1'"; \
+	echo "verilog_design2_top: '$1'"; \
+	echo "liberty_files: [$(subst $(space),$(comma) ,$(foreach file,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),'$(file)'))]"; \
+	echo "mode: replace"; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' result/reference.findings; \
+	then echo "golden_x: dont_care"; else echo "golden_x: free"; fi; \
+	echo "coarse_cells: true"; \
+	echo "clock: [$(subst $(space),$(comma) ,$(foreach clock,$3,'$(clock)'))]"; \
+	$(if $(word 2,$3),echo "control_rule: off";) \
+	echo "constants: {$4: 0}"; \
+	echo "threads: $(EQUIV_THREADS)"; \
+	echo "budget_wall_s: $(EQUIV_BUDGET_S)"; \
+	echo "report_json: 'equivalence.json'"; \
+	echo "log_file: 'equivalence.log'"; \
+	} >equivalence.yaml && rm -f equivalence.pass \
+	&& $(EQUIV) --config equivalence.yaml >equivalence.out 2>&1; \
+	status=$$?; grep -h 'Verdict' equivalence.out; \
+	if [ $$status -eq 0 ]; then touch equivalence.pass; else tail -n 20 equivalence.out; exit 1; fi
+
+.PHONY: eqcheck-subch eqcheck-top eqcheck-placed
 eqcheck-subch: equiv-subch
 eqcheck-top: equiv-top
+eqcheck-placed: equiv-placed
