@@ -39,6 +39,7 @@ include tools/tools.mk
 include $(wildcard mk/cells.mk)
 include $(wildcard mk/sim.mk)
 include $(wildcard mk/flow.mk)
+include $(wildcard mk/ci.mk)
 
 # content stamps
 # A stage depends on a stamp of its inputs, not on their dates. The stamp is a digest of the input
@@ -98,6 +99,31 @@ $(TOP_SYNTH)/equivalence.pass: $(TOP_SYNTH)/result/lepus_rdp.v
 	$(call equivalence,lepus_rdp,$(TOP_SYNTH),clk_dfi clk_apb)
 
 equiv-top: $(TOP_SYNTH)/equivalence.pass
+
+# equivalence of the placed partition
+# The last netlist of the CI flow is checked against the RTL. Its copy loses the scan outputs and the
+# tap and fill cells, which have no function and no timing view.
+PLACED_NETLIST := build/rdp_subch/global_place.v
+PLACED_EQUIV ?= build/rdp_subch/placed_equivalence
+PLACED_SCAN_OUTPUTS := scan_out
+PHYSICAL_CELLS := TAPCELL_* FILLER* DECAP*
+PLACED_INPUTS = $(PLACED_NETLIST) scripts/trim_netlist.py $(RTL_FILES) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)
+placed_copy = $(PYTHON) scripts/trim_netlist.py $(PLACED_NETLIST) -o $(PLACED_EQUIV)/result/rdp_subch.v \
+	$(foreach port,$(PLACED_SCAN_OUTPUTS),--remove-port $(port)) $(foreach cell,$(PHYSICAL_CELLS),--drop-cell '$(cell)')
+placed_equivalence = $(call scan_equivalence,rdp_subch,$(PLACED_EQUIV),clk_dfi,scan_en,$(PLACED_SCAN_OUTPUTS))
+
+$(PLACED_NETLIST): build/rdp_subch/global_place.odb ;
+
+$(PLACED_EQUIV)/inputs.sha: FORCE $(PLACED_NETLIST)
+	@$(call stamp,$@,$(PLACED_INPUTS),$(placed_copy) $(placed_equivalence),$(SYNTH_VERSION); $(EQUIV_VERSION))
+
+$(PLACED_EQUIV)/equivalence.pass: $(PLACED_EQUIV)/inputs.sha
+	@mkdir -p $(PLACED_EQUIV)/result
+	$(placed_copy)
+	$(placed_equivalence)
+
+.PHONY: equiv-placed
+equiv-placed: $(PLACED_EQUIV)/equivalence.pass
 
 # everything present so far
 # A goal joins once all the files that it starts from are in the tree.

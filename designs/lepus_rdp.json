@@ -1,0 +1,48 @@
+{
+  "top": "lepus_rdp",
+  "files": [
+    "rtl/rdp_clock_gate.sv",
+    "rtl/rdp_gated_register.sv",
+    "rtl/rdp_sync.sv",
+    "rtl/rdp_reset_sync.sv",
+    "rtl/rdp_sram.sv",
+    "rtl/rdp_rank_store.sv",
+    "rtl/rdp_edge_detect.sv",
+    "rtl/rdp_preamble.sv",
+    "rtl/rdp_phase_loop.sv",
+    "rtl/rdp_align.sv",
+    "rtl/rdp_subch.sv",
+    "rtl/rdp_cdc_handshake.sv",
+    "rtl/rdp_apb_if.sv",
+    "rtl/rdp_subch_regs.sv",
+    "rtl/rdp_read_decode.sv",
+    "rtl/lepus_rdp.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk_dfi", "period_ns": 0.909, "target_ns": 0.909},
+    {"port": "clk_apb", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_dfi_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "rst_apb_n", "active": "low", "sync": false}],
+  "bench": {
+    "top": "lepus_rdp_tb",
+    "files": [
+      "model/fakeram7_64x256.sv",
+      "model/rdp_model_pkg.sv",
+      "tb/rdp_plant_pkg.sv",
+      "tb/lepus_rdp_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/rdp_model_pkg.sv",
+  "macros": ["fakeram7_64x256", "rdp_subch"],
+  "platform": "asap7",
+  "flow": {"config": "flow/lepus_rdp/settings.tcl", "sdc": ["constraints/lepus_rdp.func.sdc"]},
+  "goal": {"figure": "bench_read_gbps", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

@@ -1,0 +1,52 @@
+include = "signoff/lepus_rdp.limits.toml"
+design = "designs/lepus_rdp.json"
+
+[files]
+synth = "build/lepus_rdp/synth/result/lepus_rdp.v"
+def = "build/lepus_rdp/final.def"
+gds = "build/lepus_rdp/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lepus_rdp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lepus_rdp.shift.sdc"]
+
+# drivers and loads of every port, and the budget of the ports that the specification names none
+# for (scan and the resets' zero input delay); the locked entries above bind the analog, DFI and APB
+# budgets
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "rdp_subch"
+lef = "build/rdp_subch/views/rdp_subch.lef"
+gds = "build/rdp_subch/final.gds"
+lib = { slow = "build/rdp_subch/views/rdp_subch_slow.lib", typical = "build/rdp_subch/views/rdp_subch_typical.lib", fast = "build/rdp_subch/views/rdp_subch_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dfi_n", "rst_apb_n"]
+modes = ["func"]
+reason = "outside pins, each synchronized once in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_handshake.request*", "*u_handshake.acknowledge*", "*u_handshake.ready*"]
+reason = "four-phase handshake between clk_apb and clk_dfi"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
