@@ -1,0 +1,91 @@
+module rdp_align #(
+  parameter int ALIGN_WINDOW_UI = 16
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic        scan_en,
+
+  input  logic [31:0] sample,
+  input  logic [19:0] code_active,
+  input  logic        swap,
+  input  logic [3:0]  window,
+  input  logic [3:0]  valid_next,
+
+  output logic [31:0] data
+);
+
+  localparam int WORDS_BACK = (ALIGN_WINDOW_UI + 6) / 8;
+  localparam int HISTORY_BITS = 8 * (WORDS_BACK + 1);
+  localparam logic [4:0] NEWEST = 5'(8 * WORDS_BACK);
+
+  // codes in use, held from a swap until the window opens again
+  logic swap_q;
+  logic held_q;
+  logic held;
+
+  assign held = (swap_q || held_q) && (window == 4'd0);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      swap_q <= 1'b0;
+      held_q <= 1'b0;
+    end else begin
+      swap_q <= swap;
+      held_q <= held;
+    end
+  end
+
+  // start position of each lane in the history (8V-d)
+  logic [19:0] start_next;
+  logic [19:0] start_q;
+
+  for (genvar j = 0; j < 4; j++) begin : g_start
+    assign start_next[5 * j +: 5] = NEWEST - code_active[5 * j +: 5];
+  end
+
+  rdp_gated_register #(.WIDTH(20)) u_start (
+    .clk     (clk),
+    .scan_en (scan_en),
+    .enable  (!held),
+    .d       (start_next),
+    .q       (start_q)
+  );
+
+  for (genvar j = 0; j < 4; j++) begin : g_lane
+    logic [HISTORY_BITS-1:0] history;
+    logic [46:0]             padded;
+    logic [4:0]              start;
+    logic [14:0]             coarse_q;
+    logic [2:0]              fine_q;
+    logic [7:0]              aligned_q;
+
+    // the port register is the newest history word
+    logic [8*WORDS_BACK-1:0] older_q;
+
+    always_ff @(posedge clk) begin
+      older_q <= {sample[8 * j +: 8], older_q[8*WORDS_BACK-1:8]};
+    end
+
+    assign history = {sample[8 * j +: 8], older_q};
+    assign padded = {{(47 - HISTORY_BITS){1'b0}}, history};
+    assign start = start_q[5 * j +: 5];
+
+    // word select, then bit select with the offset carried along
+    always_ff @(posedge clk) begin
+      coarse_q <= padded[8 * start[4:3] +: 15];
+      fine_q <= start[2:0];
+    end
+
+    always_ff @(posedge clk) begin
+      aligned_q <= coarse_q[{1'b0, fine_q} +: 8];
+    end
+
+    // phases without valid leave zeros
+    always_ff @(posedge clk) begin
+      for (int p = 0; p < 4; p++) begin
+        data[8 * j + 2 * p +: 2] <= aligned_q[2 * p +: 2] & {2{valid_next[p]}};
+      end
+    end
+  end
+
+endmodule
