@@ -321,8 +321,8 @@ align code stays within 0..W-1 after the step. The step changes which UI each
 lane reads, so data still in the alignment stages would come out one UI off if
 the wrap were taken during a burst. When no wrap is taken the code is
 saturated to 0..1023 and stored, and a later update in a gap takes the wrap.
-``sts_retrain[k]`` is set when a due wrap is refused by the align limits and
-when the code saturates. The write lands at the end of cycle c+3, so its delay
+``sts_retrain[k]`` is set when a due wrap is refused by the align limits,
+whatever the window, and when the code has to be clamped to 0..1023. The write lands at the end of cycle c+3, so its delay
 code is on ``ana_dqs_delay`` in cycle c+4 when the tag is still active.
 
 Preamble detection

@@ -18,12 +18,26 @@ module rdp_align #(
   localparam int HISTORY_BITS = 8 * (WORDS_BACK + 1);
   localparam logic [4:0] NEWEST = 5'(8 * WORDS_BACK);
 
-  // codes in use, held from a swap until the window opens again
+  // codes in use, held from a swap until V-2 cycles after the window opens
   logic swap_q;
   logic held_q;
   logic held;
+  logic window_open;
 
-  assign held = (swap_q || held_q) && (window == 4'd0);
+  if (WORDS_BACK > 2) begin : g_open_late
+    // the window is closed in the cycle of a swap, so the delayed window never cuts the hold short
+    logic window_last_q;
+
+    always_ff @(posedge clk) begin
+      window_last_q <= |window;
+    end
+
+    assign window_open = window_last_q;
+  end else begin : g_open
+    assign window_open = |window;
+  end
+
+  assign held = (swap_q || held_q) && !window_open;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

@@ -8,6 +8,7 @@ module rdp_phase_loop #(
   input  logic [15:0] edge_position,
   input  logic        track_sample,
   input  logic [5:0]  tag_sample,
+  input  logic        window_clear,
   input  logic [1:0]  cfg_kp,
   input  logic [1:0]  cfg_ki,
   input  logic        sticky_clear,
@@ -16,6 +17,7 @@ module rdp_phase_loop #(
   input  logic [9:0]  lookup_delay,
   input  logic [9:0]  lookup_integ,
 
+  output logic [5:0]  loop_tag_next,
   output logic        loop_write,
   output logic [5:0]  loop_tag,
   output logic [19:0] loop_align,
@@ -25,6 +27,11 @@ module rdp_phase_loop #(
 );
 
   localparam logic [4:0] ALIGN_LAST = 5'(ALIGN_WINDOW_UI - 1);
+
+  // {outside 0..1023, below 256, 512 or more} from bits 11..8 of a code
+  function automatic logic [2:0] code_range(input logic [3:0] top);
+    return {top[3] || top[2], top[3] || (top[2:0] == 3'b000), !top[3] && (top[2:1] != 2'b00)};
+  endfunction
 
   // qualifiers follow the edge register
   logic       track_edge_q;
@@ -42,26 +49,16 @@ module rdp_phase_loop #(
     tag_edge_q <= tag_sample;
   end
 
-  // phase error, 2q-3 per edge
-  logic [3:0] term [8];
-  logic [4:0] pair [4];
-  logic [5:0] quad [2];
+  // phase error, 2q-3 per edge, summed as one carry-save tree
+  logic [5:0] term [8];
   logic [5:0] error;
   logic [8:0] error_wide;
 
   for (genvar u = 0; u < 8; u++) begin : g_term
-    assign term[u] = edge_valid[u] ? {{2{~edge_position[2 * u + 1]}}, edge_position[2 * u], 1'b1} : 4'd0;
+    assign term[u] = edge_valid[u] ? {{4{~edge_position[2 * u + 1]}}, edge_position[2 * u], 1'b1} : 6'd0;
   end
 
-  for (genvar i = 0; i < 4; i++) begin : g_pair
-    assign pair[i] = {term[2 * i][3], term[2 * i]} + {term[2 * i + 1][3], term[2 * i + 1]};
-  end
-
-  for (genvar i = 0; i < 2; i++) begin : g_quad
-    assign quad[i] = {pair[2 * i][4], pair[2 * i]} + {pair[2 * i + 1][4], pair[2 * i + 1]};
-  end
-
-  assign error = quad[0] + quad[1];
+  assign error = term[0] + term[1] + term[2] + term[3] + term[4] + term[5] + term[6] + term[7];
   assign error_wide = {{3{error[5]}}, error};
 
   // gains applied ahead of the update stage
@@ -83,57 +80,81 @@ module rdp_phase_loop #(
     integral_q <= error_wide << cfg_ki;
   end
 
-  // the saturated integrator cases are summed beside the plain one to keep the adders apart
+  // the rank store selects the copy for this tag one cycle ahead
+  assign loop_tag_next = tag_edge_q;
+
+  // the saturated integrator cases are summed beside the plain one to keep the adders apart.
+  // the plain code takes floor((integrator + integral) / 8) as the two shifted terms and the
+  // carry of their low bits, so it does not wait for the integrator sum.
   logic [10:0] integ_sum;
   logic        integ_high;
   logic        integ_low;
   logic [11:0] delay_base;
+  logic        low_carry;
   logic [11:0] code_plain;
   logic [11:0] code_high;
   logic [11:0] code_low;
   logic [11:0] code;
+  logic [2:0]  range;
 
   assign integ_sum = {lookup_integ[9], lookup_integ} + {{2{integral_q[8]}}, integral_q};
   assign integ_high = !integ_sum[10] && integ_sum[9];
   assign integ_low = integ_sum[10] && !integ_sum[9];
   assign delay_base = {2'b00, lookup_delay} - {{3{proportional_q[8]}}, proportional_q};
-  assign code_plain = delay_base - {{4{integ_sum[10]}}, integ_sum[10:3]};
+  assign low_carry = ({1'b0, lookup_integ[2:0]} + {1'b0, integral_q[2:0]}) >= 4'd8;
+  assign code_plain = {2'b00, lookup_delay} - {{5{lookup_integ[9]}}, lookup_integ[9:3]} - {{3{proportional_q[8]}}, proportional_q}
+                      - {{6{integral_q[8]}}, integral_q[8:3]} - {11'd0, low_carry};
   assign code_high = delay_base - 12'd63;
   assign code_low = delay_base + 12'd64;
 
+  // the range of each candidate is found before the select
   always_comb begin
     if (integ_high) begin
       loop_integ = 10'd511;
       code = code_high;
+      range = code_range(code_high[11:8]);
     end else if (integ_low) begin
       loop_integ = 10'h200;
       code = code_low;
+      range = code_range(code_low[11:8]);
     end else begin
       loop_integ = integ_sum[9:0];
       code = code_plain;
+      range = code_range(code_plain[11:8]);
     end
   end
 
-  // unit-interval wrap, refused at the window edges
+  // unit-interval wrap
+  // a wrap moves every lane by one UI, so it is taken only while no burst is in the alignment
+  // stages. a due wrap that is not taken leaves the code saturated for a later update.
+  // window_clear covers the three cycles after the sampled one.
   logic       code_upper;
   logic       code_lower;
+  logic       code_outside;
   logic [3:0] below_last;
   logic [3:0] above_first;
+  logic       step_up;
+  logic       step_down;
   logic       wrap_up;
   logic       wrap_down;
+  logic       step_refused;
   logic [9:0] code_wrapped_up;
   logic [9:0] code_wrapped_down;
 
-  assign code_upper = !code[11] && (code[10:9] != 2'b00);
-  assign code_lower = code[11] || (code[10:8] == 3'b000);
+  assign code_upper = range[0];
+  assign code_lower = range[1];
+  assign code_outside = range[2];
 
   for (genvar j = 0; j < 4; j++) begin : g_lane
     assign below_last[j] = (lookup_align[5 * j +: 5] < ALIGN_LAST);
-    assign above_first[j] = (lookup_align[5 * j +: 5] != 5'd0);
+    assign above_first[j] = (lookup_align[5 * j +: 5] - 5'd1) <= ALIGN_LAST;
   end
 
-  assign wrap_up = code_upper && (&below_last);
-  assign wrap_down = code_lower && (&above_first);
+  assign step_up = &below_last;
+  assign step_down = &above_first;
+  assign wrap_up = window_clear && code_upper && step_up;
+  assign wrap_down = window_clear && code_lower && step_down;
+  assign step_refused = (code_upper && !step_up) || (code_lower && !step_down);
   assign code_wrapped_up = code[9:0] - 10'd256;
   assign code_wrapped_down = code[9:0] + 10'd256;
 
@@ -163,7 +184,7 @@ module rdp_phase_loop #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       retrain <= 1'b0;
-    end else if (write_q && !wrap_up && !wrap_down && (code_upper || code_lower)) begin
+    end else if (write_q && (step_refused || (code_outside && !wrap_up && !wrap_down))) begin
       retrain <= 1'b1;
     end else if (sticky_clear) begin
       retrain <= 1'b0;

@@ -9,6 +9,7 @@ module rdp_rank_store (
   input  logic [39:0]  window_next,
   input  logic         sticky_clear,
 
+  input  logic [59:0]  loop_tag_next,
   input  logic [9:0]   loop_write,
   input  logic [59:0]  loop_tag,
   input  logic [199:0] loop_align,
@@ -16,6 +17,7 @@ module rdp_rank_store (
   input  logic [99:0]  loop_integ,
   input  logic [9:0]   train_write,
   input  logic [59:0]  train_tag,
+  input  logic [59:0]  train_tag_next,
   input  logic [79:0]  train_gate,
 
   input  logic         mem_req,
@@ -453,7 +455,9 @@ module rdp_rank_store (
     logic [75:0] mem_mask;
     logic [75:0] mem_data;
     logic [5:0]  loop_tag_k;
+    logic [5:0]  loop_tag_next_k;
     logic [5:0]  train_tag_k;
+    logic [5:0]  train_tag_next_k;
     logic [19:0] align_k;
     logic [9:0]  delay_k;
     logic [9:0]  integ_k;
@@ -463,7 +467,9 @@ module rdp_rank_store (
     assign shadow_now = shadow_q[BASE +: 76];
     assign writeback_now = writeback_q[BASE +: 76];
     assign loop_tag_k = loop_tag[6 * k +: 6];
+    assign loop_tag_next_k = loop_tag_next[6 * k +: 6];
     assign train_tag_k = train_tag[6 * k +: 6];
+    assign train_tag_next_k = train_tag_next[6 * k +: 6];
     assign align_k = loop_align[20 * k +: 20];
     assign delay_k = loop_delay[10 * k +: 10];
     assign integ_k = loop_integ[10 * k +: 10];
@@ -475,37 +481,45 @@ module rdp_rank_store (
     end
 
     // lookups for the loop and training writes
+    // the copies are selected one cycle ahead, from the tags that they will hold. the loop's
+    // select is kept twice, for the align field and for the code fields, to halve its load.
+    logic [5:0]  active_tag_next;
     logic        loop_in_active;
     logic        loop_in_shadow;
     logic        train_in_active;
     logic        train_in_shadow;
+    logic [2:0]  loop_select;
+    logic [2:0]  train_select;
+    logic [2:0]  align_select_q;
+    logic [2:0]  code_select_q;
+    logic [2:0]  train_select_q;
     logic [39:0] loop_copy;
     logic [7:0]  train_copy;
 
-    assign loop_in_active = (active_tag_q[k] == loop_tag_k);
-    assign loop_in_shadow = shadow_valid_q && (shadow_tag_q == loop_tag_k);
-    assign train_in_active = (active_tag_q[k] == train_tag_k);
-    assign train_in_shadow = shadow_valid_q && (shadow_tag_q == train_tag_k);
+    assign active_tag_next = swap_q[k] ? shadow_tag_q : active_tag_q[k];
+    assign loop_in_active = (loop_tag_next_k == active_tag_next);
+    assign loop_in_shadow = shadow_valid_next && (loop_tag_next_k == shadow_tag_next);
+    assign train_in_active = (train_tag_next_k == active_tag_next);
+    assign train_in_shadow = shadow_valid_next && (train_tag_next_k == shadow_tag_next);
 
-    always_comb begin
-      if (loop_in_active) begin
-        loop_copy = {active_now[75:66], active_now[57:28]};
-      end else if (loop_in_shadow) begin
-        loop_copy = {shadow_now[75:66], shadow_now[57:28]};
-      end else begin
-        loop_copy = {writeback_now[75:66], writeback_now[57:28]};
-      end
+    assign loop_select = {!loop_in_active && !loop_in_shadow, !loop_in_active && loop_in_shadow, loop_in_active};
+    assign train_select = {!train_in_active && !train_in_shadow, !train_in_active && train_in_shadow, train_in_active};
+
+    always_ff @(posedge clk) begin
+      align_select_q <= loop_select;
+      code_select_q <= loop_select;
+      train_select_q <= train_select;
     end
 
-    always_comb begin
-      if (train_in_active) begin
-        train_copy = active_now[65:58];
-      end else if (train_in_shadow) begin
-        train_copy = shadow_now[65:58];
-      end else begin
-        train_copy = writeback_now[65:58];
-      end
-    end
+    assign loop_copy[19:0] = ({20{align_select_q[0]}} & active_now[47:28])
+                           | ({20{align_select_q[1]}} & shadow_now[47:28])
+                           | ({20{align_select_q[2]}} & writeback_now[47:28]);
+    assign loop_copy[39:20] = ({20{code_select_q[0]}} & {active_now[75:66], active_now[57:48]})
+                            | ({20{code_select_q[1]}} & {shadow_now[75:66], shadow_now[57:48]})
+                            | ({20{code_select_q[2]}} & {writeback_now[75:66], writeback_now[57:48]});
+    assign train_copy = ({8{train_select_q[0]}} & active_now[65:58])
+                      | ({8{train_select_q[1]}} & shadow_now[65:58])
+                      | ({8{train_select_q[2]}} & writeback_now[65:58]);
 
     assign lookup_align[20 * k +: 20] = loop_copy[19:0];
     assign lookup_delay[10 * k +: 10] = loop_copy[29:20];
@@ -513,7 +527,6 @@ module rdp_rank_store (
     assign lookup_gate[8 * k +: 8] = train_copy;
 
     // active state
-    logic [5:0]  active_tag_next;
     logic [75:0] active_base;
     logic [75:0] active_next;
     logic        active_loop_hit;
@@ -521,7 +534,6 @@ module rdp_rank_store (
     logic        active_mem_hit;
     logic [39:0] active_track_q;
 
-    assign active_tag_next = swap_q[k] ? shadow_tag_q : active_tag_q[k];
     assign active_base = swap_q[k] ? shadow_now : active_now;
     assign active_loop_hit = loop_write[k] && (loop_tag_k == active_tag_next);
     assign active_train_hit = train_write[k] && (train_tag_k == active_tag_next);

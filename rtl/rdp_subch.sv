@@ -49,6 +49,15 @@ module rdp_subch #(
   // chains are stitched after placement
   assign scan_out = '0;
 
+  // reset input register
+  // the top's reset pipeline counts this register as its last stage, so the partition leaves
+  // reset in the same cycle as the top's units.
+  logic reset_n;
+
+  always_ff @(posedge clk_dfi) begin
+    reset_n <= rst_dfi_n;
+  end
+
   // port registers
   logic [319:0] dq_q;
   logic [319:0] dqs_q;
@@ -99,7 +108,7 @@ module rdp_subch #(
   logic [3:0] gate_new;
 
   always_ff @(posedge clk_dfi) begin
-    if (!rst_dfi_n) begin
+    if (!reset_n) begin
       ready_q <= 1'b0;
     end else begin
       ready_q <= ready;
@@ -113,7 +122,7 @@ module rdp_subch #(
   logic [3:0] gate_pipe_q [VALID_STAGES];
 
   always_ff @(posedge clk_dfi) begin
-    if (!rst_dfi_n) begin
+    if (!reset_n) begin
       for (int i = 0; i < VALID_STAGES; i++) begin
         gate_pipe_q[i] <= '0;
       end
@@ -133,6 +142,7 @@ module rdp_subch #(
   logic [199:0] active_align;
   logic [19:0]  coarse_next;
   logic [39:0]  window_next;
+  logic [59:0]  loop_tag_next;
   logic [9:0]   loop_write;
   logic [59:0]  loop_tag;
   logic [199:0] loop_align;
@@ -143,18 +153,20 @@ module rdp_subch #(
   logic [99:0]  lookup_integ;
   logic [9:0]   train_write;
   logic [59:0]  train_tag;
+  logic [59:0]  train_tag_next;
   logic [79:0]  train_gate;
   logic [79:0]  lookup_gate;
 
   rdp_rank_store u_rank_store (
     .clk            (clk_dfi),
-    .rst_n          (rst_dfi_n),
+    .rst_n          (reset_n),
     .scan_en        (scan_en),
     .cmd_valid      (cmd_valid_q && accept),
     .cmd_tag        (cmd_rank_q),
     .cmd_lead       (cmd_lead_q),
     .window_next    (window_next),
     .sticky_clear   (sticky_clear_q),
+    .loop_tag_next  (loop_tag_next),
     .loop_write     (loop_write),
     .loop_tag       (loop_tag),
     .loop_align     (loop_align),
@@ -162,6 +174,7 @@ module rdp_subch #(
     .loop_integ     (loop_integ),
     .train_write    (train_write),
     .train_tag      (train_tag),
+    .train_tag_next (train_tag_next),
     .train_gate     (train_gate),
     .mem_req        (mem_req_q && ready_q),
     .mem_write      (mem_write_q),
@@ -199,31 +212,33 @@ module rdp_subch #(
     logic [31:0] transition;
     logic [3:0]  window;
     logic [3:0]  window_sample;
+    logic        window_clear;
     logic [7:0]  edge_valid;
     logic [15:0] edge_position;
 
     rdp_preamble u_preamble (
-      .clk           (clk_dfi),
-      .rst_n         (rst_dfi_n),
-      .gate_new      (gate_new),
-      .gate_last     (gate_pipe_q[0]),
-      .gate_older    (gate_pipe_q[1]),
-      .coarse_now    (ana_gate_code[8 * k + 6 +: 2]),
-      .coarse_next   (coarse_next[2 * k +: 2]),
-      .filtered      (filtered),
-      .transition    (transition),
-      .train_sample  (cfg_train_q && ready_q),
-      .tag_sample    (tag_sample_q[6 * k +: 6]),
-      .lookup_gate   (lookup_gate[8 * k +: 8]),
-      .sticky_clear  (sticky_clear_q),
-      .window        (window),
-      .window_sample (window_sample),
-      .window_next   (window_next[4 * k +: 4]),
-      .gate_enable   (ana_gate_en[k]),
-      .train_write   (train_write[k]),
-      .train_tag     (train_tag[6 * k +: 6]),
-      .train_gate    (train_gate[8 * k +: 8]),
-      .preamble_miss (sts_preamble_miss[k])
+      .clk            (clk_dfi),
+      .rst_n          (reset_n),
+      .gate_new       (gate_new),
+      .gate_last      (gate_pipe_q[0]),
+      .gate_older     (gate_pipe_q[1]),
+      .coarse_next    (coarse_next[2 * k +: 2]),
+      .filtered       (filtered),
+      .transition     (transition),
+      .train_sample   (cfg_train_q && ready_q),
+      .tag_sample     (tag_sample_q[6 * k +: 6]),
+      .lookup_gate    (lookup_gate[8 * k +: 8]),
+      .sticky_clear   (sticky_clear_q),
+      .window         (window),
+      .window_sample  (window_sample),
+      .window_next    (window_next[4 * k +: 4]),
+      .window_clear   (window_clear),
+      .gate_enable    (ana_gate_en[k]),
+      .train_write    (train_write[k]),
+      .train_tag      (train_tag[6 * k +: 6]),
+      .train_tag_next (train_tag_next[6 * k +: 6]),
+      .train_gate     (train_gate[8 * k +: 8]),
+      .preamble_miss  (sts_preamble_miss[k])
     );
 
     rdp_edge_detect u_edge_detect (
@@ -238,17 +253,19 @@ module rdp_subch #(
 
     rdp_phase_loop #(.ALIGN_WINDOW_UI(ALIGN_WINDOW_UI)) u_phase_loop (
       .clk           (clk_dfi),
-      .rst_n         (rst_dfi_n),
+      .rst_n         (reset_n),
       .edge_valid    (edge_valid),
       .edge_position (edge_position),
       .track_sample  (cfg_track_q && ready_q),
       .tag_sample    (tag_sample_q[6 * k +: 6]),
+      .window_clear  (window_clear),
       .cfg_kp        (cfg_kp_q),
       .cfg_ki        (cfg_ki_q),
       .sticky_clear  (sticky_clear_q),
       .lookup_align  (lookup_align[20 * k +: 20]),
       .lookup_delay  (lookup_delay[10 * k +: 10]),
       .lookup_integ  (lookup_integ[10 * k +: 10]),
+      .loop_tag_next (loop_tag_next[6 * k +: 6]),
       .loop_write    (loop_write[k]),
       .loop_tag      (loop_tag[6 * k +: 6]),
       .loop_align    (loop_align[20 * k +: 20]),
@@ -259,7 +276,7 @@ module rdp_subch #(
 
     rdp_align #(.ALIGN_WINDOW_UI(ALIGN_WINDOW_UI)) u_align (
       .clk         (clk_dfi),
-      .rst_n       (rst_dfi_n),
+      .rst_n       (reset_n),
       .scan_en     (scan_en),
       .sample      (dq_q[32 * k +: 32]),
       .code_active (active_align[20 * k +: 20]),
