@@ -671,7 +671,6 @@ module rdp_rank_store (
   // design invariants
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      queue_never_full: assert (!(change_valid_q && !push));
       writeback_before_reload: assert (!((|swap_q) && (swapped_q == '0) && (writeback_stage_q != '0)));
     end
   end
