@@ -1,0 +1,826 @@
+`timescale 1ns/1ps
+
+module lepus_rdp_tb;
+  import rdp_model_pkg::*;
+  import rdp_plant_pkg::*;
+  import rdp_bench_pkg::*;
+
+
+  // clocks and resets
+  real period_ns;
+  int high_ps;
+  int low_ps;
+  logic clk_dfi = 0;
+  logic clk_apb = 0;
+  logic rst_dfi_n = 0;
+  logic rst_apb_n = 0;
+
+  // design ports
+  logic scan_en = 0;
+  logic [68:0] scan_in = '0;
+  logic [68:0] scan_out;
+  logic [2559:0] ana_dq_sample = '0;
+  logic [2559:0] ana_dqs_sample = '0;
+  logic [2239:0] ana_dq_trim;
+  logic [799:0] ana_dqs_delay;
+  logic [639:0] ana_gate_code;
+  logic [79:0] ana_gate_en;
+  logic [2559:0] dfi_rddata;
+  logic [31:0] dfi_rddata_valid;
+  logic [31:0] dfi_rddata_en = '0;
+  logic [255:0] dfi_rddata_cs = '0;
+  logic [7:0] dfi_init_complete;
+  logic apb_psel = 0;
+  logic apb_penable = 0;
+  logic apb_pwrite = 0;
+  logic [17:0] apb_paddr = '0;
+  logic [31:0] apb_pwdata = '0;
+  logic [3:0] apb_pstrb = '0;
+  logic [2:0] apb_pprot = '0;
+  logic [31:0] apb_prdata;
+  logic apb_pready;
+  logic apb_pslverr;
+
+  lepus_rdp dut (
+    .clk_dfi(clk_dfi),
+    .clk_apb(clk_apb),
+    .rst_dfi_n(rst_dfi_n),
+    .rst_apb_n(rst_apb_n),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .ana_dq_sample(ana_dq_sample),
+    .ana_dqs_sample(ana_dqs_sample),
+    .ana_dq_trim(ana_dq_trim),
+    .ana_dqs_delay(ana_dqs_delay),
+    .ana_gate_code(ana_gate_code),
+    .ana_gate_en(ana_gate_en),
+    .dfi_rddata(dfi_rddata),
+    .dfi_rddata_valid(dfi_rddata_valid),
+    .dfi_rddata_en(dfi_rddata_en),
+    .dfi_rddata_cs(dfi_rddata_cs),
+    .dfi_init_complete(dfi_init_complete),
+    .apb_psel(apb_psel),
+    .apb_penable(apb_penable),
+    .apb_pwrite(apb_pwrite),
+    .apb_paddr(apb_paddr),
+    .apb_pwdata(apb_pwdata),
+    .apb_pstrb(apb_pstrb),
+    .apb_pprot(apb_pprot),
+    .apb_prdata(apb_prdata),
+    .apb_pready(apb_pready),
+    .apb_pslverr(apb_pslverr)
+  );
+
+  rdp_bench bench;
+  bit bench_ready = 0;
+
+  // one DFI cycle, between rising edges
+  always @(negedge clk_dfi) begin
+    if (bench_ready) begin
+      bench.pin_rst_dfi_n = rst_dfi_n;
+      bench.dut_rddata = dfi_rddata;
+      bench.dut_valid = dfi_rddata_valid;
+      bench.dut_trim = ana_dq_trim;
+      bench.dut_delay = ana_dqs_delay;
+      bench.dut_gate_code = ana_gate_code;
+      bench.dut_gate_en = ana_gate_en;
+      bench.dut_init = dfi_init_complete;
+      bench.on_cycle();
+      ana_dq_sample = bench.drive_dq;
+      ana_dqs_sample = bench.drive_dqs;
+      dfi_rddata_en = bench.drive_en;
+      dfi_rddata_cs = bench.drive_cs;
+      if (bench.watchdog_hit && !bench.finished) finish_run();
+    end
+  end
+
+  // clocks
+  initial begin
+    period_ns = 0.909;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    high_ps = int'(period_ns * 1000.0) / 2;
+    low_ps = int'(period_ns * 1000.0) - high_ps;
+    forever begin
+      #(real'(high_ps) / 1000.0) clk_dfi = 0;
+      #(real'(low_ps) / 1000.0) clk_dfi = 1;
+    end
+  end
+
+  initial begin
+    #3.3;
+    forever #5 clk_apb = !clk_apb;
+  end
+
+  // reset pin of the DFI domain, changed between DFI edges
+  task automatic dfi_reset_pulse(int cycles);
+    @(negedge clk_dfi);
+    rst_dfi_n = 0;
+    repeat (cycles) @(negedge clk_dfi);
+    rst_dfi_n = 1;
+  endtask
+
+  // one APB master process; callers hand it a request
+  bit request_valid = 0;
+  bit request_done = 0;
+  bit request_write;
+  bit [17:0] request_address;
+  bit [31:0] request_data;
+  bit [3:0] request_strobe;
+  bit [31:0] answer_data;
+  bit answer_error;
+  bit answer_aborted;
+
+  task automatic apb_access(input bit write, input bit [17:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                            output bit [31:0] read_data, output bit error, output bit aborted);
+    wait (!request_valid);
+    request_write = write;
+    request_address = address;
+    request_data = data;
+    request_strobe = strobe;
+    request_done = 0;
+    request_valid = 1;
+    wait (request_done);
+    read_data = answer_data;
+    error = answer_error;
+    aborted = answer_aborted;
+    request_valid = 0;
+    #0;
+  endtask
+
+  initial begin
+    forever begin
+      wait (request_valid && !request_done);
+      apb_transfer(request_write, request_address, request_data, request_strobe, answer_data, answer_error,
+                   answer_aborted);
+      request_done = 1;
+      wait (!request_valid);
+    end
+  end
+
+  task automatic apb_transfer(input bit write, input bit [17:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                              output bit [31:0] read_data, output bit error, output bit aborted);
+    int waited = 0;
+    aborted = 0;
+    @(negedge clk_apb);
+    apb_psel = 1;
+    apb_penable = 0;
+    apb_pwrite = write;
+    apb_paddr = address;
+    apb_pwdata = data;
+    apb_pstrb = write ? strobe : 4'h0;
+    apb_pprot = 3'($urandom());
+    bench.access_begin(write, address, data, strobe);
+    @(negedge clk_apb);
+    apb_penable = 1;
+    forever begin
+      @(posedge clk_apb);
+      if (!rst_apb_n) begin
+        aborted = 1;
+        break;
+      end
+      if (apb_pready === 1'b1) break;
+      waited++;
+      if (waited > 400) begin
+        bench.fail($sformatf("apb_pready never came for address %05h", address));
+        aborted = 1;
+        break;
+      end
+    end
+    read_data = apb_prdata;
+    error = apb_pslverr;
+    #1;
+    apb_psel = 0;
+    apb_penable = 0;
+    bench.access_end(write, address, data, strobe, read_data, error, aborted, waited);
+  endtask
+
+  task automatic apb_write(bit [17:0] address, bit [31:0] data, bit [3:0] strobe = 4'hF);
+    bit [31:0] unused;
+    bit error;
+    bit aborted;
+    apb_access(1, address, data, strobe, unused, error, aborted);
+  endtask
+
+  task automatic apb_read(bit [17:0] address, output bit [31:0] data);
+    bit error;
+    bit aborted;
+    apb_access(0, address, '0, 4'h0, data, error, aborted);
+  endtask
+
+  task automatic apb_check_read(bit [17:0] address);
+    bit [31:0] data;
+    apb_read(address, data);
+  endtask
+
+
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk_dfi);
+  endtask
+
+  task automatic wait_ready(bit [7:0] mask = 8'hFF);
+    bit [31:0] data;
+    int polls = 0;
+    forever begin
+      apb_read(18'h00004, data);
+      if ((data[7:0] & mask) == mask) break;
+      polls++;
+      if (polls > 200) begin
+        bench.fail("READY never rose");
+        break;
+      end
+    end
+  endtask
+
+  task automatic write_ctrl(int s, bit enable, bit track, bit train, int latency, int kp = 1, int ki = 1,
+                            int fsp = 0);
+    bit [31:0] value = '0;
+    value[0] = enable;
+    value[1] = track;
+    value[2] = train;
+    value[4:3] = 2'(kp);
+    value[6:5] = 2'(ki);
+    value[10:8] = 3'(fsp);
+    value[20:16] = 5'(latency);
+    bench.bench_fsp[s] = 3'(fsp);
+    apb_write(bench.subch_address(s, 0), value);
+  endtask
+
+
+  task automatic load_entry(int s, int tag, entry_t entry);
+    for (int w = 0; w < ENTRY_WORDS; w++) apb_write(bench.store_address(s, tag, w), entry[32*w +: 32]);
+    bench.written[s][tag] = entry;
+    bench.trained[s][tag] = 1;
+  endtask
+
+
+
+
+
+  task automatic drain(int extra = 8);
+    longint last = 0;
+    for (int s = 0; s < SUB; s++)
+      foreach (bench.requests[s][r]) if (bench.requests[s][r].start > last) last = bench.requests[s][r].start;
+    while (4 * bench.cycle < last + 8) @(negedge clk_dfi);
+    wait_cycles(18 + 10 + extra);
+  endtask
+
+  task automatic start_up(bit [7:0] mask = 8'hFF, bit track = 0, int latency = 8);
+    wait_ready();
+    for (int s = 0; s < SUB; s++) begin
+      bench.fill_rank(s, 0);
+      if (mask[s]) write_ctrl(s, 1, track, 0, latency);
+    end
+  endtask
+
+  task automatic finish_run();
+    bench.finished = 1;
+    for (int s = 0; s < SUB; s++)
+      for (int k = 0; k < NIBBLES; k++)
+        if (bench.swap_waiting[s][k]) bench.fail($sformatf("subchannel %0d nibble %0d never showed the new rank's codes", s, k));
+    $display("bench.checks %0d, APB accesses %0d (%0d ended with an error), integrity bursts %0d lanes %0d",
+             bench.checks, bench.apb_accesses, bench.apb_errors_seen, bench.integrity_bursts, bench.integrity_lanes);
+    if (bench.latency_max >= 0) $display("FIGURE read_latency_cycles %0d", bench.latency_max);
+    if (bench.swap_measured > 0) begin
+      $display("rank swaps measured %0d, worst at %s", bench.swap_measured, bench.swap_worst_where);
+      $display("FIGURE rank_swap_cycles %0d", bench.swap_worst);
+    end
+    if (bench.reset_latency_seen >= 0) $display("reset reached the outputs %0d cycles after rst_dfi_n fell",
+                                          bench.reset_latency_seen);
+    if (bench.waived_violations > 0) $display("traffic rules deliberately broken %0d times", bench.waived_violations);
+    if (bench.failures > 0) begin
+      $display("%0d mismatches", bench.failures);
+      $display("BENCH FAIL");
+    end else begin
+      $display("BENCH PASS");
+    end
+    $finish(0);
+  endtask
+
+  // tests
+
+
+  task automatic read_status_all(bit [7:0] mask = 8'hFF);
+    for (int s = 0; s < SUB; s++) if (mask[s]) apb_check_read(bench.subch_address(s, 4));
+  endtask
+
+
+  task automatic test_workload();
+    int codes[LANES];
+    real flights[NIBBLES];
+    wait_ready();
+    for (int i = 0; i < LANES; i++) codes[i] = (i * 7) % ALIGN_WINDOW_UI;
+    codes[3] = ALIGN_WINDOW_UI - 1;
+    for (int k = 0; k < NIBBLES; k++) flights[k] = 1.25 + 2.5 * k;
+    load_entry(0, 0, bench.trained_entry(0, 0, codes, flights));
+    for (int s = 1; s < SUB; s++) bench.fill_rank(s, 0);
+    for (int s = 0; s < SUB; s++) begin
+      bench.plant[s].glitch_per_mille = 2;
+      write_ctrl(s, 1, 1, 0, (s == SUB - 1) ? 18 : 8 + (s % 4));
+    end
+    for (int s = 0; s < SUB; s++)
+      for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = (($urandom() % 5) - 2) * 0.0015;
+    bench.stream(8'hFF, 700, 8, '{0});
+    drain();
+    read_status_all(8'h81);
+    if (bench.best_window_cycles > 0)
+      $display("FIGURE read_gbps %0.1f", real'(bench.best_window_bits) / (real'(bench.best_window_cycles) * period_ns));
+    if (bench.best_window_cycles < 1000) bench.fail($sformatf("sustained window only %0d cycles", bench.best_window_cycles));
+  endtask
+
+  task automatic test_rank_switch();
+    int codes[LANES];
+    real flights[NIBBLES];
+    wait_ready();
+    bench.all_codes(codes, 0);
+    for (int k = 0; k < NIBBLES; k++) flights[k] = 1.25 + 8.0 * (k % 4);
+    load_entry(0, 0, bench.trained_entry(0, 0, codes, flights));
+    bench.all_codes(codes, 9);
+    for (int k = 0; k < NIBBLES; k++) flights[k] = 1.25 + 8.0 * ((k + 1) % 4) + 0.5;
+    load_entry(0, 1, bench.trained_entry(0, 1, codes, flights));
+    for (int k = 0; k < NIBBLES; k++) flights[k] = 2.25 + 8.0 * ((k + 2) % 4);
+    load_entry(1, 1, bench.trained_entry(1, 1, codes, flights));
+    bench.fill_rank(1, 0);
+    for (int s = 2; s < SUB; s++) bench.fill_rank(s, 0);
+    for (int s = 0; s < SUB; s++) for (int t = 1; t < 4; t++) if (!bench.trained[s][t]) bench.fill_rank(s, t);
+    for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 0, 0, 8);
+    bench.measure_swaps = 1;
+
+    // A to B and A to B to A at the tightest interval
+    bench.stream(8'hFF, 16, 20, '{0, 1});
+    drain();
+
+    // every start phase, and B on phase 2
+    for (int p = 1; p < 4; p++) begin
+      bench.stream(8'hFF, 6, 20, '{0, 1}, p);
+      drain();
+    end
+    begin
+      longint start = bench.now_phase(3);
+      for (int s = 0; s < SUB; s++) begin
+        bench.issue(s, start, 0);
+        bench.issue(s, start + 22, 1);
+        bench.issue(s, start + 44, 0);
+        bench.issue(s, start + 64, 0);
+        bench.issue(s, start + 86, 1);
+      end
+      drain();
+    end
+
+    // four ranks at the longest lead, then a gapless bench.stream at it
+    for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 0, 0, 18);
+    bench.stream(8'hFF, 12, 20, '{0, 1, 2, 3});
+    drain();
+    bench.stream(8'hFF, 40, 8, '{1});
+    drain();
+    read_status_all(8'h03);
+  endtask
+
+  task automatic test_tracking();
+    int codes[LANES];
+    real flights[NIBBLES];
+    wait_ready();
+    for (int i = 0; i < LANES; i++) codes[i] = 3 + (i % 8);
+    for (int k = 0; k < NIBBLES; k++) flights[k] = 3.0 + 1.7 * k;
+    load_entry(0, 1, bench.trained_entry(0, 1, codes, flights));
+    bench.fill_rank(0, 0);
+    for (int s = 0; s < SUB; s++) for (int t = 0; t < 4; t++) if (!bench.trained[s][t]) bench.fill_rank(s, t);
+    for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 1, 0, 8 + s);
+    for (int s = 0; s < SUB; s++)
+      for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = (k % 2) ? 0.006 : -0.006;
+
+    // A-B-A-B, then A-B-C, at the tightest interval with a phase ramp
+    bench.stream(8'hFF, 120, 20, '{0, 1});
+    drain(0);
+    bench.stream(8'hFF, 60, 20, '{0, 1, 2});
+    drain(0);
+    bench.stream(8'hFF, 2, 20, '{3});
+    drain();
+    for (int s = 0; s < SUB; s++) for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = 0.0;
+
+    // integrators and delay codes of the ranks as bench.written back
+    for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 0, 0, 8 + s);
+    for (int t = 0; t < 3; t++)
+      for (int k = 0; k < NIBBLES; k += 3) begin
+        apb_check_read(bench.store_address(0, t, (76 * k + 48) / 32));
+        apb_check_read(bench.store_address(0, t, (76 * k + 70) / 32));
+      end
+    apb_check_read(bench.store_address(5, 1, 2));
+    apb_check_read(bench.store_address(7, 2, 20));
+
+    // register writes to the shadowed and active tags while A-B-A-B runs
+    for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 0, 0, 8);
+    bench.stream(8'hFF, 80, 20, '{0, 1});
+    for (int n = 0; n < 16; n++) begin
+      int k = n % NIBBLES;
+      int word = (76 * k) / 32;
+      int tag = n % 2;
+      apb_write(bench.store_address(0, tag, word), bench.retrimmed_word(0, tag, word, n));
+    end
+    drain();
+    apb_check_read(bench.store_address(0, 0, 0));
+    apb_check_read(bench.store_address(0, 1, 2));
+    read_status_all(8'h03);
+  endtask
+
+  task automatic test_wrap();
+    int codes[LANES];
+    real flights[NIBBLES];
+    wait_ready();
+    for (int i = 0; i < LANES; i++) codes[i] = 4 + (i % 7);
+    for (int j = 0; j < 4; j++) begin
+      codes[j] = 0;
+      codes[4 + j] = ALIGN_WINDOW_UI - 1;
+    end
+    codes[8] = 0;
+    codes[9] = ALIGN_WINDOW_UI - 1;
+    // nibble 5 starts two codes below the upper wrap
+    for (int k = 0; k < NIBBLES; k++) flights[k] = 2.0 + 1.1 * k;
+    flights[5] = 3.390625;
+    load_entry(0, 0, bench.trained_entry(0, 0, codes, flights));
+    for (int s = 1; s < SUB; s++) bench.fill_rank(s, 0);
+    for (int s = 0; s < SUB; s++) bench.fill_rank(s, 1);
+    bench.fill_rank(0, 1);
+    for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 1, 0, 8);
+
+    // forced wrap between same-rank bursts one bench.cycle apart
+    for (int k = 0; k < NIBBLES; k++) bench.plant[0].drift_rate[k] = -0.004;
+    bench.stream(8'hFF, 40, 12, '{0});
+    drain(0);
+
+    // strobe ramped earlier, then later, through wraps both ways
+    for (int s = 0; s < SUB; s++) for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = -0.01;
+    bench.stream(8'hFF, 110, 12, '{0});
+    drain(0);
+    for (int s = 0; s < SUB; s++) for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = 0.012;
+    bench.stream(8'hFF, 200, 12, '{0});
+    drain(0);
+    for (int s = 0; s < SUB; s++) for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = 0.0;
+
+    // alignment codes as bench.written back
+    bench.stream(8'hFF, 2, 20, '{1});
+    drain();
+    for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 0, 0, 8);
+    read_status_all(8'h07);
+    for (int w = 0; w < 8; w++) begin
+      bit [31:0] data;
+      apb_read(bench.store_address(0, 0, w), data);
+    end
+    for (int k = 0; k < NIBBLES; k++)
+      for (int j = 0; j < 4; j++)
+        if (align_of(bench.sub[0].part.macro_nibble(0, k), j) >= ALIGN_WINDOW_UI)
+          bench.fail($sformatf("alignment code of nibble %0d bench.lane %0d left the window", k, j));
+    bench.note($sformatf("wraps up %0d down %0d refused %0d", bench.sub[0].part.wraps_up, bench.sub[0].part.wraps_down,
+                   bench.sub[0].part.refusals));
+    if (bench.sub[0].part.wraps_up == 0 || bench.sub[0].part.wraps_down == 0 || bench.sub[0].part.refusals == 0)
+      bench.fail("the ramp did not reach wraps both ways and a refusal");
+  endtask
+
+  // a DFI reset that lands while a register access is outstanding
+  task automatic reset_during_access(int pulse, int kind, int delay, bit [7:0] reenable);
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    bit [17:0] address;
+    bit write = kind == 1;
+    address = (kind == 0) ? bench.subch_address(0, 0) : bench.store_address(0, 40 + kind, 5);
+    bench.stream(8'hFF, 60, 8, '{0});
+    wait_cycles(20);
+    fork
+      apb_access(write, address, 32'h1357_9BDF, 4'hF, data, error, aborted);
+      begin
+        wait_cycles(delay);
+        dfi_reset_pulse(pulse);
+      end
+    join
+
+    // reads in the first bench.cycle after release and through the fill
+    wait (rst_dfi_n);
+    for (int s = 0; s < SUB; s++) bench.issue(s, 4 * (bench.cycle + 1), 0);
+    wait_cycles(55);
+    for (int s = 0; s < SUB; s++) bench.issue(s, bench.now_phase(1), 1);
+    wait_ready();
+    bench.expect_success_next = 1;
+    apb_check_read(bench.subch_address(0, 0));
+    apb_check_read(bench.subch_address(0, 4));
+    apb_check_read(bench.store_address(0, 40 + kind, 5));
+    for (int s = 0; s < SUB; s++) begin
+      bench.fill_rank(s, 0);
+      if (reenable[s]) write_ctrl(s, 1, 1, 0, 8);
+    end
+  endtask
+
+  task automatic first_read_after_enable(int s);
+    write_ctrl(s, 1, 0, 0, 8);
+  endtask
+
+  task automatic test_dfi_reset();
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    int pulses[3] = '{4, 11, 30};
+    start_up(8'hFF, 1);
+    for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 1, 0, 8);
+    for (int n = 0; n < 6; n++) begin
+      int kind = n % 3;
+      if (kind == 1) for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 0, 0, 8);
+      reset_during_access(pulses[n % 3], kind, 4 + 9 * n, 8'h03);
+    end
+
+    // accesses at the first APB bench.cycle after release and near the end of the fill
+    bench.stream(8'h03, 40, 8, '{0});
+    wait_cycles(30);
+    dfi_reset_pulse(6);
+    apb_write(bench.store_address(0, 40, 3), 32'hDEAD_0040);
+    apb_write(bench.store_address(0, 63, 3), 32'hDEAD_0063);
+    for (int s = 0; s < SUB; s++) bench.issue(s, bench.now_phase(1), 0);
+    while (bench.cycle < bench.reset_rise_cycle + bench.reset_latency + 60) @(negedge clk_dfi);
+    for (int s = 0; s < SUB; s++) bench.issue(s, bench.now_phase(1), 0);
+    apb_write(bench.store_address(0, 40, 4), 32'hDEAD_1040);
+    apb_write(bench.store_address(0, 63, 4), 32'hDEAD_1063);
+    wait_ready();
+    for (int w = 3; w < 5; w++) begin
+      apb_check_read(bench.store_address(0, 40, w));
+      apb_check_read(bench.store_address(0, 63, w));
+    end
+
+    // a read in the first bench.cycle in which the subchannel reports itself ready
+    fork
+      write_ctrl(0, 1, 0, 0, 8);
+      begin
+        while (!dfi_init_complete[0]) @(negedge clk_dfi);
+        bench.issue(0, 4 * bench.cycle, 0);
+        bench.issue(0, 4 * bench.cycle + 8, 0);
+        bench.note("read issued in the first bench.cycle of dfi_init_complete");
+      end
+    join
+    bench.fill_rank(0, 0);
+    drain();
+    apb_check_read(bench.subch_address(0, 4));
+    apb_check_read(bench.subch_address(1, 4));
+  endtask
+
+  task automatic apb_reset_pulse();
+    @(negedge clk_apb);
+    rst_apb_n = 0;
+    bench.rst_apb_recent = 1;
+    repeat (4) @(negedge clk_apb);
+    rst_apb_n = 1;
+  endtask
+
+  task automatic test_apb_reset();
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    start_up(8'h00);
+    for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 1, 0, 13);
+    for (int s = 0; s < SUB; s++)
+      for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = 0.002 * ((k % 3) - 1);
+    bench.stream(8'hFF, 400, 8, '{0});
+    wait_cycles(100);
+
+    // alone, in full streaming
+    apb_reset_pulse();
+    bench.expect_success_next = 1;
+    apb_check_read(bench.subch_address(0, 0));
+    apb_check_read(18'h00000);
+    bench.rst_apb_recent = 0;
+    apb_check_read(bench.subch_address(2, 4));
+
+    // with a register read outstanding
+    fork
+      apb_access(0, bench.subch_address(3, 4), '0, 4'h0, data, error, aborted);
+      begin
+        repeat (2) @(negedge clk_apb);
+        apb_reset_pulse();
+      end
+    join
+    bench.expect_success_next = 1;
+    apb_check_read(bench.subch_address(3, 0));
+    bench.rst_apb_recent = 0;
+
+    // with a refused rank-store write outstanding
+    fork
+      apb_access(1, bench.store_address(4, 9, 2), 32'h0BAD_F00D, 4'hF, data, error, aborted);
+      begin
+        repeat (3) @(negedge clk_apb);
+        apb_reset_pulse();
+      end
+    join
+    bench.expect_success_next = 1;
+    apb_check_read(bench.store_address(4, 9, 2));
+    bench.rst_apb_recent = 0;
+    drain();
+    apb_check_read(18'h00004);
+    read_status_all(8'h19);
+  endtask
+
+  task automatic test_registers();
+    bit [31:0] data;
+    int codes[LANES];
+    real flights[NIBBLES];
+    wait_ready();
+    apb_check_read(18'h00000);
+    apb_check_read(18'h00004);
+    apb_check_read(18'h00008);
+    apb_check_read(18'h03FFC);
+    apb_write(18'h00000, 32'hFFFF_FFFF);
+    apb_write(18'h00004, 32'h0, 4'h3);
+    apb_check_read(18'h00000);
+    for (int r = 9; r < 16; r += 3) begin
+      apb_check_read(18'(r << 14));
+      apb_write(18'(r << 14) | 18'h4, 32'h1);
+    end
+
+    // control and status of one subchannel
+    apb_check_read(bench.subch_address(2, 0));
+    apb_check_read(bench.subch_address(2, 4));
+    apb_write(bench.subch_address(2, 0), 32'h0007_0001);
+    apb_write(bench.subch_address(2, 0), 32'h0013_0001);
+    apb_write(bench.subch_address(2, 0), 32'h001F_0001);
+    apb_write(bench.subch_address(2, 0), 32'h000C_0001, 4'h7);
+    apb_check_read(bench.subch_address(2, 0));
+    apb_write(bench.subch_address(2, 0), 32'h0012_0765);
+    apb_check_read(bench.subch_address(2, 0));
+    apb_check_read(bench.subch_address(2, 'h8));
+    apb_write(bench.subch_address(2, 'h100), 32'hFFFF_FFFF);
+    apb_check_read(bench.subch_address(2, 'h100));
+    apb_check_read(bench.subch_address(2, 'h1FFC));
+
+    // rank-store words and their errors
+    apb_write(bench.store_address(2, 5, 24), 32'h1);
+    apb_check_read(bench.store_address(2, 5, 31));
+    apb_write(bench.store_address(2, 5, 23), 32'hFFFF_FFFF);
+    apb_check_read(bench.store_address(2, 5, 23));
+    apb_write(bench.store_address(2, 5, 0), 32'h1234_5678, 4'hE);
+    apb_check_read(bench.store_address(2, 5, 0));
+    write_ctrl(2, 1, 1, 0, 8);
+    apb_write(bench.store_address(2, 5, 1), 32'h1);
+    apb_check_read(bench.store_address(2, 5, 1));
+
+    // decoder: chip selects, dropped reads, sticky clear
+    for (int s = 0; s < SUB; s++) begin
+      bench.fill_rank(s, 0);
+      bench.fill_rank(s, 1);
+    end
+    write_ctrl(0, 1, 0, 0, 8);
+    bench.junk_cs = 1;
+    begin
+      longint start = bench.now_phase(3);
+      bench.issue(0, start, 0, 1);
+      bench.issue(0, start + 8, 1, 1);
+      bench.issue(0, start + 24, 0);
+      bench.issue(1, start, 0);
+      bench.issue(1, start + 16, 1);
+    end
+    drain();
+    bench.junk_cs = 0;
+    apb_check_read(bench.subch_address(0, 4));
+    apb_check_read(bench.subch_address(1, 4));
+    apb_write(bench.subch_address(0, 4), 32'h0);
+    apb_write(bench.subch_address(1, 4), 32'hFFFF_FFFF);
+    apb_check_read(bench.subch_address(0, 4));
+    apb_check_read(bench.subch_address(1, 4));
+
+    // read latency changed while the bench.stream runs
+    write_ctrl(3, 1, 0, 0, 9);
+    bench.fill_rank(3, 0);
+    bench.stream(8'h08, 60, 8, '{0});
+    wait_cycles(40);
+    write_ctrl(3, 1, 0, 0, 15);
+    drain();
+    bench.stream(8'h08, 6, 8, '{0});
+    drain();
+
+    // frequency set point in the tag
+    write_ctrl(4, 1, 0, 0, 8, 1, 1, 2);
+    bench.fill_rank(4, 16 + 1);
+    bench.fill_rank(4, 16 + 2);
+    bench.stream(8'h10, 8, 20, '{1, 2});
+    drain();
+
+    // preamble training, with misses and saturation
+    for (int k = 0; k < NIBBLES; k++) flights[k] = 1.25 + 0.75 * k;
+    bench.all_codes(codes, 2);
+    load_entry(5, 0, bench.trained_entry(5, 0, codes, flights));
+    apb_write(bench.store_address(5, 0, 1), bench.written[5][0][63:32] & ~32'h03FC_0000);
+    bench.written[5][0][63:32] = bench.written[5][0][63:32] & ~32'h03FC_0000;
+    apb_write(bench.store_address(5, 0, 4), bench.written[5][0][159:128] | 32'h0000_3FC0);
+    bench.written[5][0][159:128] = bench.written[5][0][159:128] | 32'h0000_3FC0;
+    bench.plant[5].flight[0][9] = 30.0;
+    bench.trained[5][0] = 0;
+    write_ctrl(5, 1, 0, 1, 8);
+    for (int n = 0; n < 4; n++) begin
+      bench.stream(8'h20, 1, 8, '{0}, n);
+      drain(4);
+    end
+    write_ctrl(5, 1, 0, 0, 8, 3, 0);
+    write_ctrl(5, 1, 1, 0, 8, 3, 0);
+    bench.stream(8'h20, 30, 8, '{0});
+    drain();
+    write_ctrl(5, 1, 0, 0, 8, 0, 3);
+    write_ctrl(5, 1, 1, 0, 8, 0, 3);
+    bench.stream(8'h20, 30, 12, '{0});
+    drain();
+    apb_check_read(bench.subch_address(5, 4));
+
+    // disable
+    write_ctrl(0, 0, 0, 0, 8);
+    bench.stream(8'h01, 2, 8, '{0});
+    drain();
+    apb_check_read(bench.subch_address(0, 4));
+    apb_check_read(18'h00004);
+  endtask
+
+  task automatic test_overflow();
+    start_up(8'h0F);
+    for (int s = 0; s < 4; s++) begin
+      for (int t = 0; t < 8; t++) bench.fill_rank(s, t);
+      write_ctrl(s, 1, 0, 0, 18);
+    end
+    bench.rules_waived = 1;
+    bench.stream(8'h0F, 7, 8, '{1, 2, 3, 4, 5, 6, 7});
+    drain();
+    bench.rules_waived = 0;
+    read_status_all(8'h0F);
+    apb_write(bench.subch_address(0, 4), 32'h0);
+    apb_check_read(bench.subch_address(0, 4));
+    bench.stream(8'h0F, 6, 20, '{0, 1});
+    drain();
+  endtask
+
+  task automatic test_random();
+    wait_ready();
+    for (int s = 0; s < SUB; s++) begin
+      for (int t = 0; t < 8; t++) bench.fill_rank(s, t);
+      bench.plant[s].glitch_per_mille = $urandom() % 4;
+      write_ctrl(s, 1, 1, 0, 8 + $urandom() % 11, $urandom() % 4, $urandom() % 4);
+    end
+    for (int s = 0; s < SUB; s++)
+      for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = (real'($urandom() % 9) - 4.0) * 0.002;
+    for (int round = 0; round < 6; round++) begin
+      longint start = bench.now_phase(3);
+      for (int s = 0; s < SUB; s++) begin
+        longint at = start + ($urandom() % 4);
+        int rank = $urandom() % 4;
+        for (int n = 0; n < 40; n++) begin
+          int next = (($urandom() % 3) == 0) ? $urandom() % 4 : rank;
+          at += (next != rank) ? 20 + $urandom() % 6 : 8 + (($urandom() % 2) ? 0 : $urandom() % 12);
+          rank = next;
+          bench.issue(s, at, rank);
+        end
+      end
+      repeat (3) apb_check_read((($urandom() % 2) ? bench.store_address($urandom() % 8, $urandom() % 8, $urandom() % 24)
+                                                   : bench.subch_address($urandom() % 8, 4)));
+      drain();
+      if (round % 2 == 1) begin
+        int s = $urandom() % SUB;
+        write_ctrl(s, 1, 1, 0, 8 + $urandom() % 11, $urandom() % 4, $urandom() % 4);
+      end
+    end
+    read_status_all();
+  endtask
+
+  task automatic run_test();
+    case (bench.test_name)
+      "workload": test_workload();
+      "rank_switch": test_rank_switch();
+      "tracking": test_tracking();
+      "wrap": test_wrap();
+      "dfi_reset": test_dfi_reset();
+      "apb_reset": test_apb_reset();
+      "registers": test_registers();
+      "overflow": test_overflow();
+      "random": test_random();
+      default: bench.fail($sformatf("unknown test %s", bench.test_name));
+    endcase
+  endtask
+
+  initial begin
+    string name;
+    int run_seed;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    if (!$value$plusargs("seed=%d", run_seed)) run_seed = 1;
+    void'($urandom(run_seed));
+    bench = new(run_seed);
+    bench.test_name = name;
+    bench.seed = run_seed;
+    bench_ready = 1;
+    begin
+      int traced;
+      if ($value$plusargs("trace=%d", traced)) bench.sub[traced].part.trace = 1;
+    end
+    bench.rst_apb_recent = 1;
+    rst_dfi_n = 0;
+    rst_apb_n = 0;
+    repeat (8) @(posedge clk_apb);
+    @(negedge clk_dfi);
+    rst_dfi_n = 1;
+    @(negedge clk_apb);
+    rst_apb_n = 1;
+    run_test();
+    finish_run();
+  end
+
+endmodule
