@@ -12,8 +12,18 @@
     "rtl/rdp_subch.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk_dfi", "period_ns": 0.909, "target_ns": 0.909}],
-  "reset": {"port": "rst_dfi_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk_dfi",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    }
+  ],
+  "reset": {
+    "port": "rst_dfi_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "lepus_rdp_tb",
     "files": [
@@ -27,19 +37,43 @@
       "model/fakeram7_64x256.sv",
       "model/rdp_model_pkg.sv",
       "tb/rdp_plant_pkg.sv",
+      "tb/rdp_bench_pkg.sv",
       "tb/lepus_rdp_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "instance": "dut.u_subch0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=rank_switch",
+      "+test=tracking",
+      "+test=wrap",
+      "+test=dfi_reset",
+      "+test=apb_reset",
+      "+test=registers",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/rdp_model_pkg.sv",
-  "macros": ["fakeram7_64x256"],
+  "macros": [
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/rdp_subch/settings.tcl", "sdc": ["constraints/rdp_subch.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/rdp_subch/settings.tcl",
+    "sdc": [
+      "constraints/rdp_subch.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

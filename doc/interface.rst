@@ -620,7 +620,13 @@ Resets
 ------
 
 A reset of the DFI domain alone (``rst_dfi_n``) resets the read decoders, the
-register blocks, the DFI halves of the handshakes and the partitions. The
+register blocks, the DFI halves of the handshakes and the partitions. The pin
+is synchronized by two stages and passes three pipeline stages, so every unit
+of the domain enters reset five ``clk_dfi`` cycles after the first cycle in
+which the pin is low and leaves it five cycles after the first cycle in which
+it is high again (one cycle less or more where the pin changes close to a
+clock edge). The statements below on outputs count from those cycles.
+``sts_ready`` rises 69 cycles after the first cycle in which the pin is high. The
 configuration returns to its reset values, every trained code is lost and the
 rank store is filled again. While it is low and until ``sts_ready`` rises,
 ``dfi_rddata_valid`` and ``dfi_init_complete`` are low, reads are dropped and
@@ -630,7 +636,8 @@ partition and top unit through a pipeline of equal depth, so the whole DFI
 domain leaves reset in the same cycle.
 
 A reset of the APB domain alone (``rst_apb_n``) resets the APB interface and
-the APB halves of the handshakes. The DFI domain keeps its configuration and
+the APB halves of the handshakes, five ``clk_apb`` cycles after the pin in the
+same way. The DFI domain keeps its configuration and
 its traffic. An access in flight in the DFI domain is completed there and its
 answer is dropped. The first access after the reset is served normally once
 the DFI side's acknowledge has fallen.
