@@ -26,28 +26,20 @@ set_thread_count 8
 source flow/procs.tcl
 
 # libraries
-set corner_tag [dict get {slow SS fast FF typical TT} $corner]
+# A stage that repairs both corners loads them together. Views and reports load one corner each.
+set corners $corner
+if {[info exists ::env(CORNERS)]} {
+    set corners $::env(CORNERS)
+    set corner [lindex $corners 0]
+}
 set liberty {}
-foreach vt {RVT LVT SLVT} {
-    lappend liberty \
-        $platform/lib/NLDM/asap7sc7p5t_AO_${vt}_${corner_tag}_nldm_211120.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_INVBUF_${vt}_${corner_tag}_nldm_220122.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_OA_${vt}_${corner_tag}_nldm_211120.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_SIMPLE_${vt}_${corner_tag}_nldm_211120.lib.gz \
-        $platform/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
-}
-foreach master $macro_masters {
-    lappend liberty $platform/lib/NLDM/$master.lib
-}
-foreach {master folder} $block_views {
-    lappend liberty $folder/${master}_$corner.lib
+foreach name $corners {
+    dict set liberty $name [liberty_files $name]
 }
 
 if {[info exists ::env(FLOW_INPUT)] && $::env(FLOW_INPUT) ne ""} {
     read_db $::env(FLOW_INPUT)
-    foreach file $liberty {
-        read_liberty $file
-    }
+    read_corner_libraries $liberty
 } else {
     read_lef $platform/lef/asap7_tech_1x_201209.lef
     foreach vt {R L SL} {
@@ -59,9 +51,7 @@ if {[info exists ::env(FLOW_INPUT)] && $::env(FLOW_INPUT) ne ""} {
     foreach {master folder} $block_views {
         read_lef $folder/$master.lef
     }
-    foreach file $liberty {
-        read_liberty $file
-    }
+    read_corner_libraries $liberty
     read_verilog $netlist
     link_design $design
 }
@@ -73,6 +63,9 @@ set block [ord::get_db_block]
 set scan_enable_free [expr {[info exists ::env(SCAN_ENABLE_FREE)] && $::env(SCAN_ENABLE_FREE)}]
 if {[info exists ::env(WITHOUT_DRIVING_CELL)]} {
     set without_driving_cell 1
+}
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+    set clock_tree_built 1
 }
 
 # Every object query is counted while the constraints are read, so that a constraint naming

@@ -108,3 +108,115 @@ proc check_supplies {{stage placed}} {
     }
     puts "supply pins connected"
 }
+
+proc liberty_files {corner} {
+    set tag [dict get {slow SS fast FF typical TT} $corner]
+    set folder $::platform/lib/NLDM
+    set files {}
+    foreach vt {RVT LVT SLVT} {
+        lappend files \
+            $folder/asap7sc7p5t_AO_${vt}_${tag}_nldm_211120.lib.gz \
+            $folder/asap7sc7p5t_INVBUF_${vt}_${tag}_nldm_220122.lib.gz \
+            $folder/asap7sc7p5t_OA_${vt}_${tag}_nldm_211120.lib.gz \
+            $folder/asap7sc7p5t_SIMPLE_${vt}_${tag}_nldm_211120.lib.gz \
+            $folder/asap7sc7p5t_SEQ_${vt}_${tag}_nldm_220123.lib
+    }
+    foreach master $::macro_masters {
+        lappend files $folder/$master.lib
+    }
+    foreach {master folder} $::block_views {
+        lappend files $folder/${master}_$corner.lib
+    }
+    return $files
+}
+
+proc read_corner_libraries {liberty} {
+    if {[dict size $liberty] > 1} {
+        define_corners {*}[dict keys $liberty]
+        dict for {corner files} $liberty {
+            foreach file $files {
+                read_liberty -corner $corner $file
+            }
+        }
+        return
+    }
+    foreach file [lindex $liberty 1] {
+        read_liberty $file
+    }
+}
+
+# Paths, limits and a summary of each loaded corner, in the stage's reports folder. Limits are
+# read with scan_en free, as sign-off reads them.
+proc report_stage {stage} {
+    set reports [file dirname $::env(FLOW_OUTPUT)]/reports
+    file mkdir $reports
+    set summary {}
+    foreach corner $::corners {
+        set scene [expr {[llength $::corners] > 1 ? [list -scenes $corner] : {}}]
+        report_checks -path_delay max -group_path_count $::report_paths {*}$scene \
+            -fields {slew capacitance fanout} > $reports/${stage}_setup_$corner.txt
+        report_checks -path_delay min -group_path_count $::report_paths {*}$scene \
+            -fields {slew capacitance fanout} > $reports/${stage}_hold_$corner.txt
+        unset_case_analysis [get_ports $::scan_enable]
+        with_output_to_variable checks {
+            report_check_types -max_slew -max_capacitance -max_fanout -violators {*}$scene
+        }
+        set_case_analysis 0 [get_ports $::scan_enable]
+        set stream [open $reports/${stage}_limits_$corner.txt w]
+        puts $stream $checks
+        close $stream
+        set setup [worst_slack_of $reports/${stage}_setup_$corner.txt]
+        set hold [worst_slack_of $reports/${stage}_hold_$corner.txt]
+        set limits [regexp -all {\(VIOLATED\)} $checks]
+        lappend summary "$stage $corner: worst setup slack $setup, worst hold slack $hold, limit violations $limits"
+    }
+    with_output_to_variable totals {
+        report_tns
+        report_tns -min
+        report_clock_skew
+        report_clock_latency
+        report_design_area
+    }
+    lappend summary $totals
+    set stream [open $reports/${stage}_summary_[join $::corners _].txt w]
+    puts $stream [join $summary \n]
+    close $stream
+    puts [join $summary \n]
+}
+
+proc worst_slack_of {file} {
+    set stream [open $file]
+    set text [read $stream]
+    close $stream
+    if {[regexp {(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $text all slack]} {
+        return $slack
+    }
+    return none
+}
+
+# Slew and load are repaired with scan_en free, since sign-off reads them on its tree in every
+# mode, and the port got no buffer under case analysis. Setup is repaired in the functional mode,
+# with scan_en held low as the constraints hold it. Hold is repaired with scan_en free again, so
+# that shift paths are padded too.
+# The kit's delay cells are below unit drive and not approved, so hold is padded with one
+# unit-drive buffer: every other approved buffer is barred meanwhile.
+proc repair_corners {} {
+    set scan_enable [get_ports $::scan_enable]
+    unset_case_analysis $scan_enable
+    repair_design
+    set_case_analysis 0 $scan_enable
+    repair_timing -setup -setup_margin $::setup_margin
+
+    set others {}
+    foreach cell [get_lib_cells -quiet */BUF*] {
+        set name [get_name $cell]
+        if {$name ne $::hold_buffer && $name ni $::barred && $name ni $others} {
+            lappend others $name
+        }
+    }
+    set_dont_use $others
+    unset_case_analysis $scan_enable
+    repair_timing -hold -hold_margin $::hold_margin
+    set_case_analysis 0 $scan_enable
+    unset_dont_use $others
+}

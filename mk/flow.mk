@@ -23,8 +23,13 @@ FLOW_EXTRA_lepus_rdp := $(ABSTRACT_VIEWS) flow/lepus_rdp/partitions.tcl
 FLOW_EXTRA_rdp_subch_floorplan = $(FLOW_NETLIST_rdp_subch)
 FLOW_EXTRA_lepus_rdp_floorplan = $(FLOW_NETLIST_lepus_rdp)
 
+# The router's own settings, if any, stand in a hook file that every stage sources.
+FLOW_HOOKS ?= tools/flow_hooks.tcl
+export FLOW_HOOKS
+FLOW_HOOK_FILE = $(wildcard $(FLOW_HOOKS))
+
 flow_inputs = $(call flow_script,$(1),$(2)) flow/open.tcl flow/procs.tcl flow/$(1)/settings.tcl $(FLOW_CONSTRAINTS_$(1)) \
-	$(FLOW_DONT_USE) $(FLOW_EXTRA_$(1)) $(FLOW_EXTRA_$(2)) $(FLOW_EXTRA_$(1)_$(2))
+	$(FLOW_DONT_USE) $(FLOW_EXTRA_$(1)) $(FLOW_EXTRA_$(2)) $(FLOW_EXTRA_$(1)_$(2)) $(FLOW_HOOK_FILE)
 
 # $(call flow_run,LEVEL,SCRIPT,LOG,VARIABLES)
 flow_run = mkdir -p build/$(1)/logs && DESIGN=$(1) NETLIST=$(FLOW_NETLIST_$(1)) SDC=$(FLOW_SDC_$(1)) \
@@ -36,8 +41,8 @@ flow_run = mkdir -p build/$(1)/logs && DESIGN=$(1) NETLIST=$(FLOW_NETLIST_$(1)) 
 # $(1) level, $(2) stage, $(3) previous stage
 define flow_stage
 FLOW_INPUTS_$(1)_$(2) = $$(call flow_inputs,$(1),$(2)) $(if $(3),build/$(1)/$(3).odb)
-FLOW_SETTINGS_$(1)_$(2) = $(1) $(2) $$(FLOW_NETLIST_$(1)) $$(FLOW_SDC_$(1)) $$(FLOW_DONT_USE)
-FLOW_VARIABLES_$(1)_$(2) = FLOW_INPUT=$(if $(3),build/$(1)/$(3).odb) FLOW_OUTPUT=build/$(1)/$(2)
+FLOW_SETTINGS_$(1)_$(2) = $(1) $(2) $$(FLOW_NETLIST_$(1)) $$(FLOW_SDC_$(1)) $$(FLOW_DONT_USE)$$(if $$(FLOW_ENV_$(2)), $$(FLOW_ENV_$(2)))
+FLOW_VARIABLES_$(1)_$(2) = FLOW_INPUT=$(if $(3),build/$(1)/$(3).odb) FLOW_OUTPUT=build/$(1)/$(2) $$(FLOW_ENV_$(2))
 
 build/$(1)/stamps/$(2).sha: FORCE $$(FLOW_INPUTS_$(1)_$(2))
 	@$$(call stamp,$$@,$$(FLOW_INPUTS_$(1)_$(2)),$$(FLOW_SETTINGS_$(1)_$(2)),$$(FLOW_VERSION))
@@ -45,7 +50,8 @@ build/$(1)/stamps/$(2).sha: FORCE $$(FLOW_INPUTS_$(1)_$(2))
 build/$(1)/$(2).odb: build/$(1)/stamps/$(2).sha
 	@echo "$(1): $(2)"
 	@$$(call flow_run,$(1),$$(call flow_script,$(1),$(2)),$(2),$$(FLOW_VARIABLES_$(1)_$(2)))
-	@grep -h '^outline:\|^macro\|^scan \|^hold strip' build/$(1)/logs/$(2).log || true
+	@grep -h '^outline:\|^macro\|^scan \|^hold strip\|: worst setup slack\|^router violations\|^rows not filled\|^antenna violations' \
+		build/$(1)/logs/$(2).log || true
 
 .PHONY: $(1)-$(2)
 $(1)-$(2): build/$(1)/$(2).odb
@@ -65,11 +71,102 @@ $(foreach level,rdp_subch lepus_rdp,$(eval $(call flow_stage,$(level),detail_pla
 rdp_subch-place: build/rdp_subch/detail_place.odb
 lepus_rdp-place: build/lepus_rdp/detail_place.odb
 
+# clock tree and routing of the partition
+# The tree and global-route stages repair both corners in one session. Stages after the tree read
+# the constraints with the tree built, so that port budgets count from its mean arrival.
+FLOW_ENV_cts := CORNERS='slow fast'
+FLOW_ENV_global_route := CORNERS='slow fast' CLOCK_TREE_BUILT=1
+FLOW_ENV_detail_route := CLOCK_TREE_BUILT=1
+FLOW_ENV_final := CLOCK_TREE_BUILT=1
+
+$(eval $(call flow_stage,rdp_subch,cts,detail_place))
+$(eval $(call flow_stage,rdp_subch,global_route,cts))
+$(eval $(call flow_stage,rdp_subch,detail_route,global_route))
+$(eval $(call flow_stage,rdp_subch,final,detail_route))
+
+build/rdp_subch/final.def build/rdp_subch/final.v: build/rdp_subch/final.odb ;
+
+# routed timing and parasitics
+# Each corner is timed in a session of its own on extracted parasitics, as sign-off times it. The
+# same sessions write the parasitics and the constraints of the hand-off.
+SUBCH_VIEWS := build/rdp_subch/views
+SUBCH_REPORTS := build/rdp_subch/reports/final_summary_slow.txt build/rdp_subch/reports/final_summary_fast.txt
+REPORT_INPUTS = flow/report.tcl flow/open.tcl flow/procs.tcl flow/rdp_subch/settings.tcl $(FLOW_CONSTRAINTS_rdp_subch) \
+	$(FLOW_DONT_USE) build/rdp_subch/final.odb $(FLOW_HOOK_FILE)
+REPORT_VARIABLES := FLOW_INPUT=build/rdp_subch/final.odb FLOW_OUTPUT=build/rdp_subch/final VIEWS_DIR=$(SUBCH_VIEWS) \
+	CLOCK_TREE_BUILT=1
+
+build/rdp_subch/stamps/report.sha: FORCE $(REPORT_INPUTS)
+	@$(call stamp,$@,$(REPORT_INPUTS),report $(FLOW_SDC_rdp_subch) $(REPORT_VARIABLES),$(FLOW_VERSION))
+
+build/rdp_subch/reports/final_summary_slow.txt $(SUBCH_VIEWS)/rdp_subch_slow.spef $(SUBCH_VIEWS)/rdp_subch.sdc &: \
+		build/rdp_subch/stamps/report.sha
+	@echo "rdp_subch: report, slow"
+	@$(call flow_run,rdp_subch,flow/report.tcl,report_slow,$(REPORT_VARIABLES) CORNER=slow WRITE_SDC=1)
+	@grep -h ': worst setup slack' build/rdp_subch/logs/report_slow.log
+
+build/rdp_subch/reports/final_summary_fast.txt $(SUBCH_VIEWS)/rdp_subch_fast.spef &: build/rdp_subch/stamps/report.sha
+	@echo "rdp_subch: report, fast"
+	@$(call flow_run,rdp_subch,flow/report.tcl,report_fast,$(REPORT_VARIABLES) CORNER=fast)
+	@grep -h ': worst setup slack' build/rdp_subch/logs/report_fast.log
+
+.PHONY: rdp_subch-route rdp_subch-final
+rdp_subch-route: build/rdp_subch/detail_route.odb
+rdp_subch-final: build/rdp_subch/final.odb $(SUBCH_REPORTS)
+
+# hand-off views of the routed partition
+# Each Liberty view is written in a session with its corner alone, from the constraints without the
+# driving cell, which would otherwise be counted into every arc.
+VIEW_INPUTS = flow/abstract.tcl flow/open.tcl flow/procs.tcl flow/rdp_subch/settings.tcl $(FLOW_CONSTRAINTS_rdp_subch) \
+	$(FLOW_DONT_USE) build/rdp_subch/final.odb $(FLOW_HOOK_FILE)
+VIEW_VARIABLES := FLOW_INPUT=build/rdp_subch/final.odb ABSTRACT_DIR=$(SUBCH_VIEWS) CLOCK_TREE_BUILT=1 \
+	WITHOUT_DRIVING_CELL=1 SCAN_ENABLE_FREE=1
+SUBCH_VIEW_FILES := $(SUBCH_VIEWS)/rdp_subch.lef $(SUBCH_VIEWS)/rdp_subch.v \
+	$(foreach corner,slow typical fast,$(SUBCH_VIEWS)/rdp_subch_$(corner).lib) \
+	$(SUBCH_VIEWS)/rdp_subch_slow.spef $(SUBCH_VIEWS)/rdp_subch_fast.spef $(SUBCH_VIEWS)/rdp_subch.sdc
+
+build/rdp_subch/stamps/views.sha: FORCE $(VIEW_INPUTS)
+	@$(call stamp,$@,$(VIEW_INPUTS),views $(FLOW_SDC_rdp_subch) $(VIEW_VARIABLES),$(FLOW_VERSION))
+
+$(SUBCH_VIEWS)/rdp_subch.lef $(SUBCH_VIEWS)/rdp_subch.v $(SUBCH_VIEWS)/rdp_subch_slow.lib &: build/rdp_subch/stamps/views.sha
+	@echo "rdp_subch: views, slow"
+	@$(call flow_run,rdp_subch,flow/abstract.tcl,views_slow,$(VIEW_VARIABLES) CORNER=slow WRITE_LEF=1 WRITE_NETLIST=1)
+
+$(SUBCH_VIEWS)/rdp_subch_%.lib: build/rdp_subch/stamps/views.sha
+	@echo "rdp_subch: views, $*"
+	@$(call flow_run,rdp_subch,flow/abstract.tcl,views_$*,$(VIEW_VARIABLES) CORNER=$*)
+
+.PHONY: rdp_subch-views
+rdp_subch-views: $(SUBCH_VIEW_FILES)
+
+# GDS
+# The routed DEF is streamed with the platform's layer map and the cells kept as instances. The kit
+# ships no layout of the rank-store macro, which stays a black box of its LEF pins.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+SUBCH_GDS_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach tag,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(ASAP7_LEF)/fakeram7_64x256.lef
+SUBCH_GDS_CELLS := $(foreach tag,R L SL,$(ASAP7)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_INPUTS = scripts/merge_gds.py $(ASAP7)/KLayout/asap7.lyt $(SUBCH_GDS_LEFS) $(SUBCH_GDS_CELLS) build/rdp_subch/final.def
+gds_merge = $(KLAYOUT_PYTHON) scripts/merge_gds.py build/rdp_subch/final.def -o build/rdp_subch/final.gds \
+	--tech $(ASAP7)/KLayout/asap7.lyt $(foreach file,$(SUBCH_GDS_LEFS),--lef $(file)) \
+	$(foreach file,$(SUBCH_GDS_CELLS),--gds $(file)) --black-box fakeram7_64x256
+
+build/rdp_subch/stamps/gds.sha: FORCE build/rdp_subch/final.def
+	@$(call stamp,$@,$(GDS_INPUTS),$(gds_merge),$(KLAYOUT_PYTHON) -c 'import klayout.db; print(klayout.db.__version__)' 2>/dev/null || true)
+
+build/rdp_subch/final.gds: build/rdp_subch/stamps/gds.sha
+	@echo "rdp_subch: gds"
+	@$(gds_merge) >build/rdp_subch/logs/gds.log 2>&1 || { tail -n 20 build/rdp_subch/logs/gds.log; exit 1; }
+	@cat build/rdp_subch/logs/gds.log
+
+.PHONY: rdp_subch-gds
+rdp_subch-gds: build/rdp_subch/final.gds
+
 # partition abstract
 # The LEF and each corner's timing view come from the placed partition, one session a corner, from
 # the constraints without the driving cell and with scan_en timed.
 ABSTRACT_INPUTS = flow/abstract.tcl flow/open.tcl flow/procs.tcl flow/rdp_subch/settings.tcl $(FLOW_CONSTRAINTS_rdp_subch) \
-	build/rdp_subch/detail_place.odb
+	build/rdp_subch/detail_place.odb $(FLOW_HOOK_FILE)
 
 build/rdp_subch/stamps/abstract.sha: FORCE $(ABSTRACT_INPUTS)
 	@$(call stamp,$@,$(ABSTRACT_INPUTS),abstract $(FLOW_SDC_rdp_subch),$(FLOW_VERSION))
@@ -108,8 +205,15 @@ build/%/placed.png: build/%/detail_place.odb flow/picture.tcl
 		$(OPENROAD) -no_splash -exit flow/picture.tcl >build/$*/logs/picture.log 2>&1 \
 		|| { tail -n 20 build/$*/logs/picture.log; exit 1; }
 
-.PHONY: flow-pictures flow-checks flow-ci
+build/%/routed.png: build/%/final.odb flow/picture.tcl
+	@mkdir -p build/$*/logs
+	@DESIGN=$* DEF=build/$*/final.def IMAGE=$@ QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -exit flow/picture.tcl >build/$*/logs/routed_picture.log 2>&1 \
+		|| { tail -n 20 build/$*/logs/routed_picture.log; exit 1; }
+
+.PHONY: flow-pictures flow-checks flow-ci rdp_subch-pictures
 flow-pictures: build/rdp_subch/placed.png build/lepus_rdp/placed.png
+rdp_subch-pictures: build/rdp_subch/placed.png build/rdp_subch/routed.png
 flow-checks: build/rdp_subch/detail_place_check.txt build/lepus_rdp/detail_place_check.txt
 
 # CI takes the partition through global placement, which stops on an unconstrained endpoint, a

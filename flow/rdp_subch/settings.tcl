@@ -42,6 +42,28 @@ set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 32
 set band_utilization_limit 60
 
+# clock tree
+# Clock wires are estimated as M5, where the tree runs, instead of the platform's mean of all layers.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set min_clock_layer M4
+set macro_clock_pin clk
+
+# The skew and slew limits are options of the router's own tree builder, which the hook file
+# passes in clock_tree_options.
+set clock_max_skew 30
+set clock_max_slew 55
+set clock_tree_options {}
+
+# repair
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set routing_adjustment 0.25
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+
 # reports
 set report_paths 10
 set port_buffer BUFx3_ASAP7_75t_L
