@@ -1,0 +1,100 @@
+Runs
+====
+
+One row for each layout or synthesis run that reached a stage worth keeping.
+Timing is at SS with 5% OCV and 30 ps setup uncertainty, clocks ideal before
+the clock tree, extracted parasitics after routing. Hold is at FF after the
+tree and at SS before it. Overflow counts global-route edges over capacity;
+DRC counts router violations. Area is standard cells plus macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - level
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - S1
+     - before cf585bf
+     - rdp_subch
+     - synthesis, W = 12 to 24
+     - -86 (W = 16)
+     - -28,575
+     -
+     -
+     -
+     - 9,445
+     - synthesis_window.rst
+   * - P1
+     - before cf585bf
+     - rdp_subch
+     - detailed placement
+     - +33.4
+     - 0
+     - +16.1
+     -
+     -
+     - 10,050
+     -
+   * - T1
+     - before cf585bf
+     - lepus_rdp
+     - global placement (stopped)
+     -
+     -
+     -
+     -
+     -
+     -
+     - top_place_crossings.rst
+   * - T2
+     - before cf585bf
+     - lepus_rdp
+     - detailed placement
+     - -159.4 (crossings), +42.4 (clk_dfi)
+     - -497
+     - +23.0
+     -
+     -
+     -
+     - top_place_crossings.rst
+   * - S2
+     - fa4765b
+     - rdp_subch
+     - synthesis
+     - -76.3
+     - -25,804
+     -
+     -
+     -
+     - 9,450
+     -
+   * - C1
+     - 78d1425
+     - rdp_subch
+     - global placement (CI)
+     - +30.8
+     - 0
+     -
+     -
+     -
+     -
+     -
+   * - B5
+     - 1589d51
+     - rdp_subch
+     - routed, filled, GDS, views
+     - +27.5
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 10,725
+     - subch_backend.rst
