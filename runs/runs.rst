@@ -41,7 +41,7 @@ DRC counts router violations. Area is standard cells plus macros.
      - +16.1
      -
      -
-     - 10,050
+     -
      -
    * - T1
      - before cf585bf
