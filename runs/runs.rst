@@ -98,3 +98,14 @@ DRC counts router violations. Area is standard cells plus macros.
      - 0
      - 10,725
      - subch_backend.rst
+   * - F1
+     - 1589d51
+     - rdp_subch
+     - whole sign-off
+     - +33.0
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 10,667
+     - signoff_subch_1.rst
