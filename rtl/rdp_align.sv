@@ -65,6 +65,8 @@ module rdp_align #(
     .q       (start_q)
   );
 
+  logic [31:0] masked;
+
   for (genvar j = 0; j < 4; j++) begin : g_lane
     logic [HISTORY_BITS-1:0] history;
     logic [46:0]             padded;
@@ -94,12 +96,14 @@ module rdp_align #(
       aligned_q <= coarse_q[{1'b0, fine_q} +: 8];
     end
 
-    // phases without valid leave zeros
-    always_ff @(posedge clk) begin
-      for (int p = 0; p < 4; p++) begin
-        data[8 * j + 2 * p +: 2] <= aligned_q[2 * p +: 2] & {2{valid_next[p]}};
-      end
+    for (genvar p = 0; p < 4; p++) begin : g_phase
+      assign masked[8 * j + 2 * p +: 2] = aligned_q[2 * p +: 2] & {2{valid_next[p] && rst_n}};
     end
+  end
+
+  // phases without valid leave zeros, and so does the first cycle of a reset
+  always_ff @(posedge clk) begin
+    data <= masked;
   end
 
 endmodule
