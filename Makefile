@@ -40,6 +40,7 @@ include $(wildcard mk/cells.mk)
 include $(wildcard mk/sim.mk)
 include $(wildcard mk/flow.mk)
 include $(wildcard mk/ci.mk)
+include $(wildcard mk/checks.mk)
 
 # content stamps
 # A stage depends on a stamp of its inputs, not on their dates. The stamp is a digest of the input
