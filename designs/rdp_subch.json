@@ -53,7 +53,8 @@
       "+test=apb_reset",
       "+test=registers",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=overflow"
     ]
   },
   "spec": "doc/interface.rst",

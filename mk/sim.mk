@@ -5,7 +5,7 @@ SIM_TOP := lepus_rdp_tb
 SIM_DIR := build/tb
 SIM_PERIOD := +period_ns=0.909
 SIM_RUNS ?= test=workload test=rank_switch test=tracking test=wrap test=dfi_reset test=apb_reset \
-	test=registers test=random,seed=1 test=random,seed=2
+	test=registers test=random,seed=1 test=random,seed=2 test=overflow
 VERILATOR ?= verilator
 SIM_THREADS ?= 4
 
@@ -25,10 +25,10 @@ $(SIM_BINARY): $(SIM_FILES)
 		--top-module $(SIM_TOP) -Mdir $(SIM_DIR)/obj $(SIM_FILES) >$(SIM_DIR)/build.log 2>&1 \
 		|| { tail -n 30 $(SIM_DIR)/build.log; exit 1; }
 
-# $(call sim_report,COMMAND,SUFFIX) runs every entry of SIM_RUNS and prints each verdict
+# $(call sim_report,COMMAND,SUFFIX[,RUNS]) runs every entry of RUNS (default SIM_RUNS) and prints each verdict
 define sim_report
 	@status=0; \
-	for run in $(SIM_RUNS); do \
+	for run in $(or $3,$(SIM_RUNS)); do \
 		args=$$(printf '%s' "$$run" | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' '); \
 		seed=$$(printf '%s' "$$run" | tr ',' '\n' | sed -n 's/^seed=//p'); \
 		log=$(SIM_DIR)/$$(printf '%s' "$$run" | tr '=,' '_-')$2.log; \
@@ -51,3 +51,33 @@ sim: $(SIM_BINARY)
 
 sim-poppy: $(SIM_DIR)/files.f
 	$(call sim_report,$(call SIM_TOOL_RUN,$(SIM_DIR)/files.f,$(SIM_TOP),$$args $(SIM_PERIOD),$${seed:-1}),-poppy)
+
+# partition and testbench at other alignment windows
+# each window builds from its own copy of the sources with the partition's default and the bench's
+# window changed together, because the bench never overrides a parameter. not part of sign-off.
+SIM_WINDOWS ?= 12 24
+SIM_WINDOW_RUNS ?= test=workload test=wrap
+
+define sim_window_rules
+$(SIM_DIR)/window$1/obj/V$(SIM_TOP): $(SIM_FILES)
+	@rm -rf $(SIM_DIR)/window$1/src
+	@mkdir -p $(SIM_DIR)/window$1/src
+	@cp $(SIM_FILES) $(SIM_DIR)/window$1/src/
+	@sed -i 's/parameter int ALIGN_WINDOW_UI = 16$$$$/parameter int ALIGN_WINDOW_UI = $1/' $(SIM_DIR)/window$1/src/rdp_subch.sv
+	@sed -i 's/localparam int ALIGN_WINDOW_UI = 16;/localparam int ALIGN_WINDOW_UI = $1;/' $(SIM_DIR)/window$1/src/rdp_bench_pkg.sv
+	@grep -q 'parameter int ALIGN_WINDOW_UI = $1$$$$' $(SIM_DIR)/window$1/src/rdp_subch.sv
+	@grep -q 'localparam int ALIGN_WINDOW_UI = $1;' $(SIM_DIR)/window$1/src/rdp_bench_pkg.sv
+	$(VERILATOR) --binary --timing -j $(SIM_THREADS) --build-jobs $(SIM_THREADS) -Wno-fatal --timescale 1ns/1ps \
+		--top-module $(SIM_TOP) -Mdir $(SIM_DIR)/window$1/obj \
+		$(addprefix $(SIM_DIR)/window$1/src/,$(notdir $(SIM_FILES))) >$(SIM_DIR)/window$1/build.log 2>&1 \
+		|| { tail -n 30 $(SIM_DIR)/window$1/build.log; exit 1; }
+
+.PHONY: sim-window-$1
+sim-window-$1: $(SIM_DIR)/window$1/obj/V$(SIM_TOP)
+	$$(call sim_report,$(SIM_DIR)/window$1/obj/V$(SIM_TOP) $$$$args $(SIM_PERIOD),-window$1,$(SIM_WINDOW_RUNS))
+endef
+
+$(foreach window,$(SIM_WINDOWS),$(eval $(call sim_window_rules,$(window))))
+
+.PHONY: sim-window
+sim-window: $(addprefix sim-window-,$(SIM_WINDOWS))

@@ -157,13 +157,16 @@ package rdp_model_pkg;
     bit [3:0] gate_history[64];
     bit [319:0] dq_history[8];
     bit [7:0] aligned[8][LANES];
+    bit [4:0] code_used[8][LANES];
     bit last_sample[NIBBLES];
     bit [31:0] filtered_prev[NIBBLES];
     bit [3:0] window_prev[NIBBLES];
     bit [3:0] window_now[NIBBLES];
 
     bit hold[NIBBLES];
+    longint hold_open[NIBBLES];
     bit [4:0] held_align[NIBBLES][4];
+    bit [7:0] window_seen[NIBBLES];
 
     loop_update_t loop_pending[$];
     bit train_pending[NIBBLES];
@@ -190,6 +193,8 @@ package rdp_model_pkg;
     int wraps_up;
     int wraps_down;
     int refusals;
+    int deferrals;
+    int clamps;
     int swap_count;
     int prefetch_from_buffer_count;
     int writeback_count;
@@ -197,6 +202,7 @@ package rdp_model_pkg;
     int train_updates;
     int misaligned_codes;
     int train_overlaps;
+    int early_swaps;
     bit trace;
 
     function new(int window_ui);
@@ -219,6 +225,8 @@ package rdp_model_pkg;
         window_prev[k] = '0;
         window_now[k] = '0;
         hold[k] = 0;
+        hold_open[k] = -1;
+        window_seen[k] = '0;
         train_pending[k] = 0;
         for (int j = 0; j < 4; j++) held_align[k][j] = '0;
       end
@@ -254,7 +262,7 @@ package rdp_model_pkg;
     function bit gate_at(longint phase);
       if (phase < 0) return 0;
       if ((phase >> 2) + 60 < cycle || (phase >> 2) > cycle) return 0;
-      return gate_history[(phase >> 2) % 64][phase & 3];
+      return gate_history[(phase >> 2) & 63][phase & 3];
     endfunction
 
     function bit [3:0] window_of(longint c, int coarse);
@@ -322,8 +330,9 @@ package rdp_model_pkg;
       queue_overflow = 0;
     endfunction
 
-    function int align_code_for(int k, int j, bit window_active);
-      if (hold[k] && !window_active) return int'(held_align[k][j]);
+    // codes of the last swap stay in use up to word f+V-3, f being the first window cycle after it
+    function int align_code_for(int k, int j);
+      if (hold[k] && (hold_open[k] < 0 || cycle <= hold_open[k] + vwords - 3)) return int'(held_align[k][j]);
       return align_of(active[k], j);
     endfunction
 
@@ -365,14 +374,16 @@ package rdp_model_pkg;
       in_reset = 0;
 
       accept = ready && cfg.enable;
-      gate_history[cycle % 64] = accept ? cmd.gate : 4'b0000;
-      dq_history[cycle % 8] = dq;
+      gate_history[cycle & 63] = accept ? cmd.gate : 4'b0000;
+      dq_history[cycle & 7] = dq;
 
       // window of this cycle
       for (int k = 0; k < NIBBLES; k++) begin
         pre_coarse[k] = coarse_of(k);
         window_now[k] = window_of(cycle, pre_coarse[k]);
         window_active[k] = window_now[k] != 0;
+        window_seen[k] = {window_seen[k][6:0], window_active[k]};
+        if (hold[k] && hold_open[k] < 0 && window_active[k]) hold_open[k] = cycle;
       end
 
       // edge detection
@@ -450,12 +461,13 @@ package rdp_model_pkg;
       // alignment of word of this cycle
       for (int i = 0; i < LANES; i++) begin
         int k = i / 4;
-        int d = align_code_for(k, i % 4, window_active[k]);
+        int d = align_code_for(k, i % 4);
         bit [31:0] stream;
         for (int back = 0; back < 4; back++)
-          stream[8*(3-back) +: 8] = (cycle >= back) ? dq_history[(cycle - back) % 8][8*i +: 8] : 8'h00;
+          stream[8*(3-back) +: 8] = (cycle >= back) ? dq_history[(cycle - back) & 7][8*i +: 8] : 8'h00;
         if (d >= window_ui) misaligned_codes++;
-        aligned[cycle % 8][i] = 8'(stream >> (24 - d));
+        aligned[cycle & 7][i] = 8'(stream >> (24 - d));
+        code_used[cycle & 7][i] = 5'(d);
       end
 
       // state before the edge
@@ -475,10 +487,15 @@ package rdp_model_pkg;
       writeback_now = writeback_pending && writeback_cycle == cycle;
 
       // swaps at this edge
+      // a swap that falls due before its prefetch has landed is counted, and waits for it
       swap_now = '0;
-      if (head_present && head_loaded) begin
-        for (int k = 0; k < NIBBLES; k++)
-          if (!swapped[k] && cycle >= head_start && !window_active[k]) swap_now[k] = 1;
+      if (head_present) begin
+        for (int k = 0; k < NIBBLES; k++) begin
+          if (!swapped[k] && cycle >= head_start && !window_active[k]) begin
+            if (head_loaded) swap_now[k] = 1;
+            else early_swaps++;
+          end
+        end
       end
 
       // prefetch load at this edge
@@ -534,8 +551,9 @@ package rdp_model_pkg;
         int integ;
         int delta;
         int code;
-        bit all_below;
-        bit all_above;
+        int due;
+        bit limits_ok;
+        bit gap;
         found = 0;
         if (pre_active_tag[k] == u.tag) begin
           source = pre_active[k];
@@ -554,29 +572,34 @@ package rdp_model_pkg;
         integ = saturate(integ_of(source) + (u.error <<< cfg.ki), -512, 511);
         delta = (u.error <<< cfg.kp) + floor_div8(integ);
         code = delay_of(source) - delta;
-        all_below = 1;
-        all_above = 1;
+        due = (code >= 512) ? 1 : (code < 256) ? -1 : 0;
+        limits_ok = 1;
         for (int j = 0; j < 4; j++) begin
-          if (align_of(source, j) >= window_ui - 1) all_below = 0;
-          if (align_of(source, j) <= 0) all_above = 0;
+          int stepped = align_of(source, j) + due;
+          if (stepped < 0 || stepped > window_ui - 1) limits_ok = 0;
         end
+        // window of cycles c+1 to c+3, the landing cycle being c+3
+        gap = window_seen[k][2:0] == 3'b000;
         value = source;
-        if (code >= 512 && all_below) begin
-          value = with_delay(value, code - 256);
-          for (int j = 0; j < 4; j++) value = with_align(value, j, align_of(source, j) + 1);
-          wraps_up++;
-        end else if (code < 256 && all_above) begin
-          value = with_delay(value, code + 256);
-          for (int j = 0; j < 4; j++) value = with_align(value, j, align_of(source, j) - 1);
-          wraps_down++;
+        if (due != 0 && gap && limits_ok) begin
+          value = with_delay(value, code - 256 * due);
+          for (int j = 0; j < 4; j++) value = with_align(value, j, align_of(source, j) + due);
+          if (due > 0) wraps_up++;
+          else wraps_down++;
         end else begin
-          code = saturate(code, 0, 1023);
-          value = with_delay(value, code);
-          if (code < 256 || code > 511) begin
+          if (due != 0 && !limits_ok) begin
             retrain[k] = 1;
             event_retrain[k] = 1;
             refusals++;
+          end else if (due != 0) begin
+            deferrals++;
           end
+          if (code < 0 || code > 1023) begin
+            retrain[k] = 1;
+            event_retrain[k] = 1;
+            clamps++;
+          end
+          value = with_delay(value, saturate(code, 0, 1023));
         end
         value = with_integ(value, integ);
         if (trace)
@@ -622,8 +645,11 @@ package rdp_model_pkg;
 
       // held alignment codes
       for (int k = 0; k < NIBBLES; k++) begin
-        if (window_active[k]) hold[k] = 0;
-        if (swap_now[k]) hold[k] = 1;
+        if (hold[k] && hold_open[k] >= 0 && cycle >= hold_open[k] + vwords - 3) hold[k] = 0;
+        if (swap_now[k]) begin
+          hold[k] = 1;
+          hold_open[k] = -1;
+        end
       end
 
       // change queue
@@ -672,15 +698,15 @@ package rdp_model_pkg;
       end
 
       // outputs of the next cycle
-      out_valid = (cycle >= 6 + vwords) ? gate_history[(cycle - 6 - vwords) % 64] : 4'b0000;
+      out_valid = (cycle >= 6 + vwords) ? gate_history[(cycle - 6 - vwords) & 63] : 4'b0000;
       for (int i = 0; i < LANES; i++) begin
-        bit [7:0] word = (cycle >= 3) ? aligned[(cycle - 3) % 8][i] : 8'h00;
+        bit [7:0] word = (cycle >= 3) ? aligned[(cycle - 3) & 7][i] : 8'h00;
         for (int p = 0; p < 4; p++)
           out_rddata[8*i + 2*p +: 2] = out_valid[p] ? word[2*p +: 2] : 2'b00;
       end
       for (int k = 0; k < NIBBLES; k++) begin
         bit [3:0] ahead;
-        for (int p = 0; p < 4; p++) ahead[p] = gate_at(4 * (cycle + 2) + p - 12 - pre_coarse[k]);
+        for (int p = 0; p < 4; p++) ahead[p] = gate_at(4 * (cycle + 2) + p - 12 - coarse_of(k));
         out_gate_en[k] = ahead != 0;
       end
 
@@ -737,6 +763,7 @@ package rdp_model_pkg;
     longint cycle;
 
     bit [31:0] ctrl;
+    cfg_t applied;
     bit [31:0] events;
     bit dropped_read;
     bit bad_cs;
@@ -766,11 +793,16 @@ package rdp_model_pkg;
       this.vwords = (window_ui - 1 + 7) / 8;
       part = new(window_ui);
       cycle = 0;
+      in_burst = 0;
+      burst_phases = 0;
       reset_domain();
     endfunction
 
     function void reset_domain();
       ctrl = CTRL_RESET;
+      applied = cfg_t'(0);
+      applied.kp = ctrl[4:3];
+      applied.ki = ctrl[6:5];
       dropped_read = 0;
       bad_cs = 0;
       init_complete = 0;
@@ -782,21 +814,26 @@ package rdp_model_pkg;
         sched_rank[i] = '0;
         sched_lead[i] = '0;
       end
-      in_burst = 0;
-      burst_phases = 0;
     endfunction
 
     function int ctrl_latency();
       return int'(ctrl[20:16]);
     endfunction
 
+    // enable and gains reach the partition only while it is disabled or neither tracking nor training
+    function bit quiet();
+      return !applied.enable || (!applied.track_en && !applied.train_en);
+    endfunction
+
     function cfg_t cfg();
-      cfg_t c;
-      c.enable = ctrl[0];
+      cfg_t c = applied;
+      if (quiet()) begin
+        c.enable = ctrl[0];
+        c.kp = ctrl[4:3];
+        c.ki = ctrl[6:5];
+      end
       c.track_en = ctrl[1];
       c.train_en = ctrl[2];
-      c.kp = ctrl[4:3];
-      c.ki = ctrl[6:5];
       return c;
     endfunction
 
@@ -813,6 +850,7 @@ package rdp_model_pkg;
 
     function void adopt_enable(bit value);
       ctrl[0] = value;
+      applied.enable = value;
       init_complete = part.ready && value;
     endfunction
 
@@ -823,11 +861,22 @@ package rdp_model_pkg;
     endfunction
 
     // one DFI cycle, with the inputs of that cycle
+    // bursts are framed by the DFI stream alone, so the framing goes on through a reset and the
+    // rest of a burst cut by it is never taken for a first phase
     function void step(bit rst_n, bit [3:0] en, bit [31:0] cs, bit [319:0] dq, bit [319:0] dqs);
       cmd_t cmd;
       events = '0;
       if (!rst_n) begin
         reset_domain();
+        for (int p = 0; p < 4; p++) begin
+          if (!en[p]) in_burst = 0;
+          else if (!in_burst || burst_phases == 8) begin
+            in_burst = 1;
+            burst_phases = 1;
+          end else begin
+            burst_phases++;
+          end
+        end
         part.step(0, dq, dqs, '0, '0);
         cycle++;
         return;
@@ -855,10 +904,10 @@ package rdp_model_pkg;
             longint pulse = cycle + 2;
             longint first = 4 * (cycle + rl_active) + p;
             bit [5:0] tag = {ctrl[10:8], 3'(onehot_index(select))};
-            sched_pulse[pulse % 64] = 1;
-            sched_rank[pulse % 64] = tag;
-            sched_lead[pulse % 64] = 5'(rl_active - 2);
-            for (int a = 0; a < 8; a++) sched_gate[((first + a) >> 2) % 64][(first + a) & 3] = 1;
+            sched_pulse[pulse & 63] = 1;
+            sched_rank[pulse & 63] = tag;
+            sched_lead[pulse & 63] = 5'(rl_active - 2);
+            for (int a = 0; a < 8; a++) sched_gate[((first + a) >> 2) & 63][(first + a) & 3] = 1;
             if (cycle + rl_active + 2 > line_busy_until) line_busy_until = cycle + rl_active + 2;
             burst_gate_cycle.push_back(cycle + rl_active);
             burst_phase.push_back(p);
@@ -872,17 +921,18 @@ package rdp_model_pkg;
         end
       end
 
-      cmd.rank_valid = sched_pulse[cycle % 64];
-      cmd.rank = sched_rank[cycle % 64];
-      cmd.lead = sched_lead[cycle % 64];
-      cmd.gate = sched_gate[cycle % 64];
-      sched_pulse[cycle % 64] = 0;
-      sched_gate[cycle % 64] = '0;
-      part.step(1, dq, dqs, cmd, cfg());
+      cmd.rank_valid = sched_pulse[cycle & 63];
+      cmd.rank = sched_rank[cycle & 63];
+      cmd.lead = sched_lead[cycle & 63];
+      cmd.gate = sched_gate[cycle & 63];
+      sched_pulse[cycle & 63] = 0;
+      sched_gate[cycle & 63] = '0;
+      applied = cfg();
+      part.step(1, dq, dqs, cmd, applied);
       events[1] |= part.event_overflow;
       events[13:4] |= part.event_retrain;
       events[25:16] |= part.event_miss;
-      init_complete = part.ready && ctrl[0];
+      init_complete = part.ready && applied.enable;
       cycle++;
     endfunction
 

@@ -74,10 +74,14 @@ module lepus_rdp_tb;
 
   rdp_bench bench;
   bit bench_ready = 0;
+  int dfi_reset_cycles = 64;
 
   // one DFI cycle, between rising edges
+  // the reset pin is driven here, ahead of the bench, so that its cycle is exact.
   always @(negedge clk_dfi) begin
     if (bench_ready) begin
+      rst_dfi_n = dfi_reset_cycles == 0;
+      if (dfi_reset_cycles > 0) dfi_reset_cycles--;
       bench.pin_rst_dfi_n = rst_dfi_n;
       bench.dut_rddata = dfi_rddata;
       bench.dut_valid = dfi_rddata_valid;
@@ -112,12 +116,11 @@ module lepus_rdp_tb;
     forever #5 clk_apb = !clk_apb;
   end
 
-  // reset pin of the DFI domain, changed between DFI edges
+  // reset pin of the DFI domain, low for a number of whole cycles
   task automatic dfi_reset_pulse(int cycles);
+    dfi_reset_cycles = cycles;
+    wait (dfi_reset_cycles == 0);
     @(negedge clk_dfi);
-    rst_dfi_n = 0;
-    repeat (cycles) @(negedge clk_dfi);
-    rst_dfi_n = 1;
   endtask
 
   // one APB master process; callers hand it a request
@@ -279,16 +282,20 @@ module lepus_rdp_tb;
     for (int s = 0; s < SUB; s++)
       for (int k = 0; k < NIBBLES; k++)
         if (bench.swap_waiting[s][k]) bench.fail($sformatf("subchannel %0d nibble %0d never showed the new rank's codes", s, k));
-    $display("bench.checks %0d, APB accesses %0d (%0d ended with an error), integrity bursts %0d lanes %0d",
-             bench.checks, bench.apb_accesses, bench.apb_errors_seen, bench.integrity_bursts, bench.integrity_lanes);
+    $display("output checks %0d, APB accesses %0d (%0d ended with an error)", bench.checks, bench.apb_accesses,
+             bench.apb_errors_seen);
+    $display("bursts %0d, lanes checked end to end %0d, disturbed %0d, not locked %0d, at the top code %0d",
+             bench.integrity_bursts, bench.integrity_lanes, bench.disturbed_lanes, bench.unlocked_lanes,
+             bench.top_code_lanes);
     if (bench.latency_max >= 0) $display("FIGURE read_latency_cycles %0d", bench.latency_max);
     if (bench.swap_measured > 0) begin
       $display("rank swaps measured %0d, worst at %s", bench.swap_measured, bench.swap_worst_where);
       $display("FIGURE rank_swap_cycles %0d", bench.swap_worst);
     end
-    if (bench.reset_latency_seen >= 0) $display("reset reached the outputs %0d cycles after rst_dfi_n fell",
-                                          bench.reset_latency_seen);
+    if (bench.reset_entries > 0) $display("DFI resets %0d", bench.reset_entries);
     if (bench.waived_violations > 0) $display("traffic rules deliberately broken %0d times", bench.waived_violations);
+    if (bench.expect_lock && bench.unlocked_lanes > 0)
+      bench.fail($sformatf("%0d lanes of tracked bursts lost the strobe's lock", bench.unlocked_lanes));
     if (bench.failures > 0) begin
       $display("%0d mismatches", bench.failures);
       $display("BENCH FAIL");
@@ -313,20 +320,25 @@ module lepus_rdp_tb;
     for (int i = 0; i < LANES; i++) codes[i] = (i * 7) % ALIGN_WINDOW_UI;
     codes[3] = ALIGN_WINDOW_UI - 1;
     for (int k = 0; k < NIBBLES; k++) flights[k] = 1.25 + 2.5 * k;
+    bench.expect_lock = 1;
     load_entry(0, 0, bench.trained_entry(0, 0, codes, flights));
     for (int s = 1; s < SUB; s++) bench.fill_rank(s, 0);
     for (int s = 0; s < SUB; s++) begin
       bench.plant[s].glitch_per_mille = 2;
-      write_ctrl(s, 1, 1, 0, (s == SUB - 1) ? 18 : 8 + (s % 4));
+      write_ctrl(s, 1, 1, 0, (s == SUB - 1) ? 18 : 8 + (s % 4), 0, 0);
     end
-    for (int s = 0; s < SUB; s++)
-      for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = (($urandom() % 5) - 2) * 0.0015;
+    for (int s = 0; s < SUB; s++) begin
+      for (int k = 0; k < NIBBLES; k++) begin
+        int steps = $urandom_range(4);
+        bench.plant[s].drift_rate[k] = (steps - 2) * 0.0015;
+      end
+    end
     bench.stream(8'hFF, 700, 8, '{0});
     drain();
-    read_status_all(8'h81);
     if (bench.best_window_cycles > 0)
       $display("FIGURE read_gbps %0.1f", real'(bench.best_window_bits) / (real'(bench.best_window_cycles) * period_ns));
     if (bench.best_window_cycles < 1000) bench.fail($sformatf("sustained window only %0d cycles", bench.best_window_cycles));
+    if (bench.top_code_lanes == 0) bench.fail("no lane at the top alignment code was checked end to end");
   endtask
 
   task automatic test_rank_switch();
@@ -334,6 +346,7 @@ module lepus_rdp_tb;
     real flights[NIBBLES];
     wait_ready();
     bench.all_codes(codes, 0);
+    bench.expect_lock = 1;
     for (int k = 0; k < NIBBLES; k++) flights[k] = 1.25 + 8.0 * (k % 4);
     load_entry(0, 0, bench.trained_entry(0, 0, codes, flights));
     bench.all_codes(codes, 9);
@@ -368,13 +381,12 @@ module lepus_rdp_tb;
       drain();
     end
 
-    // four ranks at the longest lead, then a gapless bench.stream at it
+    // four ranks at the longest lead, then a gapless stream at it
     for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 0, 0, 18);
     bench.stream(8'hFF, 12, 20, '{0, 1, 2, 3});
     drain();
     bench.stream(8'hFF, 40, 8, '{1});
     drain();
-    read_status_all(8'h03);
   endtask
 
   task automatic test_tracking();
@@ -399,7 +411,7 @@ module lepus_rdp_tb;
     drain();
     for (int s = 0; s < SUB; s++) for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = 0.0;
 
-    // integrators and delay codes of the ranks as bench.written back
+    // integrators and delay codes of the ranks as written back
     for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 0, 0, 8 + s);
     for (int t = 0; t < 3; t++)
       for (int k = 0; k < NIBBLES; k += 3) begin
@@ -421,7 +433,6 @@ module lepus_rdp_tb;
     drain();
     apb_check_read(bench.store_address(0, 0, 0));
     apb_check_read(bench.store_address(0, 1, 2));
-    read_status_all(8'h03);
   endtask
 
   task automatic test_wrap();
@@ -444,7 +455,7 @@ module lepus_rdp_tb;
     bench.fill_rank(0, 1);
     for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 1, 0, 8);
 
-    // forced wrap between same-rank bursts one bench.cycle apart
+    // wraps fall due between same-rank bursts one cycle apart and wait for the next gap
     for (int k = 0; k < NIBBLES; k++) bench.plant[0].drift_rate[k] = -0.004;
     bench.stream(8'hFF, 40, 12, '{0});
     drain(0);
@@ -458,11 +469,10 @@ module lepus_rdp_tb;
     drain(0);
     for (int s = 0; s < SUB; s++) for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = 0.0;
 
-    // alignment codes as bench.written back
+    // alignment codes as written back
     bench.stream(8'hFF, 2, 20, '{1});
     drain();
     for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 0, 0, 8);
-    read_status_all(8'h07);
     for (int w = 0; w < 8; w++) begin
       bit [31:0] data;
       apb_read(bench.store_address(0, 0, w), data);
@@ -470,11 +480,13 @@ module lepus_rdp_tb;
     for (int k = 0; k < NIBBLES; k++)
       for (int j = 0; j < 4; j++)
         if (align_of(bench.sub[0].part.macro_nibble(0, k), j) >= ALIGN_WINDOW_UI)
-          bench.fail($sformatf("alignment code of nibble %0d bench.lane %0d left the window", k, j));
-    bench.note($sformatf("wraps up %0d down %0d refused %0d", bench.sub[0].part.wraps_up, bench.sub[0].part.wraps_down,
-                   bench.sub[0].part.refusals));
-    if (bench.sub[0].part.wraps_up == 0 || bench.sub[0].part.wraps_down == 0 || bench.sub[0].part.refusals == 0)
-      bench.fail("the ramp did not reach wraps both ways and a refusal");
+          bench.fail($sformatf("alignment code of nibble %0d lane %0d left the window", k, j));
+    bench.note($sformatf("wraps up %0d down %0d, refused %0d, deferred %0d, clamped %0d", bench.sub[0].part.wraps_up,
+                         bench.sub[0].part.wraps_down, bench.sub[0].part.refusals, bench.sub[0].part.deferrals,
+                         bench.sub[0].part.clamps));
+    if (bench.sub[0].part.wraps_up == 0 || bench.sub[0].part.wraps_down == 0 || bench.sub[0].part.refusals == 0
+        || bench.sub[0].part.deferrals == 0)
+      bench.fail("the ramp did not reach wraps both ways, a refusal and a wrap deferred to a gap");
   endtask
 
   // a DFI reset that lands while a register access is outstanding
@@ -495,7 +507,7 @@ module lepus_rdp_tb;
       end
     join
 
-    // reads in the first bench.cycle after release and through the fill
+    // reads in the first cycle after release and through the fill
     wait (rst_dfi_n);
     for (int s = 0; s < SUB; s++) bench.issue(s, 4 * (bench.cycle + 1), 0);
     wait_cycles(55);
@@ -528,14 +540,14 @@ module lepus_rdp_tb;
       reset_during_access(pulses[n % 3], kind, 4 + 9 * n, 8'h03);
     end
 
-    // accesses at the first APB bench.cycle after release and near the end of the fill
+    // accesses at the first APB cycle after release and near the end of the fill
     bench.stream(8'h03, 40, 8, '{0});
     wait_cycles(30);
     dfi_reset_pulse(6);
     apb_write(bench.store_address(0, 40, 3), 32'hDEAD_0040);
     apb_write(bench.store_address(0, 63, 3), 32'hDEAD_0063);
     for (int s = 0; s < SUB; s++) bench.issue(s, bench.now_phase(1), 0);
-    while (bench.cycle < bench.reset_rise_cycle + bench.reset_latency + 60) @(negedge clk_dfi);
+    while (bench.cycle < bench.reset_rise_cycle + RESET_STAGES + 60) @(negedge clk_dfi);
     for (int s = 0; s < SUB; s++) bench.issue(s, bench.now_phase(1), 0);
     apb_write(bench.store_address(0, 40, 4), 32'hDEAD_1040);
     apb_write(bench.store_address(0, 63, 4), 32'hDEAD_1063);
@@ -545,14 +557,14 @@ module lepus_rdp_tb;
       apb_check_read(bench.store_address(0, 63, w));
     end
 
-    // a read in the first bench.cycle in which the subchannel reports itself ready
+    // a read in the first cycle in which the subchannel reports itself ready
     fork
       write_ctrl(0, 1, 0, 0, 8);
       begin
         while (!dfi_init_complete[0]) @(negedge clk_dfi);
         bench.issue(0, 4 * bench.cycle, 0);
         bench.issue(0, 4 * bench.cycle + 8, 0);
-        bench.note("read issued in the first bench.cycle of dfi_init_complete");
+        bench.note("read issued in the first cycle of dfi_init_complete");
       end
     join
     bench.fill_rank(0, 0);
@@ -569,12 +581,41 @@ module lepus_rdp_tb;
     rst_apb_n = 1;
   endtask
 
+  // back-to-back reads of ID across a reset pulse, with the pins driven here so that every cycle is
+  // known. the interface is in reset from five cycles after the pin falls until five cycles after it
+  // rises, and outside it answers a pending transfer in the next cycle.
+  task automatic apb_reset_timing(int low_from);
+    bit pin[24];
+    bit seen[24];
+    for (int n = 0; n < 24; n++) pin[n] = !(n >= low_from && n < low_from + 6);
+    @(negedge clk_apb);
+    for (int n = 0; n < 24; n++) begin
+      bit was_in_reset = n >= 6 && !pin[n - 6];
+      bit expected = n > 0 && !was_in_reset && !seen[n - 1];
+      rst_apb_n = pin[n];
+      apb_psel = 1;
+      apb_penable = n > 0 && !seen[n - 1];
+      apb_pwrite = 0;
+      apb_paddr = '0;
+      @(posedge clk_apb);
+      seen[n] = apb_pready;
+      if (seen[n] !== expected)
+        bench.fail($sformatf("apb_pready %b in APB cycle %0d of a reset pulse over cycles %0d to %0d, expected %b", seen[n],
+                             n, low_from, low_from + 5, expected));
+      if (seen[n] === 1'b1 && apb_prdata !== ID_VALUE) bench.fail($sformatf("ID read %08h", apb_prdata));
+      @(negedge clk_apb);
+    end
+    apb_psel = 0;
+    apb_penable = 0;
+  endtask
+
   task automatic test_apb_reset();
     bit [31:0] data;
     bit error;
     bit aborted;
     start_up(8'h00);
-    for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 1, 0, 13);
+    bench.expect_lock = 1;
+    for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 1, 0, 13, 0, 0);
     for (int s = 0; s < SUB; s++)
       for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = 0.002 * ((k % 3) - 1);
     bench.stream(8'hFF, 400, 8, '{0});
@@ -611,9 +652,10 @@ module lepus_rdp_tb;
     bench.expect_success_next = 1;
     apb_check_read(bench.store_address(4, 9, 2));
     bench.rst_apb_recent = 0;
+    apb_reset_timing(6);
+    apb_reset_timing(7);
     drain();
     apb_check_read(18'h00004);
-    read_status_all(8'h19);
   endtask
 
   task automatic test_registers();
@@ -683,7 +725,7 @@ module lepus_rdp_tb;
     apb_check_read(bench.subch_address(0, 4));
     apb_check_read(bench.subch_address(1, 4));
 
-    // read latency changed while the bench.stream runs
+    // read latency changed while the stream runs
     write_ctrl(3, 1, 0, 0, 9);
     bench.fill_rank(3, 0);
     bench.stream(8'h08, 60, 8, '{0});
@@ -702,8 +744,13 @@ module lepus_rdp_tb;
 
     // preamble training, with misses and saturation
     for (int k = 0; k < NIBBLES; k++) flights[k] = 1.25 + 0.75 * k;
+    flights[2] = 26.0;
     bench.all_codes(codes, 2);
     load_entry(5, 0, bench.trained_entry(5, 0, codes, flights));
+
+    // nibble 2 starts three phases late at gate 250 and finds its preamble two samples later still
+    bench.written[5][0][217:210] = 8'd250;
+    apb_write(bench.store_address(5, 0, 6), bench.written[5][0][223:192]);
     apb_write(bench.store_address(5, 0, 1), bench.written[5][0][63:32] & ~32'h03FC_0000);
     bench.written[5][0][63:32] = bench.written[5][0][63:32] & ~32'h03FC_0000;
     apb_write(bench.store_address(5, 0, 4), bench.written[5][0][159:128] | 32'h0000_3FC0);
@@ -715,6 +762,7 @@ module lepus_rdp_tb;
       bench.stream(8'h20, 1, 8, '{0}, n);
       drain(4);
     end
+    if (gate_of(bench.sub[5].part.active[2]) != 255) bench.fail("training left the gate of nibble 2 below 255");
     write_ctrl(5, 1, 0, 0, 8, 3, 0);
     write_ctrl(5, 1, 1, 0, 8, 3, 0);
     bench.stream(8'h20, 30, 8, '{0});
@@ -725,6 +773,11 @@ module lepus_rdp_tb;
     drain();
     apb_check_read(bench.subch_address(5, 4));
 
+    // enable and gains written while tracking is on reach the partition only from a disabled state
+    for (int s = 0; s < SUB; s++) write_ctrl(s, 0, 1, 0, 8);
+    for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 1, 0, 8, 2, 2);
+    for (int s = 0; s < SUB; s++) write_ctrl(s, 0, 1, 0, 8, 0, 0);
+
     // disable
     write_ctrl(0, 0, 0, 0, 8);
     bench.stream(8'h01, 2, 8, '{0});
@@ -733,21 +786,33 @@ module lepus_rdp_tb;
     apb_check_read(18'h00004);
   endtask
 
+  // rank changes three cycles apart at the longest lead, so the fifth and sixth find the queue full
   task automatic test_overflow();
     start_up(8'h0F);
+    bench.overflow_allowed = 1;
     for (int s = 0; s < 4; s++) begin
       for (int t = 0; t < 8; t++) bench.fill_rank(s, t);
       write_ctrl(s, 1, 0, 0, 18);
     end
     bench.rules_waived = 1;
-    bench.stream(8'h0F, 7, 8, '{1, 2, 3, 4, 5, 6, 7});
+    bench.stream(8'h0F, 7, 12, '{1, 2, 3, 4, 5, 6, 7});
     drain();
     bench.rules_waived = 0;
     read_status_all(8'h0F);
+    for (int s = 0; s < 4; s++)
+      if (!bench.status_read[s] || !bench.status_seen[s][1])
+        bench.fail($sformatf("subchannel %0d STATUS.queue_overflow not set after the queue overflowed", s));
+
+    // a write to STATUS clears the sticky bit
     apb_write(bench.subch_address(0, 4), 32'h0);
+    bench.status_read[0] = 0;
     apb_check_read(bench.subch_address(0, 4));
+    if (!bench.status_read[0] || bench.status_seen[0][1]) bench.fail("STATUS.queue_overflow still set after a STATUS write");
     bench.stream(8'h0F, 6, 20, '{0, 1});
     drain();
+    read_status_all(8'h03);
+    if (!bench.status_read[1] || !bench.status_seen[1][1]) bench.fail("STATUS.queue_overflow of subchannel 1 lost without a write");
+    if (bench.status_seen[0][1]) bench.fail("STATUS.queue_overflow set again by traffic that keeps the rules");
   endtask
 
   task automatic test_random();
@@ -779,7 +844,39 @@ module lepus_rdp_tb;
         write_ctrl(s, 1, 1, 0, 8 + $urandom() % 11, $urandom() % 4, $urandom() % 4);
       end
     end
+
+    // preamble training in every subchannel and nibble, one burst at a time, on ranks that the
+    // traffic above left at the reset fill, from random strobe positions without drift, so that the
+    // gates move through the coarse positions and one nibble of each subchannel misses
+    for (int s = 0; s < SUB; s++) begin
+      for (int k = 0; k < NIBBLES; k++) begin
+        bench.plant[s].flight[4][k] = real'($urandom_range(50)) / 8.0;
+        bench.plant[s].drift_rate[k] = 0.0;
+        bench.plant[s].drift[k] = 0.0;
+      end
+      bench.plant[s].flight[4][$urandom_range(NIBBLES - 1)] = 12.0;
+      bench.trained[s][4] = 0;
+      write_ctrl(s, 1, 0, 1, 8);
+    end
+    for (int n = 0; n < 6; n++) begin
+      bench.stream(8'hFF, 1, 8, '{4}, n % 4);
+      drain(4);
+    end
+
+    // training writes that land in the write-back buffer, at the tightest rank switch
+    bench.stream(8'hFF, 6, 20, '{5, 4});
+    drain();
     read_status_all();
+
+    // a burst whose preamble every nibble misses
+    for (int s = 0; s < SUB; s++) for (int k = 0; k < NIBBLES; k++) bench.plant[s].flight[4][k] = 12.0;
+    bench.stream(8'hFF, 1, 8, '{4});
+    drain();
+    for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 0, 0, 8);
+    for (int s = 0; s < SUB; s++)
+      if (bench.sub[s].part.train_updates < 10 || bench.sub[s].part.preamble_miss != '1)
+        bench.fail($sformatf("subchannel %0d trained %0d gates and missed preambles %b", s, bench.sub[s].part.train_updates,
+                             bench.sub[s].part.preamble_miss));
   endtask
 
   task automatic run_test();
@@ -805,6 +902,7 @@ module lepus_rdp_tb;
     void'($urandom(run_seed));
     bench = new(run_seed);
     bench.test_name = name;
+    void'($value$plusargs("report=%d", bench.report_limit));
     bench.seed = run_seed;
     bench_ready = 1;
     begin
@@ -812,14 +910,14 @@ module lepus_rdp_tb;
       if ($value$plusargs("trace=%d", traced)) bench.sub[traced].part.trace = 1;
     end
     bench.rst_apb_recent = 1;
-    rst_dfi_n = 0;
     rst_apb_n = 0;
-    repeat (8) @(posedge clk_apb);
-    @(negedge clk_dfi);
-    rst_dfi_n = 1;
+    wait (dfi_reset_cycles == 0);
     @(negedge clk_apb);
     rst_apb_n = 1;
     run_test();
+
+    // the sticky overflow bit of every subchannel, which the traffic rules keep clear
+    if (name != "overflow") read_status_all();
     finish_run();
   end
 

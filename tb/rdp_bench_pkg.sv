@@ -7,7 +7,7 @@ package rdp_bench_pkg;
   localparam int VWORDS = (ALIGN_WINDOW_UI - 1 + 7) / 8;
   localparam int SUB = SUBCHANNELS;
   localparam int SYNC_CYCLES = 50;
-  localparam int RESET_LATENCY_MAX = 4;
+  localparam int RESET_STAGES = 5;
   localparam int HISTORY = 16384;
 
   class rdp_bench;
@@ -37,6 +37,7 @@ package rdp_bench_pkg;
   longint cycle = 0;
   int failures = 0;
   int reported = 0;
+  int report_limit = 25;
   int checks = 0;
   bit finished = 0;
   longint watchdog_cycles = 30000;
@@ -56,24 +57,22 @@ package rdp_bench_pkg;
   bit [2:0] bench_fsp[SUB];
   bit junk_cs = 0;
   bit rules_waived = 0;
+  bit overflow_allowed = 0;
+  bit expect_lock = 0;
+  bit [31:0] status_seen[SUB];
+  bit status_read[SUB];
   int rule_violations = 0;
   int waived_violations = 0;
   longint last_gate_phase[SUB];
   int last_gate_tag[SUB];
 
   // reset tracking
-  typedef enum {RUNNING, ASSERTING, IN_RESET, RELEASING} reset_state_t;
-  reset_state_t reset_state = IN_RESET;
+  bit pin_history[16];
   longint reset_fall_cycle = 0;
   longint reset_rise_cycle = 0;
-  int reset_latency = 2;
-  int reset_latency_seen = -1;
+  int reset_entries = 0;
   bit model_rst_n = 0;
   bit ready_hist[SUB][HISTORY];
-  bit ready_fuzzy[SUB][HISTORY];
-  longint fuzzy_until[SUB];
-  longint fuzzy_from[SUB];
-  longint reset_hist_fall[HISTORY];
 
   // outstanding register access seen by the DFI-side checks
   bit watch_active = 0;
@@ -101,14 +100,14 @@ package rdp_bench_pkg;
   longint best_window_bits = 0;
   longint window_bits = 0;
   int latency_max = -1;
-  int latency_at_top_code = -1;
-  int latency_top_code_min = 1000;
+  int top_code_lanes = 0;
   int integrity_bursts = 0;
   int integrity_lanes = 0;
+  int disturbed_lanes = 0;
+  int unlocked_lanes = 0;
   int swap_worst = -1;
   string swap_worst_where = "";
   int swap_measured = 0;
-  int dfi_latency_checked = 0;
   bit measure_swaps = 0;
 
   // swap measurement per subchannel and nibble
@@ -121,7 +120,7 @@ package rdp_bench_pkg;
 
   function void fail(string what);
     failures++;
-    if (reported < 25) $display("MISMATCH cycle %0d: %s", cycle, what);
+    if (reported < report_limit) $display("MISMATCH cycle %0d: %s", cycle, what);
     reported++;
   endfunction
 
@@ -141,17 +140,6 @@ package rdp_bench_pkg;
       if (dut_gate_code[80*s + 8*k +: 8] != '0) return 0;
       for (int j = 0; j < 4; j++) if (dut_trim[280*s + 28*k + 7*j +: 7] != 7'(FILL_TRIM)) return 0;
     end
-    return 1;
-  endfunction
-
-  function bit matches_model(int s);
-    if (dut_rddata[320*s +: 320] !== sub[s].part.pin_rddata()) return 0;
-    if (dut_valid[4*s +: 4] !== sub[s].part.pin_valid()) return 0;
-    if (dut_gate_en[10*s +: 10] !== sub[s].part.pin_gate_en()) return 0;
-    if (dut_trim[280*s +: 280] !== sub[s].part.pin_trim()) return 0;
-    if (dut_delay[100*s +: 100] !== sub[s].part.pin_delay()) return 0;
-    if (dut_gate_code[80*s +: 80] !== sub[s].part.pin_gate_code()) return 0;
-    if (dut_init[s] !== sub[s].init_complete) return 0;
     return 1;
   endfunction
 
@@ -195,10 +183,12 @@ package rdp_bench_pkg;
                      dut_gate_en[10*s +: 10]));
     for (int k = 0; k < NIBBLES; k++) begin
       nibble_t expected = sub[s].part.active[k];
-      nibble_t alternative = pending_view(s, k);
+      nibble_t alternative;
       bit [27:0] got_trim = dut_trim[280*s + 28*k +: 28];
       bit [9:0] got_delay = dut_delay[100*s + 10*k +: 10];
       bit [7:0] got_gate = dut_gate_code[80*s + 8*k +: 8];
+      if (got_trim === expected[27:0] && got_delay === expected[57:48] && got_gate === expected[65:58]) continue;
+      alternative = pending_view(s, k);
       if (got_trim !== expected[27:0] && got_trim !== alternative[27:0])
         fail($sformatf("subchannel %0d ana_dq_trim nibble %0d expected %07h got %07h", s, k, expected[27:0],
                        got_trim));
@@ -219,7 +209,10 @@ package rdp_bench_pkg;
     end
   endfunction
 
-  // end-to-end data of delivered bursts, independent of the model
+  // end-to-end data of delivered bursts
+  // a lane is checked when its data kept one offset through the burst and every word of the burst
+  // was aligned at the code that this offset needs, so a rank that the strobe has drifted away
+  // from is counted and left to the model comparison.
   function void check_integrity(int s);
     foreach (plant[s].bursts[b]) begin
       rdp_plant_burst burst = plant[s].bursts[b];
@@ -227,10 +220,30 @@ package rdp_bench_pkg;
       longint phase0 = 4 * first_out + burst.phase;
       if (cycle != first_out + 2) continue;
       if (burst.enable_cycle + burst.latency + 7 + VWORDS != first_out) fail("read latency arithmetic");
-      dfi_latency_checked++;
       integrity_bursts++;
       for (int i = 0; i < LANES; i++) begin
-        if (burst.disturbed[i] || !lane_trained(s, burst.tag, i)) continue;
+        bit locked = 1;
+        if (!trained[s][burst.tag]) continue;
+        if (burst.disturbed[i]) begin
+          disturbed_lanes++;
+          continue;
+        end
+        for (int j = 0; j < 16; j++) if (burst.presented[i][j] < 0) locked = 0;
+        if (!locked) begin
+          disturbed_lanes++;
+          continue;
+        end
+        for (int j = 0; j < 16; j += 2) begin
+          longint word = ((phase0 + j / 2) >> 2) - 4;
+          if (sub[s].part.code_used[word & 7][i] != 8 * VWORDS - burst.offset[i]) locked = 0;
+        end
+        if (!locked) begin
+          if (unlocked_lanes < 5) $display("DEBUG unlocked s %0d lane %0d tag %0d offset %0d codes %0d %0d %0d gate %0d phase %0d",
+            s, i, burst.tag, burst.offset[i], sub[s].part.code_used[(((phase0) >> 2) - 4) & 7][i],
+            sub[s].part.code_used[(((phase0+4) >> 2) - 4) & 7][i], sub[s].part.code_used[(((phase0+7) >> 2) - 4) & 7][i], burst.gate_cycle, burst.phase);
+          unlocked_lanes++;
+          continue;
+        end
         integrity_lanes++;
         for (int j = 0; j < 16; j++) begin
           longint phase = phase0 + j / 2;
@@ -238,14 +251,9 @@ package rdp_bench_pkg;
           int slot = int'(phase & 3);
           bit got = delivered[s][out_cycle % 4][8*i + 2*slot + (j % 2)];
           int latency;
-          if (burst.presented[i][j] < 0) begin
-            fail($sformatf("subchannel %0d lane %0d beat %0d of the burst at %0d never presented", s, i, j,
-                           burst.enable_cycle));
-            continue;
-          end
           if (got !== burst.beats[i][j]) begin
-            fail($sformatf("subchannel %0d lane %0d beat %0d of the burst enabled in cycle %0d: sent %b, DFI bit %b",
-                           s, i, j, burst.enable_cycle, burst.beats[i][j], got));
+            fail($sformatf("subchannel %0d lane %0d beat %0d of the burst enabled in cycle %0d (tag %0d, offset %0d UI): sent %b, DFI bit %b",
+                           s, i, j, burst.enable_cycle, burst.tag, burst.offset[i], burst.beats[i][j], got));
             break;
           end
           latency = int'(out_cycle - burst.presented[i][j]);
@@ -255,7 +263,7 @@ package rdp_bench_pkg;
             if (latency != 4 + VWORDS)
               fail($sformatf("subchannel %0d lane %0d at code %0d: oldest bit latency %0d, expected %0d", s, i,
                              ALIGN_WINDOW_UI - 1, latency, 4 + VWORDS));
-            latency_at_top_code = latency;
+            top_code_lanes++;
           end
         end
       end
@@ -265,17 +273,9 @@ package rdp_bench_pkg;
   bit [319:0] delivered[SUB][4];
   bit trained[SUB][64];
 
-  function bit lane_trained(int s, bit [5:0] tag, int i);
-    return trained[s][tag];
-  endfunction
-
   // history of readiness for the register checks
   function void record_ready();
-    for (int s = 0; s < SUB; s++) begin
-      ready_hist[s][cycle % HISTORY] = sub[s].part.ready;
-      ready_fuzzy[s][cycle % HISTORY] = (cycle >= fuzzy_from[s] && cycle <= fuzzy_until[s]) || reset_state == ASSERTING
-                                        || reset_state == RELEASING;
-    end
+    for (int s = 0; s < SUB; s++) ready_hist[s][cycle % HISTORY] = sub[s].part.ready;
   endfunction
 
   // traffic rules on the bench's own stimulus, taken at the decoder's output
@@ -307,70 +307,36 @@ package rdp_bench_pkg;
     bit [319:0] dq[SUB];
     bit [319:0] dqs[SUB];
     bit all_full;
-    bit switch_now;
+    bit unit_rst_n;
 
-    // reset of the DFI domain as seen at the outputs
-    switch_now = 0;
-    case (reset_state)
-      RUNNING: begin
-        if (!pin_rst_dfi_n) begin
-          reset_state = ASSERTING;
-          reset_fall_cycle = cycle;
-        end
-      end
-      default: ;
-    endcase
-    if (reset_state == ASSERTING) begin
-      bit all_reset = 1;
-      bit all_model = 1;
+    // reset of the DFI domain
+    // every unit follows the pin through five registers, so the model takes the pin of five cycles ago
+    pin_history[cycle % 16] = pin_rst_dfi_n;
+    if (cycle > 0 && pin_rst_dfi_n != pin_history[(cycle - 1) % 16]) begin
+      if (pin_rst_dfi_n) reset_rise_cycle = cycle;
+      else reset_fall_cycle = cycle;
+    end
+    unit_rst_n = cycle >= RESET_STAGES && pin_history[(cycle - RESET_STAGES) % 16];
+    if (model_rst_n && !unit_rst_n) begin
+      reset_entries++;
+      if (watch_active) watch_reset_switch = cycle;
       for (int s = 0; s < SUB; s++) begin
-        if (!shows_reset(s)) all_reset = 0;
-        if (!matches_model(s)) all_model = 0;
-      end
-      if (!all_model && all_reset) switch_now = 1;
-      if (cycle - reset_fall_cycle > RESET_LATENCY_MAX) begin
-        if (!all_reset) fail($sformatf("outputs not at reset values %0d cycles after rst_dfi_n fell",
-                                       cycle - reset_fall_cycle));
-        switch_now = 1;
-      end
-      if (switch_now) begin
-        reset_latency_seen = int'(cycle - reset_fall_cycle);
-        reset_latency = reset_latency_seen;
-        reset_state = IN_RESET;
-        model_rst_n = 0;
-        if (watch_active) watch_reset_switch = cycle;
-        for (int s = 0; s < SUB; s++) begin
-          plant[s].bursts.delete();
-          enable_pending[s] = 0;
-          status_fuzzy[s] = '0;
-          last_gate_phase[s] = -1;
-          for (int k = 0; k < NIBBLES; k++) swap_waiting[s][k] = 0;
-        end
+        plant[s].bursts.delete();
+        enable_pending[s] = 0;
+        status_fuzzy[s] = '0;
+        last_gate_phase[s] = -1;
+        for (int k = 0; k < NIBBLES; k++) swap_waiting[s][k] = 0;
       end
     end
-    if (reset_state == IN_RESET && pin_rst_dfi_n) begin
-      reset_state = RELEASING;
-      reset_rise_cycle = cycle;
-    end
-    if (reset_state == RELEASING && cycle - reset_rise_cycle >= reset_latency) begin
-      reset_state = RUNNING;
-      model_rst_n = 1;
-      for (int s = 0; s < SUB; s++) begin
-        fuzzy_from[s] = reset_rise_cycle + FILL_CYCLES - 4;
-        fuzzy_until[s] = cycle + FILL_CYCLES + 8;
-      end
-    end
-    if (reset_state == IN_RESET || reset_state == RELEASING) model_rst_n = 0;
+    model_rst_n = unit_rst_n;
 
     // compare the outputs of this cycle
-    if (reset_state == ASSERTING) begin
-      for (int s = 0; s < SUB; s++) if (!matches_model(s)) compare_outputs(s);
-    end else if (!switch_now && cycle > 8) begin
-      for (int s = 0; s < SUB; s++) compare_outputs(s);
-    end
-    if (reset_state == RELEASING) begin
-      for (int s = 0; s < SUB; s++) if (requests[s].size() > 0) status_fuzzy[s] |= 32'h0000_000C;
-    end
+    if (cycle > RESET_STAGES) for (int s = 0; s < SUB; s++) compare_outputs(s);
+    if (reset_entries > 0 && cycle == reset_fall_cycle + RESET_STAGES + 1)
+      for (int s = 0; s < SUB; s++)
+        if (!shows_reset(s))
+          fail($sformatf("subchannel %0d outputs not at reset values %0d cycles after rst_dfi_n went low in cycle %0d", s,
+                         RESET_STAGES + 1, reset_fall_cycle));
     for (int s = 0; s < SUB; s++) delivered[s][cycle % 4] = dut_rddata[320*s +: 320];
 
     // sustained window: every subchannel delivers a full word
@@ -445,10 +411,8 @@ package rdp_bench_pkg;
 
     // analog slices
     for (int s = 0; s < SUB; s++) begin
-      bit [5:0] tags[NIBBLES];
-      for (int k = 0; k < NIBBLES; k++) tags[k] = sub[s].part.active_tag[k];
       plant[s].retire(cycle);
-      plant[s].samples(cycle, dut_delay[100*s +: 100], tags, dq[s], dqs[s]);
+      plant[s].samples(cycle, dut_delay[100*s +: 100], dq[s], dqs[s]);
       drive_dq[320*s +: 320] = dq[s];
       drive_dqs[320*s +: 320] = dqs[s];
       drive_en[4*s +: 4] = en[s];
@@ -459,6 +423,12 @@ package rdp_bench_pkg;
     for (int s = 0; s < SUB; s++) begin
       sub[s].step(model_rst_n, en[s], cs[s], dq[s], dqs[s]);
       if (watch_active && watch_sub == s) watch_events |= sub[s].events;
+      if (sub[s].part.early_swaps > 0 && !rules_waived) begin
+        fail($sformatf("subchannel %0d swap due before the shadow was loaded", s));
+        sub[s].part.early_swaps = 0;
+      end
+      if (sub[s].part.event_overflow && !rules_waived)
+        fail($sformatf("subchannel %0d change queue overflowed under the traffic rules", s));
       while (sub[s].burst_gate_cycle.size() > 0) begin
         longint gate_cycle = sub[s].burst_gate_cycle.pop_front();
         int phase = sub[s].burst_phase.pop_front();
@@ -506,16 +476,12 @@ package rdp_bench_pkg;
 
   function bit ready_known(int s, longint from, longint to, bit value);
     if (from < 0) from = 0;
-    for (longint c = from; c <= to; c++) begin
-      if (ready_fuzzy[s][c % HISTORY]) return 0;
-      if (ready_hist[s][c % HISTORY] != value) return 0;
-    end
+    for (longint c = from; c <= to; c++) if (ready_hist[s][c % HISTORY] != value) return 0;
     return 1;
   endfunction
 
   function longint first_low(int s, longint from, longint to);
-    for (longint c = from; c <= to; c++)
-      if (ready_fuzzy[s][c % HISTORY] || !ready_hist[s][c % HISTORY]) return c;
+    for (longint c = from; c <= to; c++) if (!ready_hist[s][c % HISTORY]) return c;
     return -1;
   endfunction
 
@@ -540,7 +506,7 @@ package rdp_bench_pkg;
       position = plant[s].strobe_position(6'(tag), k, code);
       for (int j = 0; j < 4; j++) begin
         int lane = 4 * k + j;
-        plant[s].skew[tag][lane] = 8 * VWORDS - codes[lane] - int'($floor(position / 4.0));
+        plant[s].skew[tag][lane] = 8 * VWORDS - codes[lane] - plant[s].unit_of(position);
         n = with_trim(n, j, 20 + ((tag * 37 + lane * 11 + s * 5) % 100));
         n = with_align(n, j, codes[lane]);
       end
@@ -634,7 +600,7 @@ package rdp_bench_pkg;
         pending_data = data;
       end
       if (write && offset == 14'h0000 && strobe == 4'hF && data[20:16] >= 8 && data[20:16] <= 18
-          && data[0] != sub[s].ctrl[0]) begin
+          && data[0] != sub[s].applied.enable) begin
         enable_pending[s] = 1;
         enable_new[s] = data[0];
       end
@@ -704,7 +670,7 @@ package rdp_bench_pkg;
         end else begin
           sub[s].csr_write(offset, data);
           if (offset == 14'h0000) begin
-            if (enable_pending[s] && sub[s].init_complete != (sub[s].part.ready && data[0]))
+            if (enable_pending[s] && sub[s].init_complete != (sub[s].part.ready && data[0]) && sub[s].quiet())
               sub[s].adopt_enable(data[0]);
           end
           if (offset >= 14'h2000) written[s][watch_tag][32*watch_word +: 32] = data;
@@ -720,6 +686,12 @@ package rdp_bench_pkg;
                      write ? "write" : "read", address, data, strobe, expect_error, error, start, stop));
     if (!write && !error && read_data !== expected)
       fail($sformatf("apb read %05h expected %08h got %08h", address, expected, read_data));
+    if (region >= 1 && region <= 8 && offset == 14'h0004 && !write && !error) begin
+      status_seen[s] = read_data;
+      status_read[s] = 1;
+      if (read_data[1] && !overflow_allowed)
+        fail($sformatf("subchannel %0d STATUS.queue_overflow set under the traffic rules", s));
+    end
   endfunction
 
   function new(int run_seed);
@@ -728,9 +700,8 @@ package rdp_bench_pkg;
       plant[s] = new(VWORDS);
       last_gate_phase[s] = -1;
       last_request_start[s] = -100;
-      fuzzy_until[s] = -1;
-      fuzzy_from[s] = 0;
       status_fuzzy[s] = '0;
+      status_read[s] = 0;
       enable_pending[s] = 0;
       bench_fsp[s] = '0;
       swap_prev_tag[s] = '0;

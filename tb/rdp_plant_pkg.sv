@@ -21,24 +21,17 @@ package rdp_plant_pkg;
     real drift_rate[NIBBLES];
     int glitch_per_mille;
     int glitches;
-    int last_code[64][NIBBLES];
-    bit last_code_valid[64][NIBBLES];
-    bit last_raw[NIBBLES];
     rdp_plant_burst bursts[$];
 
     function new(int vwords);
       this.vwords = vwords;
       for (int t = 0; t < 64; t++) begin
-        for (int k = 0; k < NIBBLES; k++) begin
-          flight[t][k] = 1.25;
-          last_code_valid[t][k] = 0;
-        end
+        for (int k = 0; k < NIBBLES; k++) flight[t][k] = 1.25;
         for (int i = 0; i < LANES; i++) skew[t][i] = 8 * vwords;
       end
       for (int k = 0; k < NIBBLES; k++) begin
         drift[k] = 0.0;
         drift_rate[k] = 0.0;
-        last_raw[k] = 0;
       end
       glitch_per_mille = 0;
     endfunction
@@ -48,10 +41,16 @@ package rdp_plant_pkg;
       return flight[tag][k] + drift[k] + (real'(code) - 384.0) / 64.0;
     endfunction
 
-    // lane offset in UI for a lock at the given code
+    // unit interval of a strobe position
+    // the loop holds the strobe edge about one sample into the UI, so the lanes step by a UI where the
+    // strobe passes three samples, half a UI away from the lock on either side.
+    function int unit_of(real position);
+      return int'($floor((position + 1.0) / 4.0));
+    endfunction
+
+    // lane offset in UI at the given code
     function int data_offset(bit [5:0] tag, int i, int code);
-      real position = strobe_position(tag, i / 4, code);
-      return skew[tag][i] + int'($floor(position / 4.0));
+      return skew[tag][i] + unit_of(strobe_position(tag, i / 4, code));
     endfunction
 
     // delay code that locks the strobe near 1.25 samples into a UI
@@ -86,35 +85,74 @@ package rdp_plant_pkg;
     endfunction
 
     // samples of one cycle; codes are the pins of this cycle
-    function void samples(longint cycle, bit [99:0] pin_delay, bit [5:0] active_tag[NIBBLES],
-                          output bit [319:0] dq, output bit [319:0] dqs);
+    function void samples(longint cycle, bit [99:0] pin_delay, output bit [319:0] dq, output bit [319:0] dqs);
       longint first_sample = 32 * cycle;
       longint first_position = 8 * cycle;
-      for (int k = 0; k < NIBBLES; k++) begin
-        int code_now = int'(pin_delay[10*k +: 10]);
-        bit [31:0] raw = '0;
-        bit [31:0] covered = '0;
-        last_code[active_tag[k]][k] = code_now;
-        last_code_valid[active_tag[k]][k] = 1;
+      int code_now[NIBBLES];
+      bit [31:0] toggles[NIBBLES];
+      bit [31:0] covered[NIBBLES];
+      bit [31:0] preamble[NIBBLES];
+      bit [7:0] taken[LANES];
 
-        // strobe, burst toggles first, then preambles where no burst toggles
-        for (int pass = 0; pass < 2; pass++) begin
-          foreach (bursts[index]) begin
-            rdp_plant_burst b = bursts[index];
-            real start = real'(32 * (b.gate_cycle + 3) + 8 * b.phase) + strobe_position(b.tag, k, code_now);
-            if (start - 16.0 > real'(first_sample + 32) || start + 64.0 < real'(first_sample)) continue;
+      for (int k = 0; k < NIBBLES; k++) begin
+        code_now[k] = int'(pin_delay[10*k +: 10]);
+        toggles[k] = '0;
+        covered[k] = '0;
+        preamble[k] = '0;
+      end
+      for (int lane = 0; lane < LANES; lane++) begin
+        dq[8*lane +: 8] = 8'($urandom());
+        taken[lane] = '0;
+      end
+
+      // every burst in flight, in order, so that an earlier burst keeps its beats
+      // a lane whose offset moves within a burst, or whose beats meet another burst's, is marked
+      foreach (bursts[index]) begin
+        rdp_plant_burst b = bursts[index];
+        longint burst_sample = 32 * (b.gate_cycle + 3) + 8 * b.phase;
+        longint burst_position = 8 * (b.gate_cycle + 3) + 2 * b.phase;
+        for (int k = 0; k < NIBBLES; k++) begin
+          real start = real'(burst_sample) + strobe_position(b.tag, k, code_now[k]);
+
+          // strobe toggles, and the preamble pulse where no burst toggles
+          if (start - 16.0 <= real'(first_sample + 32) && start + 64.0 >= real'(first_sample)) begin
             for (int j = 0; j < 32; j++) begin
               real x = real'(first_sample + j) - start;
               int ui = int'($floor(x / 4.0));
-              if (pass == 0 && x >= 0.0 && x < 64.0) begin
-                raw[j] = (ui % 2) == 0;
-                covered[j] = 1;
-              end else if (pass == 1 && !covered[j] && x >= -16.0 && x < 0.0 && ui == -2) begin
-                raw[j] = 1;
+              if (x >= 0.0 && x < 64.0) begin
+                toggles[k][j] = (ui % 2) == 0;
+                covered[k][j] = 1;
+              end else if (x >= -16.0 && x < 0.0 && ui == -2) begin
+                preamble[k][j] = 1;
               end
             end
           end
+
+          // data lanes
+          for (int lane = 4 * k; lane < 4 * k + 4; lane++) begin
+            int offset = data_offset(b.tag, lane, code_now[k]);
+            longint first_beat = first_position - burst_position - offset;
+            if (first_beat > 15 || first_beat + 7 < 0) continue;
+            if (b.offset[lane] == -1000) b.offset[lane] = offset;
+            else if (b.offset[lane] != offset) b.disturbed[lane] = 1;
+            for (int j = 0; j < 8; j++) begin
+              longint beat = first_beat + j;
+              if (beat < 0 || beat > 15) continue;
+              if (taken[lane][j] || b.presented[lane][beat] >= 0) begin
+                b.disturbed[lane] = 1;
+                continue;
+              end
+              taken[lane][j] = 1;
+              dq[8*lane + j] = b.beats[lane][beat];
+              b.presented[lane][beat] = cycle;
+            end
+          end
         end
+      end
+
+      // strobe samples with single-sample glitches
+      for (int k = 0; k < NIBBLES; k++) begin
+        bit [31:0] raw = (toggles[k] & covered[k]) | (preamble[k] & ~covered[k]);
         dqs[32*k +: 32] = raw;
         if (glitch_per_mille > 0) begin
           for (int j = 1; j < 31; j++) begin
@@ -124,33 +162,6 @@ package rdp_plant_pkg;
               j += 2;
             end
           end
-        end
-
-        // data lanes of this nibble
-        for (int lane = 4 * k; lane < 4 * k + 4; lane++) begin
-          bit [7:0] value = 8'($urandom());
-          bit [7:0] taken = '0;
-          foreach (bursts[index]) begin
-            rdp_plant_burst b = bursts[index];
-            int code = code_now;
-            int offset;
-            longint first_beat;
-            if (active_tag[k] != b.tag && last_code_valid[b.tag][k]) code = last_code[b.tag][k];
-            offset = data_offset(b.tag, lane, code);
-            first_beat = first_position - (8 * (b.gate_cycle + 3) + 2 * b.phase) - offset;
-            if (first_beat > 15 || first_beat + 7 < 0) continue;
-            for (int j = 0; j < 8; j++) begin
-              longint beat = first_beat + j;
-              if (beat < 0 || beat > 15 || taken[j]) continue;
-              taken[j] = 1;
-              value[j] = b.beats[lane][beat];
-              if (b.offset[lane] == -1000) b.offset[lane] = offset;
-              if (b.offset[lane] != offset || b.presented[lane][beat] >= 0 || code < 256 || code > 511)
-                b.disturbed[lane] = 1;
-              b.presented[lane][beat] = cycle;
-            end
-          end
-          dq[8*lane +: 8] = value;
         end
       end
       for (int k = 0; k < NIBBLES; k++) drift[k] += drift_rate[k];
