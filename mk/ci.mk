@@ -7,9 +7,10 @@ CI_CHECKS := lock,design,bench
 ci: test-cells ci-function flow-ci equiv-placed ci-early
 	@echo "CI PASS"
 
+# The top's mutant draw covers every module, the partition's included, so mutants run once.
 ci-function:
 	$(SIGNOFF) signoff/rdp_subch.toml --only $(CI_CHECKS) --out $(CI_OUT)/rdp_subch
-	$(SIGNOFF) signoff/lepus_rdp.toml --only $(CI_CHECKS) --out $(CI_OUT)/lepus_rdp
+	$(SIGNOFF) signoff/lepus_rdp.toml --only $(CI_CHECKS),mutants --out $(CI_OUT)/lepus_rdp
 
 # early sign-off on the placed partition and on the synthesized top, which CI does not place
 ci-early: flow-ci synth-top

@@ -15,44 +15,57 @@ clock.
 
 ## Targets and results
 
-Figures come from the runs named in the last column, on the commit given
-there. Timing rests on the typical-only timing view of the SRAM macro with a
-10% derate, so every timing figure is an estimate until sign-off.
+Figures come from the runs named in the last column, with their records in
+`runs/`. Timing involving the SRAM macros rests on their typical-only timing
+view with a 10% derate, so it is an estimate. Bench figures come from the
+testbench of commit 5712824 on the RTL of commit a1e6b10.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| DFI clock at SS, 0.63 V, 100 C, 5% OCV | 909 ps, slack >= 0 | see the run table | runs/runs.rst |
-| Read path, sample pins to DFI pins | 8 cycles or fewer, fixed | 6 cycles (model and bench, W = 16) | bench, `FIGURE read_latency_cycles` |
-| Rank swap | 3 cycles or fewer | 2 cycles | bench run rank_switch, `FIGURE rank_swap_cycles` |
-| Throughput | 2.8 Tb/s | 2,816 Gb/s | bench run workload, `FIGURE read_gbps` |
-| Approved cells only, SLVT share | 25% or less at each level | 2.7% (partition synthesis) | runs/runs.rst |
-| Partition size | about 24,000 cells | 36,443 cells after synthesis | runs/synthesis_window.rst |
-| Static IR drop, both levels together | 2% or less per rail | not measured yet | |
-| Sign-off | SIGNOFF PASS at both levels | not run yet | |
-
-The bench figures were printed by runs that still end in BENCH FAIL (see
-Status), so they are not yet results.
+| DFI clock at SS, 0.63 V, 100 C, 5% OCV, partition | 909 ps, slack >= 0 | setup +33.0 ps, hold +7.1 ps (estimate) | F1, commit 1589d51 |
+| DFI clock, top | 909 ps, slack >= 0 | hold -22 ps on analog inputs at FF | T3, partial sign-off |
+| Read path, sample pins to DFI pins | 8 cycles or fewer, fixed | 6 cycles in every subchannel, rank and code (7 at W = 24) | every bench run, `make sim-window` |
+| Rank swap | 3 cycles or fewer | 2 cycles | bench run rank_switch |
+| Throughput | 2.8 Tb/s | 2,816 Gb/s | bench run workload |
+| Approved cells only, SLVT share | 25% or less at each level | none unapproved, SLVT 4.4% (partition) and 11.5% (top) | `make cells-check`, routed netlists |
+| Partition size | about 24,000 cells | 36,443 cells after synthesis | S2, commit fa4765b |
+| Static IR drop, partition share | 0.4% | 0.36% | F1 |
+| Static IR drop, both levels | 2% per rail | top not measured yet | `make ir-sum` |
+| Scan shift through every chain | every chain | 8 partition and 69 top chains pass | `make scan-sim` |
+| Control outputs after reset | none unknown | none unknown at either level | `make xprop-sim` |
+| RTL lines and branches covered | 90% | 100% and 100% | bench, coverage check |
+| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 17 of 20 | bench, mutants check |
+| Sign-off | SIGNOFF PASS at both levels | partition FAIL with 23 checks passing, top not run whole | F1 |
 
 ## Status
 
-The design is not signed off. Closed:
+The design is not signed off, and the RTL is not frozen yet.
+
+Closed:
 
 * the specification, the interface chapter, the integration notes and the
-  design review table (doc/);
-* the RTL of both levels at full size, one module per file;
+  design review table (`doc/`);
+* the RTL of both levels at full size and the self-checking testbench with its
+  reference model (all ten runs pass);
 * the approved cell list, built from the installed kit, and the netlist check;
-* constraints by mode for both levels, synthesis, equivalence of the
-  synthesized and placed netlists with the RTL;
-* the floorplan, power grid, scan insertion and placement of both levels,
-  with the floorplan check;
-* CI (`make ci`, below).
+* constraints by mode for both levels, synthesis, and equivalence of the
+  synthesized, placed and routed netlists with the RTL;
+* floorplan, power grid, scan, placement, clock tree, routing, fill, GDS and
+  hand-off views of the partition, and its first whole sign-off run;
+* the top's floorplan, clock trunk, routing and GDS;
+* the project's own checks (scan shift, reset X, IR sum, approved cells, flat
+  timing);
+* CI.
 
-Open, with each item in `signoff/pending`:
+Open, each with its figure in `signoff/pending`:
 
-* the testbench runs end in BENCH FAIL because the reference model still
-  follows an earlier text of the interface chapter;
+* mutants, 23 of 30 caught where 26 are needed;
 * the partition is 1.5 times the size estimate;
-* clock trees, routing, GDS, hand-off views and the first full sign-off run.
+* the top misses hold on the analog inputs, has no buffer at its ports, and
+  has had no whole sign-off run, so the IR sum of both levels is open too;
+* preamble training does not converge as specified, and the phase loop is
+  unstable at its reset gains (both found by the testbench);
+* the first recorded sign-off figures (`runs/signoff.csv`).
 
 ## Building and testing
 
@@ -61,17 +74,21 @@ The test command is
     make ci
 
 It runs the cell-list tests, `signoff run --only lock,design,bench` at both
-levels, the partition's flow through global placement with the floorplan
-check, the proof of the placed netlist against the RTL, and
-`signoff run --early` at both levels. `.ci/run` calls it in a fresh build
-folder. `make` builds every stage that exists from the committed files.
-`build/` is a link to a folder under `/var/cache`.
+levels with mutants at the top (whose draw covers every module), the
+partition's flow through global placement with the floorplan check, the proof
+of the placed netlist against the RTL, and `signoff run --early` at both
+levels. `.ci/run` calls it in a fresh build folder.
 
-The project needs the machine's sign-off command `signoff` (only its
-SIGNOFF PASS counts as signed off), the synthesis, layout, simulation and
-equivalence tools listed in [tools/README.rst](tools/README.rst), OpenROAD for
-pictures, Verilator, Yosys, KLayout, GNU make and Python 3. The ASAP7 platform
-is read from `$FLOW_HOME/platforms/asap7`.
+`make` builds every stage from the committed files. A stage is redone when
+the content of its inputs changes. `build/` is a link to a folder under
+`/var/cache`. The project's own checks outside CI are `make scan-sim`,
+`make xprop-sim`, `make ir-sum`, `make cells-check` and `make flat-timing`.
+
+The project needs the machine's sign-off command `signoff`, whose SIGNOFF PASS
+alone counts as signed off, and the synthesis, layout, simulation and
+equivalence tools listed in [tools/README.rst](tools/README.rst). It also uses
+OpenROAD for pictures, Verilator, Yosys, KLayout, GNU make and Python 3. The
+ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 
 ## Layout of the repository
 
@@ -81,7 +98,7 @@ is read from `$FLOW_HOME/platforms/asap7`.
 | `model/`, `tb/` | reference model, SRAM model and the self-checking testbench |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages, one Tcl script each, and per-level settings |
-| `scripts/` | approved cell list, netlist check, floorplan check |
+| `scripts/` | approved cell list, netlist check, floorplan check, own checks |
 | `signoff/`, `designs/` | sign-off configurations, locked limits, pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
