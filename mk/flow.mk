@@ -13,13 +13,17 @@ FLOW_CONSTRAINTS_lepus_rdp ?= $(FLOW_SDC_lepus_rdp) constraints/lepus_rdp.ports.
 ABSTRACT_DIR := build/rdp_subch/abstract
 ABSTRACT_VIEWS := $(ABSTRACT_DIR)/rdp_subch.lef $(ABSTRACT_DIR)/rdp_subch_slow.lib $(ABSTRACT_DIR)/rdp_subch_fast.lib
 
+# The top is laid out on the routed partition's views, which its stamps hold by content.
+SUBCH_VIEWS := build/rdp_subch/views
+TOP_BLOCK_VIEWS := $(SUBCH_VIEWS)/rdp_subch.lef $(SUBCH_VIEWS)/rdp_subch_slow.lib $(SUBCH_VIEWS)/rdp_subch_fast.lib
+
 # Level-specific stages live in flow/LEVEL/, shared ones in flow/.
 flow_script = $(firstword $(wildcard flow/$(1)/$(2).tcl) flow/$(2).tcl)
 
 FLOW_EXTRA_floorplan := flow/scan_swap.tcl
 FLOW_EXTRA_pins := flow/pins.tcl
 FLOW_EXTRA_global_place := flow/scan_stitch.tcl flow/scan_enable_tree.tcl
-FLOW_EXTRA_lepus_rdp := $(ABSTRACT_VIEWS) flow/lepus_rdp/partitions.tcl
+FLOW_EXTRA_lepus_rdp := $(TOP_BLOCK_VIEWS) flow/lepus_rdp/partitions.tcl
 FLOW_EXTRA_rdp_subch_floorplan = $(FLOW_NETLIST_rdp_subch)
 FLOW_EXTRA_lepus_rdp_floorplan = $(FLOW_NETLIST_lepus_rdp)
 
@@ -89,7 +93,6 @@ build/rdp_subch/final.def build/rdp_subch/final.v: build/rdp_subch/final.odb ;
 # routed timing and parasitics
 # Each corner is timed in a session of its own on extracted parasitics, as sign-off times it. The
 # same sessions write the parasitics and the constraints of the hand-off.
-SUBCH_VIEWS := build/rdp_subch/views
 SUBCH_REPORTS := build/rdp_subch/reports/final_summary_slow.txt build/rdp_subch/reports/final_summary_fast.txt
 REPORT_INPUTS = flow/report.tcl flow/open.tcl flow/procs.tcl flow/rdp_subch/settings.tcl $(FLOW_CONSTRAINTS_rdp_subch) \
 	$(FLOW_DONT_USE) build/rdp_subch/final.odb $(FLOW_HOOK_FILE)
@@ -220,3 +223,102 @@ flow-checks: build/rdp_subch/detail_place_check.txt build/lepus_rdp/detail_place
 # constraint that matches nothing, an illegal macro or an unconnected supply pin, and then holds
 # it to the floorplan and scan targets.
 flow-ci: build/rdp_subch/global_place_check.txt
+
+# clock tree and routing of the top
+$(eval $(call flow_stage,lepus_rdp,cts,detail_place))
+$(eval $(call flow_stage,lepus_rdp,global_route,cts))
+$(eval $(call flow_stage,lepus_rdp,detail_route,global_route))
+$(eval $(call flow_stage,lepus_rdp,final,detail_route))
+
+build/lepus_rdp/final.def build/lepus_rdp/final.v: build/lepus_rdp/final.odb ;
+
+.PHONY: lepus_rdp-route lepus_rdp-final
+lepus_rdp-route: build/lepus_rdp/detail_route.odb
+
+# routed timing, parasitics and hand-off views of the top
+# As at the partition, each corner is timed in a session of its own on extracted parasitics, which
+# the same session writes for the hand-off.
+TOP_VIEWS := build/lepus_rdp/views
+TOP_REPORTS := build/lepus_rdp/reports/final_summary_slow.txt build/lepus_rdp/reports/final_summary_fast.txt
+TOP_REPORT_INPUTS = flow/report.tcl flow/open.tcl flow/procs.tcl flow/lepus_rdp/settings.tcl $(FLOW_CONSTRAINTS_lepus_rdp) \
+	$(FLOW_DONT_USE) $(TOP_BLOCK_VIEWS) build/lepus_rdp/final.odb $(FLOW_HOOK_FILE)
+TOP_REPORT_VARIABLES := FLOW_INPUT=build/lepus_rdp/final.odb FLOW_OUTPUT=build/lepus_rdp/final VIEWS_DIR=$(TOP_VIEWS) \
+	CLOCK_TREE_BUILT=1
+
+build/lepus_rdp/stamps/report.sha: FORCE $(TOP_REPORT_INPUTS)
+	@$(call stamp,$@,$(TOP_REPORT_INPUTS),report $(FLOW_SDC_lepus_rdp) $(TOP_REPORT_VARIABLES),$(FLOW_VERSION))
+
+build/lepus_rdp/reports/final_summary_slow.txt $(TOP_VIEWS)/lepus_rdp_slow.spef $(TOP_VIEWS)/lepus_rdp.sdc &: \
+		build/lepus_rdp/stamps/report.sha
+	@echo "lepus_rdp: report, slow"
+	@$(call flow_run,lepus_rdp,flow/report.tcl,report_slow,$(TOP_REPORT_VARIABLES) CORNER=slow WRITE_SDC=1)
+	@grep -h ': worst setup slack' build/lepus_rdp/logs/report_slow.log
+
+build/lepus_rdp/reports/final_summary_fast.txt $(TOP_VIEWS)/lepus_rdp_fast.spef &: build/lepus_rdp/stamps/report.sha
+	@echo "lepus_rdp: report, fast"
+	@$(call flow_run,lepus_rdp,flow/report.tcl,report_fast,$(TOP_REPORT_VARIABLES) CORNER=fast)
+	@grep -h ': worst setup slack' build/lepus_rdp/logs/report_fast.log
+
+# The hand-off netlist leaves out the tap and fill cells, which have no timing view.
+TOP_VIEW_INPUTS = flow/lepus_rdp/views.tcl flow/open.tcl flow/procs.tcl flow/lepus_rdp/settings.tcl \
+	$(FLOW_CONSTRAINTS_lepus_rdp) $(FLOW_DONT_USE) $(TOP_BLOCK_VIEWS) build/lepus_rdp/final.odb $(FLOW_HOOK_FILE)
+TOP_VIEW_VARIABLES := FLOW_INPUT=build/lepus_rdp/final.odb VIEWS_DIR=$(TOP_VIEWS) CLOCK_TREE_BUILT=1
+
+build/lepus_rdp/stamps/views.sha: FORCE $(TOP_VIEW_INPUTS)
+	@$(call stamp,$@,$(TOP_VIEW_INPUTS),views $(FLOW_SDC_lepus_rdp) $(TOP_VIEW_VARIABLES),$(FLOW_VERSION))
+
+$(TOP_VIEWS)/lepus_rdp.v $(TOP_VIEWS)/lepus_rdp.lef &: build/lepus_rdp/stamps/views.sha
+	@echo "lepus_rdp: views"
+	@$(call flow_run,lepus_rdp,flow/lepus_rdp/views.tcl,views,$(TOP_VIEW_VARIABLES))
+
+TOP_VIEW_FILES := $(TOP_VIEWS)/lepus_rdp.v $(TOP_VIEWS)/lepus_rdp.lef $(TOP_VIEWS)/lepus_rdp_slow.spef \
+	$(TOP_VIEWS)/lepus_rdp_fast.spef $(TOP_VIEWS)/lepus_rdp.sdc
+
+.PHONY: lepus_rdp-views
+lepus_rdp-final: build/lepus_rdp/final.odb $(TOP_REPORTS)
+lepus_rdp-views: $(TOP_VIEW_FILES)
+
+# GDS of the top
+# The partitions are placed as instances of their own routed GDS, which replaces their LEF view.
+# The layer map reads a relative LEF path from the DEF's folder, so the partition's is made absolute.
+TOP_GDS_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach tag,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	$(abspath $(SUBCH_VIEWS)/rdp_subch.lef)
+TOP_GDS_LAYOUTS := $(SUBCH_GDS_CELLS) build/rdp_subch/final.gds
+TOP_GDS_INPUTS = scripts/merge_gds.py $(ASAP7)/KLayout/asap7.lyt $(TOP_GDS_LEFS) $(TOP_GDS_LAYOUTS) build/lepus_rdp/final.def
+top_gds_merge = $(KLAYOUT_PYTHON) scripts/merge_gds.py build/lepus_rdp/final.def -o build/lepus_rdp/final.gds \
+	--tech $(ASAP7)/KLayout/asap7.lyt $(foreach file,$(TOP_GDS_LEFS),--lef $(file)) \
+	$(foreach file,$(TOP_GDS_LAYOUTS),--gds $(file))
+
+build/lepus_rdp/stamps/gds.sha: FORCE build/lepus_rdp/final.def build/rdp_subch/final.gds
+	@$(call stamp,$@,$(TOP_GDS_INPUTS),$(top_gds_merge),$(KLAYOUT_PYTHON) -c 'import klayout.db; print(klayout.db.__version__)' 2>/dev/null || true)
+
+build/lepus_rdp/final.gds: build/lepus_rdp/stamps/gds.sha
+	@echo "lepus_rdp: gds"
+	@$(top_gds_merge) >build/lepus_rdp/logs/gds.log 2>&1 || { tail -n 20 build/lepus_rdp/logs/gds.log; exit 1; }
+	@cat build/lepus_rdp/logs/gds.log
+
+.PHONY: lepus_rdp-gds lepus_rdp-pictures
+lepus_rdp-gds: build/lepus_rdp/final.gds
+lepus_rdp-pictures: build/lepus_rdp/placed.png build/lepus_rdp/routed.png
+
+# flat timing across the hierarchy
+# Both levels' routed netlists are linked into one design, with each level's extracted parasitics,
+# and timed at each corner in a session of its own by the static timer alone.
+FLAT_STA ?= sta
+FLAT_INPUTS = flow/flat_timing.tcl $(FLOW_CONSTRAINTS_lepus_rdp) $(TOP_VIEWS)/lepus_rdp.v $(SUBCH_VIEWS)/rdp_subch.v
+flat_run = mkdir -p build/lepus_rdp/logs build/lepus_rdp/reports && CORNER=$(1) PLATFORM=$(ASAP7) \
+	TOP_NETLIST=$(TOP_VIEWS)/lepus_rdp.v TOP_SPEF=$(TOP_VIEWS)/lepus_rdp_$(1).spef \
+	PARTITION_NETLIST=$(SUBCH_VIEWS)/rdp_subch.v PARTITION_SPEF=$(SUBCH_VIEWS)/rdp_subch_$(1).spef \
+	REPORT=build/lepus_rdp/reports/flat_$(1).txt SDC=$(FLOW_SDC_lepus_rdp) \
+	$(FLAT_STA) -no_splash -exit flow/flat_timing.tcl >build/lepus_rdp/logs/flat_$(1).log 2>&1
+
+.PHONY: flat-timing
+flat-timing: $(FLAT_INPUTS) $(foreach corner,slow fast,$(TOP_VIEWS)/lepus_rdp_$(corner).spef $(SUBCH_VIEWS)/rdp_subch_$(corner).spef)
+	@for corner in slow fast; do \
+		{ $(call flat_run,$$corner); echo $$? >build/lepus_rdp/logs/flat_$$corner.status; } & \
+	done; wait; \
+	status=0; for corner in slow fast; do \
+		grep -h '^flat ' build/lepus_rdp/logs/flat_$$corner.log || tail -n 20 build/lepus_rdp/logs/flat_$$corner.log; \
+		[ "$$(cat build/lepus_rdp/logs/flat_$$corner.status)" = 0 ] || status=1; \
+	done; \
+	if [ $$status -ne 0 ]; then echo "flat timing: FAIL"; exit 1; fi; echo "flat timing: PASS"

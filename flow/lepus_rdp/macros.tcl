@@ -101,5 +101,60 @@ foreach inst [partition_order] {
 }
 unit_region interface $interface_left $band_bottom $interface_right $band_top $interface_pattern
 
+# unit logic
+# The regions take registers only, and other cells may not enter them, so a unit's own gates would
+# ring its region and crowd the wires at its edges. A gate therefore joins a region when every cell
+# that it meets on its signal nets is in that region or in none, and a gate on partition k's pins
+# counts as meeting region subchannel_k. This repeats until no gate joins.
+set partition_regions {}
+set index 0
+foreach inst [partition_order] {
+    dict set partition_regions [$inst getName] [$block findRegion subchannel_$index]
+    incr index
+}
+
+proc neighbour_regions {inst} {
+    set found {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [llength [$net getITerms]] > $::unit_logic_fanout} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst} {
+                continue
+            }
+            if {[[$neighbour getMaster] isBlock]} {
+                set region [dict get $::partition_regions [$neighbour getName]]
+            } else {
+                set region [$neighbour getRegion]
+            }
+            if {$region ne "NULL" && $region ni $found} {
+                lappend found $region
+            }
+        }
+    }
+    return $found
+}
+
+set joined 0
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst [$block getInsts] {
+        if {[$inst getRegion] ne "NULL" || [[$inst getMaster] isBlock] || [[$inst getMaster] isSequential]} {
+            continue
+        }
+        set regions [neighbour_regions $inst]
+        if {[llength $regions] == 1} {
+            [lindex $regions 0] addInst $inst
+            incr joined
+            set changed 1
+        }
+    }
+}
+puts "macro regions: $joined gates joined their unit's region"
+
 check_macros
 save_stage

@@ -3,7 +3,7 @@ set design lepus_rdp
 set netlist build/lepus_rdp/synth/result/lepus_rdp.v
 set sdc constraints/lepus_rdp.func.sdc
 set macro_masters {}
-set block_views {rdp_subch build/rdp_subch/abstract}
+set block_views {rdp_subch build/rdp_subch/views}
 
 # floorplan
 # Partition origins fall on a 0.432 um grid, where sites (0.054 um) and M5 tracks (0.048 um) meet,
@@ -28,6 +28,7 @@ set unit_pattern {subch\[%d\].*}
 set unit_width 60.0
 set interface_pattern {u_apb_if.*}
 set interface_width 60.0
+set unit_logic_fanout 16
 
 # pins
 set centre_pin clk_dfi
@@ -53,6 +54,38 @@ set scan_enable scan_en
 set scan_enable_buffer BUFx4_ASAP7_75t_R
 set scan_enable_fanout 32
 set band_utilization_limit 60
+
+# clock tree
+# The clk_dfi trunk is built by the flow, and the tree builder only grows the trees below its taps.
+set trunk_clock clk_dfi
+set trunk_buffer BUFx12_ASAP7_75t_L
+set trunk_tap_rise 0.27
+set apb_clock clk_apb
+set clock_pin_slew 20
+
+# Each tap is balanced to the partition's clock latency with single delay buffers, until it is
+# within half of balance_buffer_delay of the target. One buffer adds about 33 ps at the slow
+# corner, so a tap may stop up to that much past the target.
+set balance_buffer BUFx4_ASAP7_75t_R
+set balance_buffer_delay 16
+set balance_buffer_limit 16
+set partition_clock_lead 0
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set min_clock_layer M4
+set clock_max_skew 30
+set clock_max_slew 55
+set clock_tree_options {}
+
+# repair
+set hold_buffer BUFx2_ASAP7_75t_R
+set setup_margin 10
+set hold_margin 10
+
+# routing
+set routing_adjustment 0.25
+set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # reports
 set report_paths 10
