@@ -109,3 +109,36 @@ DRC counts router violations. Area is standard cells plus macros.
      - 0
      - 10,667
      - signoff_subch_1.rst
+   * - T3
+     - a1e6b10
+     - lepus_rdp
+     - routed, filled, GDS (T7 of the record)
+     - +95.7
+     - 0
+     - -19.8
+     - 0
+     - 0
+     - 2,838 (top cells)
+     - top_backend.rst
+   * - T3F
+     - a1e6b10
+     - both
+     - flat timing of T3
+     - +31.0
+     -
+     - -21.1
+     -
+     -
+     -
+     - top_backend.rst
+   * - T3P
+     - a1e6b10
+     - lepus_rdp
+     - partial sign-off of T3 (clocks not finished)
+     -
+     -
+     - -22.5
+     - 0
+     - 0
+     -
+     - top_backend.rst

@@ -154,3 +154,25 @@ The setup figures of T2 to T7 are those of ``clk_dfi``. The flat setup figure
 is the partitions' own worst path. Area at T7: 24,206 standard cells of
 2,838 um2 at the top (7,567 after synthesis), of which 9,615 are slew buffers
 and 2,172 hold buffers.
+
+Partial sign-off of the routed top
+----------------------------------
+
+``signoff run signoff/lepus_rdp.toml --only slack,electrical,clocks,parasitics,corners,placement,macros,grid,routing``
+on T7 passed placement, corners, grid, routing and macros, and failed:
+
+::
+
+   FAIL  parasitics   0 of 3 items passed
+         fail SS: 8880 of 36593 loaded nets have no or partial parasitics (unrouted or open?): ana_dq_sample[0] ...
+   FAIL  slack        30 of 36 items passed
+         fail hold/func/FF: -0.022482 ns (at least 0), ana_dq_sample[1754] to u_subch5/ana_dq_sample[154]; 3903 of 10359 endpoints miss
+   FAIL  electrical   12 of 13 items passed
+         fail port_buffers: 11602 ports meet logic with no buffer or pad between: ana_dq_sample[0] ...
+
+The clocks check had not ended after 35 minutes and the run was stopped, so
+clocks was not judged. All three failures come from the nets that join the
+top's ports straight to the partition pins: they have no wire of their own, no
+buffer, and their hold depends on the derated trunk. A buffer at each port,
+placed at the pin, answers the first two and gives the hold delay; it is the
+next change to the top.
