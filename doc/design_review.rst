@@ -195,3 +195,29 @@ it. Bench runs are those of the top-level testbench.
      - The ranges are 12 to 17 UI (V = 2, 6 cycles) and 18 to 24 UI (V = 3,
        7 cycles) in Interface, Conventions and in the Specification.
      - Parameter builds at 17 and 18 UI with the per-lane path assertion.
+   * - DR-18
+     - medium
+     - Preamble training with the preamble two samples late and gate 0: the
+       search span is placed by the coarse bits alone, so each match adds
+       8(r-8) = 16 again, the gate runs 16, 32, 48, 64 and falls back to 16
+       when the coarse position moves, and never settles.
+     - Open. The span or the update must follow the whole gate code, which
+       changes Interface, Preamble detection.
+     - Found by the testbench; the bench trains one burst at a time until the
+       fix.
+   * - DR-19
+     - medium
+     - Gapless traffic with 8 edges a cycle at the reset gains (kp = ki = 1):
+       the delay code swings between 0 and about 460 within 40 updates, so the
+       lanes step by a UI.
+     - Open. The gains and their reset values need a loop study.
+     - Found by the testbench; the workload runs at kp = ki = 0 until the fix.
+   * - DR-20
+     - high
+     - Top ports joined straight to the abutting partition pins: no port
+       buffer, no parasitics at the top, and hold on ``ana_dq_sample`` misses
+       by 22 ps at FF because both clock paths carry 5% derate over about
+       680 ps of trunk.
+     - Open. A buffer at each port, placed at the pin, gives the port buffer
+       and the hold delay.
+     - Partial sign-off T3P of the top.

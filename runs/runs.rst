@@ -76,6 +76,17 @@ DRC counts router violations. Area is standard cells plus macros.
      -
      - 9,450
      -
+   * - S3
+     - fa4765b
+     - lepus_rdp
+     - synthesis (partitions as boxes)
+     -
+     -
+     -
+     -
+     -
+     - 1,162 (7,548 cells)
+     -
    * - C1
      - 78d1425
      - rdp_subch
