@@ -87,3 +87,6 @@ A global-route trial that gave M4 full capacity over the macros' pin edges
 raised the over-derated edges from 16 to 31 and moved the hot spot west, so it
 was not kept. Not run in these records: DRC, LVS, IR drop, power and the
 sign-off equivalence checks. The kit's technology LEF has no antenna rules.
+
+Pictures of the partition on the RTL of a1e6b10, placed and routed, are
+doc/images/rdp_subch_placed.png and doc/images/rdp_subch_routed.png.

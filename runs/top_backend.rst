@@ -176,3 +176,5 @@ top's ports straight to the partition pins: they have no wire of their own, no
 buffer, and their hold depends on the derated trunk. A buffer at each port,
 placed at the pin, answers the first two and gives the hold delay; it is the
 next change to the top.
+
+The routed top of T7 is drawn in doc/images/lepus_rdp_routed.png.

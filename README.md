@@ -11,7 +11,7 @@ partition eight times in one row along the analog edge and adds the DFI
 read-command decoders, the register blocks and an APB4 interface on its own
 clock.
 
-![rdp_subch after placement](doc/images/rdp_subch_placed.png)
+![rdp_subch after routing](doc/images/rdp_subch_routed.png)
 
 ## Targets and results
 
