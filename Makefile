@@ -126,14 +126,17 @@ $(PLACED_EQUIV)/equivalence.pass: $(PLACED_EQUIV)/inputs.sha
 .PHONY: equiv-placed
 equiv-placed: $(PLACED_EQUIV)/equivalence.pass
 
-# everything present so far
-# A goal joins once all the files that it starts from are in the tree.
-present = $(if $(filter-out $(wildcard $1),$1),,$2)
-BUILD_GOALS += $(call present,mk/cells.mk,cells)
-BUILD_GOALS += $(call present,mk/cells.mk rtl/rdp_subch.sv,synth-subch)
-BUILD_GOALS += $(call present,mk/cells.mk rtl/lepus_rdp.sv,synth-top)
-BUILD_GOALS += $(call present,mk/flow.mk rtl/rdp_subch.sv flow/rdp_subch/settings.tcl flow/detail_place.tcl,rdp_subch-place)
-BUILD_GOALS += $(call present,mk/flow.mk rtl/lepus_rdp.sv flow/lepus_rdp/settings.tcl flow/detail_place.tcl,lepus_rdp-place)
-
+# everything, to the hand-off views of both levels
 .PHONY: all
-all: $(BUILD_GOALS)
+all: cells synth-subch synth-top rdp_subch-gds rdp_subch-views lepus_rdp-gds lepus_rdp-views \
+	rdp_subch-pictures lepus_rdp-pictures
+
+# whole sign-off of both levels, then the project's own checks
+# The partition runs first, because the top's levels check needs its verdict.
+.PHONY: signoff
+signoff: all
+	@status=0; \
+	signoff run signoff/rdp_subch.toml --out build/signoff/rdp_subch || status=1; \
+	signoff run signoff/lepus_rdp.toml --out build/signoff/lepus_rdp || status=1; \
+	$(MAKE) -k scan-sim xprop-sim cells-check flat-timing ir-sum || status=1; \
+	exit $$status
