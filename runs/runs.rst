@@ -153,3 +153,14 @@ DRC counts router violations. Area is standard cells plus macros.
      - 0
      -
      - top_backend.rst
+   * - F2
+     - c8ffc87
+     - rdp_subch
+     - whole sign-off, recorded
+     - +36.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 10,677
+     - signoff_subch_2.rst
