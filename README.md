@@ -22,20 +22,20 @@ testbench of commit 5712824 on the RTL of commit a1e6b10.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| DFI clock at SS, 0.63 V, 100 C, 5% OCV, partition | 909 ps, slack >= 0 | setup +33.0 ps, hold +7.1 ps (estimate) | F1, commit 1589d51 |
+| DFI clock at SS, 0.63 V, 100 C, 5% OCV, partition | 909 ps, slack >= 0 | setup +36.7 ps, hold +8.4 ps (estimate) | F2, RTL a1e6b10, flow c8ffc87 |
 | DFI clock, top | 909 ps, slack >= 0 | hold -22 ps on analog inputs at FF | T3, partial sign-off |
 | Read path, sample pins to DFI pins | 8 cycles or fewer, fixed | 6 cycles in every subchannel, rank and code (7 at W = 24) | every bench run, `make sim-window` |
 | Rank swap | 3 cycles or fewer | 2 cycles | bench run rank_switch |
 | Throughput | 2.8 Tb/s | 2,816 Gb/s | bench run workload |
 | Approved cells only, SLVT share | 25% or less at each level | none unapproved, SLVT 4.4% (partition) and 11.5% (top) | `make cells-check`, routed netlists |
 | Partition size | about 24,000 cells | 36,443 cells after synthesis | S2, commit fa4765b |
-| Static IR drop, partition share | 0.4% | 0.36% | F1 |
+| Static IR drop, partition share | 0.4% | 0.456% (VDD), 0.420% (VSS), missed | F2 |
 | Static IR drop, both levels | 2% per rail | top not measured yet | `make ir-sum` |
 | Scan shift through every chain | every chain | 8 partition and 69 top chains pass | `make scan-sim` |
 | Control outputs after reset | none unknown | none unknown at either level | `make xprop-sim` |
 | RTL lines and branches covered | 90% | 100% and 100% | bench, coverage check |
-| Mutants caught | 26 of 30, 14 of 20 in control | 23 of 30, 17 of 20 | bench, mutants check |
-| Sign-off | SIGNOFF PASS at both levels | partition FAIL with 23 checks passing, top not run whole | F1 |
+| Mutants caught | 26 of 30, 14 of 20 in control | top draw 23 of 30 and 17 of 20; partition draw passes | CI, F2 |
+| Sign-off | SIGNOFF PASS at both levels | partition FAIL with 25 checks passing (ir open), top not run whole | F2 |
 
 ## Status
 
@@ -51,7 +51,7 @@ Closed:
 * constraints by mode for both levels, synthesis, and equivalence of the
   synthesized, placed and routed netlists with the RTL;
 * floorplan, power grid, scan, placement, clock tree, routing, fill, GDS and
-  hand-off views of the partition, and its first whole sign-off run;
+  hand-off views of the partition, and two whole sign-off runs of it;
 * the top's floorplan, clock trunk, routing and GDS;
 * the project's own checks (scan shift, reset X, IR sum, approved cells, flat
   timing);
@@ -59,13 +59,13 @@ Closed:
 
 Open, each with its figure in `signoff/pending`:
 
-* mutants, 23 of 30 caught where 26 are needed;
+* mutants of the top's draw, 23 of 30 caught where 26 are needed;
 * the partition is 1.5 times the size estimate;
 * the top misses hold on the analog inputs, has no buffer at its ports, and
   has had no whole sign-off run, so the IR sum of both levels is open too;
 * preamble training does not converge as specified, and the phase loop is
   unstable at its reset gains (both found by the testbench);
-* the first recorded sign-off figures (`runs/signoff.csv`).
+* the partition's static IR drop, 0.456% against its 0.4% share.
 
 ## Building and testing
 
