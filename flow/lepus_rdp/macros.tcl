@@ -11,25 +11,29 @@ foreach inst [partition_order] {
     set width [microns [[$inst getMaster] getWidth]]
     set pitch [expr {ceil(($width + $channel_width) / $placement_grid) * $placement_grid}]
     set x [expr {$side + $index * $pitch}]
-    place_macro -macro_name [$inst getName] -location [list $x [microns [$die yMin]]] -orientation R0
+    place_macro -macro_name [$inst getName] -location [list $x [expr {[microns [$die yMin]] + $port_strip_height}]] -orientation R0
     $inst setPlacementStatus FIRM
     set row_top [expr {max($row_top, [microns [[$inst getBBox] yMax]])}]
-    puts "macro [$inst getName]: subchannel $index, x [format %.3f $x] y 0 R0"
+    puts "macro [$inst getName]: subchannel $index, x [format %.3f $x] y [format %.3f $port_strip_height] R0"
     incr index
 }
 
+set row_height [microns [[[[ord::get_db] findMaster $tap_master] getSite] getHeight]]
+
 # The channels and the partition row stay free of cells: their rows go, and a blockage keeps
-# the placer's first spread out of them.
+# the placer's first spread out of them. The port strip keeps its rows for the port buffers.
+set strip_top [$block micronsToDbu [expr {[microns [$core yMin]] + $port_strip_rows * $row_height}]]
 set keep [$block micronsToDbu [expr {$row_top + $macro_halo}]]
 set removed 0
 foreach row [$block getRows] {
-    if {[[$row getBBox] yMin] < $keep} {
+    set bottom [[$row getBBox] yMin]
+    if {$bottom >= $strip_top && $bottom < $keep} {
         odb::dbRow_destroy $row
         incr removed
     }
 }
-create_blockage -region [list [microns [$core xMin]] [microns [$core yMin]] [microns [$core xMax]] [expr {$row_top + $macro_halo}]]
-puts "macro row: $removed rows removed below [format %.3f [expr {$row_top + $macro_halo}]] um"
+create_blockage -region [list [microns [$core xMin]] [microns $strip_top] [microns [$core xMax]] [expr {$row_top + $macro_halo}]]
+puts "macro row: $removed rows removed from [format %.3f [microns $strip_top]] to [format %.3f [expr {$row_top + $macro_halo}]] um"
 
 # unit regions
 # A region takes the registers named by the pattern and, for a partition, the registers that

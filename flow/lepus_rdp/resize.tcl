@@ -3,20 +3,53 @@ source flow/open.tcl
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 estimate_parasitics -placement
 
-# ports wired straight to a partition
-# The analog ports abut their partition pins and the read data crosses only the band, so these
-# nets keep a bare wire: a port buffer could stand only in the band, up to 90 um away.
-set straight 0
-foreach net [$block getNets] {
-    set iterms [$net getITerms]
-    if {[llength [$net getBTerms]] == 1 && [llength $iterms] == 1 && [[[[lindex $iterms 0] getInst] getMaster] isBlock]} {
-        $net setDoNotTouch 1
-        incr straight
+# port buffers
+# Every port gets a buffer. Those on nets that meet a partition pin take the partition's own
+# port cell and stand at their port: the analog ones in the strip under the partitions, the
+# others in the band's top rows.
+buffer_ports -buffer_cell $port_buffer
+
+set die [$block getDieArea]
+set row_height [[[[ord::get_db] findMaster $tap_master] getSite] getHeight]
+set strip_rows [list]
+foreach row [$block getRows] {
+    if {[[$row getBBox] yMax] <= [$block micronsToDbu [expr {$port_strip_rows * [microns $row_height]}]]} {
+        lappend strip_rows [[$row getBBox] yMin]
     }
 }
-puts "ports wired to partitions: $straight"
+set strip_rows [lsort -integer -unique $strip_rows]
+set partition_buffer [[ord::get_db] findMaster $partition_port_buffer]
+set at_partition 0
+set index 0
+foreach port [$block getBTerms] {
+    set iterms [[$port getNet] getITerms]
+    if {[llength $iterms] != 1} {
+        continue
+    }
+    set buffer [[lindex $iterms 0] getInst]
+    if {[[$buffer getMaster] getName] ne $port_buffer} {
+        continue
+    }
+    set far [expr {[$port getIoType] eq "INPUT" ? [[$buffer findITerm Y] getNet] : [[$buffer findITerm A] getNet]}]
+    set partition_pins [lsearch -all -inline -exact [lmap iterm [$far getITerms] {[[$iterm getInst] getMaster] isBlock}] 1]
+    if {[llength [$far getITerms]] != 2 || [llength $partition_pins] != 1} {
+        continue
+    }
+    $buffer swapMaster $partition_buffer
+    set box [$port getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2 - [$partition_buffer getWidth] / 2}]
+    if {[$box yMin] == [$die yMin]} {
+        set y [lindex $strip_rows [expr {$index % [llength $strip_rows]}]]
+        incr index
+    } else {
+        set y [expr {[$die yMax] - $row_height - [$block micronsToDbu $top_margin] - $row_height * ($at_partition % 2)}]
+    }
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+    incr at_partition
+}
+puts "port buffers at partition pins: $at_partition, $index in the strip"
 
-buffer_ports -buffer_cell $port_buffer
 repair_design
 global_connect
 

@@ -20,6 +20,14 @@ set tap_distance 25
 # partition placement
 set macro_halo 1.08
 
+# port strip
+# Every port that meets a partition pin gets a buffer of its own next to the port. Under the
+# partitions they stand in a strip of rows along the south edge, so the partitions start
+# port_strip_height above it, on the 2.16 um grid where rows and the placement grid meet.
+set port_strip_rows 5
+set port_strip_height 2.16
+set partition_port_buffer BUFx2_ASAP7_75t_R
+
 # unit regions
 # Registers of subchannel k (decoder, register block, handshake) are kept in a box of the band
 # centred over partition k, and those of the APB interface at the centre. Cells outside every
