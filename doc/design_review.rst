@@ -201,23 +201,83 @@ it. Bench runs are those of the top-level testbench.
        search span is placed by the coarse bits alone, so each match adds
        8(r-8) = 16 again, the gate runs 16, 32, 48, 64 and falls back to 16
        when the coarse position moves, and never settles.
-     - Open. The span or the update must follow the whole gate code, which
-       changes Interface, Preamble detection.
-     - Found by the testbench; the bench trains one burst at a time until the
-       fix.
+     - The span starts 16 - g samples before the first window phase, where g
+       is the fine gate position in whole samples, so it follows the whole
+       gate position and a match at r = 8 leaves the gate unchanged
+       (Interface, Preamble detection).
+     - Bench run training, from a gate that is wrong in both its coarse and
+       its fine part.
    * - DR-19
      - medium
      - Gapless traffic with 8 edges a cycle at the reset gains (kp = ki = 1):
        the delay code swings between 0 and about 460 within 40 updates, so the
        lanes step by a UI.
-     - Open. The gains and their reset values need a loop study.
-     - Found by the testbench; the workload runs at kp = ki = 0 until the fix.
+     - The proportional term is divided by 8 and the integrator's by 256,
+       which corrects 2^kp/32 of the error per update and is stable with the
+       four-cycle loop latency at every gain. The reset gains stay at 1
+       (Interface, Phase loop).
+     - Bench run loop_lock at the reset gains and at kp = ki = 3.
    * - DR-20
      - high
      - Top ports joined straight to the abutting partition pins: no port
        buffer, no parasitics at the top, and hold on ``ana_dq_sample`` misses
        by 22 ps at FF because both clock paths carry 5% derate over about
        680 ps of trunk.
-     - Open. A buffer at each port, placed at the pin, gives the port buffer
-       and the hold delay.
-     - Partial sign-off T3P of the top.
+     - Each such port gets its own buffer at the port. The partitions stand
+       2.16 um above the south edge, and the analog port buffers fill five
+       rows under them (Specification, Top floorplan).
+     - Whole sign-off of the top (electrical, parasitics, slack).
+   * - DR-21
+     - high
+     - A continuous read with a lane at alignment code 4 while the strobe
+       drifts through one UI. A wrap taken inside the burst makes one raw
+       word hold beats 15 to 22 after one with 8 to 15, so an output word
+       needs two codes at once and the DFI gets a repeated beat marked valid.
+     - A due wrap is taken only when the window has been idle for three
+       cycles. In a gapless stream the delay code uses its range beyond one
+       UI, and the wrap waits for the next gap (Interface, Phase loop).
+     - Bench run wrap_burst, codes 3 and 4, every word against the beats
+       that were sent.
+   * - DR-22
+     - medium
+     - Ranks A to B to C at 5 cycles with the strobe of nibble 9 two cycles
+       behind nibble 0. The write-back of A would have to wait for nibble 9's
+       updates, by when nibble 0's part of the buffer already holds B.
+     - The coarse gate range of 0 to 3 phases bounds the spread of the
+       nibbles' strobes to one cycle, so every nibble swaps within T to T+2
+       and the write-back at three cycles after the last swap comes before
+       the next change's first swap (Interface, Swap and Write-back).
+       Strobe spreads beyond one cycle are outside the gate's range.
+     - Bench run nibble_skew with nibbles at coarse gate 0 and 3, each
+       rank's entry read back from the macros.
+   * - DR-23
+     - high
+     - A rank trained with bursts on phase 0 and then read on phase 3. With
+       one gate enable per nibble and cycle, the analog gate opens 6 UI
+       before the strobe, before its preamble, and closes 6 UI early.
+     - ``ana_gate_en`` has one bit per nibble and phase, taken from the
+       nibble's window, so the gate follows each burst's first phase, and
+       the stored gate code places it within the phase (Interface, Nibble
+       window).
+     - Bench run gate_phase, bursts on phases 0 to 3 against the plant.
+   * - DR-24
+     - high
+     - A loop update of rank A that completes on the edge that swaps A for
+       B. Matched against the tags before the edge, it lands in the active
+       fields, which load B on the same edge, and the write-back buffer
+       takes A's value from before the update.
+     - A tagged write is matched against the tags that the copies hold after
+       the edge and applied to the value that they load, for swaps, copies
+       from the write-back buffer and prefetches (Interface, State copies).
+     - Bench run update_edges, with updates and register writes on each of
+       these edges.
+   * - DR-25
+     - medium
+     - Only rank 0 in use while tracking moves its delay code from 400 to
+       460. No swap writes it back, so a register read from the macros
+       returns 400, and software that saves and restores the codes around a
+       DFI reset loses the drift.
+     - A rank-store read takes each nibble's fields from the active state,
+       the write-back buffer or the shadow when one holds the tag, and from
+       the macros otherwise (Interface, Rank-store access).
+     - Bench run store_read, with a save and restore around a DFI reset.

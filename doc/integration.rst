@@ -48,7 +48,8 @@ Analog slices
 
 The slices abut the south edge, each nibble's slice under that nibble's
 pins, with every slice pin directly below its partition pin on the same
-layer. The top adds no wire between them. The slice and the
+layer. Between them the top has one buffer for each pin, in a 2.16 um strip
+along the south edge. The slice and the
 block share these rules:
 
 * The samples that the slice presents in a cycle are taken with the codes that

@@ -76,8 +76,8 @@ port and every output is driven by a register.
      - nibble k at bits 8k+7..8k
    * - ``ana_gate_en``
      - out
-     - 10
-     - gate enable of nibble k at bit k
+     - 40
+     - gate enable of nibble k, phase p at bit 4k+p
    * - ``dfi_rddata``
      - out
      - 320
@@ -285,9 +285,12 @@ when ``cmd_gate`` had the phase with absolute number 4c+p-12-c_k active, with
 c_k taken from cycle c. The window marks the phases in which the nibble's
 strobe carries the burst.
 
-``ana_gate_en[k]`` in cycle c is high when the window, computed with the c_k of
-cycle c, has any phase active in cycle c+1. ``ana_gate_code`` drives the gate
-field of the active state, so bits 5..0 place the analog gate within a phase.
+``ana_gate_en[4k+p]`` in cycle c is high when phase p of the window, computed
+with the c_k of cycle c, is active in cycle c+1. ``ana_gate_code`` drives the
+gate field of the active state. The analog gate opens at the start of the
+first enabled phase plus bits 5..0 of the gate code (eighths of a sample) and
+closes at the end of the last enabled phase plus the same offset. A burst that
+starts on any phase therefore gets a gate that starts with its own first phase.
 
 Edge detection
 ~~~~~~~~~~~~~~
@@ -309,11 +312,15 @@ that give an edge (-24 to 24), and n is the number of such UIs. If
 makes a tagged write for the tag held by nibble k's active state in cycle c:
 
 * integrator' = saturate(integrator + e * 2^ki) to -512..511
-* delta = e * 2^kp + floor(integrator' / 8)
+* delta = floor((e * 2^kp + 4) / 8) + floor((integrator' + 128) / 256)
 * code = delay - delta
 
 where integrator and delay are the values of that tag's copy in cycle c+3, so
-that updates in consecutive cycles build on each other. A UI wrap is due when
+that updates in consecutive cycles build on each other. A sample that is one
+sample (64 codes) late on all eight UIs gives e = 16, so the proportional path
+corrects 2^kp/32 of the error per update. With the loop's latency of four
+cycles this is stable at every kp and ki, and the integrator path, at most 2
+codes per update, tracks drift up to 2 codes a cycle. A UI wrap is due when
 code is 512 or more (the write stores code-256 and adds 1 to the four align
 codes) or below 256 (it stores code+256 and subtracts 1). The wrap is taken
 only when the nibble's window is inactive in cycles c+1, c+2 and c+3 and every
@@ -330,9 +337,11 @@ Preamble detection
 
 When ``cfg_train_en`` is high, the partition is ready, and cycle c holds the
 first active window phase of a burst (absolute phase F whose preceding phase is
-inactive), nibble k searches the filtered samples of the span that starts 16
+inactive), nibble k searches the filtered samples of the span that starts 16 - g
 samples before sample 8F and is 24 samples long (the 2 tCK preamble and the
-first phase). Samples are numbered 0 to 23 within the span. The detector takes
+first phase). Here g is bits 5..3 of the nibble's gate field in cycle c, the
+fine gate position in whole samples, so the span follows the whole gate
+position 8c_k + g. Samples are numbered 0 to 23 within the span. The detector takes
 the first rising edge r (t set and f high). The preamble matches when a falling
 edge lies at r+3, r+4 or r+5 and a rising edge at r+7, r+8 or r+9, all within
 the span. The expected position of r is 8.
@@ -399,10 +408,13 @@ Rank-store access
 ~~~~~~~~~~~~~~~~~
 
 A rank-store access uses the macros in cycles that prefetch and write-back
-leave free, and is acknowledged within 16 cycles of ``mem_req``. A read
-returns word w of the entry as held in the macros. An entry that has been
-tracked since its last write-back can be newer in the active state, the shadow
-or the write-back buffer. A write is a tagged write of word w to every copy
+leave free, and is acknowledged within 16 cycles of ``mem_req``. A read of
+entry X returns word w of the entry as it stands in the cycle before
+``mem_ack`` is high. The fields of nibble k (bits 76k+75..76k) come from the
+first copy in this order that holds X for nibble k: the active state, the
+write-back buffer, the shadow, the macros. Bits 767..760 read as zero. An
+entry that is tracked is therefore read with its current codes, and software
+can save and restore the tracked state across a reset of the DFI domain. A write is a tagged write of word w to every copy
 holding the tag and a read-modify-write of the entry's row in one macro. The
 order of a write against prefetch, swap and write-back is free, and the
 outcome is that every copy that holds the tag and the macro row contain the
@@ -463,8 +475,8 @@ are at the centre of the north edge.
      - partition k at bits 80k+79..80k
    * - ``ana_gate_en``
      - out
-     - 80
-     - partition k at bits 10k+9..10k
+     - 320
+     - partition k at bits 40k+39..40k
    * - ``dfi_rddata``
      - out
      - 2560

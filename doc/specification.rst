@@ -622,7 +622,7 @@ third of them.
      - layers and pitch
      - edge used
    * - south
-     - 1,110 (``ana_``), 111 a nibble under its own slice
+     - 1,140 (``ana_``), 114 a nibble under its own slice
      - M3 and M5, alternately, each at 0.144 um (4 M3 or 3 M5 tracks)
      - 79.9 um a layer of 196 um, 8.1 um of each 19.6 um slice
    * - north
@@ -649,10 +649,10 @@ Top
      - 8 x 196.02 um + 7 channels of 10 um, and 0.92 um at each end
      - 1,640 um
    * - die height
-     - 85.05 um of partition and a 20 um band
-     - 105.05 um
+     - a 2.16 um port strip, 85.05 um of partition and a 20 um band
+     - 107.21 um
    * - partition k
-     - R0, flush with the south edge, at x = 0.92 + 206.02k um
+     - R0, 2.16 um above the south edge, at x = 0.92 + 206.02k um
      -
    * - clock taps
      - partition centres, x = 98.93 + 206.02k um
@@ -662,10 +662,16 @@ The partitions take M1 to M6, and over them the top has only M7, which is
 vertical. All east-west wiring therefore runs in the band. Each decoder and
 register block sits in the band above its partition, and the APB interface at
 the centre. The ``ana_`` ports lie directly below the partition pins on the
-same layers, so the top adds no wire there. The DFI pins of subchannel k stand
+same layers. Every port that meets a partition pin has its own buffer next to
+the port, because no digital port may be driven or loaded by a partition pin
+alone: the analog ones stand in a strip of five rows (1.35 um) under the
+partitions, which start 2.16 um above the south edge on the grid where rows
+and placement sites meet, and the DFI ones in the band's top rows. A buffer
+also adds the hold delay that the analog inputs need against the trunk's
+derate. The DFI pins of subchannel k stand
 above partition k (361 pins at 0.128 um on M7 take 46.2 um of its 196 um), and
 the APB, clock, reset and top scan pins are at the centre of the north edge.
-The north edge carries 3,125 pins and the south edge 8,880.
+The north edge carries 3,125 pins and the south edge 9,120.
 
 The band's capacity is counted at the cut beside the APB interface, where the
 most wires cross.
