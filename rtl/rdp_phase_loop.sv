@@ -62,8 +62,9 @@ module rdp_phase_loop #(
   assign error_wide = {{3{error[5]}}, error};
 
   // gains applied ahead of the update stage
+  // the proportional term keeps bits 8..2 of e * 2^kp, the rest is below its rounding
   logic       write_q;
-  logic [8:0] proportional_q;
+  logic [6:0] proportional_q;
   logic [8:0] integral_q;
 
   always_ff @(posedge clk) begin
@@ -76,51 +77,61 @@ module rdp_phase_loop #(
 
   always_ff @(posedge clk) begin
     loop_tag <= tag_edge_q;
-    proportional_q <= error_wide << cfg_kp;
+    proportional_q <= 7'((error_wide << cfg_kp) >> 2);
     integral_q <= error_wide << cfg_ki;
   end
 
   // the rank store selects the copy for this tag one cycle ahead
   assign loop_tag_next = tag_edge_q;
 
-  // the saturated integrator cases are summed beside the plain one to keep the adders apart.
-  // the plain code takes floor((integrator + integral) / 8) as the two shifted terms and the
-  // carry of their low bits, so it does not wait for the integrator sum.
+  // the integral term floor((integrator' + 128) / 256) is -2 to 2, saturated cases included.
+  // a code is formed for each value beside the integrator sum, so the sum only selects one.
+  // the rounding bit of the proportional term enters as a borrow.
   logic [10:0] integ_sum;
   logic        integ_high;
   logic        integ_low;
+  logic [4:0]  term_select;
   logic [11:0] delay_base;
-  logic        low_carry;
-  logic [11:0] code_plain;
-  logic [11:0] code_high;
-  logic [11:0] code_low;
+  logic [11:0] code_term [5];
+  logic [2:0]  range_term [5];
   logic [11:0] code;
   logic [2:0]  range;
 
   assign integ_sum = {lookup_integ[9], lookup_integ} + {{2{integral_q[8]}}, integral_q};
   assign integ_high = !integ_sum[10] && integ_sum[9];
   assign integ_low = integ_sum[10] && !integ_sum[9];
-  assign delay_base = {2'b00, lookup_delay} - {{3{proportional_q[8]}}, proportional_q};
-  assign low_carry = ({1'b0, lookup_integ[2:0]} + {1'b0, integral_q[2:0]}) >= 4'd8;
-  assign code_plain = {2'b00, lookup_delay} - {{5{lookup_integ[9]}}, lookup_integ[9:3]} - {{3{proportional_q[8]}}, proportional_q}
-                      - {{6{integral_q[8]}}, integral_q[8:3]} - {11'd0, low_carry};
-  assign code_high = delay_base - 12'd63;
-  assign code_low = delay_base + 12'd64;
+
+  // integral term -2, -1, 0, 1, 2 from bits 10..7 of the sum
+  assign term_select[0] = integ_sum[10] && (!integ_sum[9] || (integ_sum[8:7] == 2'b00));
+  assign term_select[1] = integ_sum[10] && integ_sum[9] && (integ_sum[8] != integ_sum[7]);
+  assign term_select[2] = (integ_sum[10:7] == 4'b0000) || (integ_sum[10:7] == 4'b1111);
+  assign term_select[3] = !integ_sum[10] && !integ_sum[9] && (integ_sum[8] != integ_sum[7]);
+  assign term_select[4] = !integ_sum[10] && (integ_sum[9] || (integ_sum[8:7] == 2'b11));
+
+  assign delay_base = {2'b00, lookup_delay} - {{6{proportional_q[6]}}, proportional_q[6:1]} - {11'd0, proportional_q[0]};
+
+  for (genvar t = 0; t < 5; t++) begin : g_candidate
+    assign code_term[t] = delay_base + 12'(2 - t);
+    assign range_term[t] = code_range(code_term[t][11:8]);
+  end
 
   // the range of each candidate is found before the select
   always_comb begin
+    code = '0;
+    range = '0;
+    for (int t = 0; t < 5; t++) begin
+      code = code | (code_term[t] & {12{term_select[t]}});
+      range = range | (range_term[t] & {3{term_select[t]}});
+    end
+  end
+
+  always_comb begin
     if (integ_high) begin
       loop_integ = 10'd511;
-      code = code_high;
-      range = code_range(code_high[11:8]);
     end else if (integ_low) begin
       loop_integ = 10'h200;
-      code = code_low;
-      range = code_range(code_low[11:8]);
     end else begin
       loop_integ = integ_sum[9:0];
-      code = code_plain;
-      range = code_range(code_plain[11:8]);
     end
   end
 

@@ -6,6 +6,7 @@ module rdp_preamble (
   input  logic [3:0]  gate_last,
   input  logic [3:0]  gate_older,
   input  logic [1:0]  coarse_next,
+  input  logic [2:0]  gate_fine,
 
   input  logic [31:0] filtered,
   input  logic [31:0] transition,
@@ -18,7 +19,7 @@ module rdp_preamble (
   output logic [3:0]  window_sample,
   output logic [3:0]  window_next,
   output logic        window_clear,
-  output logic        gate_enable,
+  output logic [3:0]  gate_enable,
   output logic        train_write,
   output logic [5:0]  train_tag,
   output logic [5:0]  train_tag_next,
@@ -42,31 +43,44 @@ module rdp_preamble (
       window <= '0;
       window_sample <= '0;
       window_older <= 1'b0;
-      gate_enable <= 1'b0;
+      gate_enable <= '0;
     end else begin
       window <= window_next;
       window_sample <= window;
       window_older <= |window_sample;
-      gate_enable <= |enable_phases;
+      gate_enable <= enable_phases;
     end
   end
 
   // no window phase in this and the two cycles before
   assign window_clear = !window_older && (window_sample == 4'd0) && (window == 4'd0);
 
-  // first phase of a burst, found one cycle ahead of the sampled cycle
-  // it is registered once for each span mux below, to halve the load of each register.
-  logic [3:0] start_next;
+  // first phase of a burst, found one cycle ahead of the search
+  // a burst that starts on phase 3 is searched a cycle later, because its span reaches 7 samples
+  // into the next cycle. it keeps the training enable and fine gate position of its own cycle.
+  // each select is registered once for each span mux below, to halve the load of each register.
+  logic       late_start;
+  logic [2:0] start_next;
   logic [3:0] first_next;
+  logic [2:0] fine_last_q;
+  logic [2:0] fine_next;
   logic [3:0] rise_select_q;
   logic [3:0] fall_select_q;
-  logic       found;
+  logic [2:0] fine_q;
+  logic       found_late;
+  logic       found_early;
 
-  assign start_next = window & ~{window[2:0], window_sample[3]};
-  assign first_next[0] = start_next[0];
-  assign first_next[1] = start_next[1] && !start_next[0];
-  assign first_next[2] = start_next[2] && (start_next[1:0] == 2'b00);
-  assign first_next[3] = start_next[3] && (start_next[2:0] == 3'b000);
+  assign late_start = window_sample[3] && !window_sample[2];
+  assign start_next = window[2:0] & ~{window[1:0], window_sample[3]};
+  assign first_next[0] = late_start && train_sample;
+  assign first_next[1] = start_next[0] && !late_start;
+  assign first_next[2] = start_next[1] && !late_start && !start_next[0];
+  assign first_next[3] = start_next[2] && !late_start && (start_next[1:0] == 2'b00);
+  assign fine_next = late_start ? fine_last_q : gate_fine;
+
+  always_ff @(posedge clk) begin
+    fine_last_q <= gate_fine;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -78,58 +92,74 @@ module rdp_preamble (
     end
   end
 
-  assign found = |fall_select_q;
-
-  // the span holds the two preamble phases and the first burst phase
-  logic [15:0] filtered_last_q;
-  logic [15:0] transition_last_q;
-  logic [47:0] filtered_span_history;
-  logic [47:0] transition_span_history;
-  logic [47:0] rise_history;
-  logic [47:0] fall_history;
-  logic [23:0] rise;
-  logic [23:3] fall;
-
   always_ff @(posedge clk) begin
-    filtered_last_q <= filtered[31:16];
-    transition_last_q <= transition[31:16];
+    fine_q <= fine_next;
   end
 
-  assign filtered_span_history = {filtered, filtered_last_q};
-  assign transition_span_history = {transition, transition_last_q};
+  assign found_late = fall_select_q[0];
+  assign found_early = |fall_select_q[3:1];
+
+  // the span holds the two preamble phases and the first burst phase
+  // history bit 0 is sample 8 of the cycle before the searched one. the span starts at bit 8j+g,
+  // j = 0 for phase 3 of that cycle and j = p+1 for phase p of the searched cycle.
+  logic [23:0] filtered_last_q;
+  logic [23:0] transition_last_q;
+  logic [54:0] filtered_span_history;
+  logic [54:0] transition_span_history;
+  logic [54:0] rise_history;
+  logic [54:0] fall_history;
+  logic [30:0] rise_coarse;
+  logic [6:0]  span_start;
+  logic [30:0] rise;
+  logic [28:3] fall;
+
+  always_ff @(posedge clk) begin
+    filtered_last_q <= filtered[31:8];
+    transition_last_q <= transition[31:8];
+  end
+
+  assign filtered_span_history = {filtered[30:0], filtered_last_q};
+  assign transition_span_history = {transition[30:0], transition_last_q};
   assign rise_history = transition_span_history & filtered_span_history;
   assign fall_history = transition_span_history & ~filtered_span_history;
 
+  // edges are counted from bit 8j, so the span is bits g to g+23 and a rising edge found at
+  // bit i is r = i-g. the rising edges are masked to the span. a falling edge needs no mask,
+  // because a match tests falling edges only below a rising edge that lies within the span.
   always_comb begin
-    rise = '0;
+    rise_coarse = '0;
     fall = '0;
-    for (int p = 0; p < 4; p++) begin
-      rise = rise | (rise_history[8 * p +: 24] & {24{rise_select_q[p]}});
-      fall = fall | (fall_history[8 * p + 3 +: 21] & {21{fall_select_q[p]}});
+    for (int j = 0; j < 4; j++) begin
+      rise_coarse = rise_coarse | (rise_history[8 * j +: 31] & {31{rise_select_q[j]}});
+      fall = fall | (fall_history[8 * j + 3 +: 26] & {26{fall_select_q[j]}});
     end
   end
 
+  for (genvar i = 0; i < 7; i++) begin : g_span_start
+    assign span_start[i] = (fine_q <= 3'(i));
+  end
+
+  assign rise = rise_coarse & {~span_start, 17'h1ffff, span_start};
+
   // falling and rising edges after each rising edge, within the span
+  // the search ends at bit 23, because a first rising edge beyond it has r of 17 or more and
+  // cannot match.
   logic [23:0] shape;
 
-  for (genvar r = 0; r < 24; r++) begin : g_shape
+  for (genvar b = 0; b < 24; b++) begin : g_shape
     logic [2:0] fall_near;
     logic [2:0] rise_far;
 
     for (genvar i = 0; i < 3; i++) begin : g_offset
-      if (r + 3 + i < 24) begin : g_fall
-        assign fall_near[i] = fall[r + 3 + i];
-      end else begin : g_fall_outside
-        assign fall_near[i] = 1'b0;
-      end
-      if (r + 7 + i < 24) begin : g_rise
-        assign rise_far[i] = rise[r + 7 + i];
+      assign fall_near[i] = fall[b + 3 + i];
+      if (b + 7 + i < 31) begin : g_rise
+        assign rise_far[i] = rise[b + 7 + i];
       end else begin : g_rise_outside
         assign rise_far[i] = 1'b0;
       end
     end
 
-    assign shape[r] = (|fall_near) & (|rise_far);
+    assign shape[b] = (|fall_near) & (|rise_far);
   end
 
   // first rising edge, searched in groups of eight samples
@@ -179,7 +209,7 @@ module rdp_preamble (
   logic       detect;
   logic       window_idle;
 
-  assign detect = train_sample && found;
+  assign detect = found_late || (found_early && train_sample);
   assign window_idle = (window == 4'd0);
 
   always_ff @(posedge clk) begin
@@ -195,7 +225,7 @@ module rdp_preamble (
   always_ff @(posedge clk) begin
     if (detect) begin
       pending_match_q <= matched;
-      pending_index_q <= rise_index;
+      pending_index_q <= rise_index - {2'b00, fine_q};
     end
   end
 

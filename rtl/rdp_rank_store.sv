@@ -378,14 +378,15 @@ module rdp_rank_store (
   end
 
   // read data of an access
-  logic [31:0] entry_word [32];
-  logic [31:0] rdata_next;
+  logic [759:0] current_entry;
+  logic [31:0]  entry_word [32];
+  logic [31:0]  rdata_next;
 
   for (genvar w = 0; w < 32; w++) begin : g_entry_word
     if (w < 23) begin : g_plain
-      assign entry_word[w] = read_entry[32 * w +: 32];
+      assign entry_word[w] = current_entry[32 * w +: 32];
     end else if (w == 23) begin : g_reserved
-      assign entry_word[w] = {8'd0, read_entry[32 * w +: 24]};
+      assign entry_word[w] = {8'd0, current_entry[32 * w +: 24]};
     end else begin : g_absent
       assign entry_word[w] = '0;
     end
@@ -415,6 +416,8 @@ module rdp_rank_store (
   logic [5:0]   swap_tag;
   logic         load_from_writeback;
   logic         mem_we;
+  logic         mem_in_shadow;
+  logic         mem_in_writeback;
 
   assign mem_we = mem_merge_q;
   assign shadow_tag_next = shadow_load_q ? prefetch_tag_q : shadow_tag_q;
@@ -422,6 +425,8 @@ module rdp_rank_store (
   assign writeback_tag_next = (|swap_q) ? swap_tag : writeback_tag_q;
   assign writeback_valid_next = writeback_valid_q || (|swap_q);
   assign load_from_writeback = writeback_valid_q && (writeback_tag_q == prefetch_tag_q);
+  assign mem_in_shadow = shadow_valid_next && (mem_tag == shadow_tag_next);
+  assign mem_in_writeback = writeback_valid_next && (mem_tag == writeback_tag_next);
 
   // every swapping nibble leaves the same tag
   always_comb begin
@@ -532,12 +537,13 @@ module rdp_rank_store (
     logic        active_loop_hit;
     logic        active_train_hit;
     logic        active_mem_hit;
+    logic        mem_in_active;
     logic [39:0] active_track_q;
 
     assign active_base = swap_q[k] ? shadow_now : active_now;
     assign active_loop_hit = loop_write[k] && (loop_tag_k == active_tag_next);
     assign active_train_hit = train_write[k] && (train_tag_k == active_tag_next);
-    assign active_mem_hit = mem_we && (mem_tag == active_tag_next);
+    assign active_mem_hit = mem_we && mem_in_active;
     assign active_next = !rst_n ? FILL_NIBBLE : tagged_write(active_base, active_loop_hit, align_k, delay_k, integ_k,
                                                             active_train_hit, gate_k, active_mem_hit, mem_mask, mem_data);
 
@@ -583,6 +589,29 @@ module rdp_rank_store (
     assign active_delay[10 * k +: 10] = active_now[57:48];
     assign active_gate[8 * k +: 8] = active_now[65:58];
 
+    // source of a rank-store read
+    // the access's tag is held, so the source is decided one cycle ahead from the next tags, in
+    // the order active, write-back buffer, shadow, macros. trim changes only by register writes,
+    // which also write the macro row, so it is always read from the macros.
+    logic [3:0]  read_select;
+    logic [3:0]  read_select_q;
+
+    assign mem_in_active = (mem_tag == active_tag_next);
+    assign read_select[0] = mem_in_active;
+    assign read_select[1] = !mem_in_active && mem_in_writeback;
+    assign read_select[2] = !mem_in_active && !mem_in_writeback && mem_in_shadow;
+    assign read_select[3] = !mem_in_active && !mem_in_writeback && !mem_in_shadow;
+
+    always_ff @(posedge clk) begin
+      read_select_q <= read_select;
+    end
+
+    assign current_entry[BASE +: 28] = read_entry[BASE +: 28];
+    assign current_entry[BASE + 28 +: 48] = ({48{read_select_q[0]}} & active_now[75:28])
+                                          | ({48{read_select_q[1]}} & writeback_now[75:28])
+                                          | ({48{read_select_q[2]}} & shadow_now[75:28])
+                                          | ({48{read_select_q[3]}} & read_entry[BASE + 28 +: 48]);
+
     // shadow
     logic [75:0] shadow_base;
     logic [75:0] shadow_next;
@@ -594,7 +623,7 @@ module rdp_rank_store (
     assign shadow_base = !shadow_load_q ? shadow_now : (load_from_writeback ? writeback_now : read_entry[BASE +: 76]);
     assign shadow_loop_hit = shadow_valid_next && loop_write[k] && (loop_tag_k == shadow_tag_next);
     assign shadow_train_hit = shadow_valid_next && train_write[k] && (train_tag_k == shadow_tag_next);
-    assign shadow_mem_hit = shadow_valid_next && mem_we && (mem_tag == shadow_tag_next);
+    assign shadow_mem_hit = mem_we && mem_in_shadow;
     assign shadow_next = tagged_write(shadow_base, shadow_loop_hit, align_k, delay_k, integ_k,
                                       shadow_train_hit, gate_k, shadow_mem_hit, mem_mask, mem_data);
 
@@ -636,7 +665,7 @@ module rdp_rank_store (
     assign writeback_base = swap_q[k] ? active_now : writeback_now;
     assign writeback_loop_hit = writeback_valid_next && loop_write[k] && (loop_tag_k == writeback_tag_next);
     assign writeback_train_hit = writeback_valid_next && train_write[k] && (train_tag_k == writeback_tag_next);
-    assign writeback_mem_hit = writeback_valid_next && mem_we && (mem_tag == writeback_tag_next);
+    assign writeback_mem_hit = mem_we && mem_in_writeback;
     assign writeback_next_state = tagged_write(writeback_base, writeback_loop_hit, align_k, delay_k, integ_k,
                                                writeback_train_hit, gate_k, writeback_mem_hit, mem_mask, mem_data);
 
