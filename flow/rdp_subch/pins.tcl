@@ -17,6 +17,7 @@ set trim_bits [expr {[llength [ports_like ana_dq_trim*]] / ($nibbles * $lanes_pe
 set strobe_bits [expr {[llength [ports_like ana_dqs_sample*]] / $nibbles}]
 set delay_bits [expr {[llength [ports_like ana_dqs_delay*]] / $nibbles}]
 set gate_bits [expr {[llength [ports_like ana_gate_code*]] / $nibbles}]
+set enable_bits [expr {[llength [ports_like ana_gate_en*]] / $nibbles}]
 for {set nibble 0} {$nibble < $nibbles} {incr nibble} {
     set ports {}
     foreach lane {0 1 strobe 2 3} {
@@ -24,7 +25,7 @@ for {set nibble 0} {$nibble < $nibbles} {incr nibble} {
             lappend ports {*}[bus_bits ana_dqs_sample [expr {$nibble * $strobe_bits}] $strobe_bits]
             lappend ports {*}[bus_bits ana_dqs_delay [expr {$nibble * $delay_bits}] $delay_bits]
             lappend ports {*}[bus_bits ana_gate_code [expr {$nibble * $gate_bits}] $gate_bits]
-            lappend ports "ana_gate_en\[$nibble\]"
+            lappend ports {*}[bus_bits ana_gate_en [expr {$nibble * $enable_bits}] $enable_bits]
             continue
         }
         set index [expr {$nibble * $lanes_per_nibble + $lane}]

@@ -29,7 +29,7 @@ set pin_corner_space 2.0
 
 # power grid
 set rail_pitch 0.54
-set m5_strap {0.12 0.072 5.4 0.300}
+set m5_strap {0.12 0.072 2.7 0.300}
 set m6_strap {0.288 0.096 5.4 0.513}
 
 # placement
