@@ -131,10 +131,22 @@ equiv-placed: $(PLACED_EQUIV)/equivalence.pass
 all: cells synth-subch synth-top rdp_subch-gds rdp_subch-views lepus_rdp-gds lepus_rdp-views \
 	rdp_subch-pictures lepus_rdp-pictures
 
+# bump feed points of the top's IR run, written from the routed top
+BUMP_ROWS := 27.5 77.5
+BUMP_SOURCES := signoff/lepus_rdp.bumps.toml
+bump_sources = $(PYTHON) scripts/bump_sources.py --def build/lepus_rdp/final.def --rows $(BUMP_ROWS) --out $(BUMP_SOURCES)
+
+.PHONY: bumps bumps-check
+bumps: build/lepus_rdp/final.def
+	$(bump_sources)
+
+bumps-check: build/lepus_rdp/final.def
+	$(bump_sources) --check
+
 # whole sign-off of both levels, then the project's own checks
 # The partition runs first, because the top's levels check needs its verdict.
 .PHONY: signoff
-signoff: all
+signoff: all bumps-check
 	@status=0; \
 	signoff run signoff/rdp_subch.toml --out build/signoff/rdp_subch || status=1; \
 	signoff run signoff/lepus_rdp.toml --out build/signoff/lepus_rdp || status=1; \

@@ -18,9 +18,11 @@ them. The IR figures of both levels rest on this assumption:
 * VDD and VSS bumps are 16 um across at a 50 um pitch and land on the block's
   M9 straps of their own net.
 * Each bump feeds the M9 straps over its whole pad, not at one point.
-* The block's IR runs use bump columns every 50 um from x = 20 um to
-  1,620 um, VDD and VSS in alternate columns, with rows at y = 27.5 um and
-  77.5 um.
+* The block's IR runs put one bump of each net on every M9 strap of that
+  net, in rows at y = 27.5 um and 77.5 um. The straps stand 50 um apart for
+  each net, VSS at x = 11.3 um + 50j and VDD 25 um east of each, so the
+  bumps form columns every 25 um that alternate between the nets. Each pad
+  feeds its strap at five points spread over its 16 um.
 
 A bump map that puts fewer bumps over the block, or feeds the straps at one
 point, invalidates the IR figures. The integrator must supply the real map so

@@ -1,5 +1,8 @@
-include = "signoff/lepus_rdp.limits.toml"
+include = ["signoff/lepus_rdp.limits.toml", "signoff/lepus_rdp.bumps.toml"]
 design = "designs/lepus_rdp.json"
+
+# eight partitions and 12,000 ports: every tool gets three times its usual time
+patience = 3
 
 [files]
 synth = "build/lepus_rdp/synth/result/lepus_rdp.v"
