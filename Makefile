@@ -30,6 +30,9 @@ SYNTH_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 	$(foreach tag,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 	$(ASAP7_LEF)/fakeram7_64x256.lef
 
+# cells without function or timing view, left out of netlist copies
+PHYSICAL_CELLS := TAPCELL_* FILLER* DECAP*
+
 # design
 RTL_ALL := $(sort $(wildcard rtl/*.sv))
 RTL_FILES := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
@@ -107,7 +110,6 @@ equiv-top: $(TOP_SYNTH)/equivalence.pass
 PLACED_NETLIST := build/rdp_subch/global_place.v
 PLACED_EQUIV ?= build/rdp_subch/placed_equivalence
 PLACED_SCAN_OUTPUTS := scan_out
-PHYSICAL_CELLS := TAPCELL_* FILLER* DECAP*
 PLACED_INPUTS = $(PLACED_NETLIST) scripts/trim_netlist.py $(RTL_FILES) $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS)
 placed_copy = $(PYTHON) scripts/trim_netlist.py $(PLACED_NETLIST) -o $(PLACED_EQUIV)/result/rdp_subch.v \
 	$(foreach port,$(PLACED_SCAN_OUTPUTS),--remove-port $(port)) $(foreach cell,$(PHYSICAL_CELLS),--drop-cell '$(cell)')
