@@ -65,8 +65,19 @@ failed, so they were removed.
      - 1,744.7 x 112.05
      - 1,744.7 x 114.21
 
-The clocks check of that run was still in its shift-mode audit after 20
-minutes. The whole top sign-off therefore runs with patience = 3.
+The clocks check of the same run ended after 47 minutes and passed, as did
+constrained and sdc:
+
+::
+
+   PASS  clocks       16 of 16 items passed, 2788 s
+   PASS  constrained  19 of 19 items passed, 2791 s
+   PASS  sdc          21 of 21 items passed, 2810 s
+   figures: period_ns=0.909 setup_slack_ns=0.042008 hold_slack_ns=0.005296 timed_endpoints=34400
+
+The earlier run had been stopped at 35 minutes, so the clocks check had
+only been slow, not stuck. The whole top sign-off runs with patience = 3,
+which multiplies every tool's time-out.
 
 Partition M5 grid (P5)
 ----------------------
