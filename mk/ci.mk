@@ -4,7 +4,7 @@ CI_CHECKS := lock,design,bench
 
 .PHONY: ci ci-function ci-early
 
-ci: test-cells ci-function flow-ci equiv-placed ci-early
+ci: test-cells ci-function sim-directed flow-ci equiv-placed ci-early
 	@echo "CI PASS"
 
 # The top's mutant draw covers every module, the partition's included, so mutants run once.

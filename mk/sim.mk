@@ -4,8 +4,14 @@ include tools/sim.mk
 SIM_TOP := lepus_rdp_tb
 SIM_DIR := build/tb
 SIM_PERIOD := +period_ns=0.909
-SIM_RUNS ?= test=workload test=rank_switch test=tracking test=wrap test=dfi_reset test=apb_reset \
+# The first ten are the runs of the design description, which sign-off repeats. The directed runs
+# of the review cases and of the training and loop changes would take sign-off's bench over its
+# time, so make sim and CI run them.
+SIM_SIGNOFF_RUNS := test=workload test=rank_switch test=tracking test=wrap test=dfi_reset test=apb_reset \
 	test=registers test=random,seed=1 test=random,seed=2 test=overflow
+SIM_DIRECTED_RUNS := test=wrap_burst test=nibble_skew test=gate_phase test=update_edges test=store_read \
+	test=training test=loop_lock
+SIM_RUNS ?= $(SIM_SIGNOFF_RUNS) $(SIM_DIRECTED_RUNS)
 VERILATOR ?= verilator
 SIM_THREADS ?= 4
 
@@ -43,11 +49,14 @@ define sim_report
 	exit $$status
 endef
 
-.PHONY: sim sim-poppy sim-build
+.PHONY: sim sim-directed sim-poppy sim-build
 sim-build: $(SIM_BINARY)
 
 sim: $(SIM_BINARY)
 	$(call sim_report,$(SIM_BINARY) $$args $(SIM_PERIOD),)
+
+sim-directed: $(SIM_BINARY)
+	$(call sim_report,$(SIM_BINARY) $$args $(SIM_PERIOD),,$(SIM_DIRECTED_RUNS))
 
 sim-poppy: $(SIM_DIR)/files.f
 	$(call sim_report,$(call SIM_TOOL_RUN,$(SIM_DIR)/files.f,$(SIM_TOP),$$args $(SIM_PERIOD),$${seed:-1}),-poppy)

@@ -102,10 +102,6 @@ package rdp_model_pkg;
     return value;
   endfunction
 
-  function automatic int floor_div8(int value);
-    return value >>> 3;
-  endfunction
-
   function automatic bit majority(bit a, bit b, bit c);
     return (a & b) | (a & c) | (b & c);
   endfunction
@@ -160,6 +156,9 @@ package rdp_model_pkg;
     bit [4:0] code_used[8][LANES];
     bit last_sample[NIBBLES];
     bit [31:0] filtered_prev[NIBBLES];
+    bit [31:0] filtered_older[NIBBLES];
+    bit span_wait[NIBBLES];
+    int span_start[NIBBLES];
     bit [3:0] window_prev[NIBBLES];
     bit [3:0] window_now[NIBBLES];
 
@@ -185,7 +184,7 @@ package rdp_model_pkg;
     // registered outputs of the current cycle
     bit [319:0] out_rddata;
     bit [3:0] out_valid;
-    bit [9:0] out_gate_en;
+    bit [39:0] out_gate_en;
 
     // events of the last step
     bit [NIBBLES-1:0] last_swaps;
@@ -203,6 +202,14 @@ package rdp_model_pkg;
     int misaligned_codes;
     int train_overlaps;
     int early_swaps;
+    int loop_on_swap;
+    int writeback_overruns;
+    int late_swaps;
+    int loop_on_buffer_copy;
+    int loop_on_macro_load;
+    longint shadow_load_cycles[$];
+    bit [5:0] shadow_load_tags[$];
+    bit shadow_load_from_buffer[$];
     bit trace;
 
     function new(int window_ui);
@@ -222,6 +229,9 @@ package rdp_model_pkg;
         wbuf[k] = '0;
         last_sample[k] = 0;
         filtered_prev[k] = '0;
+        filtered_older[k] = '0;
+        span_wait[k] = 0;
+        span_start[k] = 0;
         window_prev[k] = '0;
         window_now[k] = '0;
         hold[k] = 0;
@@ -275,6 +285,11 @@ package rdp_model_pkg;
       return gate_of(active[k]) >> 6;
     endfunction
 
+    // fine gate position in whole samples
+    function int fine_of(int k);
+      return (gate_of(active[k]) >> 3) & 7;
+    endfunction
+
     // copy of a tag for nibble k: active, then write-back buffer, then shadow
     function bit find_copy(int k, bit [5:0] tag, output nibble_t value);
       if (active_tag[k] == tag) begin
@@ -318,10 +333,31 @@ package rdp_model_pkg;
       end
     endfunction
 
+    // current copy of a tag for nibble k: active, valid write-back buffer, valid shadow, macros
+    function nibble_t current_nibble(bit [5:0] tag, int k);
+      if (active_tag[k] == tag) return active[k];
+      if (wbuf_valid && wbuf_tag == tag) return wbuf[k];
+      if (shadow_valid && shadow_tag == tag) return shadow[k];
+      return macro[tag][76*k +: 76];
+    endfunction
+
+    // nibbles of a tag that some register copy holds
+    function bit [NIBBLES-1:0] held_nibbles(bit [5:0] tag);
+      bit [NIBBLES-1:0] held = '0;
+      for (int k = 0; k < NIBBLES; k++)
+        held[k] = active_tag[k] == tag || (wbuf_valid && wbuf_tag == tag) || (shadow_valid && shadow_tag == tag);
+      return held;
+    endfunction
+
+    function entry_t current_entry(bit [5:0] tag);
+      entry_t e = '0;
+      for (int k = 0; k < NIBBLES; k++) e[76*k +: 76] = current_nibble(tag, k);
+      return e;
+    endfunction
+
     function bit [31:0] register_read(bit [5:0] tag, int word);
-      bit [31:0] data = macro[tag][32*word +: 32];
-      if (word == ENTRY_WORDS - 1) data[31:24] = '0;
-      return data;
+      entry_t e = current_entry(tag);
+      return e[32*word +: 32];
     endfunction
 
     function void clear_sticky();
@@ -422,37 +458,51 @@ package rdp_model_pkg;
         end
       end
 
+      // preamble search of a burst that started in the cycle before
+      // the span starts 16-g samples before sample 8F and can reach into the next cycle, so the
+      // search runs one cycle after the burst's first window cycle.
+      for (int k = 0; k < NIBBLES; k++) begin
+        if (span_wait[k]) begin
+          bit [95:0] both = {filtered[k], filtered_prev[k], filtered_older[k]};
+          int start = span_start[k];
+          int rise = -1;
+          bit fall_ok = 0;
+          bit rise_ok = 0;
+          span_wait[k] = 0;
+          for (int i = 0; i < 24; i++) begin
+            bit tr = both[start+i] ^ both[start+i-1];
+            if (rise < 0 && tr && both[start+i]) rise = i;
+          end
+          if (rise >= 0) begin
+            for (int i = rise + 3; i <= rise + 5; i++)
+              if (i < 24 && (both[start+i] ^ both[start+i-1]) && !both[start+i]) fall_ok = 1;
+            for (int i = rise + 7; i <= rise + 9; i++)
+              if (i < 24 && (both[start+i] ^ both[start+i-1]) && both[start+i]) rise_ok = 1;
+          end
+          train_match[k] = fall_ok && rise_ok;
+          train_r[k] = rise;
+          if (!(fall_ok && rise_ok)) begin
+            preamble_miss[k] = 1;
+            event_miss[k] = 1;
+          end
+        end
+      end
+
       // preamble detection launch
       if (cfg.train_en && ready) begin
         for (int k = 0; k < NIBBLES; k++) begin
           for (int p = 0; p < 4; p++) begin
             bit previous = (p == 0) ? window_prev[k][3] : window_now[k][p-1];
             if (window_now[k][p] && !previous) begin
-              bit [63:0] both = {filtered[k], filtered_prev[k]};
-              int start = 16 + 8 * p;
-              int rise = -1;
-              bit fall_ok = 0;
-              bit rise_ok = 0;
-              for (int i = 0; i < 24; i++) begin
-                bit tr = both[start+i] ^ both[start+i-1];
-                if (rise < 0 && tr && both[start+i]) rise = i;
-              end
-              if (rise >= 0) begin
-                for (int i = rise + 3; i <= rise + 5; i++)
-                  if (i < 24 && (both[start+i] ^ both[start+i-1]) && !both[start+i]) fall_ok = 1;
-                for (int i = rise + 7; i <= rise + 9; i++)
-                  if (i < 24 && (both[start+i] ^ both[start+i-1]) && both[start+i]) rise_ok = 1;
-              end
               if (train_pending[k]) train_overlaps++;
               train_pending[k] = 1;
               train_tag[k] = active_tag[k];
-              train_match[k] = fall_ok && rise_ok;
-              train_r[k] = rise;
+              train_match[k] = 0;
+              train_r[k] = -1;
               train_cycle[k] = cycle;
-              if (!(fall_ok && rise_ok)) begin
-                preamble_miss[k] = 1;
-                event_miss[k] = 1;
-              end
+              // span index in {next, this, previous cycle}
+              span_wait[k] = 1;
+              span_start[k] = 16 + 8 * p + fine_of(k);
             end
           end
         end
@@ -517,6 +567,8 @@ package rdp_model_pkg;
 
       // loads
       for (int k = 0; k < NIBBLES; k++) begin
+        if (swap_now[k] && writeback_pending) writeback_overruns++;
+        if (swap_now[k] && cycle > head_start + 2) late_swaps++;
         if (swap_now[k]) begin
           active[k] = pre_shadow[k];
           active_tag[k] = pre_shadow_tag;
@@ -528,6 +580,14 @@ package rdp_model_pkg;
       end
       last_swaps = swap_now;
       if (load_shadow) begin
+        shadow_load_cycles.push_back(cycle);
+        shadow_load_tags.push_back(head_tag);
+        shadow_load_from_buffer.push_back(prefetch_from_buffer);
+        if (shadow_load_cycles.size() > 64) begin
+          void'(shadow_load_cycles.pop_front());
+          void'(shadow_load_tags.pop_front());
+          void'(shadow_load_from_buffer.pop_front());
+        end
         for (int k = 0; k < NIBBLES; k++) shadow[k] = load_value[k];
         shadow_tag = head_tag;
         shadow_valid = 1;
@@ -569,8 +629,13 @@ package rdp_model_pkg;
           dropped_updates++;
           continue;
         end
+        if (swap_now[k] && pre_active_tag[k] == u.tag) loop_on_swap++;
+        if (load_shadow && head_tag == u.tag) begin
+          if (prefetch_from_buffer) loop_on_buffer_copy++;
+          else loop_on_macro_load++;
+        end
         integ = saturate(integ_of(source) + (u.error <<< cfg.ki), -512, 511);
-        delta = (u.error <<< cfg.kp) + floor_div8(integ);
+        delta = (((u.error <<< cfg.kp) + 4) >>> 3) + ((integ + 128) >>> 8);
         code = delay_of(source) - delta;
         due = (code >= 512) ? 1 : (code < 256) ? -1 : 0;
         limits_ok = 1;
@@ -707,12 +772,13 @@ package rdp_model_pkg;
       for (int k = 0; k < NIBBLES; k++) begin
         bit [3:0] ahead;
         for (int p = 0; p < 4; p++) ahead[p] = gate_at(4 * (cycle + 2) + p - 12 - coarse_of(k));
-        out_gate_en[k] = ahead != 0;
+        out_gate_en[4*k +: 4] = ahead;
       end
 
       // state carried to the next cycle
       for (int k = 0; k < NIBBLES; k++) begin
         last_sample[k] = dqs[32*k + 31];
+        filtered_older[k] = filtered_prev[k];
         filtered_prev[k] = filtered[k];
         window_prev[k] = window_now[k];
       end
@@ -750,7 +816,7 @@ package rdp_model_pkg;
       return in_reset ? '0 : out_valid;
     endfunction
 
-    function bit [9:0] pin_gate_en();
+    function bit [39:0] pin_gate_en();
       return in_reset ? '0 : out_gate_en;
     endfunction
   endclass

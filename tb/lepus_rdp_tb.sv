@@ -24,7 +24,7 @@ module lepus_rdp_tb;
   logic [2239:0] ana_dq_trim;
   logic [799:0] ana_dqs_delay;
   logic [639:0] ana_gate_code;
-  logic [79:0] ana_gate_en;
+  logic [319:0] ana_gate_en;
   logic [2559:0] dfi_rddata;
   logic [31:0] dfi_rddata_valid;
   logic [31:0] dfi_rddata_en = '0;
@@ -400,7 +400,7 @@ module lepus_rdp_tb;
     for (int s = 0; s < SUB; s++) for (int t = 0; t < 4; t++) if (!bench.trained[s][t]) bench.fill_rank(s, t);
     for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 1, 0, 8 + s);
     for (int s = 0; s < SUB; s++)
-      for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = (k % 2) ? 0.006 : -0.006;
+      for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = ((k + s) % 2) ? 0.006 : -0.006;
 
     // A-B-A-B, then A-B-C, at the tightest interval with a phase ramp
     bench.stream(8'hFF, 120, 20, '{0, 1});
@@ -420,6 +420,7 @@ module lepus_rdp_tb;
       end
     apb_check_read(bench.store_address(5, 1, 2));
     apb_check_read(bench.store_address(7, 2, 20));
+    apb_check_read(bench.store_address(6, 3, 20));
 
     // register writes to the shadowed and active tags while A-B-A-B runs
     for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 0, 0, 8);
@@ -490,13 +491,13 @@ module lepus_rdp_tb;
   endtask
 
   // a DFI reset that lands while a register access is outstanding
-  task automatic reset_during_access(int pulse, int kind, int delay, bit [7:0] reenable);
+  task automatic reset_during_access(int pulse, int kind, int delay, bit [7:0] reenable, int target = 0);
     bit [31:0] data;
     bit error;
     bit aborted;
     bit [17:0] address;
     bit write = kind == 1;
-    address = (kind == 0) ? bench.subch_address(0, 0) : bench.store_address(0, 40 + kind, 5);
+    address = (kind == 0) ? bench.subch_address(target, 0) : bench.store_address(target, 40 + kind, 5);
     bench.stream(8'hFF, 60, 8, '{0});
     wait_cycles(20);
     fork
@@ -514,9 +515,9 @@ module lepus_rdp_tb;
     for (int s = 0; s < SUB; s++) bench.issue(s, bench.now_phase(1), 1);
     wait_ready();
     bench.expect_success_next = 1;
-    apb_check_read(bench.subch_address(0, 0));
-    apb_check_read(bench.subch_address(0, 4));
-    apb_check_read(bench.store_address(0, 40 + kind, 5));
+    apb_check_read(bench.subch_address(target, 0));
+    apb_check_read(bench.subch_address(target, 4));
+    apb_check_read(bench.store_address(target, 40 + kind, 5));
     for (int s = 0; s < SUB; s++) begin
       bench.fill_rank(s, 0);
       if (reenable[s]) write_ctrl(s, 1, 1, 0, 8);
@@ -532,12 +533,13 @@ module lepus_rdp_tb;
     bit error;
     bit aborted;
     int pulses[3] = '{4, 11, 30};
+    int targets[6] = '{0, 2, 5, 5, 0, 2};
     start_up(8'hFF, 1);
     for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 1, 0, 8);
     for (int n = 0; n < 6; n++) begin
       int kind = n % 3;
       if (kind == 1) for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 0, 0, 8);
-      reset_during_access(pulses[n % 3], kind, 4 + 9 * n, 8'h03);
+      reset_during_access(pulses[n % 3], kind, 4 + 9 * n, 8'h03, targets[n]);
     end
 
     // accesses at the first APB cycle after release and near the end of the fill
@@ -697,6 +699,11 @@ module lepus_rdp_tb;
     apb_check_read(bench.store_address(2, 5, 23));
     apb_write(bench.store_address(2, 5, 0), 32'h1234_5678, 4'hE);
     apb_check_read(bench.store_address(2, 5, 0));
+
+    // a write keeps the other words of its macro row
+    apb_write(bench.store_address(2, 5, 10), 32'hFFFF_FFFF);
+    apb_write(bench.store_address(2, 5, 9), 32'h0000_0000);
+    apb_check_read(bench.store_address(2, 5, 10));
     write_ctrl(2, 1, 1, 0, 8);
     apb_write(bench.store_address(2, 5, 1), 32'h1);
     apb_check_read(bench.store_address(2, 5, 1));
@@ -744,11 +751,11 @@ module lepus_rdp_tb;
 
     // preamble training, with misses and saturation
     for (int k = 0; k < NIBBLES; k++) flights[k] = 1.25 + 0.75 * k;
-    flights[2] = 26.0;
+    flights[2] = 33.0;
     bench.all_codes(codes, 2);
     load_entry(5, 0, bench.trained_entry(5, 0, codes, flights));
 
-    // nibble 2 starts three phases late at gate 250 and finds its preamble two samples later still
+    // nibble 2 starts three phases late at gate 250 and finds its preamble three samples later still
     bench.written[5][0][217:210] = 8'd250;
     apb_write(bench.store_address(5, 0, 6), bench.written[5][0][223:192]);
     apb_write(bench.store_address(5, 0, 1), bench.written[5][0][63:32] & ~32'h03FC_0000);
@@ -863,13 +870,25 @@ module lepus_rdp_tb;
       drain(4);
     end
 
+    // preambles placed at every position of the span from 0 to 14, from each nibble's gate
+    for (int n = 0; n < 15; n++) begin
+      int r = (n % 2) ? n / 2 : 14 - n / 2;
+      for (int s = 0; s < SUB; s++)
+        for (int k = 0; k < NIBBLES; k++)
+          bench.plant[s].flight[4][k] = real'((gate_of(bench.sub[s].part.active[k]) >> 3) + r - 8) - 0.5;
+      bench.stream(8'hFF, 1, 8, '{4}, n % 4);
+      drain(4);
+    end
+
     // training writes that land in the write-back buffer, at the tightest rank switch
     bench.stream(8'hFF, 6, 20, '{5, 4});
     drain();
     read_status_all();
 
-    // a burst whose preamble every nibble misses
-    for (int s = 0; s < SUB; s++) for (int k = 0; k < NIBBLES; k++) bench.plant[s].flight[4][k] = 12.0;
+    // a burst whose preamble every nibble misses, rising at sample 16 of each span
+    for (int s = 0; s < SUB; s++)
+      for (int k = 0; k < NIBBLES; k++)
+        bench.plant[s].flight[4][k] = real'(gate_of(bench.sub[s].part.active[k]) >> 3) + 7.5;
     bench.stream(8'hFF, 1, 8, '{4});
     drain();
     for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 0, 0, 8);
@@ -879,8 +898,370 @@ module lepus_rdp_tb;
                              bench.sub[s].part.preamble_miss));
   endtask
 
+  // only the words that differ from the bench's copy of the entry
+  task automatic load_changes(int s, int tag, entry_t entry);
+    for (int w = 0; w < ENTRY_WORDS; w++)
+      if (entry[32*w +: 32] != bench.written[s][tag][32*w +: 32])
+        apb_write(bench.store_address(s, tag, w), entry[32*w +: 32]);
+    bench.written[s][tag] = entry;
+    bench.trained[s][tag] = 1;
+  endtask
+
+  task automatic read_entry(int s, int tag, output entry_t entry);
+    entry = '0;
+    for (int w = 0; w < ENTRY_WORDS; w++) begin
+      bit [31:0] data;
+      apb_read(bench.store_address(s, tag, w), data);
+      entry[32*w +: 32] = data;
+    end
+  endtask
+
+  task automatic check_sticky_clear(bit [7:0] mask);
+    for (int s = 0; s < SUB; s++) begin
+      bit [31:0] data;
+      if (!mask[s]) continue;
+      apb_read(bench.subch_address(s, 4), data);
+      if (data[25:1] != '0) bench.fail($sformatf("subchannel %0d STATUS %08h, sticky bits set", s, data));
+    end
+  endtask
+
+  // review case 1
+  task automatic test_wrap_burst();
+    wait_ready();
+    for (int s = 0; s < SUB; s++) begin
+      entry_t entry;
+      bench.fill_rank(s, 0);
+      entry = bench.written[s][0];
+      for (int j = 0; j < 4; j++) entry = bench.with_lane_code(s, 0, entry, j, (j % 2) ? 3 : 4);
+      load_changes(s, 0, entry);
+      write_ctrl(s, 1, 1, 0, 8 + s % 4);
+    end
+
+    // nibble 0 of odd subchannels drifts later and wraps down, every other nibble earlier and up
+    for (int s = 0; s < SUB; s++)
+      for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = (k == 0 && s % 2) ? 0.01 : -0.01;
+    bench.strict_integrity = 1;
+    bench.watch_wraps = 1;
+    bench.stream(8'hFF, 200, 8, '{0});
+    drain(0);
+    for (int s = 0; s < SUB; s++) for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = 0.0;
+    bench.stream(8'hFF, 16, 8, '{0});
+    drain();
+    bench.watch_wraps = 0;
+    for (int s = 0; s < SUB; s++)
+      for (int k = 0; k < NIBBLES; k++)
+        if (!bench.beyond_seen[s][k] || bench.wraps_seen[s][k] != 1)
+          bench.fail($sformatf("subchannel %0d nibble %0d: code beyond one UI in the stream %b, wraps %0d", s, k,
+                               bench.beyond_seen[s][k], bench.wraps_seen[s][k]));
+    if (bench.strict_lanes != 216 * LANES * SUB)
+      bench.fail($sformatf("%0d lanes checked against the beats sent, expected %0d", bench.strict_lanes,
+                           216 * LANES * SUB));
+    bench.note($sformatf("lanes checked against the beats sent %0d, wraps deferred in subchannel 0 %0d",
+                         bench.strict_lanes, bench.sub[0].part.deferrals));
+    check_sticky_clear(8'hFF);
+  endtask
+
+  // review case 2
+  task automatic test_nibble_skew();
+    real nine[3] = '{29.25, 28.75, 30.6};
+    wait_ready();
+    for (int s = 0; s < SUB; s++) begin
+      for (int tag = 0; tag < 5; tag++) bench.fill_rank(s, tag);
+      for (int tag = 0; tag < 3; tag++)
+        load_changes(s, tag, bench.with_strobe(s, tag, bench.written[s][tag], 9, nine[tag] - 0.1 * s));
+      write_ctrl(s, 1, 1, 0, 8 + s % 3);
+    end
+    for (int s = 0; s < SUB; s++)
+      for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = (k % 2) ? 0.006 : -0.006;
+
+    // A to B to C, then A to B to A, five cycles apart, each subchannel on its own start phase
+    for (int s = 0; s < SUB; s++) begin
+      longint start = bench.now_phase(3) + s % 4;
+      for (int n = 0; n < 36; n++) bench.issue(s, start + 20 * n, n % 3);
+      for (int n = 0; n < 24; n++) bench.issue(s, start + 20 * (36 + n), n % 2);
+    end
+    drain(0);
+
+    // the copies move on to two other ranks
+    bench.stream(8'hFF, 6, 20, '{3, 4});
+    drain();
+    for (int s = 0; s < SUB; s++) begin
+      write_ctrl(s, 1, 0, 0, 8 + s % 3);
+      for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = 0.0;
+      for (int tag = 0; tag < 3; tag++) begin
+        bit moved = 0;
+        if (bench.sub[s].part.held_nibbles(6'(tag)) != '0)
+          bench.fail($sformatf("subchannel %0d tag %0d still held by a copy", s, tag));
+        for (int k = 0; k < NIBBLES; k++)
+          if (delay_of(bench.sub[s].part.macro_nibble(6'(tag), k)) != FILL_DELAY) moved = 1;
+        if (!moved) bench.fail($sformatf("subchannel %0d tag %0d: tracking never reached the macros", s, tag));
+      end
+    end
+
+    // every nibble of each rank, read from the macros, and nibbles 0 and 9 of another subchannel
+    for (int tag = 0; tag < 3; tag++) begin
+      entry_t entry;
+      read_entry(0, tag, entry);
+      for (int w = 0; w < 3; w++) begin
+        apb_check_read(bench.store_address(5, tag, w));
+        apb_check_read(bench.store_address(5, tag, 21 + w));
+      end
+    end
+  endtask
+
+  // review case 4
+  task automatic test_update_edges();
+    int landing;
+    bit [6:0] covered = '0;
+    wait_ready();
+    for (int s = 0; s < SUB; s++) begin
+      for (int tag = 0; tag < 2; tag++) bench.fill_rank(s, tag);
+      load_changes(s, 0, bench.with_strobe(s, 0, bench.written[s][0], 9, 29.25 - 0.1 * s));
+      load_changes(s, 1, bench.with_strobe(s, 1, bench.written[s][1], 9, 28.6 + 0.1 * s));
+      write_ctrl(s, 1, 1, 0, 8 + s % 3);
+    end
+    for (int s = 0; s < SUB; s++)
+      for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = (k % 2) ? 0.008 : -0.008;
+
+    // loop updates on swap edges and on the edge that copies the write-back buffer into the shadow
+    for (int s = 0; s < SUB; s++) begin
+      longint start = bench.now_phase(3) + s % 4;
+      for (int n = 0; n < 48; n++) bench.issue(s, start + 20 * n, n % 2);
+    end
+    drain(0);
+    for (int s = 0; s < SUB; s++) begin
+      for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = 0.0;
+      bench.note($sformatf("subchannel %0d: loop updates on a swap edge %0d, on a buffer copy %0d", s,
+                           bench.sub[s].part.loop_on_swap, bench.sub[s].part.loop_on_buffer_copy));
+      if (bench.sub[s].part.loop_on_swap == 0 || bench.sub[s].part.loop_on_buffer_copy == 0)
+        bench.fail($sformatf("subchannel %0d: no loop update landed on a swap or buffer copy edge", s));
+      write_ctrl(s, 1, 0, 0, 8);
+    end
+
+    // landing of a register write, from the start of its access to the first cycle it shows
+    bench.probe_base = ana_dq_trim[280*2 +: 28];
+    bench.probe_nibble = 0;
+    bench.probe_sub = 2;
+    apb_write(bench.store_address(2, 1, 0), bench.written[2][1][31:0] ^ 32'h0000_0005);
+    wait_cycles(2);
+    if (bench.probe_cycle < 0) bench.fail("register write never reached the trim pins");
+    landing = int'(bench.probe_cycle - bench.access_start) - 1;
+    bench.note($sformatf("register write lands %0d cycles after its access starts", landing));
+
+    // register writes whose landing edge is moved across the shadow load edge of a macro prefetch,
+    // each to a new rank of another set point
+    for (int s = 2; s < SUB; s += 3) begin
+      write_ctrl(s, 1, 0, 0, 8, 1, 1, 2 + s / 5);
+      for (int delta = -3; delta <= 3; delta++) begin
+        int tag = 16 + delta + 3 + 8 * (s / 5);
+        longint target;
+        bit [31:0] data;
+        bench.fill_rank(s, tag);
+        data = bench.written[s][tag][31:0] ^ 32'(((delta + 4) * 5) % 127 + 1);
+        fork
+          apb_write(bench.store_address(s, tag, 0), data);
+          begin
+            while (!bench.watch_active) @(negedge clk_dfi);
+            target = bench.access_start + landing + delta;
+            bench.issue(s, 4 * (target - 4), delta + 3);
+          end
+        join
+        drain();
+        for (int n = bench.sub[s].part.shadow_load_cycles.size() - 1; n >= 0; n--) begin
+          if (bench.sub[s].part.shadow_load_tags[n] == 6'(tag)) begin
+            int offset = int'(bench.sub[s].part.shadow_load_cycles[n] - target) + delta;
+            if (bench.sub[s].part.shadow_load_from_buffer[n]) bench.fail("prefetch came from the buffer");
+            bench.note($sformatf("subchannel %0d tag %0d: shadow load %0d cycles after the write's landing", s, tag,
+                                 offset));
+            if (offset >= -3 && offset <= 3) covered[offset + 3] = 1;
+            break;
+          end
+        end
+      end
+    end
+    bench.note($sformatf("shadow load edges against the write's landing, offsets -3..3 covered %b", covered));
+    if (!covered[3]) bench.fail("no prefetch loaded the shadow on the edge of a register write");
+
+    // the written entries come back through the macros, the shadow and the pins
+    for (int s = 2; s < SUB; s += 3) begin
+      int base = 16 + 8 * (s / 5);
+      bench.stream(8'(1 << s), 7, 20, '{0, 1, 2, 3, 4, 5, 6});
+      drain();
+      for (int tag = base; tag < base + 7; tag++) apb_check_read(bench.store_address(s, tag, 0));
+    end
+  endtask
+
+  // review case 5
+  task automatic test_store_read();
+    entry_t saved[SUB];
+    wait_ready();
+    for (int s = 0; s < SUB; s++) begin
+      bench.fill_rank(s, 0);
+      write_ctrl(s, 1, 1, 0, 8 + s % 4);
+      for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = (k % 2) ? 0.004 : -0.004;
+    end
+    bench.stream(8'hFF, 60, 8, '{0});
+    drain();
+    for (int s = 0; s < SUB; s++) begin
+      write_ctrl(s, 1, 0, 0, 8 + s % 4);
+      for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = 0.0;
+    end
+
+    // the read returns the tracked codes that the pins show, not those of the macros
+    for (int s = 0; s < SUB; s += 5) begin
+      bit tracked = 0;
+      read_entry(s, 0, saved[s]);
+      for (int k = 0; k < NIBBLES; k++) begin
+        nibble_t n = saved[s][76*k +: 76];
+        if (n[27:0] != ana_dq_trim[280*s + 28*k +: 28] || n[57:48] != ana_dqs_delay[100*s + 10*k +: 10]
+            || n[65:58] != ana_gate_code[80*s + 8*k +: 8])
+          bench.fail($sformatf("subchannel %0d nibble %0d read back differs from its pins", s, k));
+        if (delay_of(n) != delay_of(bench.sub[s].part.macro_nibble(6'(0), k))) tracked = 1;
+      end
+      if (!tracked) bench.fail($sformatf("subchannel %0d: tracking left the active codes equal to the macros", s));
+    end
+
+    // save, reset, restore
+    // READY still shows the old state for a few APB cycles, so the fill is waited for first
+    dfi_reset_pulse(8);
+    wait_cycles(80);
+    wait_ready();
+    for (int s = 0; s < SUB; s++) bench.fill_rank(s, 0);
+    for (int s = 0; s < SUB; s += 5) begin
+      for (int w = 0; w < ENTRY_WORDS; w++) apb_write(bench.store_address(s, 0, w), saved[s][32*w +: 32]);
+      bench.trained[s][0] = 1;
+    end
+    wait_cycles(4);
+    for (int s = 0; s < SUB; s += 5)
+      for (int k = 0; k < NIBBLES; k++) begin
+        nibble_t n = saved[s][76*k +: 76];
+        if (n[27:0] != ana_dq_trim[280*s + 28*k +: 28] || n[57:48] != ana_dqs_delay[100*s + 10*k +: 10]
+            || n[65:58] != ana_gate_code[80*s + 8*k +: 8])
+          bench.fail($sformatf("subchannel %0d nibble %0d codes after the restore differ from the saved ones", s, k));
+      end
+  endtask
+
+  // review case 3
+  task automatic test_gate_phase();
+    real positions[4] = '{3.4, 12.7, 20.05, 29.9};
+    wait_ready();
+    for (int s = 0; s < SUB; s++) begin
+      entry_t entry;
+      int nibbles[4];
+      nibbles = '{1 + s % 2, 4, 6 + s % 3, 9};
+      bench.fill_rank(s, 0);
+      for (int k = 0; k < NIBBLES; k++) bench.plant[s].flight[0][k] = 0.0625;
+      entry = bench.written[s][0];
+      for (int n = 0; n < 4; n++) entry = bench.with_strobe(s, 0, entry, nibbles[n], positions[n] + 0.05 * s);
+      load_changes(s, 0, entry);
+      write_ctrl(s, 1, 0, 0, 8 + s % 4);
+    end
+    bench.check_gate_phases = 1;
+    for (int p = 0; p < 4; p++) begin
+      bench.stream(8'hFF, 2, 12, '{0}, p);
+      drain(0);
+    end
+    bench.stream(8'hFF, 4, 8, '{0}, 3);
+    drain();
+    bench.check_gate_phases = 0;
+    bench.note($sformatf("cycles with the gate enabled, checked against the strobe %0d", bench.gate_phase_cycles));
+    for (int s = 0; s < SUB; s++)
+      if (bench.gate_first_phases[s] != 4'hF)
+        bench.fail($sformatf("subchannel %0d: strobes began only on phases %b", s, bench.gate_first_phases[s]));
+  endtask
+
+  // change A
+  task automatic test_training();
+    real positions[NIBBLES] = '{5.25, 9.25, 13.25, 17.25, 21.25, 25.25, 6.6, 14.4, 22.9, 28.3};
+    int offsets[NIBBLES] = '{3, -3, 4, -4, 5, -5, 2, -2, 6, -6};
+    int target[SUB][NIBBLES];
+    bit [7:0] mask = 8'hA1;
+    wait_ready();
+    for (int s = 0; s < SUB; s++) begin
+      entry_t entry;
+      if (!mask[s]) continue;
+      bench.fill_rank(s, 0);
+      entry = bench.written[s][0];
+      for (int k = 0; k < NIBBLES; k++) begin
+        real position = positions[k] + 0.05 * s;
+        int fine = (3 * k + s) % 8;
+        entry = bench.with_strobe(s, 0, entry, k, position);
+        target[s][k] = 8 * int'($ceil(position)) + fine;
+        entry[76*k +: 76] = with_gate(entry[76*k +: 76], 8 * (int'($ceil(position)) + offsets[k]) + fine);
+      end
+      load_changes(s, 0, entry);
+      write_ctrl(s, 1, 0, 1, 8);
+    end
+
+    // one burst at a time, each on the next start phase
+    for (int n = 0; n < 6; n++) begin
+      bench.stream(mask, 1, 8, '{0}, n % 4);
+      drain(4);
+      for (int s = 0; s < SUB; s++) begin
+        if (!mask[s]) continue;
+        for (int k = 0; k < NIBBLES; k++) begin
+          int gate = int'(ana_gate_code[80*s + 8*k +: 8]);
+          if (n >= 1 && gate != target[s][k])
+            bench.fail($sformatf("subchannel %0d nibble %0d gate %0d after burst %0d, preamble at %0d", s, k, gate, n,
+                                 target[s][k]));
+          if (n >= 2 && bench.sub[s].part.train_r[k] != 8)
+            bench.fail($sformatf("subchannel %0d nibble %0d found its preamble at %0d after convergence", s, k,
+                                 bench.sub[s].part.train_r[k]));
+        end
+      end
+    end
+    for (int s = 0; s < SUB; s++) if (mask[s]) write_ctrl(s, 1, 0, 0, 8);
+    check_sticky_clear(mask);
+  endtask
+
+  // change B
+  task automatic test_loop_lock();
+    longint start;
+    wait_ready();
+    for (int s = 0; s < SUB; s++) begin
+      bench.fill_rank(s, 0);
+      // a quarter UI either side of the lock point
+      for (int k = 0; k < NIBBLES; k++) bench.plant[s].flight[0][k] = ((k + s) % 2) ? 2.0 : 0.02;
+      write_ctrl(s, 1, 1, 0, 8 + s % 4, (s < 4) ? 1 : 3, (s < 4) ? 1 : 3);
+    end
+    for (int s = 0; s < SUB; s++)
+      for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = -((k % 2) ? 1.0 : 0.3) / 64.0;
+    bench.expect_lock = 1;
+
+    // the first swing of the acquisition is left out of the bound
+    bench.lock_from = bench.cycle + 100;
+
+    // three gapless runs of 120 bursts, with a gap of four cycles for the wraps
+    start = bench.now_phase(3);
+    for (int s = 0; s < SUB; s++) begin
+      longint at = start;
+      for (int n = 0; n < 360; n++) begin
+        bench.issue(s, at, 0);
+        at += (n % 120 == 119) ? 24 : 8;
+      end
+    end
+    wait_cycles(300);
+    for (int s = 0; s < SUB; s++)
+      for (int k = 0; k < NIBBLES; k++)
+        if (!bench.lock_reached[s][k]) bench.fail($sformatf("subchannel %0d nibble %0d not locked after 300 cycles", s, k));
+    drain();
+    bench.lock_from = -1;
+    for (int s = 0; s < SUB; s++) for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = 0.0;
+    $display("FIGURE loop_error_codes %0.1f", bench.lock_worst);
+    bench.note($sformatf("loop error samples %0d, worst %0.1f codes in the first 100 cycles, wraps up in subchannel 0 %0d",
+                         bench.lock_samples, bench.lock_acquire_worst, bench.sub[0].part.wraps_up));
+    check_sticky_clear(8'hFF);
+  endtask
+
   task automatic run_test();
     case (bench.test_name)
+      "wrap_burst": test_wrap_burst();
+      "nibble_skew": test_nibble_skew();
+      "gate_phase": test_gate_phase();
+      "update_edges": test_update_edges();
+      "store_read": test_store_read();
+      "training": test_training();
+      "loop_lock": test_loop_lock();
       "workload": test_workload();
       "rank_switch": test_rank_switch();
       "tracking": test_tracking();

@@ -24,7 +24,7 @@ package rdp_bench_pkg;
   bit [2239:0] dut_trim;
   bit [799:0] dut_delay;
   bit [639:0] dut_gate_code;
-  bit [79:0] dut_gate_en;
+  bit [319:0] dut_gate_en;
   bit [7:0] dut_init;
   bit [2559:0] drive_dq;
   bit [2559:0] drive_dqs;
@@ -83,6 +83,7 @@ package rdp_bench_pkg;
   bit [31:0] watch_first;
   bit [31:0] watch_changed;
   bit [31:0] watch_events;
+  bit [31:0] watch_values[$];
   longint watch_reset_switch = -1;
   bit pending_write = 0;
   int pending_sub;
@@ -115,6 +116,31 @@ package rdp_bench_pkg;
   bit [27:0] swap_target_trim[SUB][NIBBLES];
   bit swap_waiting[SUB][NIBBLES];
 
+  // checks against the plant's own timing
+  bit strict_integrity = 0;
+  int strict_lanes = 0;
+  bit watch_wraps = 0;
+  int wraps_seen[SUB][NIBBLES];
+  bit beyond_seen[SUB][NIBBLES];
+  int delay_prev[SUB][NIBBLES];
+  bit [7:0] window_ring[SUB][NIBBLES];
+  bit check_gate_phases = 0;
+  int gate_phase_cycles = 0;
+  bit [3:0] gate_first_phases[SUB];
+  bit [3:0] strobe_prev[SUB][NIBBLES];
+  longint lock_from = -1;
+  int lock_limit = 40;
+  bit lock_reached[SUB][NIBBLES];
+  real lock_worst = 0.0;
+  real lock_acquire_worst = 0.0;
+  int lock_samples = 0;
+
+  // cycle in which a nibble's trim pins first change
+  int probe_sub = -1;
+  int probe_nibble = 0;
+  bit [27:0] probe_base;
+  longint probe_cycle = -1;
+
   // expected codes written by the bench, per subchannel and tag
   entry_t written[SUB][64];
 
@@ -133,7 +159,7 @@ package rdp_bench_pkg;
   function bit shows_reset(int s);
     if (dut_rddata[320*s +: 320] != '0) return 0;
     if (dut_valid[4*s +: 4] != '0) return 0;
-    if (dut_gate_en[10*s +: 10] != '0) return 0;
+    if (dut_gate_en[40*s +: 40] != '0) return 0;
     if (dut_init[s]) return 0;
     for (int k = 0; k < NIBBLES; k++) begin
       if (dut_delay[100*s + 10*k +: 10] != 10'(FILL_DELAY)) return 0;
@@ -171,16 +197,16 @@ package rdp_bench_pkg;
     if (dut_valid[4*s +: 4] !== sub[s].part.pin_valid())
       fail($sformatf("subchannel %0d dut_valid expected %b got %b", s, sub[s].part.pin_valid(),
                      dut_valid[4*s +: 4]));
-    if (dut_gate_en[10*s +: 10] !== sub[s].part.pin_gate_en() && sub[s].part.trace) begin
+    if (dut_gate_en[40*s +: 40] !== sub[s].part.pin_gate_en() && sub[s].part.trace) begin
       string tags = "";
       for (int k = 0; k < NIBBLES; k++) tags = {tags, $sformatf(" %0d/%0d", sub[s].part.active_tag[k], sub[s].part.coarse_of(k))};
       $display("trace %0d: tags/coarse%s queue %p starts %p swapped %b", cycle, tags, sub[s].part.queue_tag,
                sub[s].part.queue_start, sub[s].part.swapped);
       for (int c = cycle - 14; c <= cycle; c++) $display("  gate %0d: %b", c, sub[s].part.gate_history[c % 64]);
     end
-    if (dut_gate_en[10*s +: 10] !== sub[s].part.pin_gate_en())
-      fail($sformatf("subchannel %0d ana_gate_en expected %b got %b", s, sub[s].part.pin_gate_en(),
-                     dut_gate_en[10*s +: 10]));
+    if (dut_gate_en[40*s +: 40] !== sub[s].part.pin_gate_en())
+      fail($sformatf("subchannel %0d ana_gate_en expected %h got %h", s, sub[s].part.pin_gate_en(),
+                     dut_gate_en[40*s +: 40]));
     for (int k = 0; k < NIBBLES; k++) begin
       nibble_t expected = sub[s].part.active[k];
       nibble_t alternative;
@@ -223,6 +249,11 @@ package rdp_bench_pkg;
       integrity_bursts++;
       for (int i = 0; i < LANES; i++) begin
         bit locked = 1;
+        if (strict_integrity && (!trained[s][burst.tag] || burst.disturbed[i])) begin
+          fail($sformatf("subchannel %0d lane %0d: burst enabled in cycle %0d not sent at one offset", s, i,
+                         burst.enable_cycle));
+          continue;
+        end
         if (!trained[s][burst.tag]) continue;
         if (burst.disturbed[i]) begin
           disturbed_lanes++;
@@ -230,6 +261,7 @@ package rdp_bench_pkg;
         end
         for (int j = 0; j < 16; j++) if (burst.presented[i][j] < 0) locked = 0;
         if (!locked) begin
+          if (strict_integrity) fail($sformatf("subchannel %0d lane %0d: beats of a burst never sent", s, i));
           disturbed_lanes++;
           continue;
         end
@@ -237,6 +269,8 @@ package rdp_bench_pkg;
           longint word = ((phase0 + j / 2) >> 2) - 4;
           if (sub[s].part.code_used[word & 7][i] != 8 * VWORDS - burst.offset[i]) locked = 0;
         end
+        // in the strict runs every lane is compared with the beats sent, whatever the model's code
+        if (!locked && strict_integrity) locked = 1;
         if (!locked) begin
           if (unlocked_lanes < 5) $display("DEBUG unlocked s %0d lane %0d tag %0d offset %0d codes %0d %0d %0d gate %0d phase %0d",
             s, i, burst.tag, burst.offset[i], sub[s].part.code_used[(((phase0) >> 2) - 4) & 7][i],
@@ -245,6 +279,7 @@ package rdp_bench_pkg;
           continue;
         end
         integrity_lanes++;
+        if (strict_integrity) strict_lanes++;
         for (int j = 0; j < 16; j++) begin
           longint phase = phase0 + j / 2;
           longint out_cycle = phase >> 2;
@@ -301,6 +336,69 @@ package rdp_bench_pkg;
   endfunction
 
 
+  function void plant_checks(int s);
+    for (int k = 0; k < NIBBLES; k++) begin
+      int code = int'(dut_delay[100*s + 10*k +: 10]);
+      int gate = int'(dut_gate_code[80*s + 8*k +: 8]);
+      bit [3:0] window = plant[s].window_phases(k, cycle, gate >> 6);
+      window_ring[s][k][cycle % 8] = window != 0;
+
+      // a wrap moves the code by a UI, and only when no burst is in flight
+      if (watch_wraps && cycle > 0) begin
+        int step = code - delay_prev[s][k];
+        if (window != 0 && (code >= 512 || code < 256)) beyond_seen[s][k] = 1;
+        if (step >= 128 || step <= -128) begin
+          wraps_seen[s][k]++;
+          for (int back = 1; back <= 3; back++)
+            if (window_ring[s][k][(cycle - back) % 8])
+              fail($sformatf("subchannel %0d nibble %0d wrapped from %0d to %0d with a burst in cycle %0d", s, k,
+                             delay_prev[s][k], code, cycle - back));
+        end
+      end
+      delay_prev[s][k] = code;
+
+      // gate enable of each phase against the strobe, and the gate's opening against its first edge
+      if (check_gate_phases) begin
+        bit [3:0] strobe = plant[s].strobe_phases(k, cycle + 1, code);
+        bit [3:0] got = dut_gate_en[40*s + 4*k +: 4];
+        if (got !== strobe)
+          fail($sformatf("subchannel %0d nibble %0d ana_gate_en %b, strobe phases of the next cycle %b", s, k, got,
+                         strobe));
+        if (strobe != 0) begin
+          int p = 0;
+          int tag;
+          while (!strobe[p]) p++;
+          tag = plant[s].strobe_tag(k, cycle + 1, p, code);
+          gate_phase_cycles++;
+          if (gate != plant[s].gate_for(6'(tag), k, code))
+            fail($sformatf("subchannel %0d nibble %0d ana_gate_code %0d, strobe edge at %0d eighths of a sample", s, k,
+                           gate, plant[s].gate_for(6'(tag), k, code)));
+          if (p > 0 || !strobe_prev[s][k][3]) gate_first_phases[s][p] = 1;
+        end
+        strobe_prev[s][k] = strobe;
+      end
+
+      // strobe held near the lock point while bursts run
+      if (lock_from >= 0 && cycle < lock_from && window != 0) begin
+        real error = plant[s].lock_error(6'(0), k, code);
+        if (error > lock_acquire_worst) lock_acquire_worst = error;
+        if (-error > lock_acquire_worst) lock_acquire_worst = -error;
+      end
+      if (lock_from >= 0 && cycle >= lock_from && window != 0) begin
+        real error = plant[s].lock_error(6'(0), k, code);
+        real size = (error < 0.0) ? -error : error;
+        if (size <= 8.0) lock_reached[s][k] = 1;
+        if (lock_reached[s][k]) begin
+          lock_samples++;
+          if (size > lock_worst) lock_worst = size;
+          if (size > real'(lock_limit))
+            fail($sformatf("subchannel %0d nibble %0d delay code %0d is %0.1f codes from the strobe's lock point", s,
+                           k, code, error));
+        end
+      end
+    end
+  endfunction
+
   function void on_cycle();
     bit [3:0] en[SUB];
     bit [31:0] cs[SUB];
@@ -338,6 +436,11 @@ package rdp_bench_pkg;
           fail($sformatf("subchannel %0d outputs not at reset values %0d cycles after rst_dfi_n went low in cycle %0d", s,
                          RESET_STAGES + 1, reset_fall_cycle));
     for (int s = 0; s < SUB; s++) delivered[s][cycle % 4] = dut_rddata[320*s +: 320];
+    if (model_rst_n) for (int s = 0; s < SUB; s++) plant_checks(s);
+    if (probe_sub >= 0 && dut_trim[280*probe_sub + 28*probe_nibble +: 28] != probe_base) begin
+      probe_cycle = cycle;
+      probe_sub = -1;
+    end
 
     // sustained window: every subchannel delivers a full word
     all_full = 1;
@@ -387,6 +490,7 @@ package rdp_bench_pkg;
       else if (watch_kind == 2) now = sub[watch_sub].part.register_read(watch_tag, watch_word);
       else now = sub[watch_sub].ctrl;
       watch_changed |= now ^ watch_first;
+      if (watch_kind == 2 && now != watch_values[$]) watch_values.push_back(now);
     end
 
     // stimulus of this cycle
@@ -426,6 +530,14 @@ package rdp_bench_pkg;
       if (sub[s].part.early_swaps > 0 && !rules_waived) begin
         fail($sformatf("subchannel %0d swap due before the shadow was loaded", s));
         sub[s].part.early_swaps = 0;
+      end
+      if (sub[s].part.late_swaps > 0 && !rules_waived) begin
+        fail($sformatf("subchannel %0d nibble swapped more than two cycles after its change's first burst cycle", s));
+        sub[s].part.late_swaps = 0;
+      end
+      if (sub[s].part.writeback_overruns > 0) begin
+        fail($sformatf("subchannel %0d swap reloaded the write-back buffer before its write-back", s));
+        sub[s].part.writeback_overruns = 0;
       end
       if (sub[s].part.event_overflow && !rules_waived)
         fail($sformatf("subchannel %0d change queue overflowed under the traffic rules", s));
@@ -517,6 +629,26 @@ package rdp_bench_pkg;
     return entry;
   endfunction
 
+  // alignment code of one lane, with the plant's lane skew to match
+  function entry_t with_lane_code(int s, int tag, entry_t entry, int lane, int code);
+    int k = lane / 4;
+    nibble_t n = entry[76*k +: 76];
+    real position = plant[s].strobe_position(6'(tag), k, delay_of(n));
+    plant[s].skew[tag][lane] = 8 * VWORDS - code - plant[s].unit_of(position);
+    entry[76*k +: 76] = with_align(n, lane % 4, code);
+    return entry;
+  endfunction
+
+  // strobe of nibble k at a position in samples at the entry's delay code, and the gate code there
+  function entry_t with_strobe(int s, int tag, entry_t entry, int k, real position);
+    nibble_t n = entry[76*k +: 76];
+    plant[s].flight[tag][k] = position - plant[s].drift[k] - (real'(delay_of(n)) - 384.0) / 64.0;
+    for (int j = 0; j < 4; j++)
+      plant[s].skew[tag][4*k+j] = 8 * VWORDS - align_of(n, j) - plant[s].unit_of(position);
+    entry[76*k +: 76] = with_gate(n, saturate(int'($floor(8.0 * position)), 0, 255));
+    return entry;
+  endfunction
+
   // a rank left at the reset fill, with the plant placed to match it
   function void fill_rank(int s, int tag);
     for (int k = 0; k < NIBBLES; k++) plant[s].flight[tag][k] = 1.25;
@@ -592,6 +724,8 @@ package rdp_bench_pkg;
       if (watch_kind == 1) watch_first = sub[s].status();
       else if (watch_kind == 2) watch_first = sub[s].part.register_read(watch_tag, watch_word);
       else watch_first = sub[s].ctrl;
+      watch_values.delete();
+      watch_values.push_back(watch_first);
       if (write && offset >= 14'h2000 && watch_word < ENTRY_WORDS && strobe == 4'hF) begin
         pending_write = 1;
         pending_sub = s;
@@ -660,7 +794,12 @@ package rdp_bench_pkg;
         else if (watch_kind == 2) expected = sub[s].part.register_read(watch_tag, watch_word);
         else expected = sub[s].csr_read(offset);
         if (watch_kind == 1) expected = (expected & ~status_fuzzy[s]) | (read_data & status_fuzzy[s]);
-        expected = (expected & ~watch_changed) | (read_data & watch_changed);
+        // a rank-store read returns one of the values that the entry held during the access
+        if (watch_kind == 2) begin
+          foreach (watch_values[v]) if (watch_values[v] == read_data) expected = read_data;
+        end else begin
+          expected = (expected & ~watch_changed) | (read_data & watch_changed);
+        end
         if (watch_kind == 1) expected = (expected & ~watch_events) | (read_data & watch_events);
       end
       if (!error && write && watch_reset_switch < 0) begin

@@ -63,6 +63,49 @@ package rdp_plant_pkg;
       return code;
     endfunction
 
+    // gate code that opens the analog gate on the strobe's first edge
+    function int gate_for(bit [5:0] tag, int k, int code);
+      return saturate(int'($floor(8.0 * strobe_position(tag, k, code))), 0, 255);
+    endfunction
+
+    // phases of nibble k's strobe in cycle c, the coarse position taken from the strobe itself
+    function bit [3:0] strobe_phases(int k, longint c, int code);
+      bit [3:0] phases = '0;
+      foreach (bursts[index]) begin
+        rdp_plant_burst b = bursts[index];
+        longint first = 4 * (b.gate_cycle + 3) + b.phase + (gate_for(b.tag, k, code) >> 6);
+        for (int p = 0; p < 4; p++) if (4 * c + p >= first && 4 * c + p < first + 8) phases[p] = 1;
+      end
+      return phases;
+    endfunction
+
+    // tag of the burst whose strobe covers phase 4c+p of nibble k, or -1
+    function int strobe_tag(int k, longint c, int p, int code);
+      foreach (bursts[index]) begin
+        rdp_plant_burst b = bursts[index];
+        longint first = 4 * (b.gate_cycle + 3) + b.phase + (gate_for(b.tag, k, code) >> 6);
+        if (4 * c + p >= first && 4 * c + p < first + 8) return int'(b.tag);
+      end
+      return -1;
+    endfunction
+
+    // window phases of nibble k in cycle c at a given coarse gate position
+    function bit [3:0] window_phases(int k, longint c, int coarse);
+      bit [3:0] phases = '0;
+      foreach (bursts[index]) begin
+        longint first = 4 * (bursts[index].gate_cycle + 3) + bursts[index].phase + coarse;
+        for (int p = 0; p < 4; p++) if (4 * c + p >= first && 4 * c + p < first + 8) phases[p] = 1;
+      end
+      return phases;
+    endfunction
+
+    // strobe distance from the loop's lock point, one sample into a UI, in delay codes
+    function real lock_error(bit [5:0] tag, int k, int code);
+      real x = strobe_position(tag, k, code) - 1.0;
+      x = x - 4.0 * $floor((x + 2.0) / 4.0);
+      return 64.0 * x;
+    endfunction
+
     function void add_burst(longint gate_cycle, int phase, bit [5:0] tag, longint enable_cycle, int latency,
                             bit random_data);
       rdp_plant_burst b = new();
