@@ -980,6 +980,42 @@ second script checks each routed netlist against the list and counts the SLVT
 share. The swap path above closes in RVT and LVT, so SLVT is left to timing
 repair where it pays.
 
+RTL freeze and outline
+----------------------
+
+The RTL is frozen at the sources of commit dae9404, which hold the per-phase
+gate enables, the current rank-store reads, the training span and the loop
+gains. From the freeze on, an RTL change names in its commit the report,
+review row or failing test that asks for it.
+
+The outline comes from the first synthesis of the frozen RTL, with the same
+rule as the plan above: cells, taps and macros at 52% of the core, aspect
+2.3:1, and a margin of 1.08 um to the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - derivation
+     - value
+   * - partition cells
+     - 39,672 cells, 5,297.7 um2 before scan, and about 3,400 taps (99.1 um2)
+     - 5,396.8 um2
+   * - partition core
+     - (5,396.8 + 4,668.3) um2 / 0.52 at 2.3:1, 340 rows
+     - 211.194 x 91.800 um
+   * - partition die
+     - core and 1.08 um on every side
+     - 213.354 x 93.960 um
+   * - top die
+     - 8 partitions, 7 channels of 10.422 um, 1.296 um sides; 2.16 um port
+       strip, the partition, 70 band rows and a 1.08 um margin
+     - 1,782.378 x 116.100 um
+
+With scan flops the partition's cells take 54.6% of its core. The as-built
+grid also differs from the plan: the partition's M5 straps stand 2.7 um
+apart, which halved its static drop, and the top's M7 straps 10.8 um apart.
+
 Status of the figures
 ---------------------
 

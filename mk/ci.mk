@@ -1,6 +1,6 @@
 CI_OUT := build/ci
 SIGNOFF := signoff run
-CI_CHECKS := lock,design,bench
+CI_CHECKS := lock,design,bench,coverage
 
 .PHONY: ci ci-function ci-early
 

@@ -53,3 +53,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# outline of the frozen RTL (Specification, RTL freeze and outline)
+[[goal]]
+figure = "die_width_um"
+min = 1782.37
+max = 1782.39
+
+[[goal]]
+figure = "die_height_um"
+min = 116.09
+max = 116.11

@@ -32,3 +32,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# outline of the frozen RTL (Specification, RTL freeze and outline)
+[[goal]]
+figure = "die_width_um"
+min = 213.35
+max = 213.36
+
+[[goal]]
+figure = "die_height_um"
+min = 93.95
+max = 93.97

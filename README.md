@@ -39,7 +39,9 @@ testbench of commit 5712824 on the RTL of commit a1e6b10.
 
 ## Status
 
-The design is not signed off, and the RTL is not frozen yet.
+The design is not signed off. The RTL is frozen at commit dae9404
+(Specification, RTL freeze and outline); from then on an RTL change names the
+report, review row or failing test that asks for it.
 
 Closed:
 
@@ -73,8 +75,9 @@ The test command is
 
     make ci
 
-It runs the cell-list tests, `signoff run --only lock,design,bench` at both
-levels with mutants at the top (whose draw covers every module), the
+It runs the cell-list tests, `signoff run --only lock,design,bench,coverage`
+at both levels with mutants at the top (whose draw covers every module), the
+directed bench runs of the review cases (`make sim-directed`), the
 partition's flow through global placement with the floorplan check, the proof
 of the placed netlist against the RTL, and `signoff run --early` at both
 levels. `.ci/run` calls it in a fresh build folder.
