@@ -164,3 +164,69 @@ DRC counts router violations. Area is standard cells plus macros.
      - 0
      - 10,677
      - signoff_subch_2.rst
+   * - T8
+     - c867d51
+     - lepus_rdp
+     - port strip on the views of a1e6b10, partial sign-off
+     - +206.1
+     - 0
+     - +11.3
+     - 14
+     - 0
+     -
+     - port_strip.rst
+   * - P5
+     - a1e6b10, M5 at 2.7 um
+     - rdp_subch
+     - GDS, power and IR
+     - +31.0
+     - 0
+     - +9.1
+     - 77
+     - 0
+     -
+     - port_strip.rst
+   * - S4
+     - dae9404
+     - rdp_subch
+     - synthesis of the frozen RTL, 39,672 cells
+     - -91.3
+     - -26,064
+     -
+     -
+     -
+     - 9,850
+     -
+   * - P6
+     - 2439a92
+     - rdp_subch
+     - GDS and views
+     - +28.7
+     - 0
+     - +9.0
+     - 162
+     - 0
+     - 11,147
+     -
+   * - T9
+     - 754c2da
+     - lepus_rdp
+     - GDS and views on the views of P6
+     - +227.5
+     - 0
+     - +10.7
+     - 3
+     - 0
+     - 164,895
+     -
+   * - T9F
+     - 754c2da
+     - both
+     - flat timing of T9 and P6
+     - +28.8
+     - 0
+     - +8.9
+     -
+     -
+     -
+     -
