@@ -488,6 +488,49 @@ module lepus_rdp_tb;
     if (bench.sub[0].part.wraps_up == 0 || bench.sub[0].part.wraps_down == 0 || bench.sub[0].part.refusals == 0
         || bench.sub[0].part.deferrals == 0)
       bench.fail("the ramp did not reach wraps both ways, a refusal and a wrap deferred to a gap");
+
+    // delay code clamped at 1023
+    // a gapless stream defers the due wrap while one strobe moves earlier. the rank is unused and the
+    // strobe starts at the fill position, so only the clamp can set retrain.
+    begin
+      int s = 1;
+      int k = 6;
+      int bursts = 130;
+      int lanes_before;
+      longint last;
+      bench.fill_rank(s, 2);
+      for (int n = 0; n < NIBBLES; n++) bench.plant[s].drift[n] = 0.0;
+      write_ctrl(s, 1, 1, 0, 8);
+      apb_write(bench.subch_address(s, 4), 32'h0);
+      apb_check_read(bench.subch_address(s, 4));
+      if (bench.status_seen[s][13:4] != '0)
+        bench.fail($sformatf("subchannel %0d STATUS.retrain %b after a STATUS write", s, bench.status_seen[s][13:4]));
+      bench.plant[s].drift_rate[k] = -0.05;
+      bench.strict_integrity = 1;
+      lanes_before = bench.strict_lanes;
+      bench.hold_sub = s;
+      bench.hold_nibble = k;
+      bench.stream(8'(1 << s), bursts, 8, '{2});
+      last = bench.last_request_start[s];
+
+      // hold watched up to the last burst
+      while (4 * bench.cycle < last + 8) @(negedge clk_dfi);
+      bench.hold_sub = -1;
+      drain();
+      bench.strict_integrity = 0;
+      apb_check_read(bench.subch_address(s, 4));
+      bench.note($sformatf("subchannel %0d nibble %0d held at delay code 1023 for %0d cycles, STATUS.retrain %b", s, k,
+                           bench.hold_cycles, bench.status_seen[s][13:4]));
+      if (bench.hold_cycles < 32)
+        bench.fail($sformatf("subchannel %0d nibble %0d held at delay code 1023 for only %0d cycles", s, k,
+                             bench.hold_cycles));
+      if (bench.status_seen[s][13:4] != 10'(1 << k))
+        bench.fail($sformatf("subchannel %0d STATUS.retrain %b after the clamp of nibble %0d", s,
+                             bench.status_seen[s][13:4], k));
+      if (bench.strict_lanes - lanes_before != bursts * LANES)
+        bench.fail($sformatf("%0d lanes of the clamped stream checked against the beats sent, expected %0d",
+                             bench.strict_lanes - lanes_before, bursts * LANES));
+    end
   endtask
 
   // a DFI reset that lands while a register access is outstanding

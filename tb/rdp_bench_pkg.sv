@@ -135,6 +135,11 @@ package rdp_bench_pkg;
   real lock_acquire_worst = 0.0;
   int lock_samples = 0;
 
+  // delay code held at the top of its range
+  int hold_sub = -1;
+  int hold_nibble = 0;
+  int hold_cycles = 0;
+
   // cycle in which a nibble's trim pins first change
   int probe_sub = -1;
   int probe_nibble = 0;
@@ -272,7 +277,7 @@ package rdp_bench_pkg;
         // in the strict runs every lane is compared with the beats sent, whatever the model's code
         if (!locked && strict_integrity) locked = 1;
         if (!locked) begin
-          if (unlocked_lanes < 5) $display("DEBUG unlocked s %0d lane %0d tag %0d offset %0d codes %0d %0d %0d gate %0d phase %0d",
+          if (unlocked_lanes < 5) $display("INFO lane off its code: subchannel %0d lane %0d tag %0d offset %0d codes %0d %0d %0d gate %0d phase %0d",
             s, i, burst.tag, burst.offset[i], sub[s].part.code_used[(((phase0) >> 2) - 4) & 7][i],
             sub[s].part.code_used[(((phase0+4) >> 2) - 4) & 7][i], sub[s].part.code_used[(((phase0+7) >> 2) - 4) & 7][i], burst.gate_cycle, burst.phase);
           unlocked_lanes++;
@@ -399,6 +404,18 @@ package rdp_bench_pkg;
     end
   endfunction
 
+  // drift stops at the top code, and every later update in the stream is clamped there
+  function void check_top_hold();
+    int code = int'(dut_delay[100*hold_sub + 10*hold_nibble +: 10]);
+    int expected = delay_of(sub[hold_sub].part.active[hold_nibble]);
+    if (code != 1023 && hold_cycles == 0) return;
+    plant[hold_sub].drift_rate[hold_nibble] = 0.0;
+    hold_cycles++;
+    if (code != 1023 || expected != 1023)
+      fail($sformatf("subchannel %0d nibble %0d left the top delay code in a gapless stream: ana_dqs_delay %0d, model %0d",
+                     hold_sub, hold_nibble, code, expected));
+  endfunction
+
   function void on_cycle();
     bit [3:0] en[SUB];
     bit [31:0] cs[SUB];
@@ -437,6 +454,7 @@ package rdp_bench_pkg;
                          RESET_STAGES + 1, reset_fall_cycle));
     for (int s = 0; s < SUB; s++) delivered[s][cycle % 4] = dut_rddata[320*s +: 320];
     if (model_rst_n) for (int s = 0; s < SUB; s++) plant_checks(s);
+    if (model_rst_n && hold_sub >= 0) check_top_hold();
     if (probe_sub >= 0 && dut_trim[280*probe_sub + 28*probe_nibble +: 28] != probe_base) begin
       probe_cycle = cycle;
       probe_sub = -1;
