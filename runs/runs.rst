@@ -230,3 +230,14 @@ DRC counts router violations. Area is standard cells plus macros.
      -
      -
      -
+   * - F3
+     - bc95118
+     - rdp_subch
+     - whole sign-off of P6, recorded
+     - +37.7
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 11,087
+     - signoff_subch_3.rst
