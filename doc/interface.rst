@@ -556,7 +556,9 @@ Address map
    * - 9 to 15
      - none, the access ends with an error
 
-Bits 1..0 of the address are ignored. A write whose ``apb_pstrb`` is not 0xF
+Bits 1..0 of the address are ignored. A transfer is decoded in its setup
+phase, and ``apb_pready`` rises no earlier than its first access cycle, so
+``apb_penable`` is not read. A write whose ``apb_pstrb`` is not 0xF
 ends with an error and changes nothing.
 
 Interface registers

@@ -45,8 +45,25 @@ reason = "outside pins, each synchronized once in its own domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["*u_handshake.request*", "*u_handshake.acknowledge*", "*u_handshake.ready*"]
-reason = "four-phase handshake between clk_apb and clk_dfi"
+from = ["*u_handshake.request*", "*u_handshake.acknowledge*", "u_subch*.sts_ready"]
+reason = "four-phase handshake between clk_apb and clk_dfi, and each partition's ready level, which the APB half reads"
+
+[[crossing]]
+scheme = "qualified"
+from = ["subch[*].u_handshake.dfi_address", "subch[*].u_handshake.dfi_wdata", "subch[*].u_handshake.dfi_write"]
+reason = "request payload, loaded in the cycle the access starts and held until the acknowledge falls; the DFI half reads it only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["subch[*].u_handshake.held_error", "subch[*].u_handshake.held_rdata"]
+to = ["u_apb_if.apb_pslverr", "u_apb_if.apb_prdata"]
+reason = "answer held from before the acknowledge rises until the request falls; the APB half takes it only when its synchronized acknowledge is high"
+
+# APB inputs that the interface does not need
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable", "apb_pprot"]
+reason = "registers are 32-bit words, so address bits 1..0 are ignored; the interface decodes a transfer in its setup phase and raises pready no earlier than the first access cycle, so penable adds nothing; protection is ignored (Interface, Top ports and Registers)"
 
 [[inserted]]
 hold = { scan_en = 0 }
