@@ -1019,9 +1019,10 @@ apart, which halved its static drop, and the top's M7 straps 10.8 um apart.
 Status of the figures
 ---------------------
 
-Nothing in this chapter has been measured on a layout. The outline, bands,
-pin counts, track counts and grid are planned from the cell estimate and the
-kit's LEF files. The swap path and port figures are derived from the kit's SS
-Liberty tables with estimated wire loads, and the prefetch figure rests on the
-typical-only macro model. The IR figures are hand estimates. Each will be
-replaced by the figure of the run that measures it.
+Apart from the outline of the frozen RTL above, nothing in this chapter has
+been measured on a layout. The planned outline, bands, pin counts, track
+counts and grid come from the cell estimate and the kit's LEF files. The swap
+path and port figures are derived from the kit's SS Liberty tables with
+estimated wire loads, and the prefetch figure rests on the typical-only macro
+model. The IR figures are hand estimates. The measured figures are in the run
+records.
