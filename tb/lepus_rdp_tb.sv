@@ -387,6 +387,62 @@ module lepus_rdp_tb;
     drain();
     bench.stream(8'hFF, 40, 8, '{1});
     drain();
+    store_write_held_ranks();
+  endtask
+
+  // rank-store writes in subchannel 0 to a rank that only the write-back buffer holds, and to one that
+  // only the shadow holds while its prefetch waits for the swap
+  task automatic store_write_held_ranks();
+    bit [31:0] word;
+    bit found = 0;
+    int landing;
+    if (!bench.sub[0].part.wbuf_valid || bench.sub[0].part.wbuf_tag != 6'd3 || bench.sub[0].part.active_tag[8] == 6'd3)
+      bench.fail("subchannel 0: rank 3 is not held by the write-back buffer alone");
+
+    // trims and fine gate of nibble 8
+    word = bench.sub[0].part.register_read(6'd3, 19) ^ 32'h0A5A_5A5A;
+    apb_write(bench.store_address(0, 3, 19), word);
+    word = bench.sub[0].part.register_read(6'd3, 20) ^ 32'h2C00_0000;
+    apb_write(bench.store_address(0, 3, 20), word);
+    apb_check_read(bench.store_address(0, 3, 20));
+    bench.stream(8'h01, 2, 20, '{3, 1});
+    drain();
+    for (int n = bench.sub[0].part.shadow_load_cycles.size() - 1; n >= 0 && !found; n--) begin
+      if (bench.sub[0].part.shadow_load_tags[n] == 6'd3) begin
+        found = 1;
+        if (!bench.sub[0].part.shadow_load_from_buffer[n]) bench.fail("subchannel 0: rank 3 came back from the macros");
+      end
+    end
+    if (!found) bench.fail("subchannel 0: rank 3 never came back");
+    apb_check_read(bench.store_address(0, 3, 19));
+    apb_check_read(bench.store_address(0, 3, 20));
+
+    // landing of a write to the active rank, seen on the trim pins of nibble 7
+    bench.probe_base = ana_dq_trim[28*7 +: 28];
+    bench.probe_nibble = 7;
+    bench.probe_sub = 0;
+    apb_write(bench.store_address(0, 1, 16), bench.sub[0].part.register_read(6'd1, 16) ^ 32'h0050_0000);
+    wait_cycles(2);
+    if (bench.probe_cycle < 0) bench.fail("subchannel 0: register write never reached the trim pins");
+    landing = int'(bench.probe_cycle - bench.access_start);
+
+    // rank 2 is prefetched at the longest lead, so the write lands between the shadow load and the swap
+    word = bench.sub[0].part.register_read(6'd2, 17) ^ 32'h0000_2A54;
+    fork
+      apb_write(bench.store_address(0, 2, 17), word);
+      begin
+        longint target;
+        while (!bench.watch_active) @(negedge clk_dfi);
+        target = bench.access_start + landing;
+        bench.issue(0, 4 * (target - 11), 2);
+        while (bench.cycle < target) @(negedge clk_dfi);
+        if (!bench.sub[0].part.shadow_valid || bench.sub[0].part.shadow_tag != 6'd2
+            || bench.sub[0].part.active_tag[7] == 6'd2)
+          bench.fail("subchannel 0: register write to rank 2 did not land while the shadow alone held it");
+      end
+    join
+    drain();
+    apb_check_read(bench.store_address(0, 2, 17));
   endtask
 
   task automatic test_tracking();
@@ -822,6 +878,7 @@ module lepus_rdp_tb;
     bench.stream(8'h20, 30, 12, '{0});
     drain();
     apb_check_read(bench.subch_address(5, 4));
+    train_span_edges();
 
     // enable and gains written while tracking is on reach the partition only from a disabled state
     for (int s = 0; s < SUB; s++) write_ctrl(s, 0, 1, 0, 8);
@@ -834,6 +891,63 @@ module lepus_rdp_tb;
     drain();
     apb_check_read(bench.subch_address(0, 4));
     apb_check_read(18'h00004);
+  endtask
+
+  // preamble shapes in subchannel 0 at span positions that other bursts seldom reach
+  // rank 6 starts on phase 3. nibble 3 (fine position 2, coarse 1) rises at span sample 1 and falls at 5,
+  // nibble 2 shows the same two edges but rises again only at 13, a preamble one UI too long, and
+  // nibble 6 (fine position 4) rises at 15 and again at 23, the last sample of its span.
+  task automatic train_span_edges();
+    entry_t entry;
+    bit [31:0] data;
+    int expected[3] = '{80, 24, 88};
+    int nibbles[3] = '{2, 3, 6};
+    int updates;
+    bit covered = 0;
+    longint start;
+    bench.fill_rank(0, 6);
+    bench.fill_rank(0, 7);
+    entry = bench.written[0][6];
+    entry[76*2 +: 76] = with_gate(entry[76*2 +: 76], 80);
+    entry[76*3 +: 76] = with_gate(entry[76*3 +: 76], 80);
+    entry[76*6 +: 76] = with_gate(entry[76*6 +: 76], 32);
+    write_ctrl(0, 1, 0, 0, 18);
+    load_changes(0, 6, entry);
+    bench.trained[0][6] = 0;
+    bench.plant[0].flight[6][2] = 6.5;
+    bench.plant[0].preamble_ui[6][2] = -3;
+    bench.plant[0].flight[6][3] = 2.5;
+    bench.plant[0].flight[6][6] = 10.5;
+    apb_write(bench.subch_address(0, 4), 32'h0);
+    write_ctrl(0, 1, 0, 1, 18);
+    bench.stream(8'h01, 1, 8, '{6}, 3);
+    drain(4);
+    for (int n = 0; n < 3; n++)
+      if (ana_gate_code[8*nibbles[n] +: 8] != 8'(expected[n]))
+        bench.fail($sformatf("subchannel 0 nibble %0d gate %0d after its preamble, expected %0d", nibbles[n],
+                             ana_gate_code[8*nibbles[n] +: 8], expected[n]));
+    apb_read(bench.subch_address(0, 4), data);
+    if ((data[25:16] & 10'b00_0100_1100) != 10'b00_0000_0100)
+      bench.fail($sformatf("subchannel 0 STATUS.preamble_miss %b, expected nibble 2 alone of nibbles 2, 3 and 6",
+                           data[25:16]));
+
+    // a training write of rank 6 lands while the shadow holds rank 7, which then swaps in
+    updates = bench.sub[0].part.train_updates;
+    start = bench.now_phase(3);
+    bench.issue(0, start, 6);
+    bench.issue(0, start + 40, 7);
+    // watched up to the first phase of rank 7 on cmd_gate, 18 cycles after its enable
+    while (4 * bench.cycle < start + 40 + 72) begin
+      @(negedge clk_dfi);
+      if (bench.sub[0].part.train_updates != updates && bench.sub[0].part.shadow_valid
+          && bench.sub[0].part.shadow_tag == 6'd7 && bench.sub[0].part.active_tag[6] == 6'd6)
+        covered = 1;
+      updates = bench.sub[0].part.train_updates;
+    end
+    drain();
+    if (!covered) bench.fail("subchannel 0: no training write of rank 6 landed while the shadow held rank 7");
+    bench.plant[0].preamble_ui[6][2] = -2;
+    write_ctrl(0, 1, 0, 0, 8);
   endtask
 
   // rank changes three cycles apart at the longest lead, so the fifth and sixth find the queue full

@@ -19,6 +19,7 @@ package rdp_plant_pkg;
     int skew[64][LANES];
     real drift[NIBBLES];
     real drift_rate[NIBBLES];
+    int preamble_ui[64][NIBBLES];
     int glitch_per_mille;
     int glitches;
     rdp_plant_burst bursts[$];
@@ -27,6 +28,7 @@ package rdp_plant_pkg;
       this.vwords = vwords;
       for (int t = 0; t < 64; t++) begin
         for (int k = 0; k < NIBBLES; k++) flight[t][k] = 1.25;
+        for (int k = 0; k < NIBBLES; k++) preamble_ui[t][k] = -2;
         for (int i = 0; i < LANES; i++) skew[t][i] = 8 * vwords;
       end
       for (int k = 0; k < NIBBLES; k++) begin
@@ -165,7 +167,7 @@ package rdp_plant_pkg;
               if (x >= 0.0 && x < 64.0) begin
                 toggles[k][j] = (ui % 2) == 0;
                 covered[k][j] = 1;
-              end else if (x >= -16.0 && x < 0.0 && ui == -2) begin
+              end else if (x >= -16.0 && x < 0.0 && ui == preamble_ui[b.tag][k]) begin
                 preamble[k][j] = 1;
               end
             end
