@@ -241,3 +241,14 @@ DRC counts router violations. Area is standard cells plus macros.
      - 0
      - 11,087
      - signoff_subch_3.rst
+   * - T9S
+     - df73c43
+     - lepus_rdp
+     - whole sign-off of T9, recorded
+     - +86.9
+     - 0
+     - +3.2
+     - 3
+     - 0
+     - 206,934 (die)
+     - signoff_top_1.rst
