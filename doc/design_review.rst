@@ -224,8 +224,8 @@ it. Bench runs are those of the top-level testbench.
        by 22 ps at FF because both clock paths carry 5% derate over about
        680 ps of trunk.
      - Each such port gets its own buffer at the port. The partitions stand
-       2.16 um above the south edge, and the analog port buffers fill five
-       rows under them (Specification, Top floorplan).
+       4.32 um above the south edge, and the analog port buffers fill five
+       rows under them (Specification, Floorplan).
      - Whole sign-off of the top (electrical, parasitics, slack).
    * - DR-21
      - high

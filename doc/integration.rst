@@ -50,7 +50,7 @@ Analog slices
 
 The slices abut the south edge, each nibble's slice under that nibble's
 pins, with every slice pin directly below its partition pin on the same
-layer. Between them the top has one buffer for each pin, in a 2.16 um strip
+layer. Between them the top has one buffer for each pin, in a 4.32 um strip
 along the south edge. The slice and the
 block share these rules:
 

@@ -649,10 +649,10 @@ Top
      - 8 x 196.02 um + 7 channels of 10 um, and 0.92 um at each end
      - 1,640 um
    * - die height
-     - a 2.16 um port strip, 85.05 um of partition and a 20 um band
-     - 107.21 um
+     - a 4.32 um port strip, 85.05 um of partition and a 20 um band
+     - 109.37 um
    * - partition k
-     - R0, 2.16 um above the south edge, at x = 0.92 + 206.02k um
+     - R0, 4.32 um above the south edge, at x = 0.92 + 206.02k um
      -
    * - clock taps
      - partition centres, x = 98.93 + 206.02k um
@@ -665,8 +665,10 @@ the centre. The ``ana_`` ports lie directly below the partition pins on the
 same layers. Every port that meets a partition pin has its own buffer next to
 the port, because no digital port may be driven or loaded by a partition pin
 alone: the analog ones stand in a strip of five rows (1.35 um) under the
-partitions, which start 2.16 um above the south edge on the grid where rows
-and placement sites meet, and the DFI ones in the band's top rows. A buffer
+partitions, and the DFI ones in the band's top rows. The partitions start
+4.32 um above the south edge, on the grid where rows and placement sites
+meet, and the gap between the strip's rows and the partitions holds an M6
+supply pair that crosses the whole die. A buffer
 also adds the hold delay that the analog inputs need against the trunk's
 derate. The DFI pins of subchannel k stand
 above partition k (361 pins at 0.128 um on M7 take 46.2 um of its 196 um), and
@@ -1008,9 +1010,9 @@ rule as the plan above: cells, taps and macros at 52% of the core, aspect
      - core and 1.08 um on every side
      - 213.354 x 93.960 um
    * - top die
-     - 8 partitions, 7 channels of 10.422 um, 1.296 um sides; 2.16 um port
+     - 8 partitions, 7 channels of 10.422 um, 1.296 um sides; 4.32 um port
        strip, the partition, 70 band rows and a 1.08 um margin
-     - 1,782.378 x 116.100 um
+     - 1,782.378 x 118.260 um
 
 With scan flops the partition's cells take 54.6% of its core. The as-built
 grid also differs from the plan: the partition's M5 straps stand 2.7 um

@@ -79,5 +79,5 @@ max = 1782.39
 
 [[goal]]
 figure = "die_height_um"
-min = 116.09
-max = 116.11
+min = 118.25
+max = 118.27

@@ -21,13 +21,15 @@ foreach inst [partition_order] {
 set row_height [microns [[[[ord::get_db] findMaster $tap_master] getSite] getHeight]]
 
 # The channels and the partition row stay free of cells: their rows go, and a blockage keeps
-# the placer's first spread out of them. The port strip keeps its rows for the port buffers.
-set strip_top [$block micronsToDbu [expr {[microns [$core yMin]] + $port_strip_rows * $row_height}]]
+# the placer's first spread out of them. The port strip keeps its rows for the port buffers, from
+# the second row up, because the rail on the die's edge gets no vias to the grid.
+set strip_bottom [$block micronsToDbu [expr {[microns [$core yMin]] + $row_height}]]
+set strip_top [expr {$strip_bottom + [$block micronsToDbu [expr {$port_strip_rows * $row_height}]]}]
 set keep [$block micronsToDbu [expr {$row_top + $macro_halo}]]
 set removed 0
 foreach row [$block getRows] {
     set bottom [[$row getBBox] yMin]
-    if {$bottom >= $strip_top && $bottom < $keep} {
+    if {$bottom < $strip_bottom || ($bottom >= $strip_top && $bottom < $keep)} {
         odb::dbRow_destroy $row
         incr removed
     }

@@ -13,7 +13,7 @@ set die [$block getDieArea]
 set row_height [[[[ord::get_db] findMaster $tap_master] getSite] getHeight]
 set strip_rows [list]
 foreach row [$block getRows] {
-    if {[[$row getBBox] yMax] <= [$block micronsToDbu [expr {$port_strip_rows * [microns $row_height]}]]} {
+    if {[[$row getBBox] yMax] <= [$block micronsToDbu [expr {($port_strip_rows + 1) * [microns $row_height]}]]} {
         lappend strip_rows [[$row getBBox] yMin]
     }
 }

@@ -22,10 +22,11 @@ set macro_halo 1.08
 
 # port strip
 # Every port that meets a partition pin gets a buffer of its own next to the port. Under the
-# partitions they stand in a strip of rows along the south edge, so the partitions start
-# port_strip_height above it, on the 2.16 um grid where rows and the placement grid meet.
+# partitions they stand in a strip of rows along the south edge, and the partitions start
+# port_strip_height above it, on the 2.16 um grid where rows and the placement grid meet. The
+# gap above the rows holds the strip's M6 supply pair.
 set port_strip_rows 5
-set port_strip_height 2.16
+set port_strip_height 4.32
 set partition_port_buffer BUFx2_ASAP7_75t_R
 
 # unit regions
@@ -46,7 +47,9 @@ set pin_corner_space 2.0
 # power grid
 set rail_pitch 0.54
 set m5_strap {0.12 0.072 5.4 0.300}
-set m6_strap {0.288 0.096 5.4 0.513}
+# The first M6 pair runs in the gap between the port strip's rows and the partitions' halo, where
+# it crosses the whole die, so the strip's cells reach M7 through it.
+set m6_strap {0.288 0.096 5.4 1.5}
 set m7_strap {0.544 0.128 10.8 1.0}
 set m8_strap {1.6 1.0 21.6 2.0}
 set m9_strap {1.6 23.4 50.0 10.0}
