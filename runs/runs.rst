@@ -252,3 +252,14 @@ DRC counts router violations. Area is standard cells plus macros.
      - 0
      - 206,934 (die)
      - signoff_top_1.rst
+   * - F4
+     - d560bc4
+     - rdp_subch
+     - whole sign-off of P6, SIGNOFF PASS
+     - +37.7
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 11,087
+     - signoff_subch_4.rst
