@@ -263,3 +263,25 @@ DRC counts router violations. Area is standard cells plus macros.
      - 0
      - 11,087
      - signoff_subch_4.rst
+   * - T10
+     - 1ffdb3f
+     - lepus_rdp
+     - GDS and views, port strip at 4.32 um
+     - +227.8
+     - 0
+     - +9.6
+     - 15
+     - 0
+     -
+     - signoff_top_1.rst
+   * - T10F
+     - 1ffdb3f
+     - both
+     - flat timing of T10 and P6
+     - +28.8
+     - 0
+     - -7.9
+     -
+     -
+     -
+     -
