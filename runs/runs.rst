@@ -285,3 +285,14 @@ DRC counts router violations. Area is standard cells plus macros.
      -
      -
      -
+   * - T10S
+     - 1ffdb3f
+     - lepus_rdp
+     - whole sign-off of T10, recorded
+     - +60.4
+     - 0
+     - -15.8
+     - 15
+     - 0
+     - 210,786 (die)
+     - signoff_top_2.rst

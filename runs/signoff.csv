@@ -2,19 +2,19 @@ name,figure,value
 lepus_rdp,bench_rank_swap_cycles,2
 lepus_rdp,bench_read_gbps,2816.3
 lepus_rdp,bench_read_latency_cycles,6
-lepus_rdp,cell_area_um2,4439.71
-lepus_rdp,core_area_um2,204711
-lepus_rdp,die_area_um2,206934
+lepus_rdp,cell_area_um2,4494.36
+lepus_rdp,core_area_um2,208075
+lepus_rdp,die_area_um2,210784
 lepus_rdp,excepted_endpoints,3276
 lepus_rdp,exceptions,10
-lepus_rdp,hold_slack_ns,0.003175
+lepus_rdp,hold_slack_ns,-0.015793
 lepus_rdp,max_delays_ns,10.909
 lepus_rdp,period_ns,0.909
-lepus_rdp,power_mw,249.112
-lepus_rdp,setup_slack_ns,0.086901
+lepus_rdp,power_mw,249.056
+lepus_rdp,setup_slack_ns,0.060447
 lepus_rdp,synth_cells,7540
 lepus_rdp,timed_endpoints,34880
-lepus_rdp,wire_length_um,487608
+lepus_rdp,wire_length_um,512528
 rdp_subch,bench_rank_swap_cycles,2
 rdp_subch,bench_read_gbps,2816.3
 rdp_subch,bench_read_latency_cycles,6

@@ -16,58 +16,69 @@ clock.
 ## Targets and results
 
 Figures come from the runs named in the last column, with their records in
-`runs/`. Timing involving the SRAM macros rests on their typical-only timing
-view with a 10% derate, so it is an estimate. Bench figures come from the
-testbench of commit 5712824 on the RTL of commit a1e6b10.
+`runs/`. The RTL is the frozen RTL of commit dae9404 throughout, and the
+layouts are P6 (partition, flow of 2439a92) and T10 (top, flow of 1ffdb3f).
+Timing involving the SRAM macros rests on their typical-only timing view with
+a 10% derate, so it is an estimate, and so are power and IR drop, which take
+the macros at 2.5 mW each. Bench figures come from the testbench of commit
+bfe8b61.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| DFI clock at SS, 0.63 V, 100 C, 5% OCV, partition | 909 ps, slack >= 0 | setup +36.7 ps, hold +8.4 ps (estimate) | F2, RTL a1e6b10, flow c8ffc87 |
-| DFI clock, top | 909 ps, slack >= 0 | hold -22 ps on analog inputs at FF | T3, partial sign-off |
+| DFI clock at SS, 0.63 V, 100 C, 5% OCV, partition | 909 ps, slack >= 0 | setup +37.7 ps, hold +8.8 ps at FF (estimate) | F4 |
+| DFI clock, top | 909 ps, slack >= 0 | setup +60.4 ps at SS; hold missed by 15.8 ps at FF on the analog inputs | T10S |
+| Flat timing across both levels | slack >= 0 | setup +28.8 ps at SS; hold missed by 7.9 ps at FF | T10F, `make flat-timing` |
 | Read path, sample pins to DFI pins | 8 cycles or fewer, fixed | 6 cycles in every subchannel, rank and code (7 at W = 24) | every bench run, `make sim-window` |
 | Rank swap | 3 cycles or fewer | 2 cycles | bench run rank_switch |
 | Throughput | 2.8 Tb/s | 2,816 Gb/s | bench run workload |
-| Approved cells only, SLVT share | 25% or less at each level | none unapproved, SLVT 4.4% (partition) and 11.5% (top) | `make cells-check`, routed netlists |
-| Partition size | about 24,000 cells | 36,443 cells after synthesis | S2, commit fa4765b |
-| Static IR drop, partition share | 0.4% | 0.456% (VDD), 0.420% (VSS), missed | F2 |
-| Static IR drop, both levels | 2% per rail | top not measured yet | `make ir-sum` |
-| Scan shift through every chain | every chain | 8 partition and 69 top chains pass | `make scan-sim` |
+| Approved cells only, SLVT share | 25% or less at each level | none unapproved, SLVT 3.2% (partition) and 6.5% (top) | `make cells-check` on P6 and T10 |
+| Partition size | about 24,000 cells | 39,672 cells after synthesis, 46,760 placed | S4, F4 |
+| Top size | about 12,000 cells | 47,147 placed | T10 |
+| Static IR drop, partition share | 0.4% | 0.181% | F4 |
+| Static IR drop, top share | 1.6% | 4.13% (VSS) at the partitions' supply nodes, missed | T10S |
+| Static IR drop, both levels | 2% per rail | 4.30% (VSS) and 3.90% (VDD), missed | `make ir-sum` |
+| Scan shift through every chain | every chain | 8 partition and 69 top chains pass | `make scan-sim` on P6 and T10 |
 | Control outputs after reset | none unknown | none unknown at either level | `make xprop-sim` |
-| RTL lines and branches covered | 90% | 100% and 100% | bench, coverage check |
-| Mutants caught | 26 of 30, 14 of 20 in control | top draw 23 of 30 and 17 of 20; partition draw passes | CI, F2 |
-| Sign-off | SIGNOFF PASS at both levels | partition FAIL with 25 checks passing (ir open), top not run whole | F2 |
+| RTL lines and branches covered | 90% | 100% and 100% | F4, T10S |
+| Mutants caught | 26 of 30, 14 of 20 in control | partition draw 29 of 30 and 19 of 20; top draw 27 of 30 and 16 of 20 | F4, T10S |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF PASS; top FAIL with 27 checks passing (slack and IR missed) | F4, T10S |
 
 ## Status
 
-The design is not signed off. The RTL is frozen at commit dae9404
-(Specification, RTL freeze and outline); from then on an RTL change names the
-report, review row or failing test that asks for it.
+The design is not signed off: the partition passes, the top does not. The
+RTL is frozen at commit dae9404 (Specification, RTL freeze and outline);
+from then on an RTL change names the report, review row or failing test
+that asks for it.
 
 Closed:
 
 * the specification, the interface chapter, the integration notes and the
-  design review table (`doc/`);
+  design review table, with the second review's cases DR-21 to DR-25
+  (`doc/`);
 * the RTL of both levels at full size and the self-checking testbench with its
-  reference model (all ten runs pass);
+  reference model: 17 runs pass, ten in sign-off and seven directed runs of
+  the review cases, training and loop gains;
 * the approved cell list, built from the installed kit, and the netlist check;
 * constraints by mode for both levels, synthesis, and equivalence of the
   synthesized, placed and routed netlists with the RTL;
 * floorplan, power grid, scan, placement, clock tree, routing, fill, GDS and
-  hand-off views of the partition, and two whole sign-off runs of it;
-* the top's floorplan, clock trunk, routing and GDS;
-* the project's own checks (scan shift, reset X, IR sum, approved cells, flat
-  timing);
-* CI.
+  hand-off views of both levels, the top with a buffer at every port;
+* the partition's sign-off (F4, SIGNOFF PASS) and whole sign-off runs of the
+  top (T9S, T10S);
+* the project's own checks (scan shift, reset X and approved cells pass; flat
+  timing and the IR sum run and miss, as below);
+* CI, with coverage.
 
 Open, each with its figure in `signoff/pending`:
 
-* mutants of the top's draw, 23 of 30 caught where 26 are needed;
-* the partition is 1.5 times the size estimate;
-* the top misses hold on the analog inputs, has no buffer at its ports, and
-  has had no whole sign-off run, so the IR sum of both levels is open too;
-* preamble training does not converge as specified, and the phase loop is
-  unstable at its reset gains (both found by the testbench);
-* the partition's static IR drop, 0.456% against its 0.4% share.
+* hold at the top on the analog inputs into the partitions (15.8 ps at FF)
+  and on the DFI read enables into the decoders (12.3 ps at TT), and in flat
+  timing (7.9 ps at FF): the flow's hold repair stops short of sign-off's
+  reading, and an ECO on the routed top is the next step;
+* the top's static drop, 4.13% at the partitions' supply nodes and 2.0% in
+  the port strip against its 1.6% share;
+* the partition is 1.7 times and the top almost 4 times its size estimate
+  (the top holds 11,600 port buffers and about 13,000 hold buffers).
 
 ## Building and testing
 
