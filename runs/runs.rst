@@ -294,5 +294,5 @@ DRC counts router violations. Area is standard cells plus macros.
      - -15.8
      - 15
      - 0
-     - 210,786 (die)
+     - 210,784 (die)
      - signoff_top_2.rst
