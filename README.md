@@ -97,6 +97,10 @@ levels. `.ci/run` calls it in a fresh build folder.
 the content of its inputs changes. `build/` is a link to a folder under
 `/var/cache`. The project's own checks outside CI are `make scan-sim`,
 `make xprop-sim`, `make ir-sum`, `make cells-check` and `make flat-timing`.
+`make signoff` builds both levels, checks that the top's bump feed points
+(`signoff/lepus_rdp.bumps.toml`, written by `make bumps`) match the routed
+top, and runs the whole sign-off of the partition, then of the top, and the
+own checks.
 
 The project needs the machine's sign-off command `signoff`, whose SIGNOFF PASS
 alone counts as signed off, and the synthesis, layout, simulation and
