@@ -93,8 +93,10 @@ partition's flow through global placement with the floorplan check, the proof
 of the placed netlist against the RTL, and `signoff run --early` at both
 levels. `.ci/run` calls it in a fresh build folder.
 
-`make` builds every stage from the committed files. A stage is redone when
-the content of its inputs changes. `build/` is a link to a folder under
+`make` builds every stage from the committed files, to the GDS and views of
+both levels (7.5 minutes from a clean clone with an empty build folder at
+commit 46f8964, with the same timing figures as P6 and T10). A stage is
+redone when the content of its inputs changes. `build/` is a link to a folder under
 `/var/cache`. The project's own checks outside CI are `make scan-sim`,
 `make xprop-sim`, `make ir-sum`, `make cells-check` and `make flat-timing`.
 `make signoff` builds both levels, checks that the top's bump feed points
