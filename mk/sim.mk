@@ -49,7 +49,7 @@ define sim_report
 	exit $$status
 endef
 
-.PHONY: sim sim-directed sim-poppy sim-build
+.PHONY: sim sim-directed sim-four-state sim-build
 sim-build: $(SIM_BINARY)
 
 sim: $(SIM_BINARY)
@@ -58,8 +58,8 @@ sim: $(SIM_BINARY)
 sim-directed: $(SIM_BINARY)
 	$(call sim_report,$(SIM_BINARY) $$args $(SIM_PERIOD),,$(SIM_DIRECTED_RUNS))
 
-sim-poppy: $(SIM_DIR)/files.f
-	$(call sim_report,$(call SIM_TOOL_RUN,$(SIM_DIR)/files.f,$(SIM_TOP),$$args $(SIM_PERIOD),$${seed:-1}),-poppy)
+sim-four-state: $(SIM_DIR)/files.f
+	$(call sim_report,$(call SIM_TOOL_RUN,$(SIM_DIR)/files.f,$(SIM_TOP),$$args $(SIM_PERIOD),$${seed:-1}),-four-state)
 
 # partition and testbench at other alignment windows
 # each window builds from its own copy of the sources with the partition's default and the bench's
