@@ -41,6 +41,7 @@ CELL_DONT_USE ?= build/cells/dont_use.txt
 include tools/tools.mk
 include $(wildcard mk/cells.mk)
 include $(wildcard mk/sim.mk)
+include $(wildcard mk/sim_regs.mk)
 include $(wildcard mk/flow.mk)
 include $(wildcard mk/views.mk)
 include $(wildcard mk/ci.mk)

@@ -114,7 +114,10 @@ before its write-back.
      - Bench run dfi_reset, rank-store writes to entries 40 and 63 in the
        first APB cycle after release and near the end of the fill, and DFI
        reads in the first cycle after release, near the end of the fill and
-       in the first cycle of ``dfi_init_complete``.
+       in the first cycle of ``dfi_init_complete``. ``make sim-regs`` drives
+       the register block alone with requests in the cycle before
+       ``sts_ready`` rises and in the first two cycles after it, and checks
+       the refusal, the served accesses and the state each write leaves.
    * - DR-9
      - high
      - An APB reset alone pushed reset values into the DFI domain mid-stream,

@@ -694,8 +694,17 @@ case below is judged on all outputs, not only on the access or read named.
    * - request that reaches the register block in the first cycle after
        ``sts_ready`` rises
      - served normally
-     - bench run ready_edge, which fails, because no request reaches the
-       register block earlier than 25 cycles after ``sts_ready`` rises
+     - bench run ready_edge, which fails, because the APB interface forwards
+       no subchannel access until its synchronized READY is high, so no
+       request reaches the register block earlier than 25 cycles after
+       ``sts_ready`` rises (a listed miss)
+   * - request at the register block in the cycle before ``sts_ready``
+       rises, in the first cycle after it and in the second
+     - the first ends with an error and changes nothing, the other two are
+       served normally
+     - ``make sim-regs``, the register block's own testbench, for CTRL,
+       STATUS and rank-store reads and writes, with their answers, read
+       data, configuration outputs and read-back
    * - APB reset alone during reads on every subchannel, with tracking on and
        a read latency of 13
      - traffic, tracking and configuration carry on, every burst keeps its

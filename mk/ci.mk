@@ -14,10 +14,10 @@ CI_CHECKS := lock,design,bench,coverage
 # - lane 2: the partition's flow through global placement (8 threads: flow/open.tcl, THREADS),
 #   then the top's synthesis (THREADS); then the early runs of both levels, 4 cores each, and
 #   after the partition's, beside the top's, which takes longer, the proof of the placed
-#   partition (EQUIV_THREADS, 4), then the directed bench runs (SIM_RUN_THREADS, 1 thread,
-#   about 2 cores) and the cell-list tests (1 core); then the function checks of the partition,
-#   then of the top, 8 cores each, so that each run's bench and coverage builds (4 cores each)
-#   go side by side.
+#   partition (EQUIV_THREADS, 4), then the directed bench runs and the register block's bench
+#   (SIM_RUN_THREADS, 1 thread, about 2 cores) and the cell-list tests (1 core); then the
+#   function checks of the partition, then of the top, 8 cores each, so that each run's bench and
+#   coverage builds (4 cores each) go side by side.
 CI_MUTANT_CORES ?= 8
 CI_FUNCTION_CORES ?= 8
 CI_EARLY_CORES ?= 4
@@ -35,7 +35,7 @@ CI_COMMAND_subch-early = $(SIGNOFF) signoff/rdp_subch.toml --early build/rdp_sub
 CI_COMMAND_top-early = $(SIGNOFF) signoff/lepus_rdp.toml --early $(TOP_SYNTH)/result/lepus_rdp.v \
 	-j $(CI_EARLY_CORES) --out $(CI_OUT)/lepus_rdp.early
 CI_COMMAND_equiv-placed = $(CI_MAKE) equiv-placed
-CI_COMMAND_sim-directed = $(CI_MAKE) sim-directed
+CI_COMMAND_sim-directed = $(CI_MAKE) sim-directed sim-regs
 CI_COMMAND_test-cells = $(CI_MAKE) test-cells
 CI_COMMAND_subch-function = $(SIGNOFF) signoff/rdp_subch.toml --only $(CI_CHECKS) -j $(CI_FUNCTION_CORES) \
 	--out $(CI_OUT)/rdp_subch
@@ -56,7 +56,7 @@ ci-part-subch-function: | ci-part-top-early ci-part-sim-directed ci-part-test-ce
 ci-part-top-function: | ci-part-subch-function
 
 # lines that carry a verdict in some part's log
-CI_VERDICT_LINES := ^(PASS|FAIL|N/A|OPEN|SIGNOFF|CHECK)[[:space:]]|^(cells|worst_slack_ps) +-?[0-9]|^test_cells:|^test=|Verdict:
+CI_VERDICT_LINES := ^(PASS|FAIL|N/A|OPEN|SIGNOFF|CHECK)[[:space:]]|^(cells|worst_slack_ps) +-?[0-9]|^test_cells:|^test=|^rdp_subch_regs_tb |Verdict:
 CI_TAIL_LINES ?= 40
 
 # The sub-make holds each part's output until the part ends (-O).
