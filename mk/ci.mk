@@ -35,7 +35,7 @@ CI_COMMAND_subch-early = $(SIGNOFF) signoff/rdp_subch.toml --early build/rdp_sub
 CI_COMMAND_top-early = $(SIGNOFF) signoff/lepus_rdp.toml --early $(TOP_SYNTH)/result/lepus_rdp.v \
 	-j $(CI_EARLY_CORES) --out $(CI_OUT)/lepus_rdp.early
 CI_COMMAND_equiv-placed = $(CI_MAKE) equiv-placed
-CI_COMMAND_sim-directed = $(CI_MAKE) sim-directed sim-regs
+CI_COMMAND_sim-directed = $(CI_MAKE) sim-directed sim-regs test-regs
 CI_COMMAND_test-cells = $(CI_MAKE) test-cells
 CI_COMMAND_subch-function = $(SIGNOFF) signoff/rdp_subch.toml --only $(CI_CHECKS) -j $(CI_FUNCTION_CORES) \
 	--out $(CI_OUT)/rdp_subch
@@ -56,7 +56,7 @@ ci-part-subch-function: | ci-part-top-early ci-part-sim-directed ci-part-test-ce
 ci-part-top-function: | ci-part-subch-function
 
 # lines that carry a verdict in some part's log
-CI_VERDICT_LINES := ^(PASS|FAIL|N/A|OPEN|SIGNOFF|CHECK)[[:space:]]|^(cells|worst_slack_ps) +-?[0-9]|^test_cells:|^test=|^rdp_subch_regs_tb |Verdict:
+CI_VERDICT_LINES := ^(PASS|FAIL|N/A|OPEN|SIGNOFF|CHECK)[[:space:]]|^(cells|worst_slack_ps) +-?[0-9]|^test_cells:|^test=|^rdp_subch_regs_tb |^test_regs:|Verdict:
 CI_TAIL_LINES ?= 40
 
 # The sub-make holds each part's output until the part ends (-O).

@@ -34,3 +34,23 @@ sim-regs-verilator:
 		--timescale $(SIM_TIMESCALE) --top-module $(REGS_TOP) -Mdir $(REGS_DIR)/obj $(REGS_FILES) \
 		>$(REGS_DIR)/build.log 2>&1 || { tail -n 30 $(REGS_DIR)/build.log; exit 1; }
 	$(call regs_verdict,$(REGS_DIR)/obj/V$(REGS_TOP) $(SIM_PERIOD),$(REGS_DIR)/run-verilator.log)
+
+# the bench must fail on each broken copy of the block in tests/cases/regs
+REGS_MUTANTS := $(basename $(notdir $(wildcard tests/cases/regs/*.diff)))
+
+.PHONY: test-regs
+test-regs:
+	@status=0; \
+	for mutant in $(REGS_MUTANTS); do \
+		dir=$(REGS_DIR)-mutants/$$mutant; rm -rf $$dir; mkdir -p $$dir; \
+		cp rtl/rdp_subch_regs.sv $$dir/ && patch -s -d $$dir -p1 <tests/cases/regs/$$mutant.diff || { status=1; continue; }; \
+		if $(MAKE) --no-print-directory -s sim-regs REGS_RTL=$$dir/rdp_subch_regs.sv REGS_DIR=$$dir >$$dir/make.log 2>&1; then \
+			echo "test_regs: $$mutant: bench passed on a broken block: FAIL"; status=1; \
+		elif grep -q '^BENCH FAIL$$' $$dir/run.log && grep -q '^MISMATCH' $$dir/run.log; then \
+			echo "test_regs: $$mutant: bench failed as it must ($$(grep -c '^MISMATCH' $$dir/run.log) mismatches)"; \
+		else \
+			echo "test_regs: $$mutant: bench did not run to a verdict with mismatches: FAIL"; status=1; \
+		fi; \
+	done; \
+	[ -n "$(REGS_MUTANTS)" ] || { echo "test_regs: no cases"; status=1; }; \
+	exit $$status
