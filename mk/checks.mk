@@ -146,7 +146,32 @@ IR_LIMIT_PCT ?= 2.0
 .PHONY: ir-sum
 ir-sum:
 	@$(PYTHON) scripts/ir_sum.py --partition $(IR_REPORT_rdp_subch) --top $(IR_REPORT_lepus_rdp) \
-		--top-grid $(IR_GRID_LOG) --limit $(IR_LIMIT_PCT)
+		--limit $(IR_LIMIT_PCT)
+
+# sign-off's IR model of a level taken apart by layer at its worst node
+# Sign-off's own script for each net is run again with the grid written out as a resistor netlist,
+# which scripts/ir_layers.py solves and follows back to a feed point. Not part of make signoff.
+IR_LAYERS_LEVEL ?= lepus_rdp
+IR_LAYERS_SIGNOFF ?= build/signoff/$(IR_LAYERS_LEVEL)/ir
+IR_LAYERS_DIR ?= build/$(IR_LAYERS_LEVEL)/ir_layers
+
+.PHONY: ir-layers
+ir-layers:
+	@mkdir -p $(IR_LAYERS_DIR); status=0; \
+	for net in VDD VSS; do \
+		test -s $(IR_LAYERS_SIGNOFF)/$$net.tcl || { echo "ERROR no sign-off script $(IR_LAYERS_SIGNOFF)/$$net.tcl"; status=1; continue; }; \
+		sed -e 's|^set ::so::here .*|set ::so::here "$(abspath $(IR_LAYERS_DIR))"|' \
+			-e 's|^analyze_power_grid .*|&\nwrite_pg_spice -net $$::so::net $$::so::stem.sp|' \
+			$(IR_LAYERS_SIGNOFF)/$$net.tcl >$(IR_LAYERS_DIR)/$$net.tcl; \
+		( cd $(IR_LAYERS_DIR) && $(OPENROAD) -no_splash -no_init -threads 1 -exit $$net.tcl >$$net.log 2>&1 ); \
+		grep -q '^Worstcase IR drop' $(IR_LAYERS_DIR)/$$net.log && test -s $(IR_LAYERS_DIR)/$$net.sp \
+			|| { echo "ERROR grid analysis of $$net failed: $(IR_LAYERS_DIR)/$$net.log"; status=1; continue; }; \
+		echo "$$net: sign-off script $$(grep -h '^Worstcase IR drop' $(IR_LAYERS_DIR)/$$net.log)"; \
+		$(PYTHON) scripts/ir_layers.py $(IR_LAYERS_DIR)/$$net.tcl $(IR_LAYERS_DIR)/$$net.sp \
+			$(IR_LAYERS_DIR)/$$net.voltage.csv >$(IR_LAYERS_DIR)/$$net.txt || status=1; \
+		sed -n '1p;/^by layer/,$$p' $(IR_LAYERS_DIR)/$$net.txt; \
+	done; \
+	exit $$status
 
 # static drop of the top on its own grid
 # The router's analyzer solves the routed top at the typical corner, fed at the bumps, and spreads

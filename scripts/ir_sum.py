@@ -51,39 +51,11 @@ def drops(path, level):
     return result
 
 
-GRID_FIGURE = re.compile(r"^FIGURE ir_grid_(\w+?)_drop_pct (\S+)$")
-
-
-def grid_drops(path, level):
-    """Static drop of each supply net from the log of the top's own grid analysis."""
-    try:
-        lines = Path(path).read_text().splitlines()
-    except FileNotFoundError:
-        raise ReportError(f"{level}: no grid analysis log {path}")
-    verdicts = [line for line in lines if line in ("IR-GRID PASS", "IR-GRID FAIL")]
-    if len(verdicts) != 1:
-        raise ReportError(f"{level}: {path} holds no single IR-GRID verdict, so the analysis did not end")
-    print(f"INFO {level}: {path}, {verdicts[0]}")
-    result = {}
-    for line in lines:
-        match = GRID_FIGURE.match(line)
-        if match:
-            try:
-                result[match.group(1)] = float(match.group(2))
-            except ValueError:
-                raise ReportError(f"{level}: unparsed figure in {path}: '{line}'")
-    if not result:
-        raise ReportError(f"{level}: {path} names no supply net")
-    return result
-
-
 def main():
     parser = argparse.ArgumentParser(description="Add the static drops of the partition and the top, rail by "
                                      "rail, and hold each sum to the shared limit.")
     parser.add_argument("--partition", required=True, type=Path, help="report.json of the partition")
     parser.add_argument("--top", required=True, type=Path, help="report.json of the top")
-    parser.add_argument("--top-grid", type=Path, help="log of make ir-grid, whose drops stand for the top's; "
-                        "the top's sign-off drops are then printed only")
     parser.add_argument("--partition-name", default="rdp_subch")
     parser.add_argument("--top-name", default="lepus_rdp")
     parser.add_argument("--limit", type=float, default=2.0, help="percent of the supply")
@@ -96,17 +68,6 @@ def main():
         try:
             levels[role] = drops(path, name)
         except (ReportError, OSError, AttributeError, TypeError, ValueError) as error:
-            errors.append(str(error))
-
-    # Sign-off feeds each partition's current into one node of the top's grid, so the top's own
-    # grid analysis, which spreads it over the partition's pins, stands in for the top's share.
-    if arguments.top_grid:
-        for rail, share in sorted(levels.pop("top", {}).items()):
-            print(f"INFO top sign-off drop {rail} {share:.4f}% (not summed)")
-        errors = [error for error in errors if not error.startswith(f"{arguments.top_name}:")]
-        try:
-            levels["top"] = grid_drops(arguments.top_grid, arguments.top_name)
-        except (ReportError, OSError) as error:
             errors.append(str(error))
 
     for role, rails in levels.items():

@@ -50,8 +50,12 @@ set m5_strap {0.12 0.072 5.4 0.300}
 # The first M6 pair runs in the gap between the port strip's rows and the partitions' halo, where
 # it crosses the whole die, so the strip's cells reach M7 through it.
 set m6_strap {0.288 0.096 5.4 1.5}
-set m7_strap {0.544 0.128 10.8 1.0}
-set m8_strap {1.6 1.0 21.6 2.0}
+# Sign-off takes each partition's current in on its 17 M6 straps per net at the partition's centre
+# line, so the M6 piece from there to the next M7 strap and the M8 run to the bump's M9 strap set
+# the top's drop. M7 every 2.7 um and M8 every 7.2 um at the layer's widest (2 um) keep it near
+# 1.3% (Specification, Power grid).
+set m7_strap {0.544 0.128 2.7 1.0}
+set m8_strap {2.0 1.6 7.2 2.0}
 set m9_strap {1.6 23.4 50.0 10.0}
 set layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
