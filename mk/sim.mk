@@ -82,7 +82,7 @@ SIM_WINDOWS ?= 12 24
 SIM_WINDOW_RUNS ?= test=workload test=wrap
 
 define sim_window_rules
-$(SIM_DIR)/window$1/obj/V$(SIM_TOP): $(SIM_FILES)
+$(SIM_DIR)/window$1/files.f: $(SIM_FILES)
 	@rm -rf $(SIM_DIR)/window$1/src
 	@mkdir -p $(SIM_DIR)/window$1/src
 	@cp $(SIM_FILES) $(SIM_DIR)/window$1/src/
@@ -90,6 +90,9 @@ $(SIM_DIR)/window$1/obj/V$(SIM_TOP): $(SIM_FILES)
 	@sed -i 's/localparam int ALIGN_WINDOW_UI = 16;/localparam int ALIGN_WINDOW_UI = $1;/' $(SIM_DIR)/window$1/src/rdp_bench_pkg.sv
 	@grep -q 'parameter int ALIGN_WINDOW_UI = $1$$$$' $(SIM_DIR)/window$1/src/rdp_subch.sv
 	@grep -q 'localparam int ALIGN_WINDOW_UI = $1;' $(SIM_DIR)/window$1/src/rdp_bench_pkg.sv
+	@printf '%s\n' $(addprefix $(abspath $(SIM_DIR)/window$1/src)/,$(notdir $(SIM_FILES))) >$$@
+
+$(SIM_DIR)/window$1/obj/V$(SIM_TOP): $(SIM_DIR)/window$1/files.f
 	$(VERILATOR) --binary --timing -j $(SIM_THREADS) --build-jobs $(SIM_THREADS) -Wno-fatal --timescale $(SIM_TIMESCALE) \
 		--top-module $(SIM_TOP) -Mdir $(SIM_DIR)/window$1/obj \
 		$(addprefix $(SIM_DIR)/window$1/src/,$(notdir $(SIM_FILES))) >$(SIM_DIR)/window$1/build.log 2>&1 \
@@ -104,3 +107,30 @@ $(foreach window,$(SIM_WINDOWS),$(eval $(call sim_window_rules,$(window))))
 
 .PHONY: sim-window
 sim-window: $(addprefix sim-window-,$(SIM_WINDOWS))
+
+# random regression, outside CI
+# The random run at many seeds, side by side at pinned threads in the simulator of make sim, at
+# 16 UI from the sources and at the other windows from the copies above. A run that fails, times out,
+# crashes or ends without its verdict and hazard lines fails the target.
+SIM_REGRESS_SEEDS ?= 200
+SIM_REGRESS_WINDOW_SEEDS ?= 20
+SIM_REGRESS_JOBS ?= 5
+SIM_REGRESS_TIMEOUT ?= 900
+SIM_REGRESS_DIR := $(SIM_DIR)/regress
+
+# one run: window, seed and file list are the words $1 to $3 of its line in runs.txt
+sim_regress_run = log=$(SIM_REGRESS_DIR)/window$$1_seed$$2.log; \
+	timeout --foreground $(SIM_REGRESS_TIMEOUT) $(call SIM_TOOL_RUN,$$3,$(SIM_TOP),+test=random +seed=$$2 $(SIM_PERIOD),$$2,$(SIM_RUN_THREADS),$(SIM_TIMESCALE)) \
+		>$$log 2>&1; \
+	echo $$? >$$log.exit
+
+.PHONY: sim-regress
+sim-regress: $(SIM_DIR)/files.f $(foreach window,$(SIM_WINDOWS),$(SIM_DIR)/window$(window)/files.f)
+	@rm -rf $(SIM_REGRESS_DIR)
+	@mkdir -p $(SIM_REGRESS_DIR)
+	@{ for seed in $$(seq 1 $(SIM_REGRESS_SEEDS)); do echo "16 $$seed $(SIM_DIR)/files.f"; done; \
+		$(foreach window,$(SIM_WINDOWS),for seed in $$(seq 1 $(SIM_REGRESS_WINDOW_SEEDS)); \
+			do echo "$(window) $$seed $(SIM_DIR)/window$(window)/files.f"; done;) } >$(SIM_REGRESS_DIR)/runs.txt
+	@echo "$$(wc -l <$(SIM_REGRESS_DIR)/runs.txt) runs, $(SIM_REGRESS_JOBS) at a time, $(SIM_RUN_THREADS) thread each"
+	@xargs -P $(SIM_REGRESS_JOBS) -L 1 bash -c '$(sim_regress_run)' run <$(SIM_REGRESS_DIR)/runs.txt
+	@$(PYTHON) scripts/sim_regress.py $(SIM_REGRESS_DIR)

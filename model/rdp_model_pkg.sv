@@ -843,6 +843,8 @@ package rdp_model_pkg;
     bit [4:0] sched_lead[64];
     bit in_burst;
     int burst_phases;
+    bit late_first;
+    bit late_bad_cs;
 
     // served bursts for the plant: first gate cycle, phase, tag, enable cycle
     longint burst_gate_cycle[$];
@@ -861,6 +863,8 @@ package rdp_model_pkg;
       cycle = 0;
       in_burst = 0;
       burst_phases = 0;
+      late_first = 0;
+      late_bad_cs = 0;
       reset_domain();
     endfunction
 
@@ -929,16 +933,22 @@ package rdp_model_pkg;
     // one DFI cycle, with the inputs of that cycle
     // bursts are framed by the DFI stream alone, so the framing goes on through a reset and the
     // rest of a burst cut by it is never taken for a first phase
+    // The decoder registers the DFI inputs and judges a first phase one cycle later. A first phase
+    // in the last cycle of the reset is therefore judged out of reset, and is dropped as a read
+    // while not ready (random seed 168).
     function void step(bit rst_n, bit [3:0] en, bit [31:0] cs, bit [319:0] dq, bit [319:0] dqs);
       cmd_t cmd;
       events = '0;
       if (!rst_n) begin
         reset_domain();
+        late_first = 0;
         for (int p = 0; p < 4; p++) begin
           if (!en[p]) in_burst = 0;
           else if (!in_burst || burst_phases == 8) begin
             in_burst = 1;
             burst_phases = 1;
+            late_first = 1;
+            late_bad_cs = !onehot8(cs[8*p +: 8]);
           end else begin
             burst_phases++;
           end
@@ -946,6 +956,20 @@ package rdp_model_pkg;
         part.step(0, dq, dqs, '0, '0);
         cycle++;
         return;
+      end
+
+      // first phase of the last reset cycle
+      if (late_first) begin
+        if (late_bad_cs) begin
+          bad_cs = 1;
+          events[3] = 1;
+          bad_cs_bursts++;
+        end else begin
+          dropped_read = 1;
+          events[2] = 1;
+          dropped_bursts++;
+        end
+        late_first = 0;
       end
 
       // decoder

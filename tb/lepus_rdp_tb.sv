@@ -115,6 +115,7 @@ module lepus_rdp_tb;
       rst_dfi_n = dfi_reset_cycles == 0;
       if (dfi_reset_cycles > 0) dfi_reset_cycles--;
       bench.pin_rst_dfi_n = rst_dfi_n;
+      bench.pin_rst_apb_n = rst_apb_n;
       bench.dut_rddata = dfi_rddata;
       bench.dut_valid = dfi_rddata_valid;
       bench.dut_trim = ana_dq_trim;
@@ -144,10 +145,45 @@ module lepus_rdp_tb;
     end
   end
 
+  localparam int APB_START_PS = 3300;
+  localparam int APB_HALF_PS = 5000;
+  localparam int APB_HOLD_PS = 1000;
+
   initial begin
-    #3.3;
-    forever #5 clk_apb = !clk_apb;
+    #(real'(APB_START_PS) / 1000.0);
+    forever #(real'(APB_HALF_PS) / 1000.0) clk_apb = !clk_apb;
   end
+
+  // next rising edge of clk_dfi at which the APB master does nothing, reached by a delay
+  // The random run acts only at such times, so that the order in which a simulator takes events of
+  // one time step can move neither its traffic, nor its resets, nor the start of its register
+  // accesses. Its waits are delays for the same reason, never waits on a clock edge.
+  // The time goes through a real variable, because Verilator takes $realtime in whole nanoseconds
+  // when it stands in a cast.
+  task automatic settle();
+    real now_ns = $realtime;
+    longint period = longint'(high_ps + low_ps);
+    longint now = longint'(now_ns * 1000.0);
+    longint next = (now / period + 1) * period;
+    while ((next - APB_START_PS) % APB_HALF_PS == 0
+           || (next - APB_START_PS - APB_HALF_PS - APB_HOLD_PS) % (2 * APB_HALF_PS) == 0)
+      next += period;
+    #(real'(next - now) / 1000.0);
+  endtask
+
+  task automatic settle_cycles(int count);
+    repeat (count) settle();
+  endtask
+
+  // drain for the random run, in settled steps
+  task automatic settle_drain(int extra = 8);
+    longint last = 0;
+    for (int s = 0; s < SUB; s++)
+      foreach (bench.requests[s][r]) if (bench.requests[s][r].start > last) last = bench.requests[s][r].start;
+    settle();
+    while (4 * bench.cycle < last + 8) settle();
+    settle_cycles(18 + 10 + extra);
+  endtask
 
   // reset pin of the DFI domain, low for a number of whole cycles
   task automatic dfi_reset_pulse(int cycles);
@@ -166,6 +202,7 @@ module lepus_rdp_tb;
   bit [31:0] answer_data;
   bit answer_error;
   bit answer_aborted;
+  rdp_random apb_draws;
 
   task automatic apb_access(input bit write, input bit [17:0] address, input bit [31:0] data, input bit [3:0] strobe,
                             output bit [31:0] read_data, output bit error, output bit aborted);
@@ -198,14 +235,19 @@ module lepus_rdp_tb;
                               output bit [31:0] read_data, output bit error, output bit aborted);
     int waited = 0;
     aborted = 0;
+
+    // the master is reset with the APB domain and starts no transfer while the pin is low
+    // Without this wait a transfer abandoned at the pin's fall is followed at once by another, and
+    // the interface, not yet in reset, answers the new one with the old one's data (random seed 31).
     @(negedge clk_apb);
+    while (!rst_apb_n) @(negedge clk_apb);
     apb_psel = 1;
     apb_penable = 0;
     apb_pwrite = write;
     apb_paddr = address;
     apb_pwdata = data;
     apb_pstrb = write ? strobe : 4'h0;
-    apb_pprot = 3'($urandom());
+    apb_pprot = 3'(apb_draws.below(8));
     bench.access_begin(write, address, data, strobe);
     @(negedge clk_apb);
     apb_penable = 1;
@@ -225,7 +267,7 @@ module lepus_rdp_tb;
     end
     read_data = apb_prdata;
     error = apb_pslverr;
-    #1;
+    #(real'(APB_HOLD_PS) / 1000.0);
     apb_psel = 0;
     apb_penable = 0;
     bench.access_end(write, address, data, strobe, read_data, error, aborted, waited);
@@ -310,6 +352,20 @@ module lepus_rdp_tb;
     end
   endtask
 
+  // digests of the draws, equal in every simulator for one seed
+  // the scenario is what the test process drew, the stimulus what the plants, the DFI commands and the
+  // APB master drew as the run went on
+  function automatic void report_draws();
+    bit [63:0] stimulus = bench.traffic.digest ^ apb_draws.digest;
+    longint draws = bench.traffic.draws + apb_draws.draws;
+    for (int s = 0; s < SUB; s++) begin
+      stimulus = {stimulus[62:0], stimulus[63]} ^ bench.plant[s].generator.digest;
+      draws += bench.plant[s].generator.draws;
+    end
+    $display("SCENARIO seed %0d draws %0d digest %016h", bench.seed, bench.scenario.draws, bench.scenario.digest);
+    $display("STIMULUS seed %0d draws %0d digest %016h cycles %0d", bench.seed, draws, stimulus, bench.cycle);
+  endfunction
+
   task automatic finish_run();
     bench.finished = 1;
     for (int s = 0; s < SUB; s++)
@@ -327,6 +383,8 @@ module lepus_rdp_tb;
     end
     if (bench.reset_entries > 0) $display("DFI resets %0d", bench.reset_entries);
     if (bench.waived_violations > 0) $display("traffic rules deliberately broken %0d times", bench.waived_violations);
+    report_draws();
+    bench.report_hazards();
     if (bench.expect_lock && bench.unlocked_lanes > 0)
       bench.fail($sformatf("%0d lanes of tracked bursts lost the strobe's lock", bench.unlocked_lanes));
     if (bench.failures > 0) begin
@@ -362,7 +420,7 @@ module lepus_rdp_tb;
     end
     for (int s = 0; s < SUB; s++) begin
       for (int k = 0; k < NIBBLES; k++) begin
-        int steps = $urandom_range(4);
+        int steps = bench.scenario.below(5);
         bench.plant[s].drift_rate[k] = (steps - 2) * 0.0015;
       end
     end
@@ -1012,33 +1070,113 @@ module lepus_rdp_tb;
     if (bench.status_seen[0][1]) bench.fail("STATUS.queue_overflow set again by traffic that keeps the rules");
   endtask
 
+  // control of one subchannel in the random run, the read latency at one of its ends half the time
+  task automatic random_control(int s);
+    rdp_random draw = bench.scenario;
+    int end_value = draw.below(4);
+    int latency = draw.range(9, 17);
+    int kp = draw.below(4);
+    int ki = draw.below(4);
+    if (end_value == 0) latency = 8;
+    if (end_value == 1) latency = 18;
+    write_ctrl(s, 1, 1, 0, latency, kp, ki);
+  endtask
+
   task automatic test_random();
+    rdp_random draw = bench.scenario;
     wait_ready();
+    settle();
     for (int s = 0; s < SUB; s++) begin
       for (int t = 0; t < 8; t++) bench.fill_rank(s, t);
-      bench.plant[s].glitch_per_mille = $urandom() % 4;
-      write_ctrl(s, 1, 1, 0, 8 + $urandom() % 11, $urandom() % 4, $urandom() % 4);
+      bench.plant[s].glitch_per_mille = draw.below(4);
+      random_control(s);
     end
+    settle();
     for (int s = 0; s < SUB; s++)
-      for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = (real'($urandom() % 9) - 4.0) * 0.002;
+      for (int k = 0; k < NIBBLES; k++) begin
+        int step = draw.below(9);
+        bench.plant[s].drift_rate[k] = (real'(step) - 4.0) * 0.002;
+      end
+
+    // rounds of traffic
+    // A subchannel may open its round with a run of rank changes, mostly at the tightest interval,
+    // which fills the change queue at the longest lead. A round may carry a reset of the APB domain,
+    // and the last one a reset of the DFI domain, while the bursts flow. The DFI reset is kept to
+    // the last round, whose set-up the training below writes again, so that the run does not grow.
     for (int round = 0; round < 6; round++) begin
       longint start = bench.now_phase(3);
+      int disturb = draw.below(8);
+      int offset = draw.range(16, 160);
+      int pulse = draw.range(4, 30);
+      bit dfi_reset = round == 5 && disturb < 4;
+      bit apb_reset = disturb == 4;
+      bit [17:0] reads[3];
       for (int s = 0; s < SUB; s++) begin
-        longint at = start + ($urandom() % 4);
-        int rank = $urandom() % 4;
+        longint at = start;
+        int rank;
+        int storm;
+        at += draw.below(4);
+        rank = draw.below(4);
+        storm = draw.below(3);
         for (int n = 0; n < 40; n++) begin
-          int next = (($urandom() % 3) == 0) ? $urandom() % 4 : rank;
-          at += (next != rank) ? 20 + $urandom() % 6 : 8 + (($urandom() % 2) ? 0 : $urandom() % 12);
+          int next = rank;
+          if (storm == 0 && n < 8) begin
+            int step = draw.below(3);
+            next = (rank + 1 + step) % 4;
+          end else begin
+            int change = draw.below(3);
+            if (change == 0) next = draw.below(4);
+          end
+          if (next != rank) begin
+            int tight = draw.below(2);
+            if (storm == 0 && tight == 1) at += 20;
+            else at += 20 + draw.below(6);
+          end else begin
+            int tight = draw.below(2);
+            if (tight == 1) at += 8;
+            else at += 8 + draw.below(12);
+          end
           rank = next;
           bench.issue(s, at, rank);
         end
       end
-      repeat (3) apb_check_read((($urandom() % 2) ? bench.store_address($urandom() % 8, $urandom() % 8, $urandom() % 24)
-                                                   : bench.subch_address($urandom() % 8, 4)));
-      drain();
-      if (round % 2 == 1) begin
-        int s = $urandom() % SUB;
-        write_ctrl(s, 1, 1, 0, 8 + $urandom() % 11, $urandom() % 4, $urandom() % 4);
+
+      // the reset runs beside the round's register reads, so that it adds no time
+      for (int n = 0; n < 3; n++) begin
+        int store = draw.below(2);
+        int s = draw.below(SUB);
+        int tag = draw.below(8);
+        int word = draw.below(ENTRY_WORDS);
+        reads[n] = store ? bench.store_address(s, tag, word) : bench.subch_address(s, 4);
+      end
+      fork
+        begin
+          if (dfi_reset) begin
+            settle_cycles(offset);
+            dfi_reset_cycles = pulse;
+            while (dfi_reset_cycles != 0) settle();
+          end
+          if (apb_reset) begin
+            settle_cycles(offset);
+            rst_apb_n = 0;
+            bench.rst_apb_recent = 1;
+            settle_cycles(48);
+            rst_apb_n = 1;
+          end
+        end
+        for (int n = 0; n < 3; n++) apb_check_read(reads[n]);
+      join
+      settle_drain();
+
+      if (dfi_reset) begin
+        settle_cycles(40);
+        wait_ready();
+        settle();
+        for (int s = 0; s < SUB; s++) for (int t = 0; t < 8; t++) bench.fill_rank(s, t);
+      end else if (round % 2 == 1) begin
+        int s = draw.below(SUB);
+        random_control(s);
+        settle();
       end
     end
 
@@ -1046,18 +1184,22 @@ module lepus_rdp_tb;
     // traffic above left at the reset fill, from random strobe positions without drift, so that the
     // gates move through the coarse positions and one nibble of each subchannel misses
     for (int s = 0; s < SUB; s++) begin
+      int missing;
       for (int k = 0; k < NIBBLES; k++) begin
-        bench.plant[s].flight[4][k] = real'($urandom_range(50)) / 8.0;
+        int eighths = draw.below(51);
+        bench.plant[s].flight[4][k] = real'(eighths) / 8.0;
         bench.plant[s].drift_rate[k] = 0.0;
         bench.plant[s].drift[k] = 0.0;
       end
-      bench.plant[s].flight[4][$urandom_range(NIBBLES - 1)] = 12.0;
+      missing = draw.below(NIBBLES);
+      bench.plant[s].flight[4][missing] = 12.0;
       bench.trained[s][4] = 0;
       write_ctrl(s, 1, 0, 1, 8);
     end
+    settle();
     for (int n = 0; n < 6; n++) begin
       bench.stream(8'hFF, 1, 8, '{4}, n % 4);
-      drain(4);
+      settle_drain(4);
     end
 
     // preambles placed at every position of the span from 0 to 14, from each nibble's gate
@@ -1067,20 +1209,26 @@ module lepus_rdp_tb;
         for (int k = 0; k < NIBBLES; k++)
           bench.plant[s].flight[4][k] = real'((gate_of(bench.sub[s].part.active[k]) >> 3) + r - 8) - 0.5;
       bench.stream(8'hFF, 1, 8, '{4}, n % 4);
-      drain(4);
+      settle_drain(4);
     end
 
     // training writes that land in the write-back buffer, at the tightest rank switch
     bench.stream(8'hFF, 6, 20, '{5, 4});
-    drain();
+    settle_drain();
     read_status_all();
+    settle();
 
     // a burst whose preamble every nibble misses, rising at sample 16 of each span
-    for (int s = 0; s < SUB; s++)
+    // The strobe has no glitches in this burst. One two samples before the burst's first edge moves
+    // that edge from sample 24 to 23 of the span through the majority filter, and the miss becomes a
+    // match (random seed 25).
+    for (int s = 0; s < SUB; s++) begin
+      bench.plant[s].glitch_per_mille = 0;
       for (int k = 0; k < NIBBLES; k++)
         bench.plant[s].flight[4][k] = real'(gate_of(bench.sub[s].part.active[k]) >> 3) + 7.5;
+    end
     bench.stream(8'hFF, 1, 8, '{4});
-    drain();
+    settle_drain();
     for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 0, 0, 8);
     for (int s = 0; s < SUB; s++)
       if (bench.sub[s].part.train_updates < 10 || bench.sub[s].part.preamble_miss != '1)
@@ -1588,8 +1736,8 @@ module lepus_rdp_tb;
     int run_seed;
     if (!$value$plusargs("test=%s", name)) name = "workload";
     if (!$value$plusargs("seed=%d", run_seed)) run_seed = 1;
-    void'($urandom(run_seed));
     bench = new(run_seed);
+    apb_draws = new(run_seed, 3);
     bench.test_name = name;
     void'($value$plusargs("report=%d", bench.report_limit));
     bench.seed = run_seed;

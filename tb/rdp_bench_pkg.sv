@@ -45,6 +45,10 @@ package rdp_bench_pkg;
   rdp_subchannel_model sub[SUB];
   rdp_plant plant[SUB];
 
+  // random streams of the test process and of on_cycle
+  rdp_random scenario;
+  rdp_random traffic;
+
   // stimulus requests
   typedef struct {
     longint start;
@@ -65,6 +69,17 @@ package rdp_bench_pkg;
   int waived_violations = 0;
   longint last_gate_phase[SUB];
   int last_gate_tag[SUB];
+
+  // hazards met in the run, counted as they happen
+  int hazard_rank_switch_tight = 0;
+  int hazard_swap_shortest_lead = 0;
+  int hazard_preamble_miss = 0;
+  int hazard_ui_wrap = 0;
+  int hazard_queue_limit = 0;
+  int hazard_dfi_reset = 0;
+  int hazard_apb_reset = 0;
+  bit pin_rst_apb_n = 0;
+  bit apb_reset_prev = 1;
 
   // reset tracking
   bit pin_history[16];
@@ -329,6 +344,8 @@ package rdp_bench_pkg;
         why = $sformatf("tags differ %0d phases apart", first - last_gate_phase[s]);
     end
     if (first < last_gate_phase[s]) why = "pulses out of order";
+    if (last_gate_phase[s] >= 0 && tag != 6'(last_gate_tag[s]) && first - last_gate_phase[s] == 20)
+      hazard_rank_switch_tight++;
     if (why != "") begin
       if (rules_waived) waived_violations++;
       else begin
@@ -432,7 +449,10 @@ package rdp_bench_pkg;
       else reset_fall_cycle = cycle;
     end
     unit_rst_n = cycle >= RESET_STAGES && pin_history[(cycle - RESET_STAGES) % 16];
+    if (!pin_rst_apb_n && apb_reset_prev && in_flight()) hazard_apb_reset++;
+    apb_reset_prev = pin_rst_apb_n;
     if (model_rst_n && !unit_rst_n) begin
+      if (in_flight()) hazard_dfi_reset++;
       reset_entries++;
       if (watch_active) watch_reset_switch = cycle;
       for (int s = 0; s < SUB; s++) begin
@@ -518,7 +538,10 @@ package rdp_bench_pkg;
       while (requests[s].size() > 0 && requests[s][0].start + 8 <= 4 * cycle) void'(requests[s].pop_front());
       for (int p = 0; p < 4; p++) begin
         longint phase = 4 * cycle + p;
-        if (junk_cs) cs[s][8*p +: 8] = 8'($urandom());
+        if (junk_cs) begin
+          bit [31:0] value = traffic.word();
+          cs[s][8*p +: 8] = value[7:0];
+        end
         foreach (requests[s][r]) begin
           if (phase >= requests[s][r].start && phase < requests[s][r].start + 8) begin
             en[s][p] = 1;
@@ -543,7 +566,15 @@ package rdp_bench_pkg;
 
     // model steps with the same inputs
     for (int s = 0; s < SUB; s++) begin
+      longint pushes = sub[s].part.next_queue_id;
+      int wraps = sub[s].part.wraps_up + sub[s].part.wraps_down;
       sub[s].step(model_rst_n, en[s], cs[s], dq[s], dqs[s]);
+      hazard_preamble_miss += $countones(sub[s].part.event_miss);
+      hazard_ui_wrap += sub[s].part.wraps_up + sub[s].part.wraps_down - wraps;
+      if (sub[s].part.next_queue_id != pushes) begin
+        if (sub[s].part.queue_start[$] - (sub[s].part.cycle - 1) == 6) hazard_swap_shortest_lead++;
+        if (sub[s].part.queue_tag.size() == QUEUE_DEPTH) hazard_queue_limit++;
+      end
       if (watch_active && watch_sub == s) watch_events |= sub[s].events;
       if (sub[s].part.early_swaps > 0 && !rules_waived) begin
         fail($sformatf("subchannel %0d swap due before the shadow was loaded", s));
@@ -581,6 +612,25 @@ package rdp_bench_pkg;
       $display("watchdog: run still going after %0d cycles", cycle);
       watchdog_hit = 1;
     end
+  endfunction
+
+  // bursts in flight at the pins or still to be sent
+  function bit in_flight();
+    for (int s = 0; s < SUB; s++) if (plant[s].bursts.size() > 0 || requests[s].size() > 0) return 1;
+    return 0;
+  endfunction
+
+  function void report_hazards();
+    int glitches = 0;
+    for (int s = 0; s < SUB; s++) glitches += plant[s].burst_glitches;
+    $display("HAZARD rank_switch_tight %0d", hazard_rank_switch_tight);
+    $display("HAZARD swap_shortest_lead %0d", hazard_swap_shortest_lead);
+    $display("HAZARD preamble_miss %0d", hazard_preamble_miss);
+    $display("HAZARD ui_wrap %0d", hazard_ui_wrap);
+    $display("HAZARD queue_limit %0d", hazard_queue_limit);
+    $display("HAZARD glitch %0d", glitches);
+    $display("HAZARD dfi_reset_traffic %0d", hazard_dfi_reset);
+    $display("HAZARD apb_reset_traffic %0d", hazard_apb_reset);
   endfunction
 
   // last beat of the old rank for each nibble, and the codes of the new one
@@ -695,7 +745,10 @@ package rdp_bench_pkg;
     value = entry[32*word +: 32];
     for (int b = 0; b < 32; b++) begin
       int bit_index = 32 * word + b;
-      if (bit_index % 76 < 28 && bit_index < 760) value[b] = (($urandom() + salt) % 3) == 0;
+      bit [31:0] draw;
+      if (bit_index % 76 >= 28 || bit_index >= 760) continue;
+      draw = scenario.word();
+      value[b] = ((draw + 32'(salt)) % 3) == 0;
     end
     return value;
   endfunction
@@ -852,9 +905,11 @@ package rdp_bench_pkg;
   endfunction
 
   function new(int run_seed);
+    scenario = new(run_seed, 1);
+    traffic = new(run_seed, 2);
     for (int s = 0; s < SUB; s++) begin
       sub[s] = new(ALIGN_WINDOW_UI);
-      plant[s] = new(VWORDS);
+      plant[s] = new(VWORDS, run_seed, s);
       last_gate_phase[s] = -1;
       last_request_start[s] = -100;
       status_fuzzy[s] = '0;

@@ -1,6 +1,51 @@
 package rdp_plant_pkg;
   import rdp_model_pkg::*;
 
+  // random stream of the bench
+  // Draws come from this generator (splitmix64), not from $urandom, so that every simulator draws the
+  // same values from one seed. Each process that draws owns its stream, and each statement draws once,
+  // so that the order of the draws is fixed by the code alone.
+  class rdp_random;
+    bit [63:0] state;
+    bit [63:0] digest;
+    longint draws;
+
+    function new(int seed, int stream);
+      state = {32'(seed), 32'(stream)} ^ 64'h6A09_E667_F3BC_C909;
+      digest = 64'hCBF2_9CE4_8422_2325;
+      draws = 0;
+    endfunction
+
+    function bit [63:0] next();
+      bit [63:0] z;
+      state += 64'h9E37_79B9_7F4A_7C15;
+      z = state;
+      z = (z ^ (z >> 30)) * 64'hBF58_476D_1CE4_E5B9;
+      z = (z ^ (z >> 27)) * 64'h94D0_49BB_1331_11EB;
+      z = z ^ (z >> 31);
+      digest = (digest ^ z) * 64'h0000_0100_0000_01B3;
+      draws++;
+      return z;
+    endfunction
+
+    // 0 to count-1
+    function int below(int count);
+      bit [63:0] value = next();
+      return int'(value % 64'(count));
+    endfunction
+
+    // low to high, both included
+    function int range(int low, int high);
+      int value = below(high - low + 1);
+      return low + value;
+    endfunction
+
+    function bit [31:0] word();
+      bit [63:0] value = next();
+      return value[63:32];
+    endfunction
+  endclass
+
   class rdp_plant_burst;
     longint gate_cycle;
     int phase;
@@ -21,11 +66,15 @@ package rdp_plant_pkg;
     real drift_rate[NIBBLES];
     int preamble_ui[64][NIBBLES];
     int glitch_per_mille;
+    int glitch_wait[NIBBLES];
     int glitches;
+    int burst_glitches;
     rdp_plant_burst bursts[$];
+    rdp_random generator;
 
-    function new(int vwords);
+    function new(int vwords, int seed, int index);
       this.vwords = vwords;
+      generator = new(seed, 16 + index);
       for (int t = 0; t < 64; t++) begin
         for (int k = 0; k < NIBBLES; k++) flight[t][k] = 1.25;
         for (int k = 0; k < NIBBLES; k++) preamble_ui[t][k] = -2;
@@ -34,8 +83,11 @@ package rdp_plant_pkg;
       for (int k = 0; k < NIBBLES; k++) begin
         drift[k] = 0.0;
         drift_rate[k] = 0.0;
+        glitch_wait[k] = -1;
       end
       glitch_per_mille = 0;
+      glitches = 0;
+      burst_glitches = 0;
     endfunction
 
     // strobe position in samples after the zero-offset position
@@ -117,7 +169,12 @@ package rdp_plant_pkg;
       b.enable_cycle = enable_cycle;
       b.latency = latency;
       for (int i = 0; i < LANES; i++) begin
-        b.beats[i] = random_data ? 16'($urandom()) : 16'hA5C3 ^ 16'(i * 16'h1111);
+        if (random_data) begin
+          bit [31:0] value = generator.word();
+          b.beats[i] = value[15:0];
+        end else begin
+          b.beats[i] = 16'hA5C3 ^ 16'(i * 16'h1111);
+        end
         b.offset[i] = -1000;
         b.disturbed[i] = 0;
         for (int j = 0; j < 16; j++) b.presented[i][j] = -1;
@@ -145,10 +202,11 @@ package rdp_plant_pkg;
         covered[k] = '0;
         preamble[k] = '0;
       end
-      for (int lane = 0; lane < LANES; lane++) begin
-        dq[8*lane +: 8] = 8'($urandom());
-        taken[lane] = '0;
+      for (int lane = 0; lane < LANES; lane += 8) begin
+        bit [63:0] value = generator.next();
+        dq[8*lane +: 64] = value;
       end
+      for (int lane = 0; lane < LANES; lane++) taken[lane] = '0;
 
       // every burst in flight, in order, so that an earlier burst keeps its beats
       // a lane whose offset moves within a burst, or whose beats meet another burst's, is marked
@@ -196,16 +254,24 @@ package rdp_plant_pkg;
       end
 
       // strobe samples with single-sample glitches
+      // the gap to the next glitch, in samples whose neighbours are equal, is drawn once per glitch
+      // and is uniform up to twice its mean, which keeps the draws few in long runs
       for (int k = 0; k < NIBBLES; k++) begin
         bit [31:0] raw = (toggles[k] & covered[k]) | (preamble[k] & ~covered[k]);
         dqs[32*k +: 32] = raw;
         if (glitch_per_mille > 0) begin
           for (int j = 1; j < 31; j++) begin
-            if (raw[j-1] == raw[j] && raw[j+1] == raw[j] && ($urandom() % 1000) < glitch_per_mille) begin
-              dqs[32*k + j] = !raw[j];
-              glitches++;
-              j += 2;
+            if (raw[j-1] != raw[j] || raw[j+1] != raw[j]) continue;
+            if (glitch_wait[k] < 0) glitch_wait[k] = generator.below(2000 / glitch_per_mille);
+            if (glitch_wait[k] > 0) begin
+              glitch_wait[k]--;
+              continue;
             end
+            dqs[32*k + j] = !raw[j];
+            glitch_wait[k] = -1;
+            glitches++;
+            if (covered[k][j]) burst_glitches++;
+            j += 2;
           end
         end
       end
