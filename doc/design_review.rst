@@ -342,11 +342,13 @@ before its write-back.
        sign-off.
    * - DR-28
      - medium
-     - The top's IR check of sign-off feeds each partition's 43 mA into one
-       node of one M6 strap at the partition's centre and reads 4.13%
-       there, against the top's share of 1.7%.
-     - None in the design, because the partition draws its current through
-       all 17 straps of each net. ``make ir-grid`` analyses the routed top
-       with each partition's current spread over its supply pins and stands
-       in for the top's share (Specification, Power grid).
-     - ``make ir-grid`` and ``make ir-sum`` (record Static drop of the top on its own grid).
+     - The top's IR check of sign-off draws each partition's 43.55 mA from
+       one terminal tied to its 17 M6 straps per net at the partition's
+       centre line. On the first top grid (M7 every 10.8 um, M8 1.6 um wide
+       every 21.6 um) it read 3.751% on VDD and 4.168% on VSS (T14S), against
+       the top's share of 1.7%, mostly on the partition's M6 from the centre
+       line to the next M7 strap and on M8 to the bump column.
+     - M7 straps every 2.7 um and M8 straps 2.0 um wide every 7.2 um, uniform
+       over the die (Specification, Power grid).
+     - T15I (1.327% and 1.341%), ``make ir-layers``, ``make ir-grid`` and
+       ``make ir-sum`` (record Static drop of the top in sign-off's model).

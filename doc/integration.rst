@@ -133,10 +133,10 @@ the M8 straps below them. The grid steps down as follows:
        x = 11.296 + 50j um (36 straps), VDD at x = 36.296 + 50j um (35).
      - the bumps, and M8 below
    * - M8
-     - 1.6 um, horizontal, a VDD and VSS pair every 21.6 um
+     - 2.0 um, horizontal, a VDD and VSS pair every 7.2 um
      - M7
    * - M7
-     - 0.544 um, vertical, a pair every 10.8 um over the whole die
+     - 0.544 um, vertical, a pair every 2.7 um over the whole die
      - each partition's M6 power pins, with vias wherever an M7 strap crosses
        an M6 strap of its net, and the top's own M6 in the band and the port
        strip
@@ -174,28 +174,27 @@ partitions' pins.
      - 0.3% (2.1 mV)
      - 0.178% (VDD), met
      - F5
-   * - top, sign-off with each partition fed at one node
+   * - top, sign-off
      - 1.7% (11.9 mV)
-     - 4.168% (VSS), open
-     - T14S
-   * - top, own grid analysis with each partition fed at its pins
+     - 1.341% (VSS), met
+     - T15I
+   * - top, own grid analysis with each partition spread over its pins
      - 1.7% (11.9 mV)
-     - 1.306% (VDD), met
-     - ``make ir-grid`` on T14
+     - 0.472% (VDD), met
+     - ``make ir-grid`` on T15
    * - both levels
      - 2%
-     - 1.484% (VDD), met
-     - ``make ir-sum`` on F5 and ``make ir-grid``
+     - 1.509% (VSS), met
+     - ``make ir-sum`` on F5 and T15I
 
-The top's sign-off check feeds each partition's whole current, at the
-30.5 mW of F5, into one node of the top's grid at the partition's centre. Its
-worst nodes are these feed points, so its figure describes that model of the
-partition and not the design. ``make ir-grid`` solves the routed top with the
-router's own analysis, fed at the bumps, and spreads each partition's current
-over the nodes of its 17 supply straps per net. It stands in for the top's
-share, and ``make ir-sum`` adds its drops to the partition's sign-off drops
-rail by rail. The worst of the top's own cells read 7.514 mV on VDD in the
-port strip and 5.653 mV on VSS in the band (``make ir-grid`` on T14).
+The top's sign-off check gives each partition the 30.5 mW of F5 and draws it
+from one terminal tied to the partition's 17 straps of each net at its centre
+line. The top's M7 straps every 2.7 um and its M8 straps every 7.2 um keep the
+drop from there to the bumps within the share. ``make ir-grid`` solves the
+routed top with the router's own analysis and spreads each partition's current
+over the nodes of its supply straps, as a cross-check. Drawn over the
+partition's straps rather than from the centre line, the same current drops
+less in the top's grid (0.472% against 1.327% on VDD).
 
 Clocks
 ------
@@ -409,8 +408,9 @@ estimates:
   the partition's netlist with the same model.
 
 The top's own sign-off times the partitions through their timing views and
-draws their current at one node each, so its slack into the partitions and its
-drop at their supply nodes also rest on the partition's abstract. ``make
+draws each one's current from a terminal on its centre line, so its slack into
+the partitions and its drop at their supply nodes also rest on the partition's
+abstract. ``make
 ir-grid`` spreads each partition's current evenly over its pin nodes, which is
 a model of the abstract as well, so its drops are estimates for that reason
 too.

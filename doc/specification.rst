@@ -771,13 +771,13 @@ Power grid
      - M7
      - vertical
      - 0.544 um
-     - 10.8 um
+     - 2.7 um
      - drops onto the partitions' M6 and the band's M6
    * - top
      - M8
      - horizontal
-     - 1.6 um
-     - 21.6 um
+     - 2.0 um
+     - 7.2 um
      - power only
    * - top
      - M9
@@ -787,7 +787,8 @@ Power grid
      - power only, the top's power pins, fed by the bumps
 
 The M5 and M6 straps take about 12% and 13% of those layers' tracks, which the
-macro-row crossing allows for. The partition's M5 straps stand 2.7 um apart,
+macro-row crossing allows for. The top's M7 straps take 45% of M7, which its
+signal routes hardly use (2,670 um in T14S), and M8 is 56% power. The partition's M5 straps stand 2.7 um apart,
 which took its static drop from 0.456% (F2) to 0.174% (P5). The block sits
 under the bump field, with VDD and VSS bumps of 16 um at a 50 um pitch on the
 M9 straps. Each bump feeds its strap over its whole pad. The grid and the IR
@@ -840,11 +841,11 @@ and M9, so M7's 0.40 ohm/sq is taken for them.
      - about 4.3 mV
 
 The measured drops come from the sign-off IR check of each level, with the
-bump map as sources at the top, from the project's own analysis of the top's
-grid (``make ir-grid``), and from ``make ir-sum``, which adds the two levels
-per rail against 2%. The table gives those of the closing run.
+bump map as sources at the top, and from ``make ir-sum``, which adds the two
+levels per rail against 2%. The project's own analysis of the top's grid
+(``make ir-grid``) is a cross-check.
 
-.. list-table:: Static drop measured in the closing run (estimates)
+.. list-table:: Static drop measured (estimates)
    :header-rows: 1
 
    * - level
@@ -857,39 +858,38 @@ per rail against 2%. The table gives those of the closing run.
      - 0.168% (1.17 mV)
      - 0.3%, met
      - F5
-   * - top, sign-off with each partition fed at one node
-     - 3.751% (26.3 mV)
-     - 4.168% (29.2 mV)
-     - 1.7%, open
-     - T14S
-   * - top, own analysis with each partition fed at its pins
-     - 1.306% (9.142 mV)
-     - 0.897% (6.279 mV)
+   * - top, sign-off
+     - 1.327% (9.29 mV)
+     - 1.341% (9.39 mV)
      - 1.7%, met
-     - ``make ir-grid`` on T14
-   * - both levels, partition and own analysis of the top
-     - 1.484%
-     - 1.065%
+     - T15I
+   * - top, own analysis with each partition spread over its pins
+     - 0.472%
+     - 0.420%
+     - 1.7%, met
+     - ``make ir-grid`` on T15
+   * - both levels
+     - 1.505%
+     - 1.509%
      - 2%, met
-     - ``make ir-sum`` on F5 and ``make ir-grid``
+     - ``make ir-sum`` on F5 and T15I
 
-The top's sign-off check feeds each partition's whole current, at the
-30.5 mW of F5, into a single node of the top's grid at the partition's
-centre. Its worst nodes are these feed points, at u_subch0 for VDD and
-u_subch1 for VSS, so its figure describes the check's model of the partition
-and not the design. The check stays open in sign-off under a pending row whose
-reason names this fault of the tool. ``make ir-grid`` solves the routed top
-with the router's own power-grid analysis, fed at the bumps, and spreads each
-partition's current over the nodes of its 17 supply straps per net. Its
-figures stand in for the top's share, and ``make ir-sum`` adds them to the
-partition's sign-off figures. The worst of the top's own cells read 7.514 mV
-on VDD in the port strip and 5.653 mV on VSS in the band (``make ir-grid`` on
-T14).
+Sign-off's check of the top gives each partition its own run's power (30.5 mW
+in F5) and draws it from one terminal tied to the 17 straps of the net at the
+partition's centre line, so the current enters every strap there and not over
+the partition's area. The drop of the worst node then lies in the partition's
+M6 from the centre line to the nearest M7 strap, in M7 to the next M8 strap
+and in M8 to the bump column's M9 strap. The top's grid was first built with
+M7 every 10.8 um and M8 1.6 um wide every 21.6 um, on which the check read
+3.751% on VDD and 4.168% on VSS (T14S). M7 every 2.7 um and M8 at its widest
+(2.0 um) every 7.2 um took it to the figures above (record Static drop of the
+top in sign-off's model). ``make ir-layers`` takes the worst node apart by
+layer.
 
 Every figure here rests on the partition's power, which takes the macros at
 2.5 mW each, and is an estimate for that reason. The top's figures also rest
-on a model of the partition's current, a single node in sign-off and an even
-spread over the pin nodes in ``make ir-grid``.
+on a model of the partition's current, a single terminal on the centre line in
+sign-off and an even spread over the pin nodes in ``make ir-grid``.
 
 Timing budgets
 --------------

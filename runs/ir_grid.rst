@@ -28,9 +28,13 @@ through the centre:
 
    M6,100.1680,49.4970,M6,107.9730,49.4970,...
 
-The whole 43 mA of a partition therefore enters the top's grid at one point,
-which is not how the partition draws it. That figure cannot stand for the
-top's share.
+The whole 43 mA of a partition was taken to enter the top's grid at one
+point. That reading was wrong. The current output holds 34 such pieces per
+partition, two on each of the 17 straps of the net, and the resistor netlist
+of the same model ties the terminal to all 17 strap nodes on the centre line
+(record Static drop of the top in sign-off's model). The current enters every
+strap, but only on the centre line. The top's grid was then made denser until
+the check met the share, and this analysis stays as a cross-check.
 
 The check
 ---------
