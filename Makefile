@@ -149,12 +149,14 @@ bumps-check: build/lepus_rdp/final.def
 
 # whole sign-off of both levels, then the project's own checks
 # The partition runs first, because the top's levels check needs its verdict. The own checks run
-# one at a time, since scan and reset simulation write the same cell models, and the IR sum reads
-# the grid analysis.
+# one at a time, since scan and reset simulation write the same cell models. SIGNOFF_FLAGS=--release
+# makes both runs release runs.
+SIGNOFF_FLAGS ?=
+
 .PHONY: signoff
 signoff: all bumps-check
 	@status=0; \
-	signoff run signoff/rdp_subch.toml --out build/signoff/rdp_subch || status=1; \
-	signoff run signoff/lepus_rdp.toml --out build/signoff/lepus_rdp || status=1; \
+	signoff run signoff/rdp_subch.toml $(SIGNOFF_FLAGS) --out build/signoff/rdp_subch || status=1; \
+	signoff run signoff/lepus_rdp.toml $(SIGNOFF_FLAGS) --out build/signoff/lepus_rdp || status=1; \
 	$(MAKE) -k -j1 scan-sim xprop-sim cells-check flat-timing ir-grid ir-sum || status=1; \
 	exit $$status
