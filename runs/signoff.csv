@@ -2,19 +2,19 @@ name,figure,value
 lepus_rdp,bench_rank_swap_cycles,2
 lepus_rdp,bench_read_gbps,2816.3
 lepus_rdp,bench_read_latency_cycles,6
-lepus_rdp,cell_area_um2,2735.65
+lepus_rdp,cell_area_um2,2759.89
 lepus_rdp,core_area_um2,208075
 lepus_rdp,die_area_um2,210784
 lepus_rdp,excepted_endpoints,3276
 lepus_rdp,exceptions,10
-lepus_rdp,hold_slack_ns,0.002846
+lepus_rdp,hold_slack_ns,0.00234
 lepus_rdp,max_delays_ns,10.909
 lepus_rdp,period_ns,0.909
-lepus_rdp,power_mw,249.056
-lepus_rdp,setup_slack_ns,0.104955
+lepus_rdp,power_mw,249.847
+lepus_rdp,setup_slack_ns,0.120776
 lepus_rdp,synth_cells,7540
 lepus_rdp,timed_endpoints,34880
-lepus_rdp,wire_length_um,486933
+lepus_rdp,wire_length_um,498056
 rdp_subch,bench_rank_swap_cycles,2
 rdp_subch,bench_read_gbps,2816.3
 rdp_subch,bench_read_latency_cycles,6
