@@ -104,8 +104,10 @@ the centre line.
    1.6 um every 21.6, which gives M8 3.75 times the conductance across a
    partition. A first try at 3.2 um M8 straps every 10.8 um stopped the grid
    builder: 2.0 um is the widest that M8 allows (PDN-0107). The top's signal
-   routes use 2,670 um of M7 (T14S), so the denser M7 costs no routing. Layout
-   T15, sign-off T15I and T15R.
+   routes use 2,670 um of M7 (T14S), and T15 routed without a violation. Layout
+   T15, built from commit dcfdd49 with these settings, which commit 341714a
+   then carries; sign-off T15I (power, IR) and T15R (placement, routing,
+   slack and power, with ``--record``).
 2. The same with M9 straps 2.0 um wide instead of 1.6, for the 3 mV on M9.
    Layout T16. Sign-off's script with T14S's instance powers, run on T16, read
    1.33% on VDD and 1.32% on VSS, no better than attempt 1, because the worst
@@ -137,7 +139,39 @@ Attempt 1 was taken. A third attempt was not needed.
      - 0
      - 0
 
-After attempt 1 the worst VDD node (``u_subch2``) reads 9.27 mV by
-``scripts/ir_layers.py``: 2.68 on M6, 0.52 on V6, 2.49 on M7, 0.09 on V7, 3.48
-on M8 and 0.01 on V8. T15R also passed sign-off's placement, grid, routing,
+After attempt 1 the worst nodes read as follows by ``scripts/ir_layers.py``
+(``make ir-layers`` on T15I's scripts).
+
+.. list-table:: Drop along the main path of the worst node, T15 (mV)
+   :header-rows: 1
+
+   * - piece
+     - VDD, ``u_subch2``
+     - VSS, ``u_subch5``
+   * - M6
+     - 2.68
+     - 2.63
+   * - V6
+     - 0.52
+     - 0.34
+   * - M7
+     - 2.49
+     - 1.64
+   * - V7
+     - 0.09
+     - 0.14
+   * - M8
+     - 3.48
+     - 4.26
+   * - V8
+     - 0.01
+     - 0.01
+   * - M9
+     -
+     - 0.34
+   * - total
+     - 9.27
+     - 9.37
+
+M8 is now the largest part, then the partition's M6 and the top's M7. T15R also passed sign-off's placement, grid, routing,
 slack (36 of 36 items), electrical and power checks on the new grid.

@@ -472,3 +472,47 @@ DRC counts router violations. Area is standard cells plus macros.
      - 0
      -
      - signoff_closing.rst
+   * - T15
+     - dcfdd49 + grid
+     - lepus_rdp
+     - GDS of the top with M7 every 2.7 um and M8 2.0 um wide every 7.2 um
+     - +64.7 (flow)
+     - 0
+     - +8.2 (flow)
+     -
+     - 0
+     - 210,784 (die)
+     - ir_signoff.rst
+   * - T15I
+     - dcfdd49 + grid
+     - lepus_rdp
+     - power and IR of T15, 1.327% VDD, 1.341% VSS
+     -
+     -
+     -
+     -
+     -
+     -
+     - ir_signoff.rst
+   * - T15R
+     - dcfdd49 + grid
+     - lepus_rdp
+     - placement, routing, slack and power of T15 with --record
+     - +120.8
+     - 0
+     - +2.3
+     -
+     - 0
+     -
+     - ir_signoff.rst
+   * - T16
+     - dcfdd49 + grid
+     - lepus_rdp
+     - T15 with M9 straps 2.0 um wide; sign-off's IR script with T14S's powers read 1.33% VDD, 1.32% VSS
+     - +64.7 (flow)
+     - 0
+     - +8.2 (flow)
+     -
+     - 0
+     - 210,784 (die)
+     - ir_signoff.rst
