@@ -371,6 +371,9 @@ Open points
   its seeds at 12 UI repeat those at 16 UI. Starting lanes at drawn alignment
   codes takes 24 register writes per rank and subchannel, which the run's time
   does not allow.
-* Sign-off's coverage, gate-level and mutant checks were not run on the
-  changed bench. Its stimulus changed for every run, because the analog plant
-  and the APB master now draw from the bench's generator.
+* The stimulus of every run changed, because the analog plant and the APB
+  master now draw from the bench's generator. ``signoff run --only
+  design,bench,coverage,mutants,gatesim`` on the changed bench (commit ab4b745)
+  passed at both levels: lines and branches 100% and 100%, gate-level runs 20
+  of 20, mutants caught 28 of 30 and 16 of 20 in control at the top and 29 of
+  30 and 19 of 20 in the partition.
