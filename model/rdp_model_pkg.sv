@@ -958,17 +958,16 @@ package rdp_model_pkg;
         return;
       end
 
-      // first phase of the last reset cycle
+      // first phase of the last reset cycle, judged while not ready
       if (late_first) begin
         if (late_bad_cs) begin
           bad_cs = 1;
           events[3] = 1;
           bad_cs_bursts++;
-        end else begin
-          dropped_read = 1;
-          events[2] = 1;
-          dropped_bursts++;
         end
+        dropped_read = 1;
+        events[2] = 1;
+        dropped_bursts++;
         late_first = 0;
       end
 
@@ -982,15 +981,17 @@ package rdp_model_pkg;
           bit [7:0] select = cs[8*p +: 8];
           in_burst = 1;
           burst_phases = 1;
+          // a bad chip select while not ready or not enabled sets both sticky bits
           if (!onehot8(select)) begin
             bad_cs = 1;
             events[3] = 1;
             bad_cs_bursts++;
-          end else if (!init_complete) begin
+          end
+          if (!init_complete) begin
             dropped_read = 1;
             events[2] = 1;
             dropped_bursts++;
-          end else begin
+          end else if (onehot8(select)) begin
             longint pulse = cycle + 2;
             longint first = 4 * (cycle + rl_active) + p;
             bit [5:0] tag = {ctrl[10:8], 3'(onehot_index(select))};

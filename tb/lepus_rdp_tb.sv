@@ -149,9 +149,18 @@ module lepus_rdp_tb;
   localparam int APB_HALF_PS = 5000;
   localparam int APB_HOLD_PS = 1000;
 
+  // a run may stretch one low phase of clk_apb to move its edges against clk_dfi
+  int apb_stretch_ps = 0;
+
   initial begin
     #(real'(APB_START_PS) / 1000.0);
-    forever #(real'(APB_HALF_PS) / 1000.0) clk_apb = !clk_apb;
+    forever begin
+      #(real'(APB_HALF_PS) / 1000.0) clk_apb = !clk_apb;
+      if (!clk_apb && apb_stretch_ps > 0) begin
+        #(real'(apb_stretch_ps) / 1000.0);
+        apb_stretch_ps = 0;
+      end
+    end
   end
 
   // next rising edge of clk_dfi at which the APB master does nothing, reached by a delay
@@ -1708,6 +1717,281 @@ module lepus_rdp_tb;
     end
   endtask
 
+  // APB reset pulses of one to six cycles across an outstanding subchannel access
+  // The pin falls and rises half a nanosecond after a rising edge of clk_apb, so that a pulse of n
+  // cycles is low at exactly n edges and lasts exactly n periods, and a master that waits for the pin
+  // sets psel at the falling edge of the cycle in which it rises.
+  typedef struct {
+    bit pin;
+    bit psel;
+    bit penable;
+    bit pready;
+    bit pslverr;
+    bit [31:0] prdata;
+    int phase;
+  } apb_sample_t;
+
+  apb_sample_t apb_samples[$];
+  bit apb_sampling = 0;
+
+  always @(posedge clk_apb) begin
+    if (apb_sampling) begin
+      apb_sample_t sample;
+      sample.pin = rst_apb_n;
+      sample.psel = apb_psel;
+      sample.penable = apb_penable;
+      sample.pready = apb_pready;
+      sample.pslverr = apb_pslverr;
+      sample.prdata = apb_prdata;
+      sample.phase = dfi_phase_ps();
+      apb_samples.push_back(sample);
+    end
+  end
+
+  // picoseconds since the last rising edge of clk_dfi
+  function automatic int dfi_phase_ps();
+    real now_ns = $realtime;
+    longint now = longint'(now_ns * 1000.0);
+    return int'(now % longint'(high_ps + low_ps));
+  endfunction
+
+  // moves the next rising edge of clk_apb to a phase against clk_dfi
+  // one APB period is eleven DFI periods and one picosecond
+  task automatic apb_phase(int phase);
+    int period = high_ps + low_ps;
+    @(posedge clk_apb);
+    apb_stretch_ps = ((phase - dfi_phase_ps() - 1) % period + 2 * period) % period;
+    @(posedge clk_apb);
+  endtask
+
+  typedef struct {
+    bit write;
+    bit [17:0] address;
+    bit [31:0] data;
+    bit error;
+    string name;
+  } short_access_t;
+
+  // kinds: CTRL read, STATUS read, rank-store read, rank-store write, read of a word beyond the entry
+  function automatic short_access_t short_access(int s, int kind, int tag, int word, int salt);
+    short_access_t access;
+    access.write = kind == 3;
+    access.error = kind == 4;
+    access.data = access.write ? {8'hA5, 8'(salt), 8'(tag), 8'(word)} : '0;
+    case (kind)
+      0: access.address = bench.subch_address(s, 0);
+      1: access.address = bench.subch_address(s, 4);
+      4: access.address = bench.store_address(s, tag, 24 + word % 8);
+      default: access.address = bench.store_address(s, tag, word);
+    endcase
+    case (kind)
+      0: access.name = "CTRL read";
+      1: access.name = "STATUS read";
+      2: access.name = $sformatf("read of entry %0d word %0d", tag, word);
+      3: access.name = $sformatf("write of entry %0d word %0d", tag, word);
+      default: access.name = $sformatf("read of entry %0d word %0d", tag, 24 + word % 8);
+    endcase
+    return access;
+  endfunction
+
+  // rank changes every five cycles on subchannel s, so that prefetches and write-backs hold up its
+  // rank-store accesses by a few cycles
+  function automatic void short_traffic(int s, int cycles);
+    longint at = bench.last_request_start[s] + 20;
+    if (at < bench.now_phase(3)) at = bench.now_phase(3);
+    while (at < 4 * (bench.cycle + cycles)) begin
+      bench.issue(s, at, 1 - bench.last_request_tag[s]);
+      at += 20;
+    end
+  endfunction
+
+  int short_cases[7];
+  int short_abandoned[7];
+  int short_stale[7];
+  int short_landing[7][10];
+
+  // one access abandoned by a pulse of the pin and the next access, started in the first or the second
+  // cycle after the pin rises
+  task automatic short_reset_case(int index, int s, int pulse, int old_kind, int new_kind, bit second,
+                                  bit preceded, int phase);
+    short_access_t old_access = short_access(s, old_kind, 40 + index % 8, index % 23, index);
+    short_access_t new_access = short_access(s, new_kind, 48 + index % 16, (index + 11) % 23, index);
+    bit [31:0] data;
+    bit error;
+    bit aborted;
+    bit old_aborted;
+    bit old_started = 0;
+    int old_setup = -1;
+    int fall = -1;
+    int old_answer = -1;
+    int new_setup = -1;
+    int new_end = -1;
+    int forward_from;
+    bit stale;
+    string what;
+
+    short_traffic(s, 300);
+    apb_phase(phase);
+    apb_samples.delete();
+    fork
+      begin
+        // a CTRL read just before keeps the handshake's acknowledge high, so the request waits a cycle
+        if (preceded) apb_access(0, bench.subch_address(s, 0), '0, 4'h0, data, error, aborted);
+        apb_sampling = 1;
+        old_started = 1;
+        apb_access(old_access.write, old_access.address, old_access.data, 4'hF, data, error, old_aborted);
+
+        // the DFI domain completes an abandoned write
+        if (old_aborted && old_access.write)
+          bench.sub[s].csr_write({old_access.address[13:2], 2'b00}, old_access.data);
+
+        if (second) begin
+          wait (rst_apb_n);
+          @(negedge clk_apb);
+        end
+        apb_access(new_access.write, new_access.address, new_access.data, 4'hF, data, error, aborted);
+        apb_sampling = 0;
+      end
+      begin
+        wait (old_started);
+        wait (apb_psel);
+        @(posedge clk_apb);
+        #0.5;
+        rst_apb_n = 0;
+        bench.rst_apb_recent = 1;
+        repeat (pulse) @(posedge clk_apb);
+        #0.5;
+        rst_apb_n = 1;
+      end
+    join
+
+    // edges counted from the first one that samples the pin low
+    foreach (apb_samples[n]) begin
+      if (old_setup < 0 && apb_samples[n].psel && !apb_samples[n].penable) old_setup = n;
+      if (fall < 0 && !apb_samples[n].pin) fall = n;
+      if (fall >= 0 && n > fall && new_setup < 0 && apb_samples[n].psel && !apb_samples[n].penable) new_setup = n;
+      if (new_setup >= 0 && n > new_setup && new_end < 0 && apb_samples[n].psel && apb_samples[n].penable
+          && apb_samples[n].pready)
+        new_end = n;
+    end
+
+    // the answer of the access given up, as a pready outside an access phase
+    foreach (apb_samples[n])
+      if (old_answer < 0 && n > old_setup && apb_samples[n].pready && !(apb_samples[n].psel && apb_samples[n].penable))
+        old_answer = n;
+
+    // The interface can forward the next access only once it no longer waits for the one given up,
+    // after that access's answer or after its own reset at edges 6 to n+5, and a forwarded access is
+    // answered four edges later at the earliest. An earlier end came from the access given up.
+    forward_from = fall + pulse + 5;
+    if (old_answer >= 0 && old_answer < new_end && old_answer + 1 < forward_from) forward_from = old_answer + 1;
+    if (forward_from < new_setup) forward_from = new_setup;
+    stale = old_aborted && new_end >= 0 && new_end < forward_from + 4;
+    if (stale && (old_answer < 0 || old_answer > new_end)) old_answer = new_end;
+
+    // the text is joined in steps, because Verilator pads a conditional string argument to its longest choice
+    what = $sformatf("pulse %0d, %s abandoned", pulse, old_access.name);
+    if (preceded) what = {what, " after a CTRL read"};
+    what = {what, $sformatf(", %s in the ", new_access.name)};
+    if (second) what = {what, "second"};
+    else what = {what, "first"};
+    what = {what, $sformatf(" cycle, phase %0d ps", (old_setup < 0) ? -1 : apb_samples[old_setup].phase)};
+    short_cases[pulse]++;
+    if (!old_aborted || old_setup < 0 || fall < 0) begin
+      bench.fail($sformatf("%s: the first access was answered before the pin fell", what));
+      return;
+    end
+    if (new_setup < 0 || new_end < 0) begin
+      bench.fail($sformatf("%s: no answer to the second access", what));
+      return;
+    end
+    $display("SHORT %0d %s: edges old setup %0d, old pready %0d, new setup %0d, new pready %0d, answer %08h error %b",
+             index, what, old_setup - fall + 1, (old_answer < 0) ? -1 : old_answer - fall + 1, new_setup - fall + 1,
+             new_end - fall + 1, apb_samples[new_end].prdata, apb_samples[new_end].pslverr);
+    short_abandoned[pulse]++;
+    if (old_answer < 0) short_landing[pulse][9]++;
+    else short_landing[pulse][(old_answer - fall + 1 < 8) ? old_answer - fall + 1 : 8]++;
+    if (stale) begin
+      short_stale[pulse]++;
+      bench.fail($sformatf("%s: ended at edge %0d, before edge %0d, by the abandoned access's answer", what,
+                           new_end - fall + 1, forward_from + 4 - fall + 1));
+    end
+
+    // read-back of the writes that the DFI domain must have served
+    if (old_access.write) apb_check_read(old_access.address);
+    if (new_access.write) apb_check_read(new_access.address);
+  endtask
+
+  task automatic test_apb_reset_short();
+    int phases[12] = '{0, 75, 150, 225, 300, 375, 450, 525, 600, 675, 750, 825};
+    int index = 0;
+    wait_ready();
+    for (int s = 0; s < SUB; s++) begin
+      bench.fill_rank(s, 0);
+      bench.fill_rank(s, 1);
+      write_ctrl(s, 1, 0, 0, 11, 2, 3);
+    end
+    bench.watchdog_cycles = 80000;
+
+    // every pulse, access kind and start
+    for (int pulse = 1; pulse <= 6; pulse++)
+      for (int old_kind = 0; old_kind < 5; old_kind++)
+        for (int second = 0; second < 2; second++)
+          for (int preceded = 0; preceded < 2; preceded++) begin
+            short_reset_case(index, index % SUB, pulse, old_kind, (old_kind + 1 + index % 3) % 4, 1'(second),
+                             1'(preceded), phases[(2 * index) % 12]);
+            index++;
+          end
+
+    // rank-store accesses at twelve phases, whose answers come latest
+    for (int pulse = 4; pulse <= 6; pulse++)
+      for (int old_kind = 2; old_kind < 4; old_kind++)
+        for (int p = 0; p < 12; p++) begin
+          short_reset_case(index, index % SUB, pulse, old_kind, index % 3, 0, 1, phases[p]);
+          index++;
+        end
+    drain();
+
+    for (int pulse = 1; pulse <= 6; pulse++) begin
+      string landings = "";
+      for (int edge_index = 0; edge_index < 9; edge_index++) landings = {landings, $sformatf(" %0d", short_landing[pulse][edge_index])};
+      $display("SHORT pulse %0d: cases %0d, abandoned %0d, old pready at edges 0 to 8:%s, none %0d, new transfers ended by it %0d",
+               pulse, short_cases[pulse], short_abandoned[pulse], landings, short_landing[pulse][9], short_stale[pulse]);
+    end
+  endtask
+
+  // first phases with a bad chip select while the subchannel is not enabled or not ready
+  task automatic test_bad_cs_idle();
+    longint start;
+    wait_ready();
+    for (int s = 0; s < SUB; s++) bench.fill_rank(s, 0);
+    write_ctrl(0, 1, 0, 0, 8);
+
+    // subchannel 0 enabled, 1 to 3 not
+    start = bench.now_phase(3);
+    bench.issue(0, start, 0, 1);
+    bench.issue(1, start, 0, 1);
+    bench.issue(2, start + 1, 1, 1);
+    bench.issue(3, start + 2, 0);
+    drain();
+    read_status_all(8'h0F);
+
+    // in the last cycle of a DFI reset as the model counts it, and during the fill
+    dfi_reset_pulse(6);
+    wait_cycles(1);
+    if (bench.reset_rise_cycle + RESET_STAGES - 1 <= bench.cycle) bench.fail("last reset cycle already passed");
+    bench.issue(4, 4 * (bench.reset_rise_cycle + RESET_STAGES - 1) + 2, 0, 1);
+    bench.issue(5, 4 * (bench.reset_rise_cycle + 30) + 3, 1, 1);
+    bench.issue(6, 4 * (bench.reset_rise_cycle + 40), 0);
+
+    // READY shows the old state for a few APB cycles after the reset, so the fill is waited for first
+    wait_cycles(80);
+    wait_ready();
+    read_status_all(8'h70);
+    for (int s = 4; s < 7; s++) apb_write(bench.subch_address(s, 4), 32'h0);
+    read_status_all(8'h70);
+  endtask
+
   task automatic run_test();
     case (bench.test_name)
       "wrap_burst": test_wrap_burst();
@@ -1718,6 +2002,8 @@ module lepus_rdp_tb;
       "training": test_training();
       "loop_lock": test_loop_lock();
       "ready_edge": test_ready_edge();
+      "apb_reset_short": test_apb_reset_short();
+      "bad_cs_idle": test_bad_cs_idle();
       "workload": test_workload();
       "rank_switch": test_rank_switch();
       "tracking": test_tracking();
