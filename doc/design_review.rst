@@ -352,3 +352,17 @@ before its write-back.
        over the die (Specification, Power grid).
      - T15I (1.327% and 1.341%), ``make ir-layers``, ``make ir-grid`` and
        ``make ir-sum`` (record Static drop of the top in sign-off's model).
+   * - DR-29
+     - high
+     - An access given up at an APB reset pulse of 4 cycles is still awaited
+       by the interface, which enters reset five APB cycles after the pin
+       falls. A rank-store write held by the partition's prefetch can answer
+       at the last edge before that reset, and the interface then ends the
+       access that the master started after the pin rose with the write's
+       answer (13 of 44 cases at 4 cycles, 54 over pulses of 1 to 6 cycles).
+     - Open, since the RTL is frozen. The fix drops the answer of a transfer
+       whose ``apb_psel`` or ``apb_penable`` fell while it was awaited, which
+       makes ``apb_penable`` an input that is read. It passed the run in a
+       copy of the RTL and is to go in as a functional ECO of the top.
+     - Bench run apb_reset_short, a listed miss (record APB reset pulses and
+       bad chip selects while idle).

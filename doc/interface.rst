@@ -719,6 +719,13 @@ case below is judged on all outputs, not only on the access or read named.
      - no ``apb_pready`` while the interface is in reset, the pending read
        answered in the first cycle after it
      - bench run apb_reset
+   * - subchannel access given up at a pin pulse of 4 to 6 ``clk_apb``
+       cycles, the next access started in the first or second APB cycle
+       after the pin rises
+     - the next access is answered with its own result
+     - bench run apb_reset_short, which fails: after a 4-cycle pulse a slow
+       rank-store write's answer can end the next access, a fault of the
+       RTL that stays open (DR-29, a listed miss)
    * - both domains from unknown values, SRAM contents included, with the
        shortest pulse of 4 cycles
      - no unknown value on ``dfi_rddata_valid``, ``ana_gate_en``,
