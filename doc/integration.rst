@@ -9,16 +9,12 @@ north edge. A processor with twelve channels places three blocks. The ports
 and registers are defined in the Interface chapter, and the floorplan and
 budgets in the Specification.
 
-The partition passes its whole sign-off (F5, SIGNOFF PASS). The top's whole
-sign-off (T14S) passes every check but its static IR drop, which stays open.
-The sign-off figure of that drop rests on the check's single-node feed of each
-partition, and the project's own grid analysis (``make ir-grid``) stands in
-for it, as given under Supply. The top's size also stays open, with 25,918
-placed cells (T14S) against the planned 7,500 synthesized cells and 11,600
-port buffers. The record check of T14S failed as well, because the closure had
-moved the top's recorded figures, and these were recorded again on the same
-layout (T14R). The views below are therefore those of a block that is not yet
-signed off.
+Both levels pass their release runs of sign-off (release 1.1: F6 and T17L,
+SIGNOFF PASS). The top's size stays open, with 26,046 placed cells (T17L)
+against the planned 7,500 synthesized cells and 11,600 port buffers. An RTL
+fault of the APB interface after a 4-cycle APB reset pulse is open (Design
+review, DR-29) and needs a functional ECO of the top, which will change the
+top's views.
 
 Placement and keep-outs
 -----------------------
@@ -177,7 +173,7 @@ partitions' pins.
    * - top, sign-off
      - 1.7% (11.9 mV)
      - 1.341% (VSS), met
-     - T15I
+     - T15I, T17L
    * - top, own grid analysis with each partition spread over its pins
      - 1.7% (11.9 mV)
      - 0.472% (VDD), met
@@ -243,7 +239,9 @@ registers of that subchannel from a second buffer at the same tap. Delay
 buffers of about 33 ps each at SS are then added in front of a tap's register
 tree or its partition pin, until each side is no more than 8 ps short of one
 target, the latest arrival over all taps. The routed top reads a clock latency
-of 624 ps with a skew of 67 ps at SS (T14S).
+of 668 ps with a skew of 63 ps at SS and a worst clock slew of 59.3 ps against
+the limit of 60 ps (T17L). On the sparser grid of T14 these were 624 ps, 67 ps
+and 49.3 ps (T14S).
 
 Reset
 -----
@@ -397,14 +395,14 @@ constraints apply it at every corner with a 10% derate either way, and power
 counts each macro at 2.5 mW. These figures rest on that model and are
 estimates:
 
-* the partition's slack across the macros, and with it the slack of F5
+* the partition's slack across the macros, and with it the slack of F6
   (setup +36.0 ps at SS, hold +8.2 ps at FF),
 * the prefetch path (Specification, Swap path),
 * the hold buffers at the macro inputs, which answer the model's 50 ps of
   hold,
-* the partition's power (30.5 mW, F5) and the top's (249.8 mW, T14S), and
+* the partition's power (30.5 mW, F6) and the top's (249.8 mW, T17L), and
   every static-drop figure above,
-* flat timing of both levels (``make flat-timing`` on P8 and T14), which links
+* flat timing of both levels (``make flat-timing`` on P9 and T17), which links
   the partition's netlist with the same model.
 
 The top's own sign-off times the partitions through their timing views and

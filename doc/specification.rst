@@ -682,7 +682,8 @@ in the port strip. The analog ones stand in the port strip under the
 partitions, and the DFI and scan ones in the band's top rows. On the analog
 inputs the buffer also adds hold delay against the trunk's derate, and the
 partition's own hold margin on those inputs covers the rest (Hold on port
-paths). T14S meets hold at every corner, with +2.8 ps at FF.
+paths). T17L meets hold at every corner, with +2.3 ps at FF (+2.8 ps on the sparser grid
+of T14S).
 
 The port strip is the 4.32 um between the south edge and the partitions, which
 start on the 2.16 um grid where rows and the placement grid meet. Its lowest
@@ -862,7 +863,7 @@ levels per rail against 2%. The project's own analysis of the top's grid
      - 1.327% (9.29 mV)
      - 1.341% (9.39 mV)
      - 1.7%, met
-     - T15I
+     - T15I, T17L
    * - top, own analysis with each partition spread over its pins
      - 0.472%
      - 0.420%
@@ -1102,9 +1103,9 @@ a partition pin, about 19,100 cells in all. Sign-off asks for a buffer at every
 port that switches, and without their own buffers these ports would be driven
 or loaded by a partition pin alone.
 
-In the closing run synthesis gives 39,669 cells for the partition (F5) and
-7,540 for the top (T14S). Placement adds hold and repair buffers to both
-levels, so P8 has 48,463 placed cells (F5) and T14 25,918 (T14S). The top's
+In release 1.1 synthesis gives 39,669 cells for the partition (F6) and 7,540
+for the top (T17L). Placement adds hold and repair buffers to both levels, so
+P9 has 48,463 placed cells (F6) and T17 26,046 (T17L). The top's
 placed count stays open against its planned size of about 19,100 cells.
 Sign-off's size check holds each synthesized netlist to 1.5 times the locked
 planned sizes, which are 48,000 cells for the partition and 24,000 for the
@@ -1155,32 +1156,30 @@ stay beside them.
      - 20,040 to 20,055 um2
      - 213.35 to 213.36 um
      - 93.95 to 93.97 um
-     - 213.354 x 93.960 um, 20,046.7 um2 (F5)
+     - 213.354 x 93.960 um, 20,046.7 um2 (F6)
    * - top
      - at most 210,800 um2
      - 1,782.37 to 1,782.39 um
      - 118.25 to 118.27 um
-     - 1,782.378 x 118.260 um, 210,784.0 um2 (T14S)
+     - 1,782.378 x 118.260 um, 210,784.0 um2 (T17L)
 
-F5 and T14S judged the die-area, width and height goals of their level and
+F6 and T17L judged the die-area, width and height goals of their level and
 passed them all.
 
 Status of the figures
 ---------------------
 
 The outline, the bands, the pin order and the grid are those of the layouts
-P8 and T14. The swap path and port figures are derived from the kit's SS
-Liberty tables with estimated wire loads, and the prefetch figure rests on the
-typical-only macro model. The IR estimates were made by hand on the planned
-grid.
+P9 and T17 of release 1.1. The swap path and port figures are derived from the
+kit's SS Liberty tables with estimated wire loads, and the prefetch figure
+rests on the typical-only macro model. The IR estimates were made by hand on
+the planned grid.
 
-The measured figures of the current design are those of the closing run,
-which built P8 and T14 and signed them off as F5 and T14S. The partition signs
-off (F5, SIGNOFF PASS). The top passes every check but its static IR drop,
-whose sign-off figure rests on the check's single-node feed of each
-partition, and ``make ir-grid`` stands in for it (Power grid). The top's size
-also stays open, with 25,918 placed cells (T14S) against the planned size
-(Planned size). Timing across the macros rests on the typical-only macro
-model, and power and IR drop take each macro at 2.5 mW, so these figures are
-estimates. The run table and the record Closing run and release 1.0 give
-every figure.
+The measured figures of the current design are those of the release run of
+release 1.1, which built P9 and T17 and signed them off as F6 and T17L, both
+SIGNOFF PASS with the release bars. The top's size stays open, with 26,046
+placed cells (T17L) against the planned size (Planned size), and an RTL fault
+of the APB interface after a 4-cycle reset pulse is open (Design review,
+DR-29). Timing across the macros rests on the typical-only macro model, and
+power and IR drop take each macro at 2.5 mW, so these figures are estimates.
+The run table and the record Release 1.1 give every figure.

@@ -175,3 +175,11 @@ After attempt 1 the worst nodes read as follows by ``scripts/ir_layers.py``
 
 M8 is now the largest part, then the partition's M6 and the top's M7. T15R also passed sign-off's placement, grid, routing,
 slack (36 of 36 items), electrical and power checks on the new grid.
+
+The denser grid has a cost at the top's clock, seen in the release run of the
+same layout (T17L, record Release 1.1): the clock latency rose from 624 to
+668 ps at SS, the worst clock slew from 49.3 to 59.3 ps against the limit of
+60 ps, and hold at FF fell from +2.8 to +2.3 ps, with 128 more placed cells
+(26,046). The cause was not traced. The clock's routes share M5 to M7 with the
+straps and vias of the grid, and the wires of the trunk are the likely place
+to look.

@@ -516,3 +516,58 @@ DRC counts router violations. Area is standard cells plus macros.
      - 0
      - 210,784 (die)
      - ir_signoff.rst
+   * - P9
+     - 506cd6e
+     - rdp_subch
+     - GDS and views from a clean clone, release 1.1 (same as P8)
+     - +36.0
+     - 0
+     - +8.2
+     -
+     - 0
+     - 20,047 (die)
+     - release_1_1.rst
+   * - T17
+     - 506cd6e
+     - lepus_rdp
+     - GDS and views from a clean clone, release 1.1 (DEF equal to T15)
+     - +120.8
+     - 0
+     - +2.3
+     -
+     - 0
+     - 210,784 (die)
+     - release_1_1.rst
+   * - F6
+     - 506cd6e
+     - rdp_subch
+     - release run of P9, SIGNOFF PASS (29 checks)
+     - +36.0
+     - 0
+     - +8.2
+     -
+     - 0
+     - 20,047 (die)
+     - release_1_1.rst
+   * - T17L
+     - 506cd6e
+     - lepus_rdp
+     - release run of T17, SIGNOFF PASS (30 checks)
+     - +120.8
+     - 0
+     - +2.3
+     -
+     - 0
+     - 210,784 (die)
+     - release_1_1.rst
+   * - T17F
+     - 506cd6e
+     - both
+     - flat timing of T17 and P9, both modes
+     - +29.1
+     - 0
+     - +6.7
+     -
+     -
+     -
+     - release_1_1.rst
