@@ -24,7 +24,9 @@ own checks on the same build. A first start of the same run from a clone in
 found no specification to compare with (N/A).
 
 The top's routed DEF of T17 equals that of T15 byte for byte, so T15I and T15R
-were made on the same layout.
+were made on the same layout. doc/images/lepus_rdp_t17_west.png is the west
+quarter of the flow's picture of routed T17 (``build/lepus_rdp/routed.png``),
+with the first two partitions under the band.
 
 Partition, F6
 -------------
