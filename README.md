@@ -89,8 +89,8 @@ Closed:
 * the release runs of both levels, F6 and T17L, SIGNOFF PASS;
 * the project's own checks: scan shift, reset X, approved cells, flat timing,
   the top's grid analysis and the IR sum;
-* CI, with coverage and mutants, in about 20 minutes (20.4 minutes at commit
-  4d38491).
+* CI, with coverage and mutants, in about 20 minutes (15.1 minutes at commit
+  6357aaf).
 
 Open:
 
@@ -142,9 +142,9 @@ floorplan check, the proof of the placed netlist against the RTL, and
 folder. The parts run side by side in two lanes at pinned core counts
 (`mk/ci.mk`), each with its log in `build/ci/`; each prints its verdict lines
 when it ends, and a table of the parts' times closes the run. From a clean
-clone with an empty HOME it passed in 20.4 minutes at commit 4d38491, while
-the top's release run of release 1.1 went on beside it. Its longest part, the
-top's mutants, took 20.4 minutes there.
+clone with an empty HOME it passed in 15.1 minutes at commit 6357aaf, and in
+20.4 minutes at commit 4d38491 while the top's release run of release 1.1 went
+on beside it. Its longest part is the top's mutants (15.1 and 20.4 minutes).
 
 `make` builds every stage from the committed files, to the GDS and views of
 both levels (6.3 minutes from a clean clone with an empty build folder in the
