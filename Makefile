@@ -38,6 +38,17 @@ RTL_ALL := $(sort $(wildcard rtl/*.sv))
 RTL_FILES := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
 CELL_DONT_USE ?= build/cells/dont_use.txt
 
+# functional ECOs of the top
+# rtl/ stays as frozen at release 1.1. The patches in eco/ are applied in order to a copy, which the
+# bench, the top's reset check and the ECO's synthesis and proof read. The partition's RTL is not
+# touched by any patch, so the partition is still built from rtl/.
+ECO_PATCHES := eco/eco1_apb_abandoned.patch
+ECO_DIR := build/eco
+ECO_RTL_FILES := $(addprefix $(ECO_DIR)/rtl/,$(notdir $(RTL_FILES)))
+# RTL of the bench and of the top's reset check: the patched copy, or rtl/ with TOP_RTL=frozen
+TOP_RTL ?= patched
+TOP_RTL_FILES = $(if $(filter frozen,$(TOP_RTL)),$(RTL_FILES),$(ECO_RTL_FILES))
+
 include tools/tools.mk
 include $(wildcard mk/cells.mk)
 include $(wildcard mk/sim.mk)
@@ -46,6 +57,7 @@ include $(wildcard mk/flow.mk)
 include $(wildcard mk/views.mk)
 include $(wildcard mk/ci.mk)
 include $(wildcard mk/checks.mk)
+include $(wildcard mk/eco.mk)
 
 # content stamps
 # A stage depends on a stamp of its inputs, not on their dates. The stamp is a digest of the input

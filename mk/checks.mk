@@ -114,7 +114,7 @@ XPROP_ARGUMENTS_rdp_subch := --ports $(XPROP_DIR)/rdp_subch/rdp_subch.v --clock 
 	$(foreach port,ana_dqs_delay ana_gate_code ana_dq_trim,--watch $(port)=sts_ready)
 
 # Each domain of the top leaves reset five cycles of its clock after the pin, or one cycle later.
-XPROP_FILES_lepus_rdp = $(SIM_CLOCK_GATE) $(SIM_MACRO_MODELS) $(RTL_FILES)
+XPROP_FILES_lepus_rdp = $(SIM_CLOCK_GATE) $(SIM_MACRO_MODELS) $(TOP_RTL_FILES)
 XPROP_ARGUMENTS_lepus_rdp := --ports rtl/lepus_rdp.sv --header --clock clk_dfi=0.909 --clock clk_apb=10 \
 	--reset rst_dfi_n=clk_dfi:6 --reset rst_apb_n=clk_apb:6 \
 	$(foreach port,dfi_rddata_valid ana_gate_en dfi_init_complete,--watch $(port)=rst_dfi_n) \

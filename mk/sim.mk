@@ -24,7 +24,7 @@ SIM_THREADS ?= 4
 
 SIM_CLOCK_GATE := $(firstword $(wildcard model/ICGx1_ASAP7_75t_R.sv) \
 	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v)
-SIM_FILES := $(SIM_CLOCK_GATE) model/fakeram7_64x256.sv $(RTL_FILES) \
+SIM_FILES := $(SIM_CLOCK_GATE) model/fakeram7_64x256.sv $(TOP_RTL_FILES) \
 	model/rdp_model_pkg.sv tb/rdp_plant_pkg.sv tb/rdp_bench_pkg.sv tb/lepus_rdp_tb.sv tb/lepus_rdp_probe.sv
 SIM_BINARY := $(SIM_DIR)/obj/V$(SIM_TOP)
 
