@@ -8,10 +8,10 @@ SIM := poppy
 SYNTH_VERSION := $(SYNTH) --version
 SYNTH_EFFORT ?= high
 
-# synthesis of one level: $(call synthesize,LEVEL,FOLDER,SDC,MORE WORDS)
+# synthesis of one level: $(call synthesize,LEVEL,FOLDER,SDC,MORE WORDS[,RTL FILES])
 synthesize = mkdir -p $2/result && $(SYNTH) tools/synth.tcl top $1 out $2 sdc $3 sdc_dir $(SIGNOFF_HOME) \
 	libs '$(SYNTH_LIBS)' macro_libs '$(SYNTH_MACRO_LIBS)' lefs '$(SYNTH_LEFS)' dont_use $(CELL_DONT_USE) \
-	threads $(THREADS) effort $(SYNTH_EFFORT) rtl '$(RTL_FILES)' $4 >$2/synth.log 2>&1 \
+	threads $(THREADS) effort $(SYNTH_EFFORT) rtl '$(or $5,$(RTL_FILES))' $4 >$2/synth.log 2>&1 \
 	|| { tail -n 30 $2/synth.log; exit 1; }
 
 # The checker refuses links in its path and inputs in its own folder, so it runs in the real
@@ -44,13 +44,13 @@ equivalence = cd $(realpath $2) && { \
 # A netlist with scan chains is compared in functional mode, with scan enable held low. The
 # reference is written again from the RTL without the scan outputs, which the RTL ties low and
 # the chains drive, and the netlist copy in result/ must lack them too.
-# $(call scan_equivalence,LEVEL,FOLDER,CLOCKS,SCAN ENABLE,SCAN OUTPUTS)
+# $(call scan_equivalence,LEVEL,FOLDER,CLOCKS,SCAN ENABLE,SCAN OUTPUTS[,RTL FILES[,BLACK BOXES]])
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 3600
 scan_equivalence = mkdir -p $2/result && $(SYNTH) ref --top $1 \
-	$(foreach file,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),--lib $(file)) $(foreach port,$5,--remove-port $(port)) \
+	$(foreach file,$(SYNTH_LIBS) $(SYNTH_MACRO_LIBS),--lib $(file)) $(foreach port,$5,--remove-port $(port)) $(foreach box,$7,--blackbox $(box)) \
 	--threads $(EQUIV_THREADS) --findings $2/result/reference.findings -o $2/result/reference.v \
-	$(RTL_FILES) >$2/reference.log 2>&1 || { tail -n 20 $2/reference.log; exit 1; }; \
+	$(or $6,$(RTL_FILES)) >$2/reference.log 2>&1 || { tail -n 20 $2/reference.log; exit 1; }; \
 	cd "$$(realpath $2)" && { \
 	echo "input_paths:"; \
 	echo "  - ['result/reference.v', 'result/reference.v.boxes']"; \
