@@ -45,7 +45,17 @@ CELL_DONT_USE ?= build/cells/dont_use.txt
 ECO_PATCHES := eco/eco1_apb_abandoned.patch
 ECO_DIR := build/eco
 ECO_RTL_FILES := $(addprefix $(ECO_DIR)/rtl/,$(notdir $(RTL_FILES)))
-# RTL of the bench and of the top's reset check: the patched copy, or rtl/ with TOP_RTL=frozen
+# releases
+# Release 1.2 is release 1.1's routed top with the ECO applied, signed off on the patched RTL.
+# RELEASE=1.1 builds and signs off release 1.1's top on rtl/ as it was.
+RELEASE ?= 1.2
+ifeq ($(RELEASE),1.1)
+TOP_FINAL ?= final
+TOP_SIGNOFF ?= lepus_rdp
+TOP_RTL ?= frozen
+endif
+TOP_FINAL ?= eco1
+TOP_SIGNOFF ?= lepus_rdp_eco1
 TOP_RTL ?= patched
 TOP_RTL_FILES = $(if $(filter frozen,$(TOP_RTL)),$(RTL_FILES),$(ECO_RTL_FILES))
 
@@ -145,22 +155,23 @@ equiv-placed: $(PLACED_EQUIV)/equivalence.pass
 # everything, to the hand-off views of both levels
 .PHONY: all
 all: cells synth-subch synth-top rdp_subch-gds rdp_subch-views lepus_rdp-gds lepus_rdp-views \
-	rdp_subch-pictures lepus_rdp-pictures
+	rdp_subch-pictures lepus_rdp-pictures $(if $(filter eco1,$(TOP_FINAL)),eco-synth eco-equiv eco-picture)
 
 # bump feed points of the top's IR run, written from the routed top
 BUMP_ROWS := 27.5 77.5
 BUMP_SOURCES := signoff/lepus_rdp.bumps.toml
-bump_sources = $(PYTHON) scripts/bump_sources.py --def build/lepus_rdp/final.def --rows $(BUMP_ROWS) --out $(BUMP_SOURCES)
+bump_sources = $(PYTHON) scripts/bump_sources.py --def build/lepus_rdp/$(TOP_FINAL).def --rows $(BUMP_ROWS) --out $(BUMP_SOURCES)
 
 .PHONY: bumps bumps-check
-bumps: build/lepus_rdp/final.def
+bumps: build/lepus_rdp/$(TOP_FINAL).def
 	$(bump_sources)
 
-bumps-check: build/lepus_rdp/final.def
+bumps-check: build/lepus_rdp/$(TOP_FINAL).def
 	$(bump_sources) --check
 
 # whole sign-off of both levels, then the project's own checks
-# The partition runs first, because the top's levels check needs its verdict. The own checks run
+# The partition runs first, because the top's levels check needs its verdict. The top is the
+# release's: the ECO'd top on the patched RTL, or with RELEASE=1.1 the top as released then. The own checks run
 # one at a time, since scan and reset simulation write the same cell models. SIGNOFF_FLAGS=--release
 # makes both runs release runs.
 SIGNOFF_FLAGS ?=
@@ -169,6 +180,6 @@ SIGNOFF_FLAGS ?=
 signoff: all bumps-check
 	@status=0; \
 	signoff run signoff/rdp_subch.toml $(SIGNOFF_FLAGS) --out build/signoff/rdp_subch || status=1; \
-	signoff run signoff/lepus_rdp.toml $(SIGNOFF_FLAGS) --out build/signoff/lepus_rdp || status=1; \
+	signoff run signoff/$(TOP_SIGNOFF).toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP_SIGNOFF) || status=1; \
 	$(MAKE) -k -j1 scan-sim xprop-sim cells-check flat-timing ir-grid ir-sum || status=1; \
 	exit $$status

@@ -16,5 +16,11 @@ read_def $::env(DEF)
 
 set die [[ord::get_db_block] getDieArea]
 set width [expr {[$die dx] / [[ord::get_db_block] getDbUnitsPerMicron]}]
-# cells and macros, without the supply nets over them
-save_image -display_option {Nets/Power false} -display_option {Nets/Ground false} -width [expr {min(4000, int(20 * $width))}] $::env(IMAGE)
+# cells and macros, without the supply nets over them, of the whole die or of AREA (microns)
+set area {}
+if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
+    set area [list -area $::env(AREA)]
+    set width [expr {[lindex $::env(AREA) 2] - [lindex $::env(AREA) 0]}]
+}
+save_image -display_option {Nets/Power false} -display_option {Nets/Ground false} {*}$area \
+    -width [expr {min(4000, int(20 * $width))}] $::env(IMAGE)

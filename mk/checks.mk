@@ -8,7 +8,7 @@ CHECKS_DIR ?= build/checks
 CHECK_THREADS ?= 4
 CHECK_SEED ?= 1
 CHECK_NETLIST_rdp_subch ?= build/rdp_subch/final.v
-CHECK_NETLIST_lepus_rdp ?= build/lepus_rdp/final.v
+CHECK_NETLIST_lepus_rdp ?= build/lepus_rdp/$(TOP_FINAL).v
 
 # levels
 # LEVEL=rdp_subch or LEVEL=lepus_rdp picks one. Without it the routed levels present are checked,
@@ -69,7 +69,8 @@ SCAN_PARTITIONS_lepus_rdp := $(addprefix u_subch,0 1 2 3 4 5 6 7)
 SCAN_RESETS_rdp_subch := rst_dfi_n
 SCAN_RESETS_lepus_rdp := rst_dfi_n rst_apb_n
 SCAN_STITCH_LOG_rdp_subch ?= build/rdp_subch/logs/global_place.log
-SCAN_STITCH_LOG_lepus_rdp ?= build/lepus_rdp/logs/global_place.log
+# The ECO adds a register to a chain and prints the chains it traced on its database afterwards.
+SCAN_STITCH_LOG_lepus_rdp ?= build/lepus_rdp/logs/$(if $(filter final,$(TOP_FINAL)),global_place,$(TOP_FINAL)).log
 
 define scan_rules
 .PHONY: scan-sim-$1
@@ -140,7 +141,7 @@ xprop-sim:
 # static drop of both levels
 # The requirements share 2% of the supply between the levels, and the drops add.
 IR_REPORT_rdp_subch ?= build/signoff/rdp_subch/report.json
-IR_REPORT_lepus_rdp ?= build/signoff/lepus_rdp/report.json
+IR_REPORT_lepus_rdp ?= build/signoff/$(TOP_SIGNOFF)/report.json
 IR_LIMIT_PCT ?= 2.0
 
 .PHONY: ir-sum
@@ -177,7 +178,7 @@ ir-layers:
 # The router's analyzer solves the routed top at the typical corner, fed at the bumps, and spreads
 # each partition's power over the partition's supply pins. IR_GRID_POWER_MW is read from the
 # partition's sign-off report unless it is given.
-IR_GRID_DB ?= build/lepus_rdp/final.odb
+IR_GRID_DB ?= build/lepus_rdp/$(TOP_FINAL).odb
 IR_GRID_BUMPS ?= signoff/lepus_rdp.bumps.toml
 IR_GRID_DIR ?= build/lepus_rdp/ir_grid/$(basename $(notdir $(IR_GRID_BUMPS)))
 IR_GRID_NETS ?= VDD VSS

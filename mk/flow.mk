@@ -229,8 +229,8 @@ lepus_rdp-route: build/lepus_rdp/detail_route.odb
 TOP_VIEWS := build/lepus_rdp/views
 TOP_REPORTS := build/lepus_rdp/reports/final_summary_slow.txt build/lepus_rdp/reports/final_summary_fast.txt
 TOP_REPORT_INPUTS = flow/report.tcl flow/open.tcl flow/procs.tcl flow/lepus_rdp/settings.tcl $(FLOW_CONSTRAINTS_lepus_rdp) \
-	$(FLOW_DONT_USE) $(TOP_BLOCK_VIEWS) build/lepus_rdp/final.odb $(FLOW_HOOK_FILE)
-TOP_REPORT_VARIABLES := FLOW_INPUT=build/lepus_rdp/final.odb FLOW_OUTPUT=build/lepus_rdp/final VIEWS_DIR=$(TOP_VIEWS) \
+	$(FLOW_DONT_USE) $(TOP_BLOCK_VIEWS) build/lepus_rdp/$(TOP_FINAL).odb $(FLOW_HOOK_FILE)
+TOP_REPORT_VARIABLES := FLOW_INPUT=build/lepus_rdp/$(TOP_FINAL).odb FLOW_OUTPUT=build/lepus_rdp/final VIEWS_DIR=$(TOP_VIEWS) \
 	CLOCK_TREE_BUILT=1
 
 build/lepus_rdp/stamps/report.sha: FORCE $(TOP_REPORT_INPUTS)
@@ -247,29 +247,31 @@ build/lepus_rdp/reports/final_summary_fast.txt $(TOP_VIEWS)/lepus_rdp_fast.spef 
 	@$(call flow_run,lepus_rdp,flow/report.tcl,report_fast,$(TOP_REPORT_VARIABLES) CORNER=fast)
 	@grep -h ': worst setup slack' build/lepus_rdp/logs/report_fast.log
 
-lepus_rdp-final: build/lepus_rdp/final.odb $(TOP_REPORTS)
+lepus_rdp-final: build/lepus_rdp/$(TOP_FINAL).odb $(TOP_REPORTS)
 
 # GDS of the top
 # The partitions are placed as instances of their own routed GDS, which replaces their LEF view.
 # The layer map reads a relative LEF path from the DEF's folder, so the partition's is made absolute.
+# The GDS is named after the last layout stage, final or the ECO's.
 TOP_GDS_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef $(foreach tag,R L SL,$(ASAP7_LEF)/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 	$(abspath $(SUBCH_VIEWS)/rdp_subch.lef)
 TOP_GDS_LAYOUTS := $(SUBCH_GDS_CELLS) build/rdp_subch/final.gds
-TOP_GDS_INPUTS = scripts/merge_gds.py $(ASAP7)/KLayout/asap7.lyt $(TOP_GDS_LEFS) $(TOP_GDS_LAYOUTS) build/lepus_rdp/final.def
-top_gds_merge = $(KLAYOUT_PYTHON) scripts/merge_gds.py build/lepus_rdp/final.def -o build/lepus_rdp/final.gds \
+TOP_GDS := build/lepus_rdp/$(TOP_FINAL).gds
+TOP_GDS_INPUTS = scripts/merge_gds.py $(ASAP7)/KLayout/asap7.lyt $(TOP_GDS_LEFS) $(TOP_GDS_LAYOUTS) build/lepus_rdp/$(TOP_FINAL).def
+top_gds_merge = $(KLAYOUT_PYTHON) scripts/merge_gds.py build/lepus_rdp/$(TOP_FINAL).def -o $(TOP_GDS) \
 	--tech $(ASAP7)/KLayout/asap7.lyt $(foreach file,$(TOP_GDS_LEFS),--lef $(file)) \
 	$(foreach file,$(TOP_GDS_LAYOUTS),--gds $(file))
 
-build/lepus_rdp/stamps/gds.sha: FORCE build/lepus_rdp/final.def build/rdp_subch/final.gds
+build/lepus_rdp/stamps/$(TOP_FINAL)_gds.sha: FORCE build/lepus_rdp/$(TOP_FINAL).def build/rdp_subch/final.gds
 	@$(call stamp,$@,$(TOP_GDS_INPUTS),$(top_gds_merge),$(KLAYOUT_PYTHON) -c 'import klayout.db; print(klayout.db.__version__)' 2>/dev/null || true)
 
-build/lepus_rdp/final.gds: build/lepus_rdp/stamps/gds.sha
-	@echo "lepus_rdp: gds"
-	@$(top_gds_merge) >build/lepus_rdp/logs/gds.log 2>&1 || { tail -n 20 build/lepus_rdp/logs/gds.log; exit 1; }
-	@cat build/lepus_rdp/logs/gds.log
+$(TOP_GDS): build/lepus_rdp/stamps/$(TOP_FINAL)_gds.sha
+	@echo "lepus_rdp: gds of $(TOP_FINAL)"
+	@$(top_gds_merge) >build/lepus_rdp/logs/$(TOP_FINAL)_gds.log 2>&1 || { tail -n 20 build/lepus_rdp/logs/$(TOP_FINAL)_gds.log; exit 1; }
+	@cat build/lepus_rdp/logs/$(TOP_FINAL)_gds.log
 
 .PHONY: lepus_rdp-gds lepus_rdp-pictures
-lepus_rdp-gds: build/lepus_rdp/final.gds
+lepus_rdp-gds: $(TOP_GDS)
 lepus_rdp-pictures: build/lepus_rdp/placed.png build/lepus_rdp/routed.png
 
 # flat timing across the hierarchy

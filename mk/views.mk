@@ -16,6 +16,10 @@ TYPICAL_REPORT_VARIABLES_lepus_rdp = $(TOP_REPORT_VARIABLES)
 # cells without a timing view
 PHYSICAL_CELL_PATTERN := ^ *($(subst *,[A-Za-z0-9_]*,$(subst $(space),|,$(PHYSICAL_CELLS))))
 
+# last layout stage of each level
+VIEW_STAGE_rdp_subch := final
+VIEW_STAGE_lepus_rdp := $(TOP_FINAL)
+
 # $(1) level
 define level_views
 VIEW_FILES_$(1) := build/$(1)/views/$(1).gds build/$(1)/views/$(1).lef build/$(1)/views/$(1).v \
@@ -23,17 +27,17 @@ VIEW_FILES_$(1) := build/$(1)/views/$(1).gds build/$(1)/views/$(1).lef build/$(1
 	$$(foreach mode,$$(VIEW_MODES),build/$(1)/views/$(1).$$(mode).sdc)
 
 # GDS
-build/$(1)/views/$(1).gds: build/$(1)/final.gds
+build/$(1)/views/$(1).gds: build/$(1)/$(VIEW_STAGE_$(1)).gds
 	@mkdir -p $$(dir $$@)
-	@ln -sfn ../final.gds $$@
+	@ln -sfn ../$(VIEW_STAGE_$(1)).gds $$@
 
 # LEF, netlist and Liberty
 # Each Liberty view is written in a session with its corner alone, because with several corners
 # loaded the fast view gets the slow clock-to-output. The constraints leave out the driving cell,
 # which would otherwise be counted into every arc, and time scan_en as a port.
 VIEW_INPUTS_$(1) = flow/abstract.tcl flow/open.tcl flow/procs.tcl flow/$(1)/settings.tcl $$(FLOW_CONSTRAINTS_$(1)) \
-	$$(FLOW_DONT_USE) build/$(1)/final.odb $$(FLOW_HOOK_FILE) $$(VIEW_BLOCKS_$(1))
-VIEW_VARIABLES_$(1) := FLOW_INPUT=build/$(1)/final.odb ABSTRACT_DIR=build/$(1)/views CLOCK_TREE_BUILT=1 \
+	$$(FLOW_DONT_USE) build/$(1)/$(VIEW_STAGE_$(1)).odb $$(FLOW_HOOK_FILE) $$(VIEW_BLOCKS_$(1))
+VIEW_VARIABLES_$(1) := FLOW_INPUT=build/$(1)/$(VIEW_STAGE_$(1)).odb ABSTRACT_DIR=build/$(1)/views CLOCK_TREE_BUILT=1 \
 	WITHOUT_DRIVING_CELL=1 SCAN_ENABLE_FREE=1
 
 build/$(1)/stamps/views.sha: FORCE $$(VIEW_INPUTS_$(1))
@@ -61,8 +65,8 @@ build/$(1)/reports/final_summary_typical.txt build/$(1)/views/$(1)_typical.spef 
 # budgets' reference register is picked again on the view's parasitics, as in the reports.
 VIEW_SDC_INPUTS_$(1) = flow/views_sdc.tcl flow/open.tcl flow/procs.tcl flow/$(1)/settings.tcl \
 	$$(foreach mode,$$(VIEW_MODES),constraints/$(1).$$(mode).sdc) constraints/$(1).ports.sdc $$(SIGNOFF_HOME)/sdc.tcl \
-	$$(FLOW_DONT_USE) build/$(1)/final.odb build/$(1)/views/$(1)_slow.spef $$(FLOW_HOOK_FILE) $$(VIEW_BLOCKS_$(1))
-VIEW_SDC_VARIABLES_$(1) := FLOW_INPUT=build/$(1)/final.odb SPEF=build/$(1)/views/$(1)_slow.spef CLOCK_TREE_BUILT=1 \
+	$$(FLOW_DONT_USE) build/$(1)/$(VIEW_STAGE_$(1)).odb build/$(1)/views/$(1)_slow.spef $$(FLOW_HOOK_FILE) $$(VIEW_BLOCKS_$(1))
+VIEW_SDC_VARIABLES_$(1) := FLOW_INPUT=build/$(1)/$(VIEW_STAGE_$(1)).odb SPEF=build/$(1)/views/$(1)_slow.spef CLOCK_TREE_BUILT=1 \
 	CORNER=slow
 
 build/$(1)/stamps/views_sdc.sha: FORCE $$(VIEW_SDC_INPUTS_$(1))

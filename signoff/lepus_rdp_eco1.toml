@@ -1,0 +1,158 @@
+include = ["signoff/lepus_rdp.limits.toml", "signoff/lepus_rdp.bumps.toml"]
+name = "lepus_rdp-eco1"
+design = "designs/lepus_rdp_eco1.json"
+
+# eight partitions and 12,000 ports: every tool gets three times its usual time
+patience = 3
+
+# release 1.1's routed top with the functional ECO applied, against the patched RTL synthesized anew
+[files]
+synth = "build/eco/synth/result/lepus_rdp.v"
+def = "build/lepus_rdp/eco1.def"
+gds = "build/lepus_rdp/eco1.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lepus_rdp.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lepus_rdp.shift.sdc"]
+
+# drivers and loads of every port, and the budget of the ports that the specification names none
+# for (scan and the resets' zero input delay); the locked entries above bind the analog, DFI and APB
+# budgets
+[[timing.port]]
+name = "*"
+input_ns = [0.0, 0.0]
+output_ns = [0.0, 0.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 3
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["model/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "rdp_subch"
+lef = "build/rdp_subch/views/rdp_subch.lef"
+gds = "build/rdp_subch/final.gds"
+lib = { slow = "build/rdp_subch/views/rdp_subch_slow.lib", typical = "build/rdp_subch/views/rdp_subch_typical.lib", fast = "build/rdp_subch/views/rdp_subch_fast.lib" }
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_dfi_n", "rst_apb_n"]
+modes = ["func"]
+reason = "outside pins, each synchronized once in its own domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["*u_handshake.request*", "*u_handshake.acknowledge*", "u_subch*.sts_ready"]
+reason = "four-phase handshake between clk_apb and clk_dfi, and each partition's ready level, which the APB half reads"
+
+[[crossing]]
+scheme = "qualified"
+from = ["subch[*].u_handshake.dfi_address", "subch[*].u_handshake.dfi_wdata", "subch[*].u_handshake.dfi_write"]
+reason = "request payload, loaded in the cycle the access starts and held until the acknowledge falls; the DFI half reads it only while its synchronized request is high"
+
+[[crossing]]
+scheme = "qualified"
+from = ["subch[*].u_handshake.held_error", "subch[*].u_handshake.held_rdata"]
+to = ["u_apb_if.apb_pslverr", "u_apb_if.apb_prdata"]
+reason = "answer held from before the acknowledge rises until the request falls; the APB half takes it only when its synchronized acknowledge is high"
+
+# APB inputs that the interface does not need
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "registers are 32-bit words, so address bits 1..0 are ignored; protection is ignored (Interface, Top ports and Registers)"
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# outline of the frozen RTL (Specification, RTL freeze and outline)
+[[goal]]
+figure = "die_width_um"
+min = 1782.37
+max = 1782.39
+
+[[goal]]
+figure = "die_height_um"
+min = 118.25
+max = 118.27
+
+# the ECO changes release 1.1's routed top only where the patch needs it
+[frozen]
+start = "build/lepus_rdp/final.def"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_apb_if.abandoned$_DFF_P_"]
+reason = "functional ECO on the routed top of release 1.1; the ECO's one new register hangs on an existing clock leaf, which adds a sink to the tree without a new clock cell"
+
+# targets of the ECO: no more cells than the change needs, nothing moved, and slack at every
+# corner and mode within 2 ps of release 1.1's run T17L or better
+[[goal]]
+figure = "cells_added"
+max = 5
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "setup_slack_func_SS_ns"
+min = 0.118776
+
+[[goal]]
+figure = "setup_slack_func_TT_ns"
+min = 0.23072
+
+[[goal]]
+figure = "setup_slack_func_FF_ns"
+min = 0.28621
+
+[[goal]]
+figure = "setup_slack_shift_SS_ns"
+min = 3.108432
+
+[[goal]]
+figure = "setup_slack_shift_TT_ns"
+min = 3.703388
+
+[[goal]]
+figure = "setup_slack_shift_FF_ns"
+min = 4.041205
+
+[[goal]]
+figure = "hold_slack_func_SS_ns"
+min = 0.025314
+
+[[goal]]
+figure = "hold_slack_func_TT_ns"
+min = 0.012986
+
+[[goal]]
+figure = "hold_slack_func_FF_ns"
+min = 0.00034
+
+[[goal]]
+figure = "hold_slack_shift_SS_ns"
+min = 0.025314
+
+[[goal]]
+figure = "hold_slack_shift_TT_ns"
+min = 0.012986
+
+[[goal]]
+figure = "hold_slack_shift_FF_ns"
+min = 0.00034
