@@ -360,9 +360,14 @@ before its write-back.
        at the last edge before that reset, and the interface then ends the
        access that the master started after the pin rose with the write's
        answer (13 of 44 cases at 4 cycles, 54 over pulses of 1 to 6 cycles).
-     - Open, since the RTL is frozen. The fix drops the answer of a transfer
-       whose ``apb_psel`` or ``apb_penable`` fell while it was awaited, which
-       makes ``apb_penable`` an input that is read. It passed the run in a
-       copy of the RTL and is to go in as a functional ECO of the top.
-     - Bench run apb_reset_short, a listed miss (record APB reset pulses and
-       bad chip selects while idle).
+     - Closed in release 1.2 by functional ECO 1. The patch in ``eco/`` drops
+       the answer of a transfer whose ``apb_psel`` or ``apb_penable`` fell
+       while it was awaited, which makes ``apb_penable`` an input that is read
+       (Interface, Resets). It is made by script on release 1.1's routed top:
+       one scan register, three gates and an input buffer added, two gate
+       inputs moved, 14 nets routed again. The proof of the ECO'd netlist
+       against the patched RTL passes, and sign-off runs on the ECO'd top
+       (record Functional ECO 1). The RTL in ``rtl/`` stays as frozen.
+     - Bench run apb_reset_short, which passes at pulses of 1 to 6 cycles on
+       the patched RTL and fails on release 1.1's (records APB reset pulses
+       and bad chip selects while idle, Functional ECO 1).

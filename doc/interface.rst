@@ -557,9 +557,9 @@ Address map
      - none, the access ends with an error
 
 Bits 1..0 of the address are ignored. A transfer is decoded in its setup
-phase, and ``apb_pready`` rises no earlier than its first access cycle, so
-``apb_penable`` is not read. A write whose ``apb_pstrb`` is not 0xF
-ends with an error and changes nothing.
+phase, and ``apb_pready`` rises no earlier than its first access cycle.
+``apb_penable`` is read only to tell that a master gave a transfer up (Resets).
+A write whose ``apb_pstrb`` is not 0xF ends with an error and changes nothing.
 
 Interface registers
 ~~~~~~~~~~~~~~~~~~~
@@ -658,6 +658,17 @@ first ``clk_apb`` cycle after the interface leaves reset. The first access
 after the reset is served normally once the DFI side's acknowledge has
 fallen.
 
+A master that is reset by the same pin gives up its transfer when the pin falls
+and can start the next one before the interface's own reset arrives, since a
+pulse of four cycles or less ends before that. The interface therefore takes a
+subchannel transfer as given up when ``apb_psel`` or ``apb_penable`` is low at
+any ``clk_apb`` edge while it waits for the answer, and it discards that answer.
+The answer of a transfer given up never ends a later transfer, after a pulse
+of any length. A transfer started while the interface still waits is answered
+after the discarded answer or after the interface's reset, whichever comes
+first. An APB master holds both signals high until ``apb_pready``, so normal
+transfers are not affected. The RTL of release 1.1 lacked this rule (DR-29).
+
 The testbench checks the DFI and analog outputs of every subchannel against
 the reference model in every cycle, and every APB answer when it ends, so each
 case below is judged on all outputs, not only on the access or read named.
@@ -719,13 +730,13 @@ case below is judged on all outputs, not only on the access or read named.
      - no ``apb_pready`` while the interface is in reset, the pending read
        answered in the first cycle after it
      - bench run apb_reset
-   * - subchannel access given up at a pin pulse of 4 to 6 ``clk_apb``
+   * - subchannel access given up at a pin pulse of 1 to 6 ``clk_apb``
        cycles, the next access started in the first or second APB cycle
        after the pin rises
      - the next access is answered with its own result
-     - bench run apb_reset_short, which fails: after a 4-cycle pulse a slow
-       rank-store write's answer can end the next access, a fault of the
-       RTL that stays open (DR-29, a listed miss)
+     - bench run apb_reset_short on the patched RTL of release 1.2. On the
+       RTL of release 1.1 it fails, because a slow rank-store write's answer
+       can end the next access after a 4-cycle pulse (DR-29)
    * - both domains from unknown values, SRAM contents included, with the
        shortest pulse of 4 cycles
      - no unknown value on ``dfi_rddata_valid``, ``ana_gate_en``,

@@ -23,4 +23,4 @@ if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
     set width [expr {[lindex $::env(AREA) 2] - [lindex $::env(AREA) 0]}]
 }
 save_image -display_option {Nets/Power false} -display_option {Nets/Ground false} {*}$area \
-    -width [expr {min(4000, int(20 * $width))}] $::env(IMAGE)
+    -width [expr {min(4000, int(($area eq {} ? 20 : 60) * $width))}] $::env(IMAGE)

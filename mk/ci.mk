@@ -26,8 +26,8 @@ CI_PARTS := top-mutants flow-ci synth-top subch-early top-early equiv-placed sim
 
 # The nested makes run one recipe at a time, as a plain make call does, and print as they go.
 CI_MAKE = $(MAKE) -j1 -Onone --no-print-directory
-CI_COMMAND_top-mutants = $(SIGNOFF) signoff/lepus_rdp.toml --only mutants -j $(CI_MUTANT_CORES) \
-	--out $(CI_OUT)/lepus_rdp.mutants
+CI_COMMAND_top-mutants = $(CI_MAKE) eco-rtl && $(SIGNOFF) signoff/$(TOP_SIGNOFF).toml --only mutants -j $(CI_MUTANT_CORES) \
+	--out $(CI_OUT)/$(TOP_SIGNOFF).mutants
 CI_COMMAND_flow-ci = $(CI_MAKE) flow-ci
 CI_COMMAND_synth-top = $(CI_MAKE) synth-top
 CI_COMMAND_subch-early = $(SIGNOFF) signoff/rdp_subch.toml --early build/rdp_subch/global_place.def \
@@ -39,8 +39,12 @@ CI_COMMAND_sim-directed = $(CI_MAKE) sim-directed sim-regs test-regs
 CI_COMMAND_test-cells = $(CI_MAKE) test-cells
 CI_COMMAND_subch-function = $(SIGNOFF) signoff/rdp_subch.toml --only $(CI_CHECKS) -j $(CI_FUNCTION_CORES) \
 	--out $(CI_OUT)/rdp_subch
-CI_COMMAND_top-function = $(SIGNOFF) signoff/lepus_rdp.toml --only $(CI_CHECKS) -j $(CI_FUNCTION_CORES) \
-	--out $(CI_OUT)/lepus_rdp
+CI_COMMAND_top-function = $(CI_MAKE) eco-rtl && $(SIGNOFF) signoff/$(TOP_SIGNOFF).toml --only $(CI_CHECKS) \
+	-j $(CI_FUNCTION_CORES) --out $(CI_OUT)/$(TOP_SIGNOFF)
+
+# The top's function checks and mutants are those of the release's top, on the patched RTL for
+# release 1.2. Its early run checks release 1.1's synthesized netlist, whose constraints the ECO
+# keeps.
 
 # parts that read another part's results, and are not run when that one failed
 CI_NEEDS_subch-early := flow-ci

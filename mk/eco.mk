@@ -66,7 +66,7 @@ $(ECO_EQUIV)/equivalence.pass: $(ECO_EQUIV)/inputs.sha
 eco-equiv: $(ECO_EQUIV)/equivalence.pass
 
 # picture of the band around the change
-ECO_PICTURE_AREA ?= 800 96 872 118.26
+ECO_PICTURE_AREA ?= 838 100 866 118.26
 
 build/lepus_rdp/eco1.png: build/lepus_rdp/eco1.odb flow/picture.tcl
 	@DESIGN=lepus_rdp DEF=build/lepus_rdp/eco1.def IMAGE=$@ AREA='$(ECO_PICTURE_AREA)' QT_QPA_PLATFORM=offscreen \

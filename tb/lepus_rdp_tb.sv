@@ -133,6 +133,16 @@ module lepus_rdp_tb;
     end
   end
 
+  // design assertions
+  // A netlist run starts from random register values, so a unit's own reset can read high before
+  // the pins' first reset has passed the synchronizers. Assertions are judged from the release of
+  // both pins on, when every unit has been held in reset.
+  initial begin
+    $assertoff;
+    wait (rst_dfi_n && rst_apb_n);
+    $asserton;
+  end
+
   // clocks
   initial begin
     period_ns = 0.909;
