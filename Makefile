@@ -53,6 +53,7 @@ include tools/tools.mk
 include $(wildcard mk/cells.mk)
 include $(wildcard mk/sim.mk)
 include $(wildcard mk/sim_regs.mk)
+include $(wildcard mk/mutants.mk)
 include $(wildcard mk/flow.mk)
 include $(wildcard mk/views.mk)
 include $(wildcard mk/ci.mk)

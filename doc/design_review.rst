@@ -32,7 +32,9 @@ before its write-back.
        with a stepped code.
      - Bench run rank_switch, two ranks at codes 0 and 9 UI on every lane,
        A to B and A to B to A at 5 cycles. Bench run wrap, wraps that fall
-       due between same-rank bursts one cycle apart.
+       due between same-rank bursts one cycle apart. Bench run align_landing,
+       register writes to alignment codes that land one and two cycles after
+       a burst's last window cycle, while its last words are still aligned.
    * - DR-2
      - high
      - A to B to A at 5 cycles. A's loop updates from its last beats landed
@@ -46,7 +48,11 @@ before its write-back.
        phase ramp with the written-back codes and integrators read back, and
        register writes to the shadowed and active tags while A-B-A-B runs.
        Bench run rank_switch, register writes to a rank that only the
-       write-back buffer holds and to one that only the shadow holds.
+       write-back buffer holds and to one that only the shadow holds. Bench
+       run store_active, register reads and writes of the active rank in
+       every subchannel and nibble. Bench run shadow_write, a register write
+       to a rank that only the shadow holds while the swap is held back by
+       bursts without a gap, against the traffic rules.
    * - DR-3
      - high
      - The read path was counted as 5 cycles for every code. A lane at code
@@ -102,7 +108,10 @@ before its write-back.
      - Bench run dfi_reset, pulses of 4, 11 and 30 cycles during reads, at
        six points of an outstanding CTRL read, rank-store write and
        rank-store read, and CTRL, STATUS and the entry read back once READY
-       is set (Interface, Resets).
+       is set (Interface, Resets). Bench run request_once, one request at the
+       register block for each access, and none after a DFI reset for the
+       access that it overtook (``make sim`` only, through the probe of the
+       register blocks' requests).
    * - DR-8
      - high
      - A write to rank-store entry 40 in the first cycles after a DFI reset
@@ -236,7 +245,9 @@ before its write-back.
      - Bench run training, gates 2 to 6 samples off the preamble on either
        side and in every coarse position, each of which must settle after one
        burst. Bench run random, training of every nibble from random strobe
-       positions.
+       positions. Bench run preamble_edges, preambles whose first rising edge
+       is the second bit of the search, at fine positions 0 and 1, in every
+       subchannel and nibble.
    * - DR-19
      - medium
      - Gapless traffic with 8 edges a cycle at the reset gains (kp = ki = 1):

@@ -676,7 +676,7 @@ case below is judged on all outputs, not only on the access or read named.
        once READY is set. The access must end with an error when it ends more
        than 50 cycles after ``sts_ready`` fell, and may end either way
        before that.
-     - bench run dfi_reset
+     - bench runs dfi_reset and request_once
    * - DFI read in the first cycle after the pin rises, and near the end of
        the fill
      - dropped, no valid data

@@ -12,7 +12,8 @@ SIM_PERIOD := +period_ns=0.909
 SIM_SIGNOFF_RUNS := test=workload test=rank_switch test=tracking test=wrap test=dfi_reset test=apb_reset \
 	test=registers test=random,seed=1 test=random,seed=2 test=overflow
 SIM_DIRECTED_RUNS := test=wrap_burst test=nibble_skew test=gate_phase test=update_edges test=store_read \
-	test=training test=loop_lock test=bad_cs_idle
+	test=training test=loop_lock test=bad_cs_idle test=preamble_edges test=store_active test=shadow_write \
+	test=align_landing test=request_once
 # A run that fails stays in make sim as a listed miss, out of CI's directed runs.
 SIM_MISSED_RUNS := test=ready_edge test=apb_reset_short
 SIM_RUNS ?= $(SIM_SIGNOFF_RUNS) $(SIM_DIRECTED_RUNS) $(SIM_MISSED_RUNS)

@@ -1992,6 +1992,296 @@ module lepus_rdp_tb;
     read_status_all(8'h70);
   endtask
 
+  // preambles whose first rising edge is bit 1 of the search, in every subchannel and nibble
+  // Each nibble trains from gate 64 (fine position 0), where its preamble rises at span sample 1, and
+  // then from gate 8 (fine position 1) at sample 0. The last preamble is one UI too long and is missed.
+  task automatic test_preamble_edges();
+    real flights[3] = '{0.5, -7.5, -3.5};
+    int gates[3] = '{8, 0, 0};
+    wait_ready();
+    for (int s = 0; s < SUB; s++) begin
+      entry_t entry;
+      bench.fill_rank(s, 0);
+      entry = bench.written[s][0];
+      for (int k = 0; k < NIBBLES; k++) entry[76*k +: 76] = with_gate(entry[76*k +: 76], 64);
+      write_ctrl(s, 1, 0, 0, 8);
+      load_changes(s, 0, entry);
+      bench.trained[s][0] = 0;
+    end
+
+    for (int round = 0; round < 3; round++) begin
+      for (int s = 0; s < SUB; s++) begin
+        for (int k = 0; k < NIBBLES; k++) begin
+          bench.plant[s].flight[0][k] = flights[round];
+          bench.plant[s].preamble_ui[0][k] = (round == 2) ? -3 : -2;
+        end
+        apb_write(bench.subch_address(s, 4), 32'h0);
+        write_ctrl(s, 1, 0, 1, 8);
+      end
+      bench.stream(8'hFF, 1, 8, '{0});
+      drain(4);
+      for (int s = 0; s < SUB; s++) begin
+        bit [31:0] status;
+        write_ctrl(s, 1, 0, 0, 8);
+        for (int k = 0; k < NIBBLES; k++)
+          if (ana_gate_code[80*s + 8*k +: 8] != 8'(gates[round]))
+            bench.fail($sformatf("subchannel %0d nibble %0d gate %0d after preamble %0d, expected %0d", s, k,
+                                 ana_gate_code[80*s + 8*k +: 8], round, gates[round]));
+        apb_read(bench.subch_address(s, 4), status);
+        if (status[25:16] != ((round == 2) ? 10'h3FF : 10'h000))
+          bench.fail($sformatf("subchannel %0d STATUS.preamble_miss %b after preamble %0d", s, status[25:16], round));
+      end
+    end
+    for (int s = 0; s < SUB; s++)
+      for (int k = 0; k < NIBBLES; k++) bench.plant[s].preamble_ui[0][k] = -2;
+  endtask
+
+  // rank-store reads and writes of the active rank, in every subchannel and nibble
+  // tracking first moves the delay codes away from the macros' copy
+  task automatic test_store_active();
+    wait_ready();
+    for (int s = 0; s < SUB; s++) begin
+      bench.fill_rank(s, 0);
+      write_ctrl(s, 1, 1, 0, 8 + s % 4);
+      for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = (k % 2) ? 0.005 : -0.005;
+    end
+    bench.stream(8'hFF, 30, 8, '{0});
+    drain();
+    for (int s = 0; s < SUB; s++) begin
+      write_ctrl(s, 1, 0, 0, 8 + s % 4);
+      for (int k = 0; k < NIBBLES; k++) bench.plant[s].drift_rate[k] = 0.0;
+    end
+
+    for (int s = 0; s < SUB; s++) begin
+      for (int k = 0; k < NIBBLES; k++) begin
+        int word = (76 * k) / 32;
+        if (delay_of(bench.sub[s].part.active[k]) == delay_of(bench.sub[s].part.macro_nibble(6'd0, k)))
+          bench.fail($sformatf("subchannel %0d nibble %0d: tracking left the delay code at the macros' value", s, k));
+        apb_check_read(bench.store_address(s, 0, (76 * k + 48) / 32));
+        apb_write(bench.store_address(s, 0, word), bench.retrimmed_word(s, 0, word, 8 * s + k));
+      end
+    end
+    wait_cycles(4);
+    for (int s = 0; s < SUB; s++)
+      for (int k = 0; k < NIBBLES; k++)
+        if (ana_dq_trim[280*s + 28*k +: 28] != bench.written[s][0][76*k +: 28])
+          bench.fail($sformatf("subchannel %0d nibble %0d trims %07h after the write, expected %07h", s, k,
+                               ana_dq_trim[280*s + 28*k +: 28], bench.written[s][0][76*k +: 28]));
+  endtask
+
+  // rank-store write to a rank that the shadow alone holds
+  // The bursts of rank 1 follow those of rank 0 without a gap, against the traffic rules, so that the
+  // swap waits while a read of rank 2 leaves another row on macro 1's outputs and a write to rank 1
+  // lands in macro 2. The stream ends in the first half of the 64-cycle range of the queue's swap time.
+  task automatic test_shadow_write();
+    bit [7:0] loaded;
+    bit accesses_done = 0;
+    longint first;
+    int count = 0;
+    wait_ready();
+    for (int s = 0; s < SUB; s++) begin
+      entry_t entry;
+      for (int tag = 0; tag < 3; tag++) bench.fill_rank(s, tag);
+      entry = bench.written[s][1];
+      for (int k = 4; k < 6; k++) begin
+        nibble_t n = entry[76*k +: 76];
+        for (int j = 0; j < 4; j++) n = with_trim(n, j, 20 + 9 * j + 3 * k + s);
+        entry[76*k +: 76] = with_delay(n, 400 + 8 * k + s);
+      end
+      write_ctrl(s, 1, 0, 0, 8);
+      load_changes(s, 1, entry);
+      bench.trained[s][1] = 0;
+    end
+
+    bench.rules_waived = 1;
+    first = bench.now_phase(4) + 32;
+    for (int n = 0; n < 4; n++) for (int s = 0; s < SUB; s++) bench.issue(s, first - 32 + 8 * n, 0);
+    fork
+      begin
+        int waited = 0;
+        loaded = '0;
+        while (loaded != 8'hFF && waited < 200) begin
+          @(negedge clk_dfi);
+          waited++;
+          for (int s = 0; s < SUB; s++)
+            loaded[s] = bench.sub[s].part.shadow_valid && bench.sub[s].part.shadow_tag == 6'd1
+                        && bench.sub[s].part.head_loaded;
+        end
+        if (loaded != 8'hFF) bench.fail($sformatf("rank 1 never reached the shadows, loaded %b", loaded));
+        for (int s = 0; s < SUB; s++) begin
+          apb_check_read(bench.store_address(s, 2, 12));
+          apb_write(bench.store_address(s, 1, 16), bench.retrimmed_word(s, 1, 16, s));
+          if (!bench.sub[s].part.shadow_valid || bench.sub[s].part.shadow_tag != 6'd1
+              || bench.sub[s].part.active_tag[5] == 6'd1)
+            bench.fail($sformatf("subchannel %0d: the write to rank 1 ended after its swap", s));
+        end
+        accesses_done = 1;
+      end
+      begin
+        while (!accesses_done || count % 32 != 5) begin
+          for (int s = 0; s < SUB; s++) bench.issue(s, first + 8 * count, 1);
+          count++;
+          while (4 * bench.cycle + 24 < first + 8 * count) @(negedge clk_dfi);
+        end
+      end
+    join
+    drain();
+
+    // the held swaps are late by design
+    for (int s = 0; s < SUB; s++) bench.sub[s].part.late_swaps = 0;
+    bench.rules_waived = 0;
+    for (int s = 0; s < SUB; s++)
+      for (int k = 0; k < NIBBLES; k++)
+        if (bench.sub[s].part.active_tag[k] != 6'd1 || ana_dq_trim[280*s + 28*k +: 28] != bench.written[s][1][76*k +: 28]
+            || ana_dqs_delay[100*s + 10*k +: 10] != bench.written[s][1][76*k + 48 +: 10])
+          bench.fail($sformatf("subchannel %0d nibble %0d: trims %07h and delay %0d after the swap, expected rank 1's", s, k,
+                               ana_dq_trim[280*s + 28*k +: 28], ana_dqs_delay[100*s + 10*k +: 10]));
+  endtask
+
+  // rank-store writes to alignment codes, landing one or two cycles after a burst's last window cycle
+  // The model takes a register write at its acknowledge, so the run hands it the write in the cycle in
+  // which the nibble's trim pins show it, and the write flips one trim bit for that. A write lands about
+  // 14 cycles after its transfer starts, too soon to place the burst from there, so both are placed from
+  // the falling edge of clk_apb before the transfer.
+  task automatic test_align_landing();
+    int nibbles[SUB] = '{7, 2, 4, 6, 1, 9, 1, 6};
+    int landing;
+    longint reference;
+    wait_ready();
+    for (int s = 0; s < SUB; s++) begin
+      bench.fill_rank(s, 0);
+      write_ctrl(s, 1, 0, 0, 8);
+    end
+
+    // landing of a write
+    bench.probe_base = ana_dq_trim[28*9 +: 28];
+    bench.probe_nibble = 9;
+    bench.probe_sub = 0;
+    @(negedge clk_apb);
+    reference = bench.cycle;
+    apb_write(bench.store_address(0, 0, 21), bench.retrimmed_word(0, 0, 21, 1));
+    wait_cycles(2);
+    if (bench.probe_cycle < 0) bench.fail("register write never reached the trim pins");
+    landing = int'(bench.probe_cycle - reference);
+    bench.note($sformatf("register write lands %0d cycles after the falling edge of clk_apb before its transfer",
+                         landing));
+    drain();
+
+    for (int s = 0; s < SUB; s++) begin
+      for (int late = 0; late < 2; late++) begin
+        int k = nibbles[s];
+        int word = (76 * k + 27) / 32;
+        int moved = 0;
+        bit [31:0] value = bench.sub[s].part.register_read(6'd0, word);
+        longint target = -1;
+        longint shown = -1;
+        for (int j = 0; j < 4; j++) begin
+          int low = 76 * k + 28 + 5 * j - 32 * word;
+          if (low >= 0 && low + 4 < 32) begin
+            value[low +: 5] = 5'((align_of(bench.sub[s].part.active[k], j) + 5 + j) % ALIGN_WINDOW_UI);
+            moved++;
+          end
+        end
+        value[76 * k + 27 - 32 * word] ^= 1'b1;
+        if (moved < 2) bench.fail($sformatf("word %0d holds %0d alignment codes of nibble %0d", word, moved, k));
+        @(negedge clk_apb);
+        target = bench.cycle + landing;
+        if (target - 13 - late <= bench.cycle) bench.fail("write lands too early to place the burst");
+        bench.issue(s, 4 * (target - 13 - late), 0);
+        fork
+          apb_write(bench.store_address(s, 0, word), value);
+          begin
+            bit [27:0] base = ana_dq_trim[280*s + 28*k +: 28];
+            while (ana_dq_trim[280*s + 28*k +: 28] == base && bench.cycle < target + 40) begin
+              @(posedge clk_dfi);
+              #0.1;
+            end
+            shown = bench.cycle;
+            bench.sub[s].part.register_write(6'd0, word, value);
+          end
+        join
+        if (shown != target)
+          bench.fail($sformatf("subchannel %0d nibble %0d: write shown in cycle %0d, expected %0d", s, k, shown, target));
+        drain();
+      end
+    end
+  endtask
+
+  // requests seen at the register blocks, through the probe of make sim
+  bit request_watch = 0;
+  int requests_seen[SUB];
+
+  always @(negedge clk_dfi) begin
+    if (request_watch)
+      for (int s = 0; s < SUB; s++) if (probe_request[s]) requests_seen[s]++;
+  end
+
+  // one request at the register block for each access
+  // In the second part a DFI reset of 4 cycles overtakes an outstanding access at six points, and the
+  // request of that access must not reach the register block after the reset.
+  task automatic test_request_once();
+    int delays[6] = '{6, 10, 14, 18, 22, 26};
+    int targets[6] = '{5, 2, 5, 0, 5, 7};
+    int overtaken = 0;
+    wait_ready();
+    for (int s = 0; s < SUB; s++) begin
+      bench.fill_rank(s, 0);
+      requests_seen[s] = 0;
+    end
+    request_watch = 1;
+
+    for (int s = 0; s < SUB; s++) begin
+      for (int kind = 0; kind < 6; kind++) begin
+        int counted = requests_seen[s];
+        case (kind)
+          0: write_ctrl(s, 1, 0, 0, 8 + s % 4);
+          1: apb_check_read(bench.subch_address(s, 0));
+          2: apb_write(bench.subch_address(s, 4), 32'h0);
+          3: apb_check_read(bench.subch_address(s, 4));
+          4: apb_write(bench.store_address(s, 3, s + 2), bench.retrimmed_word(s, 3, s + 2, s));
+          default: apb_check_read(bench.store_address(s, 3, s + 2));
+        endcase
+        if (requests_seen[s] - counted != 1)
+          bench.fail($sformatf("subchannel %0d: access of kind %0d reached the register block %0d times", s, kind,
+                               requests_seen[s] - counted));
+      end
+    end
+
+    for (int n = 0; n < 6; n++) begin
+      int s = targets[n];
+      int counted;
+      bit [31:0] data;
+      bit error;
+      bit aborted;
+      bit write = n % 2 == 1;
+      bit [17:0] address = write ? bench.store_address(s, 3, 9) : bench.subch_address(s, 0);
+      fork
+        apb_access(write, address, 32'h2468_ACE0 | n, 4'hF, data, error, aborted);
+        begin
+          while (!bench.watch_active) @(negedge clk_dfi);
+          wait_cycles(delays[n]);
+          dfi_reset_pulse(4);
+          wait_cycles(2);
+          counted = requests_seen[s];
+        end
+      join
+      if (bench.watch_reset_switch >= 0) overtaken++;
+      if (requests_seen[s] != counted)
+        bench.fail($sformatf("subchannel %0d: the register block saw %0d requests after a DFI reset overtook the access",
+                             s, requests_seen[s] - counted));
+      wait_cycles(80);
+      wait_ready();
+      for (int t = 0; t < SUB; t++) begin
+        bench.fill_rank(t, 0);
+        bench.fill_rank(t, 3);
+        write_ctrl(t, 1, 0, 0, 8);
+      end
+    end
+    request_watch = 0;
+    bench.note($sformatf("accesses overtaken by a DFI reset %0d of 6", overtaken));
+    if (overtaken < 4) bench.fail($sformatf("only %0d accesses were still outstanding when the DFI reset came", overtaken));
+  endtask
+
   task automatic run_test();
     case (bench.test_name)
       "wrap_burst": test_wrap_burst();
@@ -2004,6 +2294,11 @@ module lepus_rdp_tb;
       "ready_edge": test_ready_edge();
       "apb_reset_short": test_apb_reset_short();
       "bad_cs_idle": test_bad_cs_idle();
+      "preamble_edges": test_preamble_edges();
+      "store_active": test_store_active();
+      "shadow_write": test_shadow_write();
+      "align_landing": test_align_landing();
+      "request_once": test_request_once();
       "workload": test_workload();
       "rank_switch": test_rank_switch();
       "tracking": test_tracking();
