@@ -11,11 +11,13 @@ SIM_PERIOD := +period_ns=0.909
 # time, so make sim and CI run them.
 SIM_SIGNOFF_RUNS := test=workload test=rank_switch test=tracking test=wrap test=dfi_reset test=apb_reset \
 	test=registers test=random,seed=1 test=random,seed=2 test=overflow
+# sign-off's run for the functional ECO, apb_reset_short at the 4-cycle pulse alone
+SIM_ECO_RUNS := test=apb_reset_short,cases=pulse4
 SIM_DIRECTED_RUNS := test=wrap_burst test=nibble_skew test=gate_phase test=update_edges test=store_read \
-	test=training test=loop_lock test=bad_cs_idle
+	test=training test=loop_lock test=bad_cs_idle test=apb_reset_short
 # A run that fails stays in make sim as a listed miss, out of CI's directed runs.
-SIM_MISSED_RUNS := test=ready_edge test=apb_reset_short
-SIM_RUNS ?= $(SIM_SIGNOFF_RUNS) $(SIM_DIRECTED_RUNS) $(SIM_MISSED_RUNS)
+SIM_MISSED_RUNS := test=ready_edge
+SIM_RUNS ?= $(SIM_SIGNOFF_RUNS) $(SIM_ECO_RUNS) $(SIM_DIRECTED_RUNS) $(SIM_MISSED_RUNS)
 SIM_TIMESCALE := 1ns/1ps
 # threads of each run in the team's simulator (SIM_RUN_THREADS) and of each Verilator build (SIM_THREADS)
 SIM_RUN_THREADS ?= 1
@@ -28,11 +30,14 @@ SIM_FILES := $(SIM_CLOCK_GATE) model/fakeram7_64x256.sv $(TOP_RTL_FILES) \
 	model/rdp_model_pkg.sv tb/rdp_plant_pkg.sv tb/rdp_bench_pkg.sv tb/lepus_rdp_tb.sv tb/lepus_rdp_probe.sv
 SIM_BINARY := $(SIM_DIR)/obj/V$(SIM_TOP)
 
-$(SIM_DIR)/files.f: $(SIM_FILES) mk/sim.mk
+# The list is rewritten only when it changes, and it is checked on every call, because TOP_RTL swaps
+# the RTL for files that are older than the list.
+$(SIM_DIR)/files.f: $(SIM_FILES) mk/sim.mk FORCE
 	@mkdir -p $(SIM_DIR)
-	@printf '%s\n' $(abspath $(SIM_FILES)) >$@
+	@printf '%s\n' $(abspath $(SIM_FILES)) >$@.new
+	@cmp -s $@.new $@ && rm -f $@.new || mv $@.new $@
 
-$(SIM_BINARY): $(SIM_FILES)
+$(SIM_BINARY): $(SIM_FILES) $(SIM_DIR)/files.f
 	@mkdir -p $(SIM_DIR)
 	$(VERILATOR) --binary --timing -j $(SIM_THREADS) --build-jobs $(SIM_THREADS) -Wno-fatal --timescale $(SIM_TIMESCALE) \
 		--top-module $(SIM_TOP) -Mdir $(SIM_DIR)/obj $(SIM_FILES) >$(SIM_DIR)/build.log 2>&1 \
@@ -82,7 +87,7 @@ SIM_WINDOWS ?= 12 24
 SIM_WINDOW_RUNS ?= test=workload test=wrap
 
 define sim_window_rules
-$(SIM_DIR)/window$1/files.f: $(SIM_FILES)
+$(SIM_DIR)/window$1/files.f: $(SIM_FILES) $(SIM_DIR)/files.f
 	@rm -rf $(SIM_DIR)/window$1/src
 	@mkdir -p $(SIM_DIR)/window$1/src
 	@cp $(SIM_FILES) $(SIM_DIR)/window$1/src/

@@ -293,6 +293,169 @@ answer of an access given up no longer shows as a pulse of ``apb_pready`` while
 read, and that sentence would change with the patch. The patch was not
 synthesized, checked for equivalence or timed.
 
+Patched RTL
+~~~~~~~~~~~
+
+The patch above is now ``eco/eco1_apb_abandoned.patch``. ``make`` applies it to a
+copy of ``rtl/`` in ``build/eco/rtl``, and the bench runs on that copy unless
+``TOP_RTL=frozen`` is given. The runs of this section were made in a work tree of
+commit 04ab7c9 with changes to the testbench and ``mk/sim.mk`` that were not yet
+committed, in the simulator of ``make sim`` unless a line says Verilator.
+
+On the patched copy ``apb_reset_short`` passes at every pulse of 1 to 6 cycles. No
+answer of an access given up reached the pins, neither as ``apb_pready`` while no
+access phase ran nor as the end of the next access. On ``rtl/`` the same run fails
+as before, with the same lines.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pulse (cycles)
+     - cases
+     - answer of the access given up seen, patched
+     - next access ended by it, patched
+     - next access ended by it, frozen
+   * - 1
+     - 20
+     - in no case
+     - 0
+     - 20
+   * - 2
+     - 20
+     - in no case
+     - 0
+     - 15
+   * - 3
+     - 20
+     - in no case
+     - 0
+     - 6
+   * - 4
+     - 44
+     - in no case
+     - 0
+     - 13
+   * - 5
+     - 44
+     - in no case
+     - 0
+     - 0
+   * - 6
+     - 44
+     - in no case
+     - 0
+     - 0
+
+``make sim`` on the patched copy prints for the run::
+
+   SHORT pulse 4: cases 44, abandoned 44, old pready at edges 0 to 8: 0 0 0 0 0 0 0 0 0, none 44, new transfers ended by it 0
+   STIMULUS seed 1 draws 2490827 digest a6f577f062c31468 cycles 50735
+   BENCH PASS
+
+and ``make sim TOP_RTL=frozen SIM_RUNS=test=apb_reset_short`` fails with 109
+mismatches in 46,874 cycles, as in the table of the proposed patch. The run is now
+one of the directed runs of ``make sim-directed`` (``SIM_DIRECTED_RUNS``) and no
+longer a listed miss.
+
+The file list ``build/tb/files.f`` was written only when ``mk/sim.mk`` or a listed
+file was newer than it. After a run on the patched copy, ``TOP_RTL=frozen`` names
+files of ``rtl/`` that are older than the list, so the list kept the patched copy
+and the run of the frozen RTL would have run the patched one. The list is now
+checked on every call and rewritten when its content changes, and the Verilator
+binary and the copies at other windows are rebuilt when it changes.
+
+Short form for sign-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The full run took 34 s in Verilator on the frozen RTL (Regression, below), more
+than sign-off's bench time leaves. Sign-off's bench for the ECO is to add the
+short form instead, with the plusargs::
+
+   +test=apb_reset_short +cases=pulse4
+
+(``test=apb_reset_short,cases=pulse4`` in ``SIM_RUNS``, ``SIM_ECO_RUNS`` of
+``mk/sim.mk``). It keeps the 4-cycle pulse, the shortest that the Interface
+chapter allows, and 14 cases, each numbered and built as in the full run:
+
+* the rank-store write after a CTRL read, followed by an access in the first
+  cycle, at all twelve phases (cases 132 to 143). Its answer comes at edge 6,
+  the only answer late enough to end an access started in the first cycle after
+  a 4-cycle pulse;
+* the same write followed by an access in the second cycle (case 75), whose
+  answer comes at edge 6 as well;
+* a read of word 31 of an entry started alone, answered with an error at
+  edge 4 (case 76).
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - simulator
+     - answer seen at edge 4, 5, 6
+     - next access ended by it
+     - mismatches
+     - cycles
+     - result
+     - time (s)
+   * - patched
+     - ``make sim``
+     - 0, 0, 0
+     - 0 of 14
+     - 0
+     - 5,292
+     - BENCH PASS
+     - 9.0
+   * - frozen
+     - ``make sim``
+     - 1, 0, 13
+     - 12 of 14
+     - 26
+     - 4,566
+     - BENCH FAIL
+     - 8.7
+   * - patched
+     - Verilator
+     - 0, 0, 0
+     - 0 of 14
+     - 0
+     - 5,292
+     - BENCH PASS
+     - 3.3, 3.3, 4.3
+   * - frozen
+     - Verilator
+     - 1, 0, 13
+     - 12 of 14
+     - 26
+     - 4,566
+     - BENCH FAIL
+     - 3.6, 2.8, 2.8
+
+Both simulators printed the same ``SHORT``, ``MISMATCH`` and ``STIMULUS`` lines.
+The runs in the simulator of ``make sim`` were made at a load of 12 to 16, most
+of it other work. The Verilator binaries were built by ``make sim-build
+SIM_THREADS=4``, and for the frozen RTL with ``TOP_RTL=frozen
+SIM_DIR=build/tb/frozen`` as well. Their times are wall times: for the patched
+copy one run in ``make sim-verilator`` after sign-off's ten runs and two runs of
+the binary alone, all at a load of about 2, and for the frozen RTL one run in
+``make sim-verilator`` at a load of 16 and two alone at about 2. On the frozen RTL
+the twelve phase cases are the twelve accesses ended early, in the same way as
+case 73 of the full run::
+
+   SHORT 133 pulse 4, write of entry 45 word 18 abandoned after a CTRL read, STATUS read in the first cycle, phase 81 ps: edges old setup 0, old pready 6, new setup 5, new pready 6, answer 00000000 error 0
+   MISMATCH cycle 1518: apb read 18004 expected 00000001 got 00000000
+   MISMATCH cycle 1518: pulse 4, write of entry 45 word 18 abandoned after a CTRL read, STATUS read in the first cycle, phase 81 ps: ended at edge 6, before edge 14, by the abandoned access's answer
+   SHORT pulse 4: cases 14, abandoned 14, old pready at edges 0 to 8: 0 0 0 0 1 0 13 0 0, none 0, new transfers ended by it 12
+   BENCH FAIL
+
+and on the patched copy the same case waits for the interface's reset::
+
+   SHORT 133 pulse 4, write of entry 45 word 18 abandoned after a CTRL read, STATUS read in the first cycle, phase 81 ps: edges old setup 0, old pready -1, new setup 5, new pready 14, answer 00000001 error 0
+   SHORT pulse 4: cases 14, abandoned 14, old pready at edges 0 to 8: 0 0 0 0 0 0 0 0 0, none 14, new transfers ended by it 0
+   BENCH PASS
+
+Sign-off was not run on the changed bench, so its coverage, gate-level and mutant
+checks have not seen the short form.
+
 Bad chip select while not ready
 -------------------------------
 

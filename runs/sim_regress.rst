@@ -4,8 +4,10 @@ Random regression
 The random run of the testbench (``+test=random``) drives all eight subchannels
 with six rounds of 40 reads each, at drawn read latencies, loop gains, glitch
 rates and strobe drift, with three register reads in every round, and then
-trains the gates of a rank that the traffic left at the reset fill. Every output
-is compared with the reference model in every cycle, as in the other runs.
+trains the gates of a rank that the traffic left at the reset fill. In four
+subchannels one nibble of one rank starts near an edge of the alignment window
+and drifts towards it (Alignment window edges, below). Every output is compared
+with the reference model in every cycle, as in the other runs.
 
 ``make sim-regress`` runs it at seeds 1 to 200 with the window at 16 UI and at
 seeds 1 to 20 with the window at 12 and at 24 UI, five runs side by side at one
@@ -13,11 +15,12 @@ thread each, in the simulator of ``make sim``. The other windows run in the same
 simulator from the copies of the sources that ``make sim-window`` builds, with
 the partition's default and the bench's window changed together. A seed passes
 when its run exits with 0 within 900 s, the last ``BENCH`` line of its log is
-``BENCH PASS`` and it prints all eight ``HAZARD`` lines. A time-out, a crash or a
+``BENCH PASS`` and it prints all ten ``HAZARD`` lines. A time-out, a crash or a
 missing line fails the seed. The target prints the pass count, the failing seeds
 and the hazard table, and fails when any seed fails. It is not part of CI. All
-runs below were made from work trees of commit dcfdd49 with the changes of this
-record applied step by step, before they were committed.
+runs below but those of Alignment window edges were made from work trees of
+commit dcfdd49 with the changes of this record applied step by step, before they
+were committed.
 
 Draws
 -----
@@ -137,6 +140,10 @@ and at every register read.
      - the DFI domain enters reset while bursts are on the pins or still to be sent
    * - ``apb_reset_traffic``
      - ``rst_apb_n`` falls while bursts are on the pins or still to be sent
+   * - ``align_low_edge``
+     - a lane of a burst is checked end to end at alignment code 0
+   * - ``align_high_edge``
+     - a lane of a burst is checked end to end at alignment code W-1
 
 The first table (before) comes from the fixed draw order with the distributions
 of the old random run, at seeds 1 to 200 and 16 UI. It has no reset at all, and
@@ -356,6 +363,241 @@ with ``dropped_read`` or ``bad_cs``, in its first cycle out of reset. Each fix w
 checked alone: with the model fix only, seed 168 passes and seed 31 still fails,
 and with the master fix only, the reverse.
 
+Alignment window edges
+----------------------
+
+The runs of this section were made in a work tree of commit 04ab7c9 with the
+changes of this section, which were not yet committed, on the patched copy of the
+top's RTL (``TOP_RTL=patched``, the default since that commit).
+
+Draw
+~~~~
+
+The random run left every lane at the reset fill, alignment code 0, which is the
+low edge of the window. No lane came near code W-1, and no draw depended on W, so
+the 20 logs at 12 UI equaled those at 16 UI line for line. The run now draws, in
+each pair of subchannels (0 and 1, 2 and 3, 4 and 5, 6 and 7), one subchannel
+that carries an edge nibble:
+
+* the nibble is 1, 3, 4, 6 or 9, whose four align codes lie in one rank-store
+  word, and the rank is 0 to 3, the ranks of the traffic;
+* in pairs 0 and 2 each of its lanes starts at code W-1-d, and in pairs 1 and 3
+  at code d, with d drawn from 0 to 2 for each lane, and the plant's lane skew
+  is set to match;
+* the nibble's strobe drifts towards that edge at 0.006 to 0.012 samples a cycle,
+  where the other nibbles drift at up to 0.008 samples a cycle either way. An
+  earlier strobe raises the delay code, whose wraps raise the align codes.
+
+The words that differ from the fill, at most four, are written before tracking
+is enabled, because a rank-store write ends with an error while
+``CTRL.track_en`` is high (Interface, Access outcomes). The scenario stream of
+the random run is seeded with the seed and W, so that each window draws
+scenarios of its own. In the after regression each of seeds 1 to 20 has three
+different scenario digests at 12, 16 and 24 UI.
+
+Results
+~~~~~~~
+
+``make sim-regress`` ran the old draw with the two new hazard lines (before) and
+the final draw (after). Before, every seed passed (240 of 240 in 9 min 36 s, four
+runs side by side). After, 240 of 240 seeds passed in 18 min 32 s of wall time
+with ``SIM_REGRESS_JOBS=2``, because a run of the simulator at one thread keeps
+about two cores busy. The machine's load was 12 to 17 during that run, most of
+it other work::
+
+   window 16 UI: 200 of 200 seeds pass
+   window 12 UI: 20 of 20 seeds pass
+   window 24 UI: 20 of 20 seeds pass
+   REGRESS PASS
+
+.. list-table:: seeds 1 to 200 at 16 UI; seeds that hit the hazard, and its hits
+   :header-rows: 1
+
+   * - hazard
+     - seeds before
+     - hits before
+     - seeds after
+     - hits after
+   * - ``rank_switch_tight``
+     - 200
+     - 45,648
+     - 200
+     - 45,769
+   * - ``swap_shortest_lead``
+     - 200
+     - 39,291
+     - 200
+     - 39,645
+   * - ``preamble_miss``
+     - 200
+     - 25,606
+     - 200
+     - 25,607
+   * - ``ui_wrap``
+     - 200
+     - 38,235
+     - 200
+     - 39,198
+   * - ``queue_limit``
+     - 182
+     - 2,203
+     - 181
+     - 2,282
+   * - ``glitch``
+     - 200
+     - 177,323
+     - 200
+     - 179,563
+   * - ``dfi_reset_traffic``
+     - 96
+     - 96
+     - 106
+     - 106
+   * - ``apb_reset_traffic``
+     - 107
+     - 140
+     - 117
+     - 171
+   * - ``align_low_edge``
+     - 200
+     - 10,759,796
+     - 200
+     - 10,322,212
+   * - ``align_high_edge``
+     - 0
+     - 0
+     - 199
+     - 20,702
+
+The first eight rows before equal those of the final regression of Hazards, so
+the old draw ran the same scenarios. At the other windows (seeds 1 to 20) the
+edges were hit as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - window
+     - ``align_low_edge`` before
+     - ``align_high_edge`` before
+     - ``align_low_edge`` after
+     - ``align_high_edge`` after
+   * - 12 UI
+     - 20 seeds, 1,078,888
+     - 0 seeds
+     - 20 seeds, 1,060,031
+     - 20 seeds, 1,652
+   * - 24 UI
+     - 20 seeds, 1,078,504
+     - 0 seeds
+     - 20 seeds, 1,043,002
+     - 20 seeds, 2,167
+
+The low edge count is mostly lanes of ranks at the reset fill, as before. Seed 86
+at 16 UI checked no lane at code 15. Both of its high edge nibbles started at
+codes 13 and 14, and no burst of theirs was checked end to end with a lane at
+15. The cause was not traced further. Of the other hazards at 12 and 24 UI,
+``queue_limit`` fell from 19 to 15 seeds at 12 UI, and the rest kept their
+shares.
+
+Length and time
+~~~~~~~~~~~~~~~
+
+Each write adds about 70 cycles. Over the 200 seeds at 16 UI the run took 4,725
+cycles on average before (4,652 to 4,894) and 4,998 after (4,894 to 5,224). The
+two random runs of sign-off were timed in Verilator, with the bench of commit
+04ab7c9 and the changed bench each built by the command line of ``make
+sim-build``, three runs of each, alternating, at a load of about 2:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - cycles before
+     - cycles after
+     - seconds before
+     - seconds after
+   * - ``random,seed=1``
+     - 4,696
+     - 5,026
+     - 3.27, 4.01, 4.46
+     - 3.77, 4.25, 3.79
+   * - ``random,seed=2``
+     - 4,839
+     - 4,960
+     - 3.65, 4.10, 4.27
+     - 4.14, 4.03, 3.55
+
+The spread between runs of one binary is larger than the change. Verilator and
+the simulator of ``make sim`` print the same digests::
+
+   SCENARIO seed 1 draws 6010 digest 6b258c9f9009e65f
+   STIMULUS seed 1 draws 300871 digest 19edaf15da241b58 cycles 5026
+   SCENARIO seed 2 draws 5935 digest fbd017baeed59f4e
+   STIMULUS seed 2 draws 295656 digest 40456f721a2cc71b cycles 4960
+
+Sign-off's ten runs and the short form of ``apb_reset_short`` (record APB reset
+pulses and bad chip selects while idle) were run together by ``make
+sim-verilator`` on this machine at a load of about 1.5. The ten runs' own times
+add up to 36.8 s, the short form's is 3.3 s, and the target took 40.6 s.
+Sign-off's own run of the ten took 32.6 s before this change (Run length).
+Sign-off itself was not run for this section.
+
+Seeds that failed
+~~~~~~~~~~~~~~~~~
+
+Two faults of the bench failed seeds with the new draw. The first failed every
+seed at 12 UI in a run of seeds 1 to 20 made before the regression. The second
+failed two seeds of the first regression with the new draw, whose other 238
+seeds passed (20 min 36 s). Neither is a fault of the RTL or of the model, and
+each fix leaves the scenario digests unchanged.
+
+.. list-table::
+   :header-rows: 1
+
+   * - seeds
+     - before the fix
+     - after
+   * - 1 to 20 at 12 UI
+     - ``subchannel 5 lane 18 at code 11: oldest bit latency 5, expected 6`` (seed 1)
+     - 20 of 20 pass
+   * - 162 and 170 at 16 UI
+     - ``apb read 1c004 expected 000025a0 got 000025a1`` (seed 162)
+     - 2 of 2 pass
+
+Top code below W = 8V (bench)
+"""""""""""""""""""""""""""""
+
+The bench checks that the first beat of a lane at code W-1 reaches
+``dfi_rddata`` exactly 4+V cycles after it was presented. That holds at W = 16 and
+24, where W-1 is 8V-1 and the beat comes one UI after the burst's zero-offset
+position. At W = 12 the lane's beats come s = 5 UI after that position, and for a
+burst on phase p the first beat is presented in the cycle that holds UI 2p+5 of
+the burst. For p = 2 and 3 that is the next cycle, so the latency is 5 cycles.
+The design and the model agree, and the Interface chapter bounds the latency at
+4+V without requiring it at every code. The runs ``workload`` and ``wrap`` at
+12 UI start their bursts on phase 0 and never showed it. The bench now expects
+4+V-floor((2p+s)/8) cycles, which is 4+V at W = 16 and 24.
+
+STATUS read that ends as the DFI domain enters reset (bench)
+""""""""""""""""""""""""""""""""""""""""""""""""""""""""""""
+
+The round with a DFI reset runs its register reads beside the reset. At seed 162
+a STATUS read of subchannel 6 ended in the cycle in which the model entered
+reset. A diagnosis print, not committed, showed each access and the model's
+reset and ready bit (DFI cycles)::
+
+   DIAG 2258 begin read 1c004 pin_apb 1 pin_dfi 1 model_rst_n 1 ready 1
+   DIAG 2307 model reset 0
+   DIAG 2308 end read 1c004 read 000025a1 error 0 aborted 0 waited 3 pin_apb 1 pin_dfi 0 ready 0
+   MISMATCH cycle 2308: apb read 1c004 expected 000025a0 got 000025a1
+
+The register block read STATUS before the reset, with ``ready`` high. The
+bench accepts for each bit of a read any value that the model held during the
+access, but its watch samples the model before each step, so the step of the
+access's last cycle, which cleared ``ready``, was never sampled, and the bench
+expected the model's value at the end alone. The watch now samples the model once
+more when the access ends. Seed 170 failed the same way on subchannel 5.
+
 Open points
 -----------
 
@@ -367,10 +609,11 @@ Open points
   in the first APB cycle after the pin rises could still meet the interface
   before its own reset arrives, if a given-up transfer's answer lands in that
   cycle. The random run's pulse is 4.4 APB cycles, and this was not seen.
-* The random run never takes a lane near the edge of the alignment window, so
-  its seeds at 12 UI repeat those at 16 UI. Starting lanes at drawn alignment
-  codes takes 24 register writes per rank and subchannel, which the run's time
-  does not allow.
+* The random run takes one nibble of one rank to an edge of the alignment
+  window in four subchannels, and only nibbles 1, 3, 4, 6 and 9, whose align
+  codes a single register write sets. Drawn codes for every lane and rank would
+  take 15 writes per rank and subchannel, which the run's time does not
+  allow. Most lanes still start at the reset fill, code 0.
 * The stimulus of every run changed, because the analog plant and the APB
   master now draw from the bench's generator. ``signoff run --only
   design,bench,coverage,mutants,gatesim`` on the changed bench (commit ab4b745)

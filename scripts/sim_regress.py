@@ -5,7 +5,7 @@ import sys
 from pathlib import Path
 
 HAZARDS = ["rank_switch_tight", "swap_shortest_lead", "preamble_miss", "ui_wrap", "queue_limit", "glitch",
-           "dfi_reset_traffic", "apb_reset_traffic"]
+           "dfi_reset_traffic", "apb_reset_traffic", "align_low_edge", "align_high_edge"]
 HAZARD = re.compile(r"^HAZARD (\w+) (\d+)$")
 VERDICT = re.compile(r"^BENCH (PASS|FAIL)$")
 TIME_OUT = 124

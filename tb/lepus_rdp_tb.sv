@@ -1091,20 +1091,56 @@ module lepus_rdp_tb;
     write_ctrl(s, 1, 1, 0, latency, kp, ki);
   endtask
 
-  task automatic test_random();
+  // one nibble of one rank near an edge of the alignment window, and its drift towards that edge
+  // Each lane starts 0 to 2 UI inside the edge, so that the nibble's wraps meet the limit. Only
+  // nibbles whose four align codes share one rank-store word are taken, and the word is written
+  // before tracking is enabled, because the rank store refuses writes while tracking is on.
+  task automatic random_edge(int s, bit high, output int k, output real rate);
     rdp_random draw = bench.scenario;
+    int nibbles[5] = '{1, 3, 4, 6, 9};
+    int pick = draw.below(5);
+    int tag = draw.below(4);
+    int speed = draw.range(3, 6);
+    entry_t entry = bench.written[s][tag];
+    k = nibbles[pick];
+    for (int j = 0; j < 4; j++) begin
+      int depth = draw.below(3);
+      int code = high ? ALIGN_WINDOW_UI - 1 - depth : depth;
+      entry = bench.with_lane_code(s, tag, entry, 4 * k + j, code);
+    end
+    load_changes(s, tag, entry);
+
+    // an earlier strobe raises the delay code, whose wraps raise the align codes
+    rate = (high ? -0.002 : 0.002) * real'(speed);
+  endtask
+
+  task automatic test_random();
+    rdp_random draw;
+    int edge_pick;
+    int edge_nibble[SUB];
+    real edge_rate[SUB];
+
+    // the window is part of the seed, so that each window draws scenarios of its own
+    bench.scenario = new(bench.seed, 32 + ALIGN_WINDOW_UI);
+    draw = bench.scenario;
     wait_ready();
     settle();
+
+    // one subchannel of each pair takes an edge nibble, at the high edge in pairs 0 and 2 and at the
+    // low edge in pairs 1 and 3, which keeps the rank-store writes to four
     for (int s = 0; s < SUB; s++) begin
       for (int t = 0; t < 8; t++) bench.fill_rank(s, t);
       bench.plant[s].glitch_per_mille = draw.below(4);
+      if (s % 2 == 0) edge_pick = draw.below(2);
+      edge_nibble[s] = -1;
+      if (s % 2 == edge_pick) random_edge(s, (s / 2) % 2 == 0, edge_nibble[s], edge_rate[s]);
       random_control(s);
     end
     settle();
     for (int s = 0; s < SUB; s++)
       for (int k = 0; k < NIBBLES; k++) begin
         int step = draw.below(9);
-        bench.plant[s].drift_rate[k] = (real'(step) - 4.0) * 0.002;
+        bench.plant[s].drift_rate[k] = (k == edge_nibble[s]) ? edge_rate[s] : (real'(step) - 4.0) * 0.002;
       end
 
     // rounds of traffic
@@ -1922,9 +1958,24 @@ module lepus_rdp_tb;
     if (new_access.write) apb_check_read(new_access.address);
   endtask
 
+  int short_phases[12] = '{0, 75, 150, 225, 300, 375, 450, 525, 600, 675, 750, 825};
+
+  // case of the sweep over every pulse, access kind and start, numbered as in the full run
+  task automatic short_sweep_case(int pulse, int old_kind, int second, int preceded);
+    int index = 4 * (5 * (pulse - 1) + old_kind) + 2 * second + preceded;
+    short_reset_case(index, index % SUB, pulse, old_kind, (old_kind + 1 + index % 3) % 4, 1'(second), 1'(preceded),
+                     short_phases[(2 * index) % 12]);
+  endtask
+
+  // rank-store access after a CTRL read at one of the twelve phases, numbered as in the full run
+  task automatic short_phase_case(int pulse, int old_kind, int phase_index);
+    int index = 120 + 12 * (2 * (pulse - 4) + old_kind - 2) + phase_index;
+    short_reset_case(index, index % SUB, pulse, old_kind, index % 3, 0, 1, short_phases[phase_index]);
+  endtask
+
   task automatic test_apb_reset_short();
-    int phases[12] = '{0, 75, 150, 225, 300, 375, 450, 525, 600, 675, 750, 825};
-    int index = 0;
+    string case_set = "all";
+    void'($value$plusargs("cases=%s", case_set));
     wait_ready();
     for (int s = 0; s < SUB; s++) begin
       bench.fill_rank(s, 0);
@@ -1933,27 +1984,34 @@ module lepus_rdp_tb;
     end
     bench.watchdog_cycles = 80000;
 
-    // every pulse, access kind and start
-    for (int pulse = 1; pulse <= 6; pulse++)
-      for (int old_kind = 0; old_kind < 5; old_kind++)
-        for (int second = 0; second < 2; second++)
-          for (int preceded = 0; preceded < 2; preceded++) begin
-            short_reset_case(index, index % SUB, pulse, old_kind, (old_kind + 1 + index % 3) % 4, 1'(second),
-                             1'(preceded), phases[(2 * index) % 12]);
-            index++;
-          end
+    if (case_set == "all") begin
+      // every pulse, access kind and start
+      for (int pulse = 1; pulse <= 6; pulse++)
+        for (int old_kind = 0; old_kind < 5; old_kind++)
+          for (int second = 0; second < 2; second++)
+            for (int preceded = 0; preceded < 2; preceded++) short_sweep_case(pulse, old_kind, second, preceded);
 
-    // rank-store accesses at twelve phases, whose answers come latest
-    for (int pulse = 4; pulse <= 6; pulse++)
-      for (int old_kind = 2; old_kind < 4; old_kind++)
-        for (int p = 0; p < 12; p++) begin
-          short_reset_case(index, index % SUB, pulse, old_kind, index % 3, 0, 1, phases[p]);
-          index++;
-        end
+      // rank-store accesses at twelve phases, whose answers come latest
+      for (int pulse = 4; pulse <= 6; pulse++)
+        for (int old_kind = 2; old_kind < 4; old_kind++)
+          for (int p = 0; p < 12; p++) short_phase_case(pulse, old_kind, p);
+    end else if (case_set == "pulse4") begin
+      // the shortest pulse allowed, in sign-off's time
+      // Only the answer of a rank-store write after a CTRL read comes as late as edge 6, where it can
+      // end an access started in the first cycle after a 4-cycle pulse, so that case runs at all twelve
+      // phases. A read of a word beyond the entry, answered with an error at edge 4, and the same write
+      // followed by an access in the second cycle are added.
+      short_sweep_case(4, 4, 0, 0);
+      short_sweep_case(4, 3, 1, 1);
+      for (int p = 0; p < 12; p++) short_phase_case(4, 3, p);
+    end else begin
+      bench.fail($sformatf("unknown case set %s", case_set));
+    end
     drain();
 
     for (int pulse = 1; pulse <= 6; pulse++) begin
       string landings = "";
+      if (short_cases[pulse] == 0) continue;
       for (int edge_index = 0; edge_index < 9; edge_index++) landings = {landings, $sformatf(" %0d", short_landing[pulse][edge_index])};
       $display("SHORT pulse %0d: cases %0d, abandoned %0d, old pready at edges 0 to 8:%s, none %0d, new transfers ended by it %0d",
                pulse, short_cases[pulse], short_abandoned[pulse], landings, short_landing[pulse][9], short_stale[pulse]);

@@ -78,6 +78,8 @@ package rdp_bench_pkg;
   int hazard_queue_limit = 0;
   int hazard_dfi_reset = 0;
   int hazard_apb_reset = 0;
+  int hazard_low_edge = 0;
+  int hazard_high_edge = 0;
   bit pin_rst_apb_n = 0;
   bit apb_reset_prev = 1;
 
@@ -300,6 +302,8 @@ package rdp_bench_pkg;
         end
         integrity_lanes++;
         if (strict_integrity) strict_lanes++;
+        if (8 * VWORDS - burst.offset[i] == 0) hazard_low_edge++;
+        if (8 * VWORDS - burst.offset[i] == ALIGN_WINDOW_UI - 1) hazard_high_edge++;
         for (int j = 0; j < 16; j++) begin
           longint phase = phase0 + j / 2;
           longint out_cycle = phase >> 2;
@@ -314,10 +318,14 @@ package rdp_bench_pkg;
           latency = int'(out_cycle - burst.presented[i][j]);
           if (latency > latency_max) latency_max = latency;
           if (latency > 8) fail($sformatf("subchannel %0d lane %0d pin-to-pin latency %0d", s, i, latency));
+          // The first beat is presented in the cycle that holds UI 2p+s of the burst. Below W = 8V the top
+          // code leaves s above 1, and a burst on a late phase presents that beat a cycle later, so its
+          // latency is one cycle less.
           if (8 * VWORDS - burst.offset[i] == ALIGN_WINDOW_UI - 1 && j == 0) begin
-            if (latency != 4 + VWORDS)
-              fail($sformatf("subchannel %0d lane %0d at code %0d: oldest bit latency %0d, expected %0d", s, i,
-                             ALIGN_WINDOW_UI - 1, latency, 4 + VWORDS));
+            int expected = 4 + VWORDS - (2 * burst.phase + burst.offset[i]) / 8;
+            if (latency != expected)
+              fail($sformatf("subchannel %0d lane %0d at code %0d, burst on phase %0d: oldest bit latency %0d, expected %0d",
+                             s, i, ALIGN_WINDOW_UI - 1, burst.phase, latency, expected));
             top_code_lanes++;
           end
         end
@@ -522,14 +530,7 @@ package rdp_bench_pkg;
     for (int s = 0; s < SUB; s++) check_integrity(s);
 
     // register access watch
-    if (watch_active) begin
-      bit [31:0] now;
-      if (watch_kind == 1) now = sub[watch_sub].status();
-      else if (watch_kind == 2) now = sub[watch_sub].part.register_read(watch_tag, watch_word);
-      else now = sub[watch_sub].ctrl;
-      watch_changed |= now ^ watch_first;
-      if (watch_kind == 2 && now != watch_values[$]) watch_values.push_back(now);
-    end
+    if (watch_active) watch_sample();
 
     // stimulus of this cycle
     for (int s = 0; s < SUB; s++) begin
@@ -614,6 +615,16 @@ package rdp_bench_pkg;
     end
   endfunction
 
+  // value of the watched register in the model
+  function void watch_sample();
+    bit [31:0] now;
+    if (watch_kind == 1) now = sub[watch_sub].status();
+    else if (watch_kind == 2) now = sub[watch_sub].part.register_read(watch_tag, watch_word);
+    else now = sub[watch_sub].ctrl;
+    watch_changed |= now ^ watch_first;
+    if (watch_kind == 2 && now != watch_values[$]) watch_values.push_back(now);
+  endfunction
+
   // bursts in flight at the pins or still to be sent
   function bit in_flight();
     for (int s = 0; s < SUB; s++) if (plant[s].bursts.size() > 0 || requests[s].size() > 0) return 1;
@@ -631,6 +642,8 @@ package rdp_bench_pkg;
     $display("HAZARD glitch %0d", glitches);
     $display("HAZARD dfi_reset_traffic %0d", hazard_dfi_reset);
     $display("HAZARD apb_reset_traffic %0d", hazard_apb_reset);
+    $display("HAZARD align_low_edge %0d", hazard_low_edge);
+    $display("HAZARD align_high_edge %0d", hazard_high_edge);
   endfunction
 
   // last beat of the old rank for each nibble, and the codes of the new one
@@ -821,6 +834,10 @@ package rdp_bench_pkg;
     longint stop = cycle;
     int expect_error;
     bit [31:0] expected = '0;
+
+    // The watch samples the model ahead of each step, so the step of the access's last cycle is taken
+    // here. A DFI reset that begins in that cycle clears STATUS.ready (random seeds 162 and 170).
+    if (watch_active) watch_sample();
     watch_active = 0;
     pending_write = 0;
     apb_accesses++;

@@ -74,7 +74,7 @@ Closed:
   design review table, DR-1 to DR-29, each row with the test or run that
   covers it (`doc/`);
 * the RTL of both levels at full size and the self-checking testbench with its
-  reference model: the ten sign-off runs and eight directed runs pass, and the
+  reference model: the ten sign-off runs and nine directed runs pass, and the
   random run passes at 240 seeds, each seed one scenario in every simulator
   form (record Random regression);
 * the register block's own testbench around the rise of `sts_ready`, shown
@@ -96,9 +96,9 @@ Open:
 
 * an RTL fault (DR-29): after an APB reset pulse of 4 cycles, which the
   Interface chapter allows, a slow rank-store write given up at the pulse can
-  answer the next access. Bench run `apb_reset_short` fails on it, a listed
-  miss, and a fix passed that run in a copy of the RTL. It is to go in as a
-  functional ECO of the top with its own sign-off;
+  answer the next access. Bench run `apb_reset_short` fails on it with the RTL
+  as frozen and passes at pulses of 1 to 6 cycles on the copy that `make`
+  patches with the functional ECO in `eco/`, which needs its own sign-off;
 * the top's size (`signoff/pending`): 26,046 placed cells (T17L) against the planned
   7,500 and a buffer at each of the 11,840 ports that meet a partition pin;
   the rest are the timing-driven placer's buffers on the band's long nets and
@@ -107,8 +107,6 @@ Open:
 
 Listed misses and weaknesses:
 
-* bench run `apb_reset_short` fails on the fault above, also at pulses of 1 to
-  3 cycles, which are below the chapter's minimum;
 * bench run `ready_edge` fails: no request reaches a partition's register
   block earlier than 25 cycles after `sts_ready` rises, because the APB
   interface forwards a subchannel access only once its synchronized copy of
@@ -158,7 +156,7 @@ Hand-off views). The project's own checks outside CI are `make scan-sim`,
 feed points (`signoff/lepus_rdp.bumps.toml`, written by `make bumps`) match
 the routed top, and runs the whole sign-off of the partition, then of the top,
 and the own checks one after another; `make signoff SIGNOFF_FLAGS=--release`
-makes both sign-off runs release runs. `make sim` runs all 20 bench runs,
+makes both sign-off runs release runs. `make sim` runs all 21 bench runs,
 `make sim-regress` the random run at 240 seeds (about 13 minutes), and `make
 ir-layers` takes the worst node of the top's sign-off IR check apart by layer
 (about 25 minutes).
