@@ -65,7 +65,8 @@
       "+test=registers",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=overflow"
+      "+test=overflow",
+      "+test=apb_reset_short +cases=pulse4"
     ]
   },
   "spec": "doc/interface.rst",

@@ -235,6 +235,12 @@ foreach inst $added {
     }
     set x [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
     set y [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    if {[$inst getName] eq $abandoned} {
+        # The new register starts on the waiting register, whose clock leaf and scan enable net it
+        # shares, so that both reach it with the least new wire. They are routed again whole, and a
+        # longer detour couples onto the band's long nets.
+        lassign [[find_inst $waiting] getLocation] x y
+    }
     set core [$block getCoreArea]
     set y [expr {min(max($y, [$core yMin]), [$core yMax] - [[$inst getMaster] getHeight])}]
     $inst setLocation $x $y
