@@ -15,6 +15,22 @@ lepus_rdp,setup_slack_ns,0.120776
 lepus_rdp,synth_cells,7540
 lepus_rdp,timed_endpoints,34880
 lepus_rdp,wire_length_um,498056
+lepus_rdp-eco1,bench_rank_swap_cycles,2
+lepus_rdp-eco1,bench_read_gbps,2816.3
+lepus_rdp-eco1,bench_read_latency_cycles,6
+lepus_rdp-eco1,cell_area_um2,2760.68
+lepus_rdp-eco1,core_area_um2,208075
+lepus_rdp-eco1,die_area_um2,210784
+lepus_rdp-eco1,excepted_endpoints,3276
+lepus_rdp-eco1,exceptions,10
+lepus_rdp-eco1,hold_slack_ns,0.00234
+lepus_rdp-eco1,max_delays_ns,10.909
+lepus_rdp-eco1,period_ns,0.909
+lepus_rdp-eco1,power_mw,249.812
+lepus_rdp-eco1,setup_slack_ns,0.120776
+lepus_rdp-eco1,synth_cells,7543
+lepus_rdp-eco1,timed_endpoints,34884
+lepus_rdp-eco1,wire_length_um,498229
 rdp_subch,bench_rank_swap_cycles,2
 rdp_subch,bench_read_gbps,2816.3
 rdp_subch,bench_read_latency_cycles,6
