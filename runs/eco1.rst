@@ -192,4 +192,78 @@ resized and moved to none, and hold every slack figure within 2 ps of T17L.
 The design description of the ECO adds the bench's short form of
 ``apb_reset_short`` to sign-off's runs.
 
-XXX sign-off table and verdict
+Runs before the release
+~~~~~~~~~~~~~~~~~~~~~~~
+
+E1aS, the first whole run on E1a, failed on ``gatesim`` and on the goals above.
+Every gate run of the top, on the synthesized and on the routed netlist, ended
+at 5 ns on the rank store's assertion ``writeback_before_reload`` in one
+partition. Sign-off simulates each partition of the top from its RTL, whose
+registers start at random values, and the assertion is gated by the unit's own
+reset, which can read high before the pins' first reset has passed the
+synchronizers. T17L's gate runs had passed from their random starts. The
+testbench now switches assertions off at time 0 and on when both reset pins
+are first released, when every unit has been held in reset, and the gate runs
+passed 20 of 20 on E1a (E1aG). Every other check of E1aS passed, ``frozen``
+with 5 cells added and none removed, resized or moved, and ``slack`` with the
+functional mode's worst slack equal to T17L's at every corner.
+
+On E1, the slack check (E1T) gave:
+
+.. list-table:: Worst slack, T17L and E1T (ns, sign-off's reports)
+   :header-rows: 1
+
+   * - mode, corner
+     - setup T17L
+     - setup E1T
+     - hold T17L
+     - hold E1T
+   * - func, SS
+     - 0.1208
+     - 0.1208
+     - 0.0273
+     - 0.0273
+   * - func, TT
+     - 0.2327
+     - 0.2327
+     - 0.0150
+     - 0.0150
+   * - func, FF
+     - 0.2882
+     - 0.2882
+     - 0.0023
+     - 0.0023
+   * - shift, SS
+     - 3.1104
+     - 3.1121
+     - 0.0273
+     - 0.0273
+   * - shift, TT
+     - 3.7054
+     - 3.7065
+     - 0.0150
+     - 0.0150
+   * - shift, FF
+     - 4.0432
+     - 4.0440
+     - 0.0023
+     - 0.0023
+
+E1T was stopped once ``slack`` and ``frozen`` had passed, because ``clocks``
+takes over an hour at the top and the clock tree was unchanged.
+
+E1F ran the function checks on E1's design, with the short form of
+``apb_reset_short`` as the eleventh bench run: bench 15 of 15 items, coverage
+100% of lines and branches, gate runs 22 of 22, and mutants 27 of 30 and 16 of
+20, both above the bars, against T17L's 28 of 30 and 16 of 20. Two mutants of
+the draw "all" changed their outcome. Mutant 11 is drawn in the patch's own
+logic, ``'abandoned || !apb_psel'`` stuck at 0 in the next state of
+``abandoned``, and survived (in T17L it was ``done`` stuck at 1 at the line the
+patch replaced, caught by ``overflow``). Mutant 23, ``offset[3]`` stuck at 0 in
+``gate_sum`` of ``u_subch6.g_nibble[5].u_preamble``, survived, because the random
+run's scenario for seed 1, which caught it in T17L, changed with the wider draw
+(record Random regression). The same scenario change now catches mutant 2
+(``rdp_preamble.sv`` line 162), a survivor of T17L. The other five survivors are
+T17L's, which directed runs now catch (record Mutants of release 1.1).
+
+RELEASE_SECTION

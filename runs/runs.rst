@@ -571,3 +571,72 @@ DRC counts router violations. Area is standard cells plus macros.
      -
      -
      - release_1_1.rst
+   * - E1a
+     - d0b848d
+     - lepus_rdp
+     - functional ECO 1 on T17, first placement of the new register
+     -
+     -
+     -
+     -
+     - 0
+     - 210,784 (die)
+     - eco1.rst
+   * - E1aS
+     - d0b848d
+     - lepus_rdp
+     - whole sign-off of E1a with --record, SIGNOFF FAIL (gatesim: a design
+       assertion before reset; goals: shift-mode setup 3.1 ps short of T17L)
+     - +120.8
+     - 0
+     - +2.3
+     -
+     - 0
+     - 210,784 (die)
+     - eco1.rst
+   * - E1aG
+     - 4e62b04
+     - lepus_rdp
+     - gate simulation of E1a with assertions judged from the reset pins'
+       release, 20 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco1.rst
+   * - E1
+     - 3304169
+     - lepus_rdp
+     - functional ECO 1 on T17, new register started on ``waiting``
+     -
+     -
+     -
+     -
+     - 0
+     - 210,784 (die)
+     - eco1.rst
+   * - E1T
+     - 3304169
+     - lepus_rdp
+     - slack and frozen checks of E1 (stopped before clocks)
+     - +120.8
+     - 0
+     - +2.3
+     -
+     -
+     -
+     - eco1.rst
+   * - E1F
+     - 3304169
+     - lepus_rdp
+     - function checks of E1's design with the short form of
+       apb_reset_short, 22 gate runs, mutants 27 of 30 and 16 of 20
+     -
+     -
+     -
+     -
+     -
+     -
+     - eco1.rst
