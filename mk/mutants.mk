@@ -1,10 +1,11 @@
-# surviving mutants of release 1.1
+# surviving mutants of releases 1.1 and 1.2
 # A case in tests/cases/mutants is a diff against rtl/ whose line 'runs:' names the bench runs that must
 # catch it. It is applied to a copy of the bench's own sources (the patched copy when TOP_RTL=patched),
 # and each named run must end there with BENCH FAIL and mismatches. The same runs must pass on the
-# sources as they are. A case with a line 'open:' instead is a survivor that no run catches: its diff
-# must apply, and it is listed. It takes SIM_TOOL_RUN and the settings of mk/sim.mk, so it is included
-# after it.
+# sources as they are. A mutant of a line that the ECO patch adds is a diff against the patched copy
+# under the same rtl/ path, so it applies only when TOP_RTL=patched. A case with a line 'open:' instead
+# is a survivor that no run catches: its diff must apply, and it is listed. It takes SIM_TOOL_RUN and
+# the settings of mk/sim.mk, so it is included after it.
 MUTANT_DIR ?= $(SIM_DIR)/mutants
 MUTANT_CASES := $(basename $(notdir $(wildcard tests/cases/mutants/*.diff)))
 MUTANT_RUNS := $(sort $(foreach case,$(MUTANT_CASES),$(shell sed -n 's/^runs: //p' tests/cases/mutants/$(case).diff)))
