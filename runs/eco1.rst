@@ -264,6 +264,12 @@ patch replaced, caught by ``overflow``). Mutant 23, ``offset[3]`` stuck at 0 in
 run's scenario for seed 1, which caught it in T17L, changed with the wider draw
 (record Random regression). The same scenario change now catches mutant 2
 (``rdp_preamble.sv`` line 162), a survivor of T17L. The other five survivors are
-T17L's, which directed runs now catch (record Mutants of release 1.1).
+T17L's, which directed runs now catch (record Mutants of release 1.1). The
+full ``apb_reset_short`` catches mutant 11 at pulses of 1 and 2 cycles, and
+``preamble_edges`` catches mutant 23, both shown by ``make test-mutants``
+(record Mutants of release 1.2). Sign-off's short form cannot catch mutant 11,
+since after a 4-cycle pulse the flag could fall only at the edge where the
+interface enters reset. Sign-off's own count stays at 27 of 30, because these
+runs are not among its eleven.
 
 RELEASE_SECTION
