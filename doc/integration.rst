@@ -9,12 +9,14 @@ north edge. A processor with twelve channels places three blocks. The ports
 and registers are defined in the Interface chapter, and the floorplan and
 budgets in the Specification.
 
-Both levels pass their release runs of sign-off (release 1.1: F6 and T17L,
-SIGNOFF PASS). The top's size stays open, with 26,046 placed cells (T17L)
-against the planned 7,500 synthesized cells and 11,600 port buffers. An RTL
-fault of the APB interface after a 4-cycle APB reset pulse is open (Design
-review, DR-29) and needs a functional ECO of the top, which will change the
-top's views.
+Both levels pass their release runs of sign-off (release 1.2: F7 and E1L,
+SIGNOFF PASS). The top of release 1.2 is release 1.1's routed top with a
+functional ECO, which fixes the APB interface's answer after a short APB reset
+pulse (Design review, DR-29) and makes ``apb_penable`` an input that is read.
+The ECO adds five cells and moves none, so the top's outline, pins, placement
+and clock tree are those of release 1.1. The top's size stays open, with
+26,051 placed cells against the planned 7,500 synthesized cells and 11,600
+port buffers.
 
 Placement and keep-outs
 -----------------------
@@ -240,8 +242,11 @@ buffers of about 33 ps each at SS are then added in front of a tap's register
 tree or its partition pin, until each side is no more than 8 ps short of one
 target, the latest arrival over all taps. The routed top reads a clock latency
 of 668 ps with a skew of 63 ps at SS and a worst clock slew of 59.3 ps against
-the limit of 60 ps (T17L). On the sparser grid of T14 these were 624 ps, 67 ps
-and 49.3 ps (T14S).
+the limit of 60 ps at TT (T17L), and the ECO leaves them as they were. On the
+sparser grid of T14 these were 624 ps, 67 ps and 49.3 ps (T14S). Most of the
+rise comes from the tree builder's buffers, which stand outside the unit
+regions of their registers, and from the delay buffers that balance the taps
+to the slowest one (record Clock slew and latency on the denser grid).
 
 Reset
 -----
@@ -355,7 +360,8 @@ targets ``rdp_subch-views`` and ``lepus_rdp-views`` build one level.
      - file in ``build/LEVEL/views/``
    * - GDS (the top's with the partitions' GDS merged in)
      -
-     - ``LEVEL.gds``, a link to ``build/LEVEL/final.gds``
+     - ``LEVEL.gds``, a link to the last stage's GDS (``build/rdp_subch/final.gds``,
+       ``build/lepus_rdp/eco1.gds``)
    * - LEF abstract
      -
      - ``LEVEL.lef``

@@ -1105,8 +1105,11 @@ or loaded by a partition pin alone.
 
 In release 1.1 synthesis gives 39,669 cells for the partition (F6) and 7,540
 for the top (T17L). Placement adds hold and repair buffers to both levels, so
-P9 has 48,463 placed cells (F6) and T17 26,046 (T17L). The top's
-placed count stays open against its planned size of about 19,100 cells.
+P9 has 48,463 placed cells (F6) and T17 26,046 (T17L). Release 1.2's ECO
+adds a register, three gates and an input buffer to T17. The patched RTL
+synthesizes to 7,543 cells in sign-off's count (E1L), against 7,540 for the
+frozen RTL, and E1 has 26,051 placed cells. The top's placed count stays
+open against its planned size of about 19,100 cells.
 Sign-off's size check holds each synthesized netlist to 1.5 times the locked
 planned sizes, which are 48,000 cells for the partition and 24,000 for the
 top.

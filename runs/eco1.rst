@@ -176,8 +176,8 @@ checker ends with ``Verdict: EQUIVALENT (exit 0)`` in under a minute.
    Found difference for PO: apb_pready (index 0)
 
 Sign-off's ``equiv`` check compares the ECO'd netlist with the patched RTL
-synthesized anew (``build/eco/synth``: 7,551 cells and 2,485 registers, against
-7,548 and 2,484 for release 1.1's RTL), and its ``rtl`` check with the patched
+synthesized anew (``build/eco/synth``: 7,551 cells with the partitions and the
+tie cell, 2,485 registers, against 7,548 and 2,484 for release 1.1's RTL), and its ``rtl`` check with the patched
 Verilog.
 
 Sign-off
