@@ -52,10 +52,12 @@ RELEASE ?= 1.2
 ifeq ($(RELEASE),1.1)
 TOP_FINAL ?= final
 TOP_SIGNOFF ?= lepus_rdp
+TOP_SIGNOFF_NAME ?= lepus_rdp
 TOP_RTL ?= frozen
 endif
 TOP_FINAL ?= eco1
 TOP_SIGNOFF ?= lepus_rdp_eco1
+TOP_SIGNOFF_NAME ?= lepus_rdp-eco1
 TOP_RTL ?= patched
 TOP_RTL_FILES = $(if $(filter frozen,$(TOP_RTL)),$(RTL_FILES),$(ECO_RTL_FILES))
 

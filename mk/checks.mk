@@ -147,7 +147,7 @@ IR_LIMIT_PCT ?= 2.0
 .PHONY: ir-sum
 ir-sum:
 	@$(PYTHON) scripts/ir_sum.py --partition $(IR_REPORT_rdp_subch) --top $(IR_REPORT_lepus_rdp) \
-		--limit $(IR_LIMIT_PCT)
+		--top-name $(TOP_SIGNOFF_NAME) --limit $(IR_LIMIT_PCT)
 
 # sign-off's IR model of a level taken apart by layer at its worst node
 # Sign-off's own script for each net is run again with the grid written out as a resistor netlist,
