@@ -272,4 +272,18 @@ since after a 4-cycle pulse the flag could fall only at the edge where the
 interface enters reset. Sign-off's own count stays at 27 of 30, because these
 runs are not among its eleven.
 
-RELEASE_SECTION
+Release run
+~~~~~~~~~~~
+
+The release run of release 1.2 (E1L, record Release 1.2) rebuilt E1 from a
+clean clone, with a DEF equal to E1's byte for byte, and ended in SIGNOFF PASS
+with 31 checks, ``frozen`` and all 22 goals among them: 5 cells added, none
+removed, resized or moved, and every slack of the table above. Sign-off counts
+18 nets with new wires, four more than the stage routed again, because the
+router moved four neighbours.
+
+.. image:: ../doc/images/lepus_rdp_eco1.png
+
+The picture shows the band from x = 838 to 866 um above the partitions, as
+routed in E1 (``make eco-picture``), with the interface's register column at
+its east end.

@@ -640,3 +640,36 @@ DRC counts router violations. Area is standard cells plus macros.
      -
      -
      - eco1.rst
+   * - F7
+     - 3ecf8a4
+     - rdp_subch
+     - release run of P9 for release 1.2, SIGNOFF PASS (29 checks)
+     - +36.0
+     - 0
+     - +8.2
+     -
+     - 0
+     - 20,047 (die)
+     - release_1_2.rst
+   * - E1L
+     - 3ecf8a4
+     - lepus_rdp
+     - release run of E1, SIGNOFF PASS (31 checks, frozen and goals included)
+     - +120.8
+     - 0
+     - +2.3
+     -
+     - 0
+     - 210,784 (die)
+     - release_1_2.rst
+   * - E1X
+     - 3ecf8a4
+     - both
+     - flat timing of E1 and P9, both modes
+     - +29.1
+     - 0
+     - +5.4
+     -
+     -
+     -
+     - release_1_2.rst
