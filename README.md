@@ -121,7 +121,7 @@ Closed:
 * the release runs of release 1.2, F7 and E1L, SIGNOFF PASS;
 * the project's own checks on the ECO'd top: scan shift, reset X, approved
   cells, flat timing, the top's grid analysis and the IR sum;
-* CI, with coverage and mutants of the ECO'd design, in about 23 minutes.
+* CI, with coverage and mutants of the ECO'd design, in 17 to 23 minutes.
 
 Open:
 
@@ -177,9 +177,9 @@ the floorplan check, the proof of the placed netlist against the RTL, and
 folder. The parts run side by side in two lanes at pinned core counts
 (`mk/ci.mk`), each with its log in `build/ci/`; each prints its verdict lines
 when it ends, and a table of the parts' times closes the run. From a clean
-clone with an empty HOME it passed in 23.2 minutes at commit 3ecf8a4, while
-release 1.2's release run went on beside it. Its longest part is the top's
-mutants (23.1 minutes).
+clone with an empty HOME it passed in 16.6 minutes at commit eaed3d6, and in
+23.2 minutes at commit 3ecf8a4 while release 1.2's release run went on beside
+it. Its longest part is the top's mutants (16.6 and 23.1 minutes).
 
 `make` builds every stage from the committed files, to the GDS and views of
 both levels and the ECO'd top (12 minutes from a clean clone with an empty
