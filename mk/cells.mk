@@ -14,3 +14,5 @@ $(CELLS_DIR)/approved.txt $(CELLS_DIR)/dont_use.txt &: $(CELLS_DIR)/inputs.sha
 
 test-cells:
 	sh tests/test_cells.sh
+	$(PYTHON) -m unittest discover -s tests -p 'test_*.py'
+
