@@ -53,7 +53,7 @@ $(SIM_CELL_DIR)/models.f: $(SIM_KIT_MODELS)
 		for file in $(SIM_KIT_MODELS); do \
 			copy=$(SIM_CELL_DIR)/$$flavour.$$(basename $$file); \
 			sed 's/_ASAP7_75t_R\b/_ASAP7_75t_'$$flavour'/g' $$file >$$copy.$$$$ && mv $$copy.$$$$ $$copy || exit 1; \
-			echo $(abspath $(SIM_CELL_DIR))/$$flavour.$$(basename $$file) >>$@.part; \
+			echo $(SIM_CELL_DIR)/$$flavour.$$(basename $$file) >>$@.part; \
 		done; \
 	done
 	@mv $@.part $@
@@ -86,7 +86,7 @@ scan-sim-$1: $(SIM_CELL_DIR)/models.f
 		--out $(SCAN_DIR)/$1 >$(SCAN_DIR)/$1/chains.txt || { cat $(SCAN_DIR)/$1/chains.txt; exit 1; }
 	@$$(if $$(wildcard $(SCAN_STITCH_LOG_$1)),echo "INFO chain lengths agree with $(SCAN_STITCH_LOG_$1)", \
 		echo "INFO no stitch log $(SCAN_STITCH_LOG_$1), chain lengths come from the netlist alone")
-	@{ cat $(SIM_CELL_DIR)/models.f; printf '%s\n' $(abspath $(SIM_MACRO_MODELS)) \
+	@{ sed 's|^|$(CURDIR)/|' $(SIM_CELL_DIR)/models.f; printf '%s\n' $(abspath $(SIM_MACRO_MODELS)) \
 		$(foreach level,$(SCAN_LEVELS_$1),$(abspath $(SCAN_DIR)/$1/$(level).v)) $(abspath $(SCAN_DIR)/$1/scan_tb.sv); } \
 		>$(SCAN_DIR)/$1/files.f
 	@$(call check_sim,$(SCAN_DIR)/$1,scan_tb,$(PYTHON) scripts/scan_chains.py judge --chains $(SCAN_DIR)/$1/chains.json)
