@@ -15,26 +15,3 @@ proc route_nets_on_layers {layers nets} {
 # setup repair that changes the cells of failing paths alone
 set failing_path_repair -few_cells
 
-# nets that the router takes first and that give way last, each held to a length a fifth over
-# its pins' spread
-proc route_nets_first {nets} {
-    foreach name $nets {
-        set net [[ord::get_db_block] findNet $name]
-        set xs {}
-        set ys {}
-        foreach iterm [$net getITerms] {
-            lassign [$iterm getAvgXY] found x y
-            lappend xs $x
-            lappend ys $y
-        }
-        foreach bterm [$net getBTerms] {
-            lappend xs [[$bterm getBBox] xMin]
-            lappend ys [[$bterm getBBox] yMin]
-        }
-        set xs [lsort -integer $xs]
-        set ys [lsort -integer $ys]
-        set spread [expr {double([lindex $xs end] - [lindex $xs 0] + [lindex $ys end] - [lindex $ys 0]) \
-            / [[ord::get_db_block] getDbUnitsPerMicron]}]
-        set_net_routing -max_length [expr {1.2 * $spread + 10}] [get_nets $name]
-    }
-}
