@@ -46,19 +46,33 @@ ECO_PATCHES := eco/eco1_apb_abandoned.patch
 ECO_DIR := build/eco
 ECO_RTL_FILES := $(addprefix $(ECO_DIR)/rtl/,$(notdir $(RTL_FILES)))
 # releases
-# Release 1.2 is release 1.1's routed top with the ECO applied, signed off on the patched RTL.
-# RELEASE=1.1 builds and signs off release 1.1's top on rtl/ as it was.
-RELEASE ?= 1.2
+# Release 1.3 lays the top out again from the patched RTL, on release 1.2's partition. Release 1.2
+# is release 1.1's routed top with the ECO applied, signed off on the patched RTL. RELEASE=1.1
+# builds and signs off release 1.1's top on rtl/ as it was. Releases 1.1 and 1.2 share the top's
+# layout flow of release 1.1 (TOP_LAYOUT=1.1).
+RELEASE ?= 1.3
 ifeq ($(RELEASE),1.1)
 TOP_FINAL ?= final
 TOP_SIGNOFF ?= lepus_rdp
 TOP_SIGNOFF_NAME ?= lepus_rdp
 TOP_RTL ?= frozen
+TOP_LAYOUT ?= 1.1
 endif
+ifeq ($(RELEASE),1.2)
 TOP_FINAL ?= eco1
 TOP_SIGNOFF ?= lepus_rdp_eco1
 TOP_SIGNOFF_NAME ?= lepus_rdp-eco1
 TOP_RTL ?= patched
+TOP_LAYOUT ?= 1.1
+endif
+TOP_FINAL ?= final
+TOP_SIGNOFF ?= lepus_rdp_r13
+TOP_SIGNOFF_NAME ?= lepus_rdp-r13
+TOP_RTL ?= patched
+TOP_LAYOUT ?= 1.3
+ifeq ($(TOP_LAYOUT),1.3)
+FLOW_NETLIST_lepus_rdp ?= $(ECO_DIR)/synth/result/lepus_rdp.v
+endif
 TOP_RTL_FILES = $(if $(filter frozen,$(TOP_RTL)),$(RTL_FILES),$(ECO_RTL_FILES))
 
 include tools/tools.mk
@@ -174,9 +188,10 @@ bumps-check: build/lepus_rdp/$(TOP_FINAL).def
 
 # whole sign-off of both levels, then the project's own checks
 # The partition runs first, because the top's levels check needs its verdict. The top is the
-# release's: the ECO'd top on the patched RTL, or with RELEASE=1.1 the top as released then. The own checks run
-# one at a time, since scan and reset simulation write the same cell models. SIGNOFF_FLAGS=--release
-# makes both runs release runs.
+# release's: release 1.3's new layout, with RELEASE=1.2 the ECO'd top of release 1.1, with
+# RELEASE=1.1 the top as released then. The own checks run one at a time, since scan and reset
+# simulation write the same cell models; release 1.3 adds the clock network slew check.
+# SIGNOFF_FLAGS=--release makes both runs release runs.
 SIGNOFF_FLAGS ?=
 
 .PHONY: signoff
@@ -184,5 +199,6 @@ signoff: all bumps-check
 	@status=0; \
 	signoff run signoff/rdp_subch.toml $(SIGNOFF_FLAGS) --out build/signoff/rdp_subch || status=1; \
 	signoff run signoff/$(TOP_SIGNOFF).toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP_SIGNOFF) || status=1; \
-	$(MAKE) -k -j1 scan-sim xprop-sim cells-check flat-timing ir-grid ir-sum || status=1; \
+	$(MAKE) -k -j1 scan-sim xprop-sim cells-check flat-timing ir-grid ir-sum \
+		$(if $(filter 1.3,$(TOP_LAYOUT)),clock-slew) || status=1; \
 	exit $$status

@@ -8,6 +8,15 @@ set_timing_derate -late -cell_delay 1.05
 set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -net_delay 1.05
 
+# clock transition
+# Release 1.3 holds every pin of both clock networks, tree and tap inputs and partition clock pins
+# included, to the registers' 60 ps. The figure binds at every corner, so at the slow corner, where
+# the tree's edges are about 7% slower than at the typical corner that the registers' limit is
+# read at. The flow and the release's sign-off set limit_clock_transition.
+if {[info exists limit_clock_transition] && $limit_clock_transition} {
+    set_max_transition 60 -clock_path [all_clocks]
+}
+
 # drivers and loads
 # Timing views are written without the driving cell, which would otherwise be counted into every arc.
 if {!([info exists without_driving_cell] && $without_driving_cell)} {

@@ -207,7 +207,11 @@ proc repair_corners {} {
     unset_case_analysis $scan_enable
     repair_design
     set_case_analysis 0 $scan_enable
-    repair_timing -setup -setup_margin $::setup_margin
+    if {!([info exists ::setup_repair_when_missed] && $::setup_repair_when_missed)} {
+        repair_timing -setup -setup_margin $::setup_margin
+    } elseif {[sta::worst_slack -max] < $::setup_margin} {
+        repair_timing -setup -setup_margin $::setup_margin {*}$::failing_path_repair
+    }
 
     set others {}
     foreach cell [get_lib_cells -quiet */BUF*] {
@@ -275,4 +279,65 @@ proc pad_hold {margin estimate} {
         }
     }
     puts "hold padding: $inserted buffers, [llength [lsort -unique $skipped]] endpoints short of setup slack"
+}
+
+# Signal nets whose pins spread over more than span microns in x or y and that have at least
+# loads sinks, clock and supply nets aside.
+proc long_nets {span {loads 1}} {
+    set block [ord::get_db_block]
+    set limit [$block micronsToDbu $span]
+    set found {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ne "SIGNAL" || [$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+            continue
+        }
+        set xs {}
+        set ys {}
+        set clock 0
+        foreach iterm [$net getITerms] {
+            if {[[$iterm getMTerm] getName] in {CLK GCLK}} {
+                set clock 1
+                break
+            }
+            lassign [$iterm getAvgXY] placed x y
+            if {$placed} {
+                lappend xs $x
+                lappend ys $y
+            }
+        }
+        foreach bterm [$net getBTerms] {
+            set box [$bterm getBBox]
+            lappend xs [$box xMin]
+            lappend ys [$box yMin]
+        }
+        if {$clock || [llength $xs] < 2 || [llength [$net getITerms]] + [llength [$net getBTerms]] <= $loads} {
+            continue
+        }
+        set xs [lsort -integer $xs]
+        set ys [lsort -integer $ys]
+        if {[lindex $xs end] - [lindex $xs 0] > $limit || [lindex $ys end] - [lindex $ys 0] > $limit} {
+            lappend found [$net getName]
+        }
+    }
+    return $found
+}
+
+# Long nets are kept to the upper layers, whose lower resistance needs fewer repeaters: broadcast
+# nets, with many loads along the band, to the layers of broadcast_net_layers, and the rest to
+# long_net_layers. The router's own command for a net's layers stands in the hook file.
+proc route_long_nets {} {
+    if {[llength [info commands route_nets_on_layers]] == 0} {
+        fail "no route_nets_on_layers in the hook file, so long nets cannot be given their layers"
+    }
+    set broadcast [long_nets $::broadcast_net_span $::broadcast_net_loads]
+    set others {}
+    foreach net [long_nets $::long_net_span] {
+        if {$net ni $broadcast} {
+            lappend others $net
+        }
+    }
+    route_nets_on_layers $::broadcast_net_layers $broadcast
+    route_nets_on_layers $::long_net_layers $others
+    puts "long nets: [llength $broadcast] broadcast nets kept to $::broadcast_net_layers, [llength $others] others to $::long_net_layers"
+    return [list $broadcast $others]
 }

@@ -72,7 +72,7 @@ if {![info exists asynchronous_inputs]} {
 
 set flops_by_clock [dict create]
 foreach inst [$block getInsts] {
-    if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]]} {
+    if {![regexp {^SDF[HL]x} [[$inst getMaster] getName]] || [string match spare_* [$inst getName]]} {
         continue
     }
     set clock [clock_root [[$inst findITerm CLK] getNet]]
@@ -108,9 +108,52 @@ foreach {clock count first} $scan_chains {
         set half [expr {[llength $members] / 2}]
         set down [lsort -integer -decreasing -index 2 [lrange $members 0 [expr {$half - 1}]]]
         set up [lsort -integer -increasing -index 2 [lrange $members $half end]]
+        set order [concat $down $up]
+
+        # A column much wider than scan_strip_width would cross its whole width at every step, so it
+        # is walked east in strips of that width instead, south and north in turn.
+        set west [lindex $members 0 1]
+        set east [lindex $members end 1]
+        if {[info exists scan_strip_width] && [microns [expr {$east - $west}]] > 2 * $scan_strip_width} {
+            set strip_width [$block micronsToDbu $scan_strip_width]
+            set strips [dict create]
+            foreach item $members {
+                dict lappend strips [expr {([lindex $item 1] - $west) / $strip_width}] $item
+            }
+            set order {}
+            set south 1
+            foreach strip [lsort -integer [dict keys $strips]] {
+                set items [dict get $strips $strip]
+                lappend order {*}[lsort -integer [expr {$south ? "-decreasing" : "-increasing"}] -index 2 $items]
+                set south [expr {!$south}]
+            }
+        }
         set chain {}
-        foreach item [concat $down $up] {
+        foreach item $order {
             lappend chain [lindex $item 0]
+        }
+
+        # Flops clocked apart from the rest, such as early capture registers, follow one another in
+        # the chain where its walk meets the first of them, so that only the last of them launches
+        # into a flop of the common tree.
+        if {[info exists scan_groups]} {
+            foreach pattern $scan_groups {
+                set members [lsearch -all -inline -regexp [lmap flop $chain {string map {\\ {}} [$flop getName]}] $pattern]
+                if {[llength $members] < 2} {
+                    continue
+                }
+                set start [lsearch -exact [lmap flop $chain {string map {\\ {}} [$flop getName]}] [lindex $members 0]]
+                set group {}
+                set rest {}
+                foreach flop $chain {
+                    if {[string map {\\ {}} [$flop getName]] in $members} {
+                        lappend group $flop
+                    } else {
+                        lappend rest $flop
+                    }
+                }
+                set chain [concat [lrange $rest 0 [expr {$start - 1}]] $group [lrange $rest $start end]]
+            }
         }
 
         # The last flop drives scan_out, so it must be neither a first synchronizer stage

@@ -232,3 +232,39 @@ $(foreach level,rdp_subch lepus_rdp,$(eval $(call cells_rules,$(level))))
 cells-check:
 	@$(check_top_note)
 	$(call check_all,cells-check,$(check_levels),CELLS)
+
+# clock network slew of the top
+# Release 1.3's constraints limit every pin of both clock networks to 60 ps at every corner.
+# Sign-off's electrical check reads that limit into its session but judges no clock network pin
+# against it, so the flow's timer lists the slew of every such pin, each corner in a session of its
+# own on the views' parasitics, and the check holds them to the limit and, at the typical corner,
+# to the layout's goal.
+CLOCK_SLEW_CORNERS := slow typical fast
+CLOCK_SLEW_LIMIT_PS ?= 60
+CLOCK_SLEW_GOAL_PS ?= 54
+CLOCK_SLEW_REPORTS := $(foreach corner,$(CLOCK_SLEW_CORNERS),build/lepus_rdp/reports/clock_slew_$(corner).txt)
+CLOCK_SLEW_STAMPS := $(foreach corner,$(CLOCK_SLEW_CORNERS),build/lepus_rdp/stamps/clock_slew_$(corner).sha)
+.SECONDARY: $(CLOCK_SLEW_STAMPS)
+CLOCK_SLEW_INPUTS = flow/clock_slew.tcl flow/open.tcl flow/procs.tcl flow/lepus_rdp/settings.tcl \
+	flow/lepus_rdp/settings_1_3.tcl $(FLOW_CONSTRAINTS_lepus_rdp) $(FLOW_DONT_USE) $(FLOW_HOOK_FILE) \
+	$(SUBCH_VIEWS)/rdp_subch_typical.lib $(TOP_BLOCK_VIEWS) build/lepus_rdp/$(TOP_FINAL).odb
+
+build/lepus_rdp/stamps/clock_slew_%.sha: FORCE $(CLOCK_SLEW_INPUTS) $(TOP_VIEWS)/lepus_rdp_%.spef
+	@$(call stamp,$@,$(CLOCK_SLEW_INPUTS) $(TOP_VIEWS)/lepus_rdp_$*.spef,clock slew $* $(TOP_FINAL),$(FLOW_VERSION))
+
+build/lepus_rdp/reports/clock_slew_%.txt: build/lepus_rdp/stamps/clock_slew_%.sha
+	@mkdir -p $(dir $@)
+	@$(call flow_run,lepus_rdp,flow/clock_slew.tcl,clock_slew_$*,FLOW_INPUT=build/lepus_rdp/$(TOP_FINAL).odb \
+		CLOCK_TREE_BUILT=1 CORNER=$* SPEF=$(TOP_VIEWS)/lepus_rdp_$*.spef REPORT=$@)
+
+.PHONY: clock-slew
+clock-slew: $(CLOCK_SLEW_REPORTS)
+	@$(PYTHON) scripts/clock_slew_check.py $(CLOCK_SLEW_REPORTS) --limit $(CLOCK_SLEW_LIMIT_PS) \
+		--goal $(CLOCK_SLEW_GOAL_PS) --goal-corner typical
+
+# clk_dfi trunk segment by segment, at the slow corner on the views' parasitics
+.PHONY: trunk-report
+trunk-report: build/lepus_rdp/$(TOP_FINAL).odb $(TOP_VIEWS)/lepus_rdp_slow.spef
+	@$(call flow_run,lepus_rdp,flow/trunk_report.tcl,trunk_report,FLOW_INPUT=build/lepus_rdp/$(TOP_FINAL).odb \
+		CLOCK_TREE_BUILT=1 CORNER=slow SPEF=$(TOP_VIEWS)/lepus_rdp_slow.spef REPORT=build/lepus_rdp/reports/trunk_slow.txt)
+	@grep -h '^trunk report' build/lepus_rdp/logs/trunk_report.log

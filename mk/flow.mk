@@ -23,7 +23,7 @@ flow_script = $(or $(FLOW_SCRIPT_$(2)),$(firstword $(wildcard flow/$(1)/$(2).tcl
 FLOW_EXTRA_floorplan := flow/scan_swap.tcl
 FLOW_EXTRA_pins := flow/pins.tcl
 FLOW_EXTRA_global_place := flow/scan_stitch.tcl flow/scan_enable_tree.tcl
-FLOW_EXTRA_lepus_rdp := $(TOP_BLOCK_VIEWS) flow/lepus_rdp/partitions.tcl
+FLOW_EXTRA_lepus_rdp := $(TOP_BLOCK_VIEWS) flow/lepus_rdp/partitions.tcl flow/lepus_rdp/settings_1_3.tcl
 FLOW_EXTRA_rdp_subch_floorplan = $(FLOW_NETLIST_rdp_subch)
 FLOW_EXTRA_lepus_rdp_floorplan = $(FLOW_NETLIST_lepus_rdp)
 
@@ -35,9 +35,12 @@ FLOW_HOOK_FILE = $(wildcard $(FLOW_HOOKS))
 flow_inputs = $(call flow_script,$(1),$(2)) flow/open.tcl flow/procs.tcl flow/$(1)/settings.tcl $(FLOW_CONSTRAINTS_$(1)) \
 	$(FLOW_DONT_USE) $(FLOW_EXTRA_$(1)) $(FLOW_EXTRA_$(2)) $(FLOW_EXTRA_$(1)_$(2)) $(FLOW_HOOK_FILE)
 
+# The top's settings follow the release's layout.
+FLOW_LEVEL_ENV_lepus_rdp = TOP_LAYOUT=$(TOP_LAYOUT)
+
 # $(call flow_run,LEVEL,SCRIPT,LOG,VARIABLES)
 flow_run = mkdir -p build/$(1)/logs && DESIGN=$(1) NETLIST=$(FLOW_NETLIST_$(1)) SDC=$(FLOW_SDC_$(1)) \
-	DONT_USE_LIST=$(FLOW_DONT_USE) $(4) $(PNR) $(2) >build/$(1)/logs/$(3).log 2>&1 \
+	DONT_USE_LIST=$(FLOW_DONT_USE) $(FLOW_LEVEL_ENV_$(1)) $(4) $(PNR) $(2) >build/$(1)/logs/$(3).log 2>&1 \
 	|| { tail -n 30 build/$(1)/logs/$(3).log; exit 1; }
 
 # Each stage reads the previous stage's database and writes its own, as .odb and .def. It is redone
@@ -45,7 +48,7 @@ flow_run = mkdir -p build/$(1)/logs && DESIGN=$(1) NETLIST=$(FLOW_NETLIST_$(1)) 
 # $(1) level, $(2) stage, $(3) previous stage
 define flow_stage
 FLOW_INPUTS_$(1)_$(2) = $$(call flow_inputs,$(1),$(2)) $(if $(3),build/$(1)/$(3).odb)
-FLOW_SETTINGS_$(1)_$(2) = $(1) $(2) $$(FLOW_NETLIST_$(1)) $$(FLOW_SDC_$(1)) $$(FLOW_DONT_USE)$$(if $$(FLOW_ENV_$(2)), $$(FLOW_ENV_$(2)))
+FLOW_SETTINGS_$(1)_$(2) = $(1) $(2) $$(FLOW_NETLIST_$(1)) $$(FLOW_SDC_$(1)) $$(FLOW_DONT_USE)$$(if $$(FLOW_ENV_$(2)), $$(FLOW_ENV_$(2)))$$(if $$(FLOW_LEVEL_ENV_$(1)), $$(FLOW_LEVEL_ENV_$(1)))
 FLOW_VARIABLES_$(1)_$(2) = FLOW_INPUT=$(if $(3),build/$(1)/$(3).odb) FLOW_OUTPUT=build/$(1)/$(2) $$(FLOW_ENV_$(2))
 
 build/$(1)/stamps/$(2).sha: FORCE $$(FLOW_INPUTS_$(1)_$(2))

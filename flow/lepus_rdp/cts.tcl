@@ -57,8 +57,11 @@ proc place_in_region {inst x y} {
     return $db_inst
 }
 
-proc trunk_buffer {name loads x y} {
-    set inst [insert_buffer -buffer_cell $::trunk_buffer -load_pins [get_pins $loads] \
+proc trunk_buffer {name loads x y {master {}}} {
+    if {$master eq ""} {
+        set master $::trunk_buffer
+    }
+    set inst [insert_buffer -buffer_cell $master -load_pins [get_pins $loads] \
         -location [list $x $y] -buffer_name $name -net_name $name]
     set db_inst [place_in_region $inst $x $y]
     lappend ::trunk_cells $db_inst
@@ -71,9 +74,10 @@ set tap_cells {}
 set register_roots {}
 foreach x $tap_x pin $partition_pins loads $register_loads {
     set index [llength $tap_inputs]
-    set register_input [trunk_buffer clock_registers_$index $loads $x $tap_y]
+    set register_input [trunk_buffer clock_registers_$index $loads $x $tap_y $tap_buffer]
     lappend register_roots [lindex $trunk_cells end]
-    set tap_input [trunk_buffer clock_tap_$index [list "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] $x $tap_y]
+    set tap_input [trunk_buffer clock_tap_$index [list "[[$pin getInst] getName]/[[$pin getMTerm] getName]"] $x $tap_y \
+        $tap_buffer]
     lappend tap_cells [lindex $trunk_cells end]
     lappend tap_inputs [list $register_input $tap_input]
 }
@@ -91,6 +95,9 @@ while {[llength $inputs] > 1} {
     foreach {west east} $inputs {west_x east_x} $nodes_x {
         set x [expr {($west_x + $east_x) / 2}]
         set repeats [expr {int(round(($east_x - $west_x) / 2 / $segment)) - 1}]
+        if {$level == 0} {
+            set repeats [expr {max($repeats, $trunk_tap_repeats)}]
+        }
         set node_loads {}
         foreach pins [list $west $east] load_x [list $west_x $east_x] side {west east} {
             for {set step $repeats} {$step >= 1} {incr step -1} {
@@ -108,9 +115,9 @@ while {[llength $inputs] > 1} {
 }
 puts "clock trunk: [llength $trunk_cells] buffers, [llength $tap_x] taps at y [format %.2f $tap_y] um, trunk at y [format %.2f $trunk_y] um, segment [format %.2f $segment] um"
 
-# The trunk wires get twice the width and spacing to cut their resistance, since
-# every picosecond of trunk is derated against the partitions' port budgets.
-create_ndr -name clock_trunk -width *2 -spacing *2
+# The trunk wires get a wider rule to cut their resistance, since every picosecond of trunk is
+# derated against the partitions' port budgets.
+create_ndr -name clock_trunk {*}$trunk_rule
 set trunk_nets [list $trunk_clock]
 foreach inst $trunk_cells {
     if {$inst ni $register_roots} {
@@ -144,6 +151,131 @@ estimate_parasitics -placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets $gated_nets {*}$clock_tree_options
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer -clk_nets $tree_nets {*}$clock_tree_options
 global_connect
+
+# Tree buffers are no members of the unit regions, so legalizing would push them out to a region's
+# edge, up to 45 um from their registers. Each buffer whose registers all lie in one region joins it
+# and moves to the centre of its loads, leaves first, before the tree is legalized again.
+proc clock_buffer_region {inst} {
+    set regions {}
+    set nets [list [[$inst findITerm Y] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set load [$iterm getInst]
+            if {[string match clkbuf_* [$load getName]]} {
+                lappend nets [[$load findITerm Y] getNet]
+                continue
+            }
+            set region [$load getRegion]
+            set name [expr {$region eq "NULL" ? "" : [$region getName]}]
+            if {$name ni $regions} {
+                lappend regions $name
+            }
+        }
+    }
+    if {[llength $regions] == 1 && [lindex $regions 0] ne ""} {
+        return [$::block findRegion [lindex $regions 0]]
+    }
+    return NULL
+}
+
+proc clock_buffer_depth {inst} {
+    set depth 0
+    foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+        set load [$iterm getInst]
+        if {[$iterm isInputSignal] && [string match clkbuf_* [$load getName]]} {
+            set depth [expr {max($depth, [clock_buffer_depth $load] + 1)}]
+        }
+    }
+    return $depth
+}
+
+if {[info exists clock_buffers_in_regions] && $clock_buffers_in_regions} {
+    set tree_buffers {}
+    foreach inst [$block getInsts] {
+        if {[string match clkbuf_* [$inst getName]]} {
+            lappend tree_buffers [list [clock_buffer_depth $inst] $inst]
+        }
+    }
+    set moved 0
+    foreach item [lsort -integer -index 0 $tree_buffers] {
+        set inst [lindex $item 1]
+        set region [clock_buffer_region $inst]
+        if {$region eq "NULL"} {
+            continue
+        }
+        set x 0
+        set y 0
+        set loads 0
+        foreach iterm [[[$inst findITerm Y] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lassign [$iterm getAvgXY] found load_x load_y
+                incr x $load_x
+                incr y $load_y
+                incr loads
+            }
+        }
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x / $loads - [$master getWidth] / 2}] [expr {$y / $loads - [$master getHeight] / 2}]
+        $region addInst $inst
+        incr moved
+    }
+    detailed_placement
+    puts "clock tree: $moved of [llength $tree_buffers] tree buffers moved into their registers' regions"
+}
+
+# clk_apb root and long branches
+# The root buffer moves to the port, every buffer of the tree takes the repeaters' size, and every
+# load more than apb_long_branch from its driver gets a repeater halfway, since the tree builder
+# joins the units' clusters with branches of over 200 um.
+if {[info exists apb_long_branch]} {
+    set port [$block findBTerm $apb_clock]
+    set box [$port getBBox]
+    set core [$block getCoreArea]
+    foreach iterm [[$port getNet] getITerms] {
+        set root [$iterm getInst]
+        $root setLocation [expr {([$box xMin] + [$box xMax]) / 2}] [expr {[$core yMax] - 2 * [[$root getMaster] getHeight]}]
+    }
+    set far {}
+    set apb_buffers [list $root]
+    set nets [list [[$root findITerm Y] getNet]]
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                lassign [$iterm getAvgXY] found driver_x driver_y
+            }
+        }
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] found x y
+            if {[microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $apb_long_branch} {
+                lappend far [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" \
+                    [microns [expr {($x + $driver_x) / 2}]] [microns [expr {($y + $driver_y) / 2}]]]
+            }
+            if {[string match clkbuf_* [[$iterm getInst] getName]]} {
+                lappend nets [[[$iterm getInst] findITerm Y] getNet]
+                lappend apb_buffers [$iterm getInst]
+            }
+        }
+    }
+    foreach inst $apb_buffers {
+        $inst swapMaster [[ord::get_db] findMaster $apb_repeater]
+    }
+    foreach item $far {
+        lassign $item pin x y
+        insert_buffer -buffer_cell $apb_repeater -load_pins [get_pins $pin] -location [list $x $y] \
+            -buffer_name clock_apb_repeater -net_name clock_apb_repeater
+    }
+    puts "clk_apb tree: root at the port, [llength $apb_buffers] buffers made $apb_repeater, [llength $far] repeaters on branches longer than [format %.0f $apb_long_branch] um"
+}
 
 # balance
 # Each tap's registers are to reach the partition pin's arrival plus the clock latency inside the
@@ -267,6 +399,146 @@ for {set index 0} {$index < [llength $partition_pins]} {incr index} {
     }
 }
 puts "clock balance: $delay_cells delay buffers"
+
+# DFI command capture registers
+# A DFI command input reaches its capture register through its port buffer alone, and the port
+# budgets' derates take about a tenth of the clock latency from its hold. The capture registers of
+# each tap are therefore hung on a leaf of their own at the tap's input, beside the tap buffers,
+# with delay buffers in front of the leaf until they stand dfi_input_lead ahead of the balance
+# target. Their input paths have over 250 ps of setup slack at the slow corner to pay for it.
+proc capture_registers {pattern} {
+    set found {}
+    foreach port [$::block getBTerms] {
+        if {![regexp $pattern [$port getName]]} {
+            continue
+        }
+        set nets [list [$port getNet]]
+        while {[llength $nets] > 0} {
+            set net [lindex $nets 0]
+            set nets [lrange $nets 1 end]
+            foreach iterm [$net getITerms] {
+                set inst [$iterm getInst]
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                if {[[$inst getMaster] isSequential]} {
+                    if {$inst ni $found} {
+                        lappend found $inst
+                    }
+                } elseif {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+                    lappend nets [[$inst findITerm Y] getNet]
+                }
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_arrival {registers} {
+    set arrivals {}
+    foreach inst $registers {
+        set arrival [mid_arrival "[$inst getName]/CLK"]
+        if {$arrival ne ""} {
+            lappend arrivals $arrival
+        }
+    }
+    return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+}
+
+if {[info exists dfi_input_lead]} {
+    set by_tap [lrepeat [llength $tap_x] {}]
+    foreach inst [capture_registers $dfi_input_ports] {
+        set x [microns [lindex [[$inst findITerm CLK] getAvgXY] 1]]
+        set nearest 0
+        for {set index 1} {$index < [llength $tap_x]} {incr index} {
+            if {abs($x - [lindex $tap_x $index]) < abs($x - [lindex $tap_x $nearest])} {
+                set nearest $index
+            }
+        }
+        lset by_tap $nearest [concat [lindex $by_tap $nearest] [list $inst]]
+    }
+    set leaf_master [[ord::get_db] findMaster $dfi_input_leaf_buffer]
+    set orphans {}
+    for {set index 0} {$index < [llength $tap_x]} {incr index} {
+        set registers [lindex $by_tap $index]
+        if {[llength $registers] == 0} {
+            continue
+        }
+        set x 0
+        set y 0
+        foreach inst $registers {
+            lassign [[$inst findITerm CLK] getAvgXY] found pin_x pin_y
+            incr x $pin_x
+            incr y $pin_y
+        }
+        set x [expr {$x / [llength $registers]}]
+        set y [expr {$y / [llength $registers]}]
+        set leaf [odb::dbInst_create $block $leaf_master dfi_inputs_leaf_$index]
+        $leaf setLocation $x $y
+        $leaf setPlacementStatus PLACED
+        set region [[lindex $registers 0] getRegion]
+        if {$region ne "NULL"} {
+            $region addInst $leaf
+        }
+        [$leaf findITerm A] connect [[[lindex $tap_cells $index] findITerm A] getNet]
+        set leaf_net [odb::dbNet_create $block dfi_inputs_clock_$index]
+        [$leaf findITerm Y] connect $leaf_net
+        foreach inst $registers {
+            set pin [$inst findITerm CLK]
+            set old [[$pin getNet] getName]
+            $pin disconnect
+            $pin connect $leaf_net
+            lappend orphans $old
+        }
+        lappend trunk_cells $leaf
+    }
+    global_connect
+
+    # tree buffers left without loads go, from the leaves up
+    set removed 0
+    while {[llength $orphans] > 0} {
+        set net [$block findNet [lindex $orphans 0]]
+        set orphans [lrange $orphans 1 end]
+        if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+            continue
+        }
+        set driver [[lindex [$net getITerms] 0] getInst]
+        if {![string match clkbuf_* [$driver getName]]} {
+            continue
+        }
+        set input [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        lappend orphans [$input getName]
+        incr removed
+    }
+    estimate_parasitics -placement
+
+    set lead_cells 0
+    for {set index 0} {$index < [llength $tap_x]} {incr index} {
+        set registers [lindex $by_tap $index]
+        if {[llength $registers] == 0} {
+            continue
+        }
+        set leaf [$block findInst dfi_inputs_leaf_$index]
+        for {set step 0} {$step < $balance_buffer_limit} {incr step} {
+            set arrival [mean_arrival $registers]
+            if {$target - $dfi_input_lead - $arrival < $balance_buffer_delay / 2} {
+                break
+            }
+            lassign [[$leaf findITerm A] getAvgXY] found x y
+            set inst [insert_buffer -buffer_cell $balance_buffer -load_pins [get_pins [$leaf getName]/A] \
+                -location [list [microns $x] [microns $y]] -buffer_name clock_balance_inputs_${index}_$step \
+                -net_name clock_balance_inputs_${index}_$step]
+            lappend trunk_cells [place_in_region $inst [microns $x] [microns $y]]
+            incr lead_cells
+            estimate_parasitics -placement
+        }
+        puts [format "dfi inputs tap %d: %d capture registers at %.1f ps, target %.1f ps" $index [llength $registers] \
+            [mean_arrival $registers] [expr {$target - $dfi_input_lead}]]
+    }
+    puts "dfi inputs: $lead_cells delay buffers, $removed tree buffers left without loads removed"
+}
 
 # Repairs would buffer the long trunk wires too, so its cells and nets are left as they are.
 set_dont_touch [get_cells [lmap inst $trunk_cells {$inst getName}]]

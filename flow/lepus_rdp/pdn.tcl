@@ -33,5 +33,9 @@ define_pdn_grid -name partitions -macro -cells [lindex $block_views 0] -voltage_
 add_pdn_connect -grid partitions -layers {M6 M7} -cut_pitch {0.078 0.078}
 
 pdngen
+
+if {[info exists spare_cells]} {
+    source flow/lepus_rdp/spares.tcl
+}
 check_supplies
 save_stage

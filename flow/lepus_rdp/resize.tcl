@@ -50,7 +50,27 @@ foreach port [$block getBTerms] {
 }
 puts "port buffers at partition pins: $at_partition, $index in the strip"
 
-repair_design
+# The long nets will be routed on the upper layers, so their repeaters are planned with those
+# layers' resistance and capacitance, each class in a repair of its own while the other class is
+# left alone. Global routing times every net on its own layers again.
+if {[info exists long_net_span]} {
+    lassign [route_long_nets] broadcast others
+    foreach {layer repaired kept} [list $broadcast_net_estimate_layer $broadcast $others $long_net_estimate_layer $others $broadcast] {
+        if {[llength $kept] > 0} {
+            set_dont_touch [get_nets $kept]
+        }
+        set_wire_rc -signal -layer $layer
+        estimate_parasitics -placement
+        repair_design
+        if {[llength $kept] > 0} {
+            unset_dont_touch [get_nets $kept]
+        }
+    }
+    source $platform/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    repair_design
+}
 global_connect
 
 report_worst_slack -max

@@ -74,9 +74,12 @@ set band_utilization_limit 60
 # The clk_dfi trunk is built by the flow, and the tree builder only grows the trees below its taps.
 set trunk_clock clk_dfi
 set trunk_buffer BUFx12_ASAP7_75t_L
+set tap_buffer BUFx12_ASAP7_75t_L
+set trunk_tap_repeats 0
 set trunk_tap_rise 0.27
 set apb_clock clk_apb
 set clock_pin_slew 20
+set trunk_rule {-width *2 -spacing *2}
 
 # Each tap is balanced to the partition's clock latency with single delay buffers, until it is
 # within half of balance_buffer_delay of the target. One buffer adds about 33 ps at the slow
@@ -120,3 +123,9 @@ set filler_masters {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 # reports
 set report_paths 10
 set port_buffer BUFx3_ASAP7_75t_L
+
+# Release 1.3 lays the top out again with the changes of its own settings file. Releases 1.1 and
+# 1.2 keep the layout above (TOP_LAYOUT=1.1).
+if {![info exists ::env(TOP_LAYOUT)] || $::env(TOP_LAYOUT) ne "1.1"} {
+    source flow/lepus_rdp/settings_1_3.tcl
+}
