@@ -33,6 +33,13 @@ foreach net [$block getNets] {
 global_route -start_incremental
 unset_case_analysis [get_ports $scan_enable]
 pad_hold $eco_hold_margin {}
+
+# Sign-off picks the port budgets' reference register on its own extraction, and on T18n and T18o
+# its hold at FF on paths from the input ports read up to 10 ps below the flow's. Where the
+# settings give them a margin of their own, those paths are padded to it.
+if {[info exists eco_port_hold_margin]} {
+    pad_hold $eco_port_hold_margin {} [all_inputs]
+}
 set_case_analysis 0 [get_ports $scan_enable]
 unset_dont_use $others
 set added [expr {[llength [$block getInsts]] - [llength $cells_before]}]

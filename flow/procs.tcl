@@ -236,14 +236,15 @@ proc repair_corners {} {
 # with a chain of hold buffers right in front of the pin, in rounds until every loaded corner meets
 # the margin. Scan-enable pins are left alone, because scan_en is a constant in both of sign-off's
 # modes, and a chain never takes more setup slack than the endpoint has to spare.
-proc pad_hold {margin estimate} {
+proc pad_hold {margin estimate {from {}}} {
     set block [ord::get_db_block]
     set inserted 0
     set skipped {}
+    set start [expr {[llength $from] > 0 ? [list -from $from] : {}}]
     for {set round 1} {$round <= $::hold_padding_rounds} {incr round} {
         set chains 0
         foreach path [find_timing_paths -path_delay min -group_path_count 1000000 -endpoint_path_count 1 \
-                -slack_max $margin] {
+                -slack_max $margin {*}$start] {
             set pin [get_property $path endpoint]
             if {[get_property $pin direction] ne "input" || [get_name [get_property $pin liberty_port]] eq "SE"} {
                 continue

@@ -216,6 +216,7 @@ FLOW_SCRIPT_eco_fast := flow/eco_hold.tcl
 FLOW_ENV_eco_slow := CLOCK_TREE_BUILT=1 CORNER=slow
 FLOW_ENV_eco_typical := CLOCK_TREE_BUILT=1 CORNER=typical
 FLOW_ENV_eco_fast := CLOCK_TREE_BUILT=1 CORNER=fast
+FLOW_EXTRA_eco_typical = $(SUBCH_VIEWS)/rdp_subch_typical.lib
 $(eval $(call flow_stage,lepus_rdp,eco_slow,detail_route))
 $(eval $(call flow_stage,lepus_rdp,eco_typical,eco_slow))
 $(eval $(call flow_stage,lepus_rdp,eco_fast,eco_typical))

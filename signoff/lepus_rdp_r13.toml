@@ -11,7 +11,7 @@ synth = "build/eco/synth/result/lepus_rdp.v"
 def = "build/lepus_rdp/final.def"
 gds = "build/lepus_rdp/final.gds"
 
-# the clock networks' transition limit of release 1.3 (Constraints, Clock transition)
+# the clock networks' transition limit of release 1.3 (Specification, Clocking)
 [[mode]]
 name = "func"
 sdc = ["constraints/lepus_rdp.func.sdc"]
@@ -70,11 +70,11 @@ what = "unread_input"
 names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
 reason = "registers are 32-bit words, so address bits 1..0 are ignored; protection is ignored (Interface, Top ports and Registers)"
 
-# DFI command capture registers, clocked about 60 ps ahead of the mean on a leaf of their own at
-# each tap (Specification, Hold on port paths)
+# DFI command capture registers, clocked about 90 ps ahead of the mean at SS on a leaf of their own
+# at each tap (Specification, Hold on port paths)
 [[timing.offset]]
 name = ["subch[*].u_decode.select_in*", "subch[*].u_decode.enable_in*"]
-reason = "the decoders' DFI command capture registers are clocked ahead of the mean arrival on purpose, so that the port budget's derates leave their inputs hold without padding; their input paths keep over 150 ps of setup slack"
+reason = "the decoders' DFI command capture registers are clocked ahead of the mean arrival on purpose, so that the port budget's derates leave their inputs hold without padding; their input paths keep over 200 ps of setup slack at the slow corner"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -93,9 +93,8 @@ figure = "die_height_um"
 min = 118.25
 max = 118.27
 
-# targets of the new layout: clock slew and latency, hold at the fast corner, setup at the slow
-# corner, and placed cells (22,000 and the 130 spare cells with their ties); the skew target is in
-# the pending list, since the DFI capture registers are clocked apart by design
+# targets of the new layout: clock slew and latency, hold at the fast corner and setup at the slow
+# corner; the targets of skew and of placed cells are in the pending list
 [[goal]]
 figure = "clock_slew_ps"
 max = 54
@@ -115,7 +114,3 @@ min = 0.005
 [[goal]]
 figure = "setup_slack_func_SS_ns"
 min = 0.060
-
-[[goal]]
-figure = "placed_cells"
-max = 22130

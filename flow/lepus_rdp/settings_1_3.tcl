@@ -84,6 +84,8 @@ set hold_margin -20
 # Sign-off read T18n's setup 43.6 ps at SS on a decoder path that the flow left at its margin of
 # 10 ps, and hold at FF 0.5 ps on DFI command inputs that the ECO had padded to 8 ps, because
 # sign-off picks its reference register on its own extraction. The top therefore repairs setup to
-# 70 ps and pads hold to 14 ps on extracted wires.
+# 70 ps, and pads hold on extracted wires to 8 ps and on paths from the input ports to 20 ps. T18o,
+# padded to 14 ps everywhere, took 206 hold buffers on scan hops that sign-off read as the flow
+# did, and still read 3.8 ps on a partition's scan input.
 set setup_margin 70
-set eco_hold_margin 14
+set eco_port_hold_margin 20
