@@ -9,14 +9,13 @@ north edge. A processor with twelve channels places three blocks. The ports
 and registers are defined in the Interface chapter, and the floorplan and
 budgets in the Specification.
 
-Both levels pass their release runs of sign-off (release 1.2: F7 and E1L,
-SIGNOFF PASS). The top of release 1.2 is release 1.1's routed top with a
-functional ECO, which fixes the APB interface's answer after a short APB reset
-pulse (Design review, DR-29) and makes ``apb_penable`` an input that is read.
-The ECO adds five cells and moves none, so the top's outline, pins, placement
-and clock tree are those of release 1.1. The top's size stays open, with
-26,051 placed cells against the planned 7,500 synthesized cells and 11,600
-port buffers.
+Release 1.3 lays the top out again from the patched RTL, which fixes the APB
+interface's answer after a short APB reset pulse (Design review, DR-29) and
+makes ``apb_penable`` an input that is read. The partition is that of
+release 1.2, rebuilt unchanged. The top keeps the outline, pins, port strip
+and supply grid of release 1.1, and changes its clock trees, its buffering of
+the band's long nets and its hold repair, and adds ten groups of spare cells
+for metal-only changes (record Top layout of release 1.3).
 
 Placement and keep-outs
 -----------------------
@@ -45,7 +44,8 @@ and a 1.08 um margin follows up to the north edge.
      - no cells
    * - band
      - the top 19.98 um
-     - the top's logic, the DFI and scan port buffers in its top rows
+     - the top's logic, the DFI and scan port buffers in its top rows, and
+       ten groups of spare cells in the row at 30% of its height
 
 The top's abstract obstructs M1 to M9 over the whole outline, so no wiring of
 the chip may cross the block. Its signal pins are on M5 at the north and
@@ -240,13 +240,14 @@ pin from its own buffer at a trunk tap above the partition, and the top's
 registers of that subchannel from a second buffer at the same tap. Delay
 buffers of about 33 ps each at SS are then added in front of a tap's register
 tree or its partition pin, until each side is no more than 8 ps short of one
-target, the latest arrival over all taps. The routed top reads a clock latency
-of 668 ps with a skew of 63 ps at SS and a worst clock slew of 59.3 ps against
-the limit of 60 ps at TT (T17L), and the ECO leaves them as they were. On the
-sparser grid of T14 these were 624 ps, 67 ps and 49.3 ps (T14S). Most of the
-rise comes from the tree builder's buffers, which stand outside the unit
-regions of their registers, and from the delay buffers that balance the taps
-to the slowest one (record Clock slew and latency on the denser grid).
+target, the latest arrival over all taps, with the partitions 12 ps ahead of
+the top's registers. The 36 DFI command capture registers of each decoder
+hang on a leaf of their own at the tap's input and stand about 90 ps ahead of
+the top's other registers (Specification, Hold on port paths). The routed top
+of release 1.3 reads a clock latency of 596 ps at SS, a worst register clock
+slew of 35.0 ps at TT against the limit of 60 ps, and no clock network pin
+over 60 ps at any corner (T18S and ``make clock-slew``). Release 1.2's top
+read 668 ps and 59.3 ps (E1L).
 
 Reset
 -----
@@ -292,16 +293,17 @@ Scan
    * - 64 to 67
      - top
      - ``clk_dfi``
-     - 507 (T14)
+     - 507 (T18)
      - one over each quarter of the north edge
    * - 68
      - top
      - ``clk_apb``
-     - 456 (T14)
+     - 457 (T18)
      - at the centre of the north edge
 
 The partition chains pass from the top's pins to the partition's through port
-buffers in the band, with no top flop on them. In shift mode ``scan_en`` is
+buffers in the band, with no top flop on them. The 20 spare scan flops of the
+spare cell groups are on no chain. In shift mode ``scan_en`` is
 high, both clocks run at 10 ns and both resets are held high, as the scan
 check holds them. No scan description file is written. The chains are traced
 from the routed netlists, as ``make scan-sim`` does before it shifts every

@@ -482,18 +482,34 @@ balanced trunk along the band with one tap above each partition's clock pin,
 the centre of the partition's north edge. The taps are 223.776 um apart, so
 the trunk is a binary tree with branches of 447.6 um, 223.8 um and 111.9 um,
 cut into equal segments of 111.9 um, and every tap is 783 um of trunk from the
-root. Each tap has two buffers, one for the partition pin alone and one for the
-top's registers nearest to it, which include the read decoder and register
-block above the partition. The trunk has 33 buffers (T14). Its cells are fixed
-after legalization and its wires have twice the width and spacing, because
-every picosecond of trunk is derated against the partitions' port budgets.
+root. In release 1.3 the last level also has a repeater on each side, so that
+each trunk buffer below it drives one tap's two inputs and no more. The trunk
+has 41 buffers, all ``BUFx24_ASAP7_75t_L``, and its wires take a rule of
+0.16 um width and 72 nm spacing on M6, the layer's next drawable width after
+the least one. Its cells are fixed after legalization, because every
+picosecond of trunk is derated against the partitions' port budgets. Each tap
+has two buffers, one for the partition pin alone and one for the top's
+registers nearest to it, which include the read decoder and register block
+above the partition.
+
+The tree builder grows the trees below the taps. Each of its buffers whose
+registers all stand in one unit region joins that region and moves to the
+centre of its loads before legalization, leaves first, so that no leaf is
+pushed to a region's edge away from its registers.
 
 The top balances each tap to the partition's clock latency, which it reads
-from the partition's slow timing view (181.1 ps at a 20 ps pin slew, P8). The
+from the partition's slow timing view (181.1 ps at a 20 ps pin slew, P9). The
 target is the latest arrival over all taps, either a partition pin's arrival
-plus that latency or the mean arrival of a tap's registers. Delay buffers go
-in front of a tap's register tree or its partition pin until that side is
-within 8 ps of the target.
+plus that latency and a lead of 12 ps, or the mean arrival of a tap's
+registers. Delay buffers go in front of a tap's register tree or its partition
+pin until that side is within 8 ps of the target, so the partitions' registers
+stand about 12 ps ahead of the top's.
+
+The DFI command capture registers of each decoder (36) are the exception. They
+hang on a leaf of their own at the tap's input, with delay buffers in front of
+it until they stand 85 ps ahead of the target at SS, which leaves them about
+80 ps ahead of the top's other registers once routed. Hold on port paths gives
+the reason.
 
 Inside the partition, one register tree drives every flop and the three
 macros' clock pins. There is no separate macro tree, so the prefetch and
@@ -503,10 +519,19 @@ the write-back buffer, each nibble's loop and preamble state and the
 alignment code copy. The read path's registers load every cycle and are not
 gated.
 
-``clk_apb`` also enters at the north edge centre. A small tree along the band
-serves the APB interface and the APB halves of the eight handshakes. The two
+``clk_apb`` also enters at the north edge centre. One tree along the band
+serves the APB interface and the APB halves of the eight handshakes. Its root
+buffer stands at the port, its buffers are ``BUFx16f_ASAP7_75t_L``, and each
+of its branches that is longer than 100 um gets a repeater halfway. The two
 clocks are asynchronous and meet only in ``rdp_cdc_handshake`` and
 ``rdp_sync``.
+
+Release 1.3's constraints limit the transition at every pin of both clock
+networks to 60 ps (``set_max_transition -clock_path``). The figure holds at
+every corner, so it binds at SS, where the tree's edges are about 7% slower
+than at TT, the corner that sign-off reads the registers' 60 ps limit at. The
+flow repairs to it, and the check ``make clock-slew`` holds every pin to it
+at each corner and to 54 ps at TT.
 
 Reset
 -----
@@ -536,8 +561,13 @@ Each partition has 8 chains on ``clk_dfi``, of 890 or 891 flops in P8. They
 are stitched by location in eight columns of equal flop count, each starting
 and ending at its scan pins on the north edge. The top passes the 64 partition
 chains through to its pins above each partition and adds four ``clk_dfi``
-chains for its own flops (507 each in T14) and one ``clk_apb`` chain (456). No
-chain mixes clocks and none ends on the first stage of a synchronizer.
+chains for its own flops (507 each) and one ``clk_apb`` chain (457 since
+release 1.2). The top's chains span a quarter of the die or all of it, so
+release 1.3 walks each in strips 20 um wide, south and north in turn, where
+the columns of the partition's order would cross the whole span at every step.
+The DFI command capture registers, clocked apart, follow one another in their
+chain. No chain mixes clocks and none ends on the first stage of a
+synchronizer.
 ``scan_en`` is distributed on a buffer tree at both levels, and in shift mode
 both clock ports run at 10 ns.
 
@@ -731,6 +761,26 @@ most wires cross.
 
 The cut uses about a fifth of the band's tracks. M2 is left to the band's
 cells, and no east-west net is routed over a partition.
+
+The count above is that of the RTL's buses. Synthesis spreads the read
+multiplexer of the 8 x 32 held answers along the band, so at placement the top
+of release 1.3 has 348 nets whose pins spread over more than 150 um. The 52
+APB broadcast nets, each with 6 loads or more over more than 600 um, are kept
+to M6 and M7 and their repeaters are planned with M6's resistance and
+capacitance. The other 296 are kept to M4 to M7 and planned with M4's values,
+because M6 alone overflowed in the band with all of them on it (T18d). Global
+routing then times every net on its own layers, and the top's repair adds
+repeaters where the routed net still misses its slew or load.
+
+Spare cells stand in ten groups of twelve along the band, one at the centre
+of each subchannel's unit region and one 40 um to each side of the APB
+interface's, in the row at 30% of the band's height (record Top layout of
+release 1.3). Each group holds two ``INVx2``, one ``BUFx4``, two ``NAND2x1``,
+two ``NOR2x1``, one ``AOI21x1``, one ``OAI21x1``, one ``AO22x1``, which serves
+as a two-input multiplexer with an inverter, and two ``SDFHx1``, all of the R
+flavour, and a ``TIELOx1_ASAP7_75t_R`` that holds every input low. Their
+outputs are open. They are placed and fixed before placement and are kept
+out of the scan chains and of every repair.
 
 Power grid
 ----------
@@ -968,11 +1018,27 @@ when T10's global route was timed without its hold buffers, each corner alone.
 
 The top's own port registers are reached after 392 ps on average at FF
 (T14S), so the DFI command inputs into the read decoders lose about a tenth of
-that and get hold buffers at the top. The top pads each failing endpoint with
-a chain of hold buffers in front of its pin, and a hold ECO on the routed top
-times each corner alone on its extracted wires and pads what misses 8 ps
-there, because the reference register that sign-off picks on its own
-extraction can stand some picoseconds off the flow's.
+that. On release 1.2's top they took 1,235 hold buffers, four on average, of
+its 1,760. In release 1.3 the decoders' 288 capture registers are clocked
+ahead of the mean on a leaf of their own (Clocking), which their input paths
+pay for out of their setup slack. Their fanout inside the decoder loses the
+same lead of hold, and release 1.2's top left that fanout 41.6 ps at FF at
+the least, so the lead is held near that figure. The capture registers follow
+one another in their scan chain, so that only the last of them launches into
+a flop of the common tree. The lead also moves the top's mean arrival, the
+reference of every port budget, about 10 ps earlier, and the partitions stand
+12 ps ahead of the top's registers to give their input pins that hold back.
+The capture registers are listed as clocked apart in the top's sign-off
+configuration, so that the port skew check passes them, and they widen the
+clock skew figure by the lead.
+
+The top pads what still misses with a chain of hold buffers in front of the
+endpoint's pin. Before routing it pads only below -20 ps, because the
+placement's and global route's estimates overstate hold misses at these
+inputs, and the hold ECO on the routed top then times each corner alone on its
+extracted wires and pads what misses 8 ps there. The reference register that
+sign-off picks on its own extraction can stand some picoseconds off the
+flow's.
 
 Swap path
 ~~~~~~~~~
@@ -1108,8 +1174,12 @@ for the top (T17L). Placement adds hold and repair buffers to both levels, so
 P9 has 48,463 placed cells (F6) and T17 26,046 (T17L). Release 1.2's ECO
 adds a register, three gates and an input buffer to T17. The patched RTL
 synthesizes to 7,543 cells in sign-off's count (E1L), against 7,540 for the
-frozen RTL, and E1 has 26,051 placed cells. The top's placed count stays
-open against its planned size of about 19,100 cells.
+frozen RTL, and E1 has 26,051 placed cells. Release 1.3 lays the top out again from the patched RTL's 7,543 cells and
+counts its placed cells by class (record Top layout of release 1.3). T18 has
+22,175 placed cells and 130 spare cells: 7,543 synthesized, 12,237 port
+buffers, 1,392 repeaters, 448 hold buffers, 489 clock cells and 66 scan-enable
+buffers. That is 3,876 cells fewer than E1, and 175 over the layout's target
+of 22,000, so the top's size stays open against its planned 19,100 cells.
 Sign-off's size check holds each synthesized netlist to 1.5 times the locked
 planned sizes, which are 48,000 cells for the partition and 24,000 for the
 top.

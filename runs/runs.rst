@@ -673,3 +673,168 @@ DRC counts router violations. Area is standard cells plus macros.
      -
      -
      - release_1_2.rst
+   * - T18a
+     - before 9eab5d9
+     - lepus_rdp
+     - detailed placement: scan chains in strips, long nets on M6 and M7, spare cells; 22,327 cells
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 210,784 (die)
+     - top_relayout.rst
+   * - T18b
+     - before 9eab5d9
+     - lepus_rdp
+     - detailed placement without the timing-driven placer's repair; 21,311 cells
+     - -42.0
+     - -42.0
+     - 
+     - 
+     - 
+     - 210,784 (die)
+     - top_relayout.rst
+   * - T18c
+     - before 9eab5d9
+     - lepus_rdp
+     - clock tree: repair on M6's values, tree buffers in their regions, 0.16 um trunk rule
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 210,784 (die)
+     - top_relayout.rst
+   * - T18d
+     - before 9eab5d9
+     - lepus_rdp
+     - detailed routing stopped: all long nets on M6 and M7
+     - 
+     - 
+     - 
+     - 9,068
+     - 38,019 (first pass)
+     - 210,784 (die)
+     - top_relayout.rst
+   * - T18e
+     - before 9eab5d9
+     - lepus_rdp
+     - routed: long nets on M4 to M7, DFI capture leaf 45 ps ahead; 22,645 cells
+     - +73.0
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 210,784 (die)
+     - top_relayout.rst
+   * - T18f
+     - before 9eab5d9
+     - lepus_rdp
+     - global route stopped: setup repair rebuffered the band
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 210,784 (die)
+     - top_relayout.rst
+   * - T18g
+     - before 9eab5d9
+     - lepus_rdp
+     - routed: setup repair only on a miss, capture lead 72 ps; 22,347 cells; sign-off --only slack: setup +104.6, hold -0.3
+     - +65.0
+     - 0
+     - +8.6
+     - 0
+     - 0
+     - 210,784 (die)
+     - top_relayout.rst
+   * - T18h
+     - before 9eab5d9
+     - lepus_rdp
+     - routed: capture leaf at the tap input, tap repeaters; 22,294 cells
+     - +56.3
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 210,784 (die)
+     - top_relayout.rst
+   * - T18i
+     - before 9eab5d9
+     - lepus_rdp
+     - routed: partitions 12 ps ahead, hold padded to 3 ps before routing; 23,010 cells
+     - +67.0
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 210,784 (die)
+     - top_relayout.rst
+   * - T18j
+     - before 9eab5d9
+     - lepus_rdp
+     - routed: failing paths alone repaired, hold padded on extracted wires; 22,122 cells
+     - +39.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 210,784 (die)
+     - top_relayout.rst
+   * - T18k
+     - before 9eab5d9
+     - lepus_rdp
+     - routed: clk_apb repeaters, capture lead 85 ps; 21,971 cells
+     - +50.4
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 210,784 (die)
+     - top_relayout.rst
+   * - T18l
+     - before 9eab5d9
+     - lepus_rdp
+     - routed: clk_apb repeaters after the region moves
+     - +46.0
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 210,784 (die)
+     - top_relayout.rst
+   * - T18m
+     - before 9eab5d9
+     - lepus_rdp
+     - routed: spare groups off the trunk's row
+     - +29.0
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 210,784 (die)
+     - top_relayout.rst
+   * - T18n
+     - before 9eab5d9
+     - lepus_rdp
+     - routed: clk_apb buffers BUFx16f; 22,054 cells; sign-off --only slack: setup +43.6, hold +0.5
+     - +36.7
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 210,784 (die)
+     - top_relayout.rst
+   * - T18o
+     - not committed
+     - lepus_rdp
+     - routed: setup repaired to 70 ps, hold to 14 ps; 22,210 cells; sign-off --only slack: setup +75.9, hold +3.8
+     - +46.9
+     - 0
+     - +14.0
+     - 0
+     - 0
+     - 210,784 (die)
+     - top_relayout.rst

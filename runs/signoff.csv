@@ -31,6 +31,22 @@ lepus_rdp-eco1,setup_slack_ns,0.120776
 lepus_rdp-eco1,synth_cells,7543
 lepus_rdp-eco1,timed_endpoints,34884
 lepus_rdp-eco1,wire_length_um,498229
+lepus_rdp-r13,bench_rank_swap_cycles,2
+lepus_rdp-r13,bench_read_gbps,2816.3
+lepus_rdp-r13,bench_read_latency_cycles,6
+lepus_rdp-r13,cell_area_um2,2545.67
+lepus_rdp-r13,core_area_um2,208075
+lepus_rdp-r13,die_area_um2,210784
+lepus_rdp-r13,excepted_endpoints,3276
+lepus_rdp-r13,exceptions,10
+lepus_rdp-r13,hold_slack_ns,0.006287
+lepus_rdp-r13,max_delays_ns,10.909
+lepus_rdp-r13,period_ns,0.909
+lepus_rdp-r13,power_mw,250.258
+lepus_rdp-r13,setup_slack_ns,0.101726
+lepus_rdp-r13,synth_cells,7543
+lepus_rdp-r13,timed_endpoints,34884
+lepus_rdp-r13,wire_length_um,400363
 rdp_subch,bench_rank_swap_cycles,2
 rdp_subch,bench_read_gbps,2816.3
 rdp_subch,bench_read_latency_cycles,6

@@ -1,0 +1,329 @@
+Top layout of release 1.3
+=========================
+
+Release 1.3 lays the top out again from the patched RTL (the change of
+``eco/`` in its synthesis) on the partition of release 1.2, which is rebuilt
+byte for byte. Release 1.2's top, E1, is release 1.1's layout T17 with the ECO,
+and the record starts from its cells. The trials T18a to T18k change the top's
+flow only, with the settings of ``flow/lepus_rdp/settings_1_3.tcl``. Release
+1.2 keeps the flow of release 1.1 (``make RELEASE=1.2``), since every change
+below is off unless those settings name it.
+
+Cells of E1 by class
+--------------------
+
+``scripts/cell_classes.py`` counts the placed cells of a top DEF by class,
+from instance names, the synthesized netlist and the connections. On E1's DEF
+of the release run it gives 26,051 cells, as sign-off does.
+
+.. list-table:: E1, placed cells by class, and the cause and change for each
+   :header-rows: 1
+
+   * - class
+     - E1
+     - cause
+     - change, and the figure each trial is read at
+   * - synthesized logic
+     - 7,533
+     - the RTL (2,485 registers, 33 clock gates)
+     - none
+   * - port buffers
+     - 12,236
+     - one at every port, 11,830 of them at a partition pin, which sign-off's
+       electrical check requires
+     - none
+   * - repeaters, scan hops
+     - 1,640
+     - the ``clk_apb`` chain (457 flops) was one column of the die's width,
+       walked south along its west half and back north along its east half,
+       so each hop crossed about 900 um (``dfi_wdata`` 855 repeaters on 186
+       hops, ``held_rdata`` 443, ``dfi_address`` 342)
+     - chains wider than twice 20 um are walked in strips of 20 um; repeaters
+       on scan hops at detailed placement
+   * - repeaters, APB broadcast
+     - 918
+     - 53 nets from the APB inputs to all eight handshakes, 1,272 um wide on
+       average, repeated by the timing-driven placer with ``INVx2`` every
+       75 um
+     - no repeater from the placer; the nets kept to M6 and M7 and planned
+       with M6's values after the port buffers
+   * - repeaters, other long nets
+     - 1,414
+     - read data and status back to the interface, resets, gates of the read
+       multiplexer, all planned with the lower layers' values
+     - kept to M4 to M7 and planned with M4's values
+   * - hold buffers, DFI commands
+     - 1,235
+     - 288 inputs into the decoders' capture registers; the port budgets'
+       5% derates cost about a tenth of the clock latency (41 ps at FF)
+     - capture registers clocked ahead of the mean on a leaf of their own;
+       hold buffers on those inputs after the ECO stages
+   * - hold buffers, other
+     - 525
+     - scan inputs (513), partition scan pins (10), two D pins
+     - capture registers grouped in their chain; padding on extracted wires
+   * - clock tree
+     - 399
+     - trunk 17, taps 8, register roots 8, balance delay 24, tree 342
+     - tree buffers in their registers' regions; see Clock
+   * - scan-enable tree, ties, ECO, other
+     - 151
+     - 132, 13, 4 and 2
+     - none
+
+The plan for the new layout is therefore 7,543 synthesized cells, 12,237 port
+buffers, about 400 clock cells, 132 scan-enable buffers, repeaters only where a
+long net needs them and hold buffers only where extracted timing needs them:
+about 21,000 cells and 130 spare cells.
+
+Trials
+------
+
+Figures of a routed trial come from the flow's own reports and extraction
+(``final_*`` reports, ``views/lepus_rdp_slow.spef``), cells from
+``scripts/cell_classes.py`` on the final DEF, clock arrivals from the flow's
+timing of every register clock pin at SS, midway between early and late.
+Cells count without the 130 spare cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - change
+     - result
+   * - T18a
+     - scan chains in strips, long nets kept to M6 and M7, spare cells
+     - placement only: 2,391 repeaters from the timing-driven placer (3,868
+       on E1), 22,327 cells at detailed placement
+   * - T18b
+     - no repair in the timing-driven placer's step; the repair after the
+       port buffers on the platform's signal values
+     - 1,391 repeaters, 21,311 cells; one scan output 42 ps short at
+       placement
+   * - T18c
+     - repair on M6's values; tree buffers join their registers' regions;
+       trunk rule 0.16 um on M6
+     - 944 repeaters, 20,864 cells; balance target 618.1 ps (724.0 ps on
+       T17); 1,519 hold buffers after the tree, 1,339 of them on the DFI
+       commands
+   * - T18d
+     - routed with all 359 long nets on M6 and M7
+     - stopped in detailed routing: 9,068 tracks over capacity on 8,511
+       global-route edges, 9,014 of them on M6; 26,559 M6 shorts in the first
+       pass
+   * - T18e
+     - long nets on M4 to M7 at M4's values; capture registers on a leaf of
+       the register root, 45 ps ahead
+     - routed, no router violation; 22,645 cells, 1,324 repeaters, 1,057 hold
+       buffers (745 on DFI commands); setup +73.0 ps at SS; tap inputs 80 to
+       86 ps at SS; latency 620.7 ps, skew 83 ps
+   * - T18f
+     - broadcast nets on M6 and M7 at M6's values, the rest at M4's; trunk of
+       ``BUFx24``; tree wires of 100 um at most
+     - stopped after global routing: the setup repair before detailed routing
+       removed 557 buffers and inserted 1,343, for one endpoint within its
+       margin
+   * - T18g
+     - setup repair only on a miss; capture leaf lead 90 ps (72 reached)
+     - routed; 22,347 cells, 1,206 repeaters, 862 hold buffers (480 on DFI
+       commands); tap inputs 64 to 72 ps; three ``clk_apb`` branches 72 to
+       96 ps; latency 569.6 ps, skew 108 ps (59.2 ps without the capture
+       registers)
+   * - T18h
+     - capture registers grouped in their chain; capture leaf at the tap
+       input, lead 70 ps; a repeater on each side of the trunk's last level;
+       tree wires of 60 um at most
+     - routed; 22,294 cells, 771 hold buffers (410 DFI commands, 176 partition
+       scan pins); tap inputs pass; ``clk_apb`` tree 16 levels deep, 656 ps,
+       slews to 134 ps; latency 575.1 ps, skew 125 ps
+   * - T18i
+     - ``clk_apb`` root at its port and its long branches on the wide rule;
+       partitions 12 ps ahead of the top's registers; hold padded to 3 ps
+       before routing
+     - routed; 23,010 cells: the setup repair after the tree rebuffered
+       again (675 removed, 1,590 inserted); DFI command hold at FF once
+       extracted has a median of 33 ps against an aim of 3 ps;
+       ``clk_apb`` to 104 ps; latency 609.4 ps
+   * - T18j
+     - setup repair changes failing paths' cells alone; hold padded before
+       routing only below -20 ps, then to 8 ps by the ECO stages on extracted
+       wires; ``clk_apb`` long branches driven by ``BUFx24``
+     - routed; 22,122 cells, 1,381 repeaters, 451 hold buffers (347 on DFI
+       commands, 365 of all from the ECO stages); four ``clk_apb`` pins 68 to
+       107 ps; latency 599.4 ps, skew 105 ps (69.4 ps without the capture
+       registers); setup +39.8 ps at SS, hold +8.0 ps at FF
+   * - T18k
+     - a repeater halfway on every ``clk_apb`` branch over 100 um; capture
+       lead 85 ps
+     - routed; 21,971 cells, 1,392 repeaters, 285 hold buffers (100 on DFI
+       commands, 76 on the capture registers' fanout); latency 596.9 ps, the
+       capture registers 80 ps ahead of the rest, whose spread is 58.9 ps;
+       three ``clk_apb`` pins still 84 to 106 ps, a trunk buffer input 66 ps
+   * - T18l
+     - ``clk_apb`` repeaters placed after the tree buffers' region moves,
+       which had lengthened the branches above them; trunk nets routed first
+     - routed; ``clk_apb`` within the limit; the trunk buffer input still
+       69.4 ps: its driver stood right above the spare group of subchannel 5
+       in the band's middle row, and its net came out in 157 pieces
+   * - T18m
+     - spare groups in the row at 30% of the band's height; trunk routed as
+       before
+     - routed; trunk within the limit; a ``BUFx4`` of the ``clk_apb`` tree on
+       a 112 um branch gave 72 ps; setup +29.0 ps at SS in the flow
+   * - T18n
+     - every ``clk_apb`` tree buffer a ``BUFx16f``
+     - routed; no pin over a limit at any corner in the flow, ``make
+       clock-slew`` PASS with 53.7 ps at TT at a trunk buffer input; 22,054
+       cells, 1,457 repeaters, 251 hold buffers (80 on DFI commands, 92 on the
+       capture registers' fanout); latency 590.1 ps, the capture registers
+       89.9 ps ahead, the rest within 47.2 ps. Sign-off with ``--only
+       size,structure,placement,electrical,slack``: all pass, setup +43.6 ps
+       at SS (a decoder path from ``covered_all``), hold +0.5 ps at FF on DFI
+       command inputs that the ECO had padded to 8 ps
+   * - T18o
+     - setup repaired to 70 ps on failing paths alone; hold padded to 14 ps on
+       extracted wires; scan-enable tree fanout 48 with ``BUFx6f``
+     - routed; 22,210 cells, 483 hold buffers, 206 of them on scan hops that
+       sign-off had read as the flow did; sign-off with ``--only``: setup
+       +75.9 ps at SS, hold +3.8 ps at FF on a partition's ``scan_in[6]``
+   * - T18 (T18p)
+     - hold padded on extracted wires to 8 ps, and to 20 ps on paths from the
+       input ports (commit d7d70ba)
+     - routed; 22,175 cells, 1,392 repeaters, 448 hold buffers (235 on DFI
+       commands, 92 on the capture registers' fanout, 72 on scan hops, 47 on
+       partition pins); the release layout, signed off in T18S
+
+Clock trunk
+-----------
+
+``make trunk-report`` times the ``clk_dfi`` trunk at SS on the views'
+parasitics, from the port to the tap buffers' inputs, cell by cell. E1 was
+timed the same way on release 1.2's database. Each level lists the mean over
+its cells.
+
+.. list-table:: Trunk at SS, E1 and T18 (ps)
+   :header-rows: 1
+
+   * - level
+     - E1 wire
+     - E1 cell
+     - E1 input slew
+     - T18 wire
+     - T18 cell
+     - T18 input slew
+   * - port to root
+     - 10.6
+     - 38.2
+     - 28.9
+     - 13.1
+     - 41.7
+     - 33.4
+   * - 447.6 um branches, four segments
+     - 10.5 to 11.4
+     - 36.5 to 42.9
+     - 43.2 to 55.0
+     - 5.8 to 11.6
+     - 33.3 to 42.0
+     - 33.3 to 50.5
+   * - 223.8 um branches, two segments
+     - 10.1 to 11.8
+     - 39.2 to 41.5
+     - 42.0 to 56.9
+     - 7.3 to 7.7
+     - 37.5 to 38.6
+     - 37.5 to 50.3
+   * - tap repeaters, 56 um
+     -
+     -
+     -
+     - 3.1
+     - 32.8
+     - 30.4
+   * - tap inputs
+     - 16.3
+     -
+     - 69.7 (72.9 at most)
+     - 3.7
+     -
+     - 24.4 (28.0 at most)
+   * - port to tap inputs
+     - 366.5
+     -
+     -
+     - 369.2
+     -
+     -
+
+The 0.16 um rule halves the wire delay of most segments and takes the tap
+inputs from up to 72.9 ps to 28.0 ps. The extra level of tap repeaters costs
+about what the wider wire and the ``BUFx24`` save, so the trunk's delay is
+that of E1. The mean clock latency fell because the trees below the taps are
+shorter and even: no tap tree came out slow, and the target that every tap is
+delayed to is set by the partitions.
+
+Spare cells
+-----------
+
+``flow/lepus_rdp/spares.tcl`` places the groups in the ``pdn`` stage and
+writes their places to ``build/lepus_rdp/reports/spare_cells.txt``. Each group
+is one row at y = 104.760 um, abutted from its west end, in this order: the
+``TIELOx1_ASAP7_75t_R`` that holds every input low, then ``INVx2``, ``INVx2``,
+``BUFx4``, ``NAND2x1``, ``NAND2x1``, ``NOR2x1``, ``NOR2x1``, ``AOI21x1``,
+``OAI21x1``, ``AO22x1``, ``SDFHx1``, ``SDFHx1``, all ``_ASAP7_75t_R``. Cells
+are named ``spare_GROUP_N`` (N from 0 in that order) and the tie
+``spare_GROUP_tie``, on the net ``spare_GROUP_low``. The cells are fixed,
+marked do-not-touch and kept out of the scan chains. A metal-only change cuts
+a spare input from ``spare_GROUP_low`` and wires it to its new net; the spare
+flops' clock, scan enable and scan input are tied low too.
+
+.. list-table:: Spare groups of T18 (x in um)
+   :header-rows: 1
+
+   * - group
+     - from x
+     - to x
+     - near
+   * - ``subchannel_0``
+     - 107.946
+     - 114.264
+     - decoder and register block of subchannel 0
+   * - ``subchannel_1``
+     - 331.722
+     - 338.040
+     - subchannel 1
+   * - ``subchannel_2``
+     - 555.498
+     - 561.816
+     - subchannel 2
+   * - ``subchannel_3``
+     - 779.274
+     - 785.592
+     - subchannel 3
+   * - ``interface_west``
+     - 851.148
+     - 857.466
+     - APB interface, west
+   * - ``interface_east``
+     - 931.176
+     - 937.494
+     - APB interface, east
+   * - ``subchannel_4``
+     - 1,003.050
+     - 1,009.368
+     - subchannel 4
+   * - ``subchannel_5``
+     - 1,226.826
+     - 1,233.144
+     - subchannel 5
+   * - ``subchannel_6``
+     - 1,450.602
+     - 1,456.920
+     - subchannel 6
+   * - ``subchannel_7``
+     - 1,674.378
+     - 1,680.696
+     - subchannel 7
+
+The 120 spare cells are 1.6% of the top's 7,543 synthesized cells. Sign-off's
+structure check passes them without an entry under ``[[allow]]`` (T18n,
+T18o): their outputs are not ports, and their inputs are driven.
