@@ -68,6 +68,8 @@ SCAN_LOWER_lepus_rdp := rdp_subch
 SCAN_PARTITIONS_lepus_rdp := $(addprefix u_subch,0 1 2 3 4 5 6 7)
 SCAN_RESETS_rdp_subch := rst_dfi_n
 SCAN_RESETS_lepus_rdp := rst_dfi_n rst_apb_n
+# spare flops stand on no chain, with their inputs tied low
+SCAN_UNCHAINED_lepus_rdp := spare_*
 SCAN_STITCH_LOG_rdp_subch ?= build/rdp_subch/logs/global_place.log
 # The ECO adds a register to a chain and prints the chains it traced on its database afterwards.
 SCAN_STITCH_LOG_lepus_rdp ?= build/lepus_rdp/logs/$(if $(filter final,$(TOP_FINAL)),global_place,$(TOP_FINAL)).log
@@ -81,6 +83,7 @@ scan-sim-$1: $(SIM_CELL_DIR)/models.f
 		$(foreach name,$(SCAN_PARTITIONS_$1),--lower-instance $(name)) \
 		$$(foreach file,$$(shell cat $(SIM_CELL_DIR)/models.f) $(SIM_MACRO_MODELS),--models $$(file)) \
 		--clock clk_dfi --clock clk_apb --enable scan_en $(foreach port,$(SCAN_RESETS_$1),--hold "$(port)=1'b1") \
+		$(foreach pattern,$(SCAN_UNCHAINED_$1),--unchained '$(pattern)') \
 		--seed $(CHECK_SEED) \
 		$$(if $$(wildcard $(SCAN_STITCH_LOG_$1)),--stitch-log $(SCAN_STITCH_LOG_$1)) \
 		--out $(SCAN_DIR)/$1 >$(SCAN_DIR)/$1/chains.txt || { cat $(SCAN_DIR)/$1/chains.txt; exit 1; }

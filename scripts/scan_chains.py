@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import fnmatch
 import json
 import random
 import re
@@ -100,7 +101,13 @@ class Level:
         return stages, inversions
 
 
-def trace_module(netlist, module_name, chains_of):
+def tied_low(level, instance, pin):
+    """Whether the pin is held by a tie cell's low output."""
+    driver = level.driver.get(level.pins[instance.name].get(pin))
+    return driver is not None and driver[0] == "pin" and driver[1].cell.startswith("TIELO")
+
+
+def trace_module(netlist, module_name, chains_of, unchained=()):
     module = netlist.modules[module_name]
     level = Level(module, netlist, chains_of)
     if "scan_in" not in module.ranges or "scan_out" not in module.ranges:
@@ -126,10 +133,16 @@ def trace_module(netlist, module_name, chains_of):
         chains.append({"index": index, "length": length, "stages": len(stages), "inversions": inversions,
                        "stage_names": stages})
 
-    # every scan flop and every chain of a lower level must be on a chain
+    # Every scan flop and every chain of a lower level must be on a chain. A flop that the
+    # arguments name as left out, such as a spare, must have its clock, scan enable, scan input
+    # and data held low by a tie cell.
     for instance in module.instances:
         if SCAN_FLOP.match(instance.cell) and instance.name not in owner:
-            raise ChainError(f"scan flop {instance.name} is on no chain")
+            if not any(fnmatch.fnmatchcase(instance.name, pattern) for pattern in unchained):
+                raise ChainError(f"scan flop {instance.name} is on no chain")
+            for pin in ("CLK", "SE", "SI", "D"):
+                if not tied_low(level, instance, pin):
+                    raise ChainError(f"scan flop {instance.name} is left out of the chains, but its {pin} is not tied low")
         if instance.cell in chains_of:
             for inner in range(len(chains_of[instance.cell])):
                 if (instance.name, inner) not in owner:
@@ -240,7 +253,7 @@ def command_bench(arguments):
             del chain["stage_names"]
     if arguments.top not in netlist.modules:
         raise ChainError(f"no module {arguments.top} in the netlists")
-    chains = trace_module(netlist, arguments.top, chains_of)
+    chains = trace_module(netlist, arguments.top, chains_of, arguments.unchained)
 
     # the stitch log names only the chains stitched at this level
     if arguments.stitch_log:
@@ -344,6 +357,8 @@ def main():
     bench.add_argument("--enable", default="scan_en")
     bench.add_argument("--hold", action="append", default=[], metavar="PORT=VALUE", help="other inputs are 0")
     bench.add_argument("--stitch-log", type=Path)
+    bench.add_argument("--unchained", action="append", default=[], metavar="PATTERN",
+                       help="scan flops of the top that may stand on no chain, each with its inputs tied low")
     bench.add_argument("--seed", type=int, default=1)
     bench.add_argument("--out", type=Path, required=True)
     judge = commands.add_parser("judge")
