@@ -408,9 +408,9 @@ estimates:
 * the prefetch path (Specification, Swap path),
 * the hold buffers at the macro inputs, which answer the model's 50 ps of
   hold,
-* the partition's power (30.5 mW, F6 and F7) and the top's (249.8 mW, T17L and E1L), and
-  every static-drop figure above,
-* flat timing of both levels (``make flat-timing`` on P9 and T17), which links
+* the partition's power (30.5 mW, F6 and F7) and the top's (250.3 mW, T18S;
+  249.8 mW on E1L), and every static-drop figure above,
+* flat timing of both levels (``make flat-timing`` on P9 and T18), which links
   the partition's netlist with the same model.
 
 The top's own sign-off times the partitions through their timing views and

@@ -508,8 +508,8 @@ stand about 12 ps ahead of the top's.
 The DFI command capture registers of each decoder (36) are the exception. They
 hang on a leaf of their own at the tap's input, with delay buffers in front of
 it until they stand 85 ps ahead of the target at SS, which leaves them about
-80 ps ahead of the top's other registers once routed. Hold on port paths gives
-the reason.
+90 ps ahead of the top's other registers once routed (92.7 ps on T18). Hold on
+port paths gives the reason.
 
 Inside the partition, one register tree drives every flop and the three
 macros' clock pins. There is no separate macro tree, so the prefetch and
@@ -712,8 +712,8 @@ in the port strip. The analog ones stand in the port strip under the
 partitions, and the DFI and scan ones in the band's top rows. On the analog
 inputs the buffer also adds hold delay against the trunk's derate, and the
 partition's own hold margin on those inputs covers the rest (Hold on port
-paths). T17L meets hold at every corner, with +2.3 ps at FF (+2.8 ps on the sparser grid
-of T14S).
+paths). T18S meets hold at every corner, with +6.3 ps at FF (+2.3 ps on
+release 1.2's top, E1L).
 
 The port strip is the 4.32 um between the south edge and the partitions, which
 start on the 2.16 um grid where rows and the placement grid meet. Its lowest
@@ -1026,7 +1026,7 @@ same lead of hold, and release 1.2's top left that fanout 41.6 ps at FF at
 the least, so the lead is held near that figure. The capture registers follow
 one another in their scan chain, so that only the last of them launches into
 a flop of the common tree. The lead also moves the top's mean arrival, the
-reference of every port budget, about 10 ps earlier, and the partitions stand
+reference of every port budget, about 13 ps earlier, and the partitions stand
 12 ps ahead of the top's registers to give their input pins that hold back.
 The capture registers are listed as clocked apart in the top's sign-off
 configuration, so that the port skew check passes them, and they widen the
@@ -1243,16 +1243,14 @@ Status of the figures
 ---------------------
 
 The outline, the bands, the pin order and the grid are those of the layouts
-P9 and T17 of release 1.1. The swap path and port figures are derived from the
-kit's SS Liberty tables with estimated wire loads, and the prefetch figure
-rests on the typical-only macro model. The IR estimates were made by hand on
-the planned grid.
+P9 and T17 of release 1.1, which T18 of release 1.3 keeps. The swap path and
+port figures are derived from the kit's SS Liberty tables with estimated wire
+loads, and the prefetch figure rests on the typical-only macro model. The IR
+estimates were made by hand on the planned grid.
 
-The measured figures of the current design are those of the release run of
-release 1.1, which built P9 and T17 and signed them off as F6 and T17L, both
-SIGNOFF PASS with the release bars. The top's size stays open, with 26,046
-placed cells (T17L) against the planned size (Planned size), and an RTL fault
-of the APB interface after a 4-cycle reset pulse is open (Design review,
-DR-29). Timing across the macros rests on the typical-only macro model, and
-power and IR drop take each macro at 2.5 mW, so these figures are estimates.
-The run table and the record Release 1.1 give every figure.
+The measured figures of the current top are those of T18S, the whole sign-off
+of T18 (SIGNOFF PASS), and of the partition those of release 1.2's release run
+F7, on the same partition. The top's size and its skew target stay open
+(record Top layout of release 1.3). Timing across the macros rests on the
+typical-only macro model, and power and IR drop take each macro at 2.5 mW, so
+these figures are estimates. The run table and the records give every figure.

@@ -327,3 +327,132 @@ flops' clock, scan enable and scan input are tied low too.
 The 120 spare cells are 1.6% of the top's 7,543 synthesized cells. Sign-off's
 structure check passes them without an entry under ``[[allow]]`` (T18n,
 T18o): their outputs are not ports, and their inputs are driven.
+
+Sign-off of T18
+---------------
+
+T18S is the whole sign-off of T18 with ``--record`` at commit d7d70ba (its
+records and documents in d045ce2), from the main build: SIGNOFF PASS, 29
+checks passed, frozen, antenna, rebuilt, faults and record not applicable::
+
+   PASS  slack        36 of 36 items passed
+   PASS  clocks       16 of 16 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  drc          3 of 3 items passed, 3684 s
+   PASS  goals        11 of 11 items passed
+   SIGNOFF PASS lepus_rdp-r13: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+.. list-table:: Targets of the new layout
+   :header-rows: 1
+
+   * - target
+     - E1 (E1L)
+     - T18 (T18S)
+     - met
+   * - worst register clock slew at TT, 54 ps or less
+     - 59.3 ps
+     - 35.0 ps
+     - yes
+   * - every other clock network pin at TT, 54 ps or less (``make
+       clock-slew``)
+     - tap inputs 74.1 ps (T17)
+     - 52.5 ps, a trunk buffer's input; 55.5 ps at SS against the
+       constraints' 60 ps
+     - yes
+   * - mean ``clk_dfi`` latency at SS, 624 ps or less
+     - 667.7 ps
+     - 595.8 ps
+     - yes
+   * - ``clk_dfi`` skew no worse than 63 ps
+     - 62.9 ps
+     - 129.1 ps, 59.7 ps without the capture registers
+     - no, pending
+   * - hold at FF, +5 ps or more in both modes
+     - +2.3 ps
+     - +6.3 ps
+     - yes
+   * - hold buffers, a third of E1's (586) or fewer
+     - 1,760
+     - 448
+     - yes
+   * - placed cells, spare cells apart, 22,000 or fewer
+     - 26,051
+     - 22,175
+     - no, pending
+   * - setup at SS, +60 ps or more
+     - +120.8 ps
+     - +101.7 ps
+     - yes
+   * - spare cells, 100 to 150 in ten groups or more
+     -
+     - 120 in 10 groups, 10 ties
+     - yes
+
+The other figures of T18S: ``clk_apb`` latency 513.8 ps at SS (476.2 ps on
+E1L), port skew 32.6 ps on ``clk_dfi`` with the capture registers listed as
+clocked apart, power 250.3 mW (249.8), static drop 1.343% (1.341%), mutants 27
+of 30 and 16 of 20 (27 and 16), the bench's sign-off runs 34.3 s (40.6 s),
+utilisation 78.3% of the core with the partitions.
+
+The skew target cannot be met together with the hold fix: sign-off's figure
+spans every register of a clock, and the capture registers stand about 90 ps
+ahead of the others on purpose. Apart from them the ``clk_dfi`` registers of
+T18 spread over 59.7 ps at SS in the flow's timing. The cell target was missed
+by 175 cells in T18, and by 54 in T18n; between trials the tree builder's
+clock cells alone moved by up to 107, and the hold ECO's margins that sign-off
+needed (T18o, T18) added about 200 hold buffers. Both targets stay in the
+pending list, out of the sign-off configuration.
+
+Sign-off's electrical check reads the constraints' clock transition limit into
+its session but lists no clock network pin against it: T18g passed the check
+while three ``clk_apb`` pins read up to 96 ps at SS in the flow. The pending
+list carries it as a 'tool:' row, and ``make clock-slew`` stands in.
+
+Own checks of T18
+-----------------
+
+On the main build of T18, one after another as ``make signoff`` runs them, at
+commit d045ce2, and the scan check again at b805669:
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+   * - ``make scan-sim``
+     - SCAN PASS at both levels, 69 top chains; the 20 spare flops on no chain,
+       each with its clock, scan enable, scan input and data tied low
+   * - ``make xprop-sim``
+     - XPROP PASS at both levels
+   * - ``make cells-check``
+     - CELLS PASS, 22,305 cells at the top, SLVT 0.78%
+   * - ``make flat-timing``
+     - flat timing: PASS; functional setup +29.1 ps at SS, hold +8.1 ps at FF;
+       shift hold +8.1 ps at FF
+   * - ``make ir-grid``
+     - IR-GRID PASS, 0.482% (VDD) and 0.479% (VSS) at TT
+   * - ``make ir-sum``
+     - 1.507% (VDD) and 1.510% (VSS) with F7, against 2%
+   * - ``make clock-slew``
+     - CLOCK-SLEW PASS, 3,539 clock network pins; worst 55.5 ps at SS, 52.5 ps
+       at TT (goal 54 ps), 51.6 ps at FF, a trunk buffer's input
+
+``make clock-slew`` fails on T18l's report, with a trunk buffer's input at
+69.4 ps at SS, and on the unit tests' bad reports. The scan check failed on
+T18 before it learned of spare flops (``ERROR scan
+flop spare_interface_east_10 is on no chain``). It now takes the patterns of
+flops that may stand on no chain (``--unchained``), and holds each such flop's
+inputs to a tie cell's low output: a copy of T18's netlist with one spare
+flop's scan enable on ``scan_en`` fails it (``ERROR scan flop
+spare_subchannel_0_10 is left out of the chains, but its SE is not tied
+low``).
+
+Not checked
+-----------
+
+The trials' figures before T18S are the flow's own, except the ``--only``
+runs named in the table. The cell counts come from ``scripts/cell_classes.py``
+alone. Why the tree builder's cell count moves between trials was not traced.
+The ``clk_apb`` tree's skew (457 to 546 ps at SS in the flow's timing of T18)
+was not tuned, since its paths meet setup by several nanoseconds and the hold
+ECO pads its hold.
