@@ -174,16 +174,16 @@ partitions' pins.
      - F5
    * - top, sign-off
      - 1.7% (11.9 mV)
-     - 1.341% (VSS), met
-     - T15I, T17L
+     - 1.343% (VSS), met
+     - T18S (1.341% on T17L)
    * - top, own grid analysis with each partition spread over its pins
      - 1.7% (11.9 mV)
-     - 0.472% (VDD), met
-     - ``make ir-grid`` on T15
+     - 0.482% (VDD), met
+     - ``make ir-grid`` on T18
    * - both levels
      - 2%
-     - 1.509% (VSS), met
-     - ``make ir-sum`` on F5 and T15I
+     - 1.510% (VSS), met
+     - ``make ir-sum`` on F7 and T18S
 
 The top's sign-off check gives each partition the 30.5 mW of F5 and draws it
 from one terminal tied to the partition's 17 straps of each net at its centre
@@ -192,7 +192,7 @@ drop from there to the bumps within the share. ``make ir-grid`` solves the
 routed top with the router's own analysis and spreads each partition's current
 over the nodes of its supply straps, as a cross-check. Drawn over the
 partition's straps rather than from the centre line, the same current drops
-less in the top's grid (0.472% against 1.327% on VDD).
+less in the top's grid (0.482% against 1.329% on VDD on T18).
 
 Clocks
 ------

@@ -677,11 +677,11 @@ DRC counts router violations. Area is standard cells plus macros.
      - before 9eab5d9
      - lepus_rdp
      - detailed placement: scan chains in strips, long nets on M6 and M7, spare cells; 22,327 cells
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 210,784 (die)
      - top_relayout.rst
    * - T18b
@@ -690,29 +690,29 @@ DRC counts router violations. Area is standard cells plus macros.
      - detailed placement without the timing-driven placer's repair; 21,311 cells
      - -42.0
      - -42.0
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 210,784 (die)
      - top_relayout.rst
    * - T18c
      - before 9eab5d9
      - lepus_rdp
      - clock tree: repair on M6's values, tree buffers in their regions, 0.16 um trunk rule
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 210,784 (die)
      - top_relayout.rst
    * - T18d
      - before 9eab5d9
      - lepus_rdp
      - detailed routing stopped: all long nets on M6 and M7
-     - 
-     - 
-     - 
+     -
+     -
+     -
      - 9,068
      - 38,019 (first pass)
      - 210,784 (die)
@@ -732,11 +732,11 @@ DRC counts router violations. Area is standard cells plus macros.
      - before 9eab5d9
      - lepus_rdp
      - global route stopped: setup repair rebuffered the band
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 210,784 (die)
      - top_relayout.rst
    * - T18g
@@ -837,4 +837,37 @@ DRC counts router violations. Area is standard cells plus macros.
      - 0
      - 0
      - 210,784 (die)
+     - top_relayout.rst
+   * - T18
+     - d7d70ba
+     - lepus_rdp
+     - routed: the release layout of release 1.3 (T18p); 22,175 cells and 130 spare cells
+     - +46.9
+     - 0
+     - +8.1
+     - 0
+     - 0
+     - 210,784 (die)
+     - top_relayout.rst
+   * - T18S
+     - d7d70ba
+     - lepus_rdp
+     - whole sign-off of T18 with --record, SIGNOFF PASS (29 checks, goals included)
+     - +101.7
+     - 0
+     - +6.3
+     -
+     - 0
+     - 210,784 (die)
+     - top_relayout.rst
+   * - T18X
+     - d045ce2
+     - both
+     - flat timing of T18 and P9, both modes
+     - +29.1
+     - 0
+     - +8.1
+     -
+     -
+     -
      - top_relayout.rst

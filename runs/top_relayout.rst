@@ -186,7 +186,7 @@ Cells count without the 130 spare cells.
      - routed; 22,210 cells, 483 hold buffers, 206 of them on scan hops that
        sign-off had read as the flow did; sign-off with ``--only``: setup
        +75.9 ps at SS, hold +3.8 ps at FF on a partition's ``scan_in[6]``
-   * - T18 (T18p)
+   * - T18p (T18)
      - hold padded on extracted wires to 8 ps, and to 20 ps on paths from the
        input ports (commit d7d70ba)
      - routed; 22,175 cells, 1,392 repeaters, 448 hold buffers (235 on DFI
