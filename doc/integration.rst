@@ -15,7 +15,8 @@ makes ``apb_penable`` an input that is read. The partition is that of
 release 1.2, rebuilt unchanged. The top keeps the outline, pins, port strip
 and supply grid of release 1.1, and changes its clock trees, its buffering of
 the band's long nets and its hold repair, and adds ten groups of spare cells
-for metal-only changes (record Top layout of release 1.3).
+for metal-only changes (record Top layout of release 1.3). Both levels pass
+their release runs of sign-off (release 1.3: F8 and T18L, SIGNOFF PASS).
 
 Placement and keep-outs
 -----------------------

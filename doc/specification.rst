@@ -1248,9 +1248,9 @@ port figures are derived from the kit's SS Liberty tables with estimated wire
 loads, and the prefetch figure rests on the typical-only macro model. The IR
 estimates were made by hand on the planned grid.
 
-The measured figures of the current top are those of T18S, the whole sign-off
-of T18 (SIGNOFF PASS), and of the partition those of release 1.2's release run
-F7, on the same partition. The top's size and its skew target stay open
+The measured figures of the current design are those of release 1.3's release
+runs, F8 of the partition and T18L of the top, both SIGNOFF PASS with the
+release bars; T18L repeats T18S, the whole run of T18. The top's size and its skew target stay open
 (record Top layout of release 1.3). Timing across the macros rests on the
 typical-only macro model, and power and IR drop take each macro at 2.5 mW, so
 these figures are estimates. The run table and the records give every figure.

@@ -871,3 +871,25 @@ DRC counts router violations. Area is standard cells plus macros.
      -
      -
      - top_relayout.rst
+   * - F8
+     - d045ce2
+     - rdp_subch
+     - release run of P9 for release 1.3, SIGNOFF PASS (29 checks)
+     - +36.0
+     - 0
+     - +8.2
+     -
+     - 0
+     - 20,047 (die)
+     - release_1_3.rst
+   * - T18L
+     - d045ce2
+     - lepus_rdp
+     - release run of T18, SIGNOFF PASS (30 checks, goals and record included)
+     - +101.7
+     - 0
+     - +6.3
+     -
+     - 0
+     - 210,784 (die)
+     - release_1_3.rst

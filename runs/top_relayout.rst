@@ -408,6 +408,9 @@ its session but lists no clock network pin against it: T18g passed the check
 while three ``clk_apb`` pins read up to 96 ps at SS in the flow. The pending
 list carries it as a 'tool:' row, and ``make clock-slew`` stands in.
 
+The release run T18L on a clean clone (record Release 1.3) repeated every
+figure of T18S and passed its record check against it.
+
 Own checks of T18
 -----------------
 

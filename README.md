@@ -20,62 +20,81 @@ clock.
 | 1.0 | dcfdd49 (design of ef49b29) | first release at full size | SIGNOFF FAIL on the bench's internal probes (F5R) | SIGNOFF FAIL: design, gatesim, power, ir, levels, record (T14L) |
 | 1.1 | 506cd6e | top grid with M7 every 2.7 um and M8 every 7.2 um for sign-off's IR model; random bench runs drawn from the bench's own generator, with a regression over 240 seeds; register block bench | SIGNOFF PASS, 29 checks (F6) | SIGNOFF PASS, 30 checks (T17L) |
 | 1.2 | 5e99034 (release runs at 3ecf8a4) | functional ECO 1 of the routed top for the stale APB answer after a short reset pulse (DR-29), with its own sign-off configuration; directed runs for release 1.1's surviving mutants; random draw to the alignment window's edges | SIGNOFF PASS, 29 checks (F7) | SIGNOFF PASS, 31 checks (E1L) |
+| 1.3 | b805669 (release runs at d045ce2) | the top laid out again from the patched RTL: clock trees in their units' regions, a drawable 0.16 um trunk rule, DFI command capture registers on an early leaf instead of hold buffers, long nets planned on the upper layers, scan chains walked in strips, spare cell groups, a clock transition limit on both clocks | SIGNOFF PASS, 29 checks (F8) | SIGNOFF PASS, 30 checks (T18L) |
 
-## Release 1.2
+## Release 1.3
 
-Release 1.2 is commit 5e99034. Its top is release 1.1's routed top with
-functional ECO 1 applied, which fixes the stale APB answer after a short reset
-pulse (DR-29, record Functional ECO 1). The partition is that of release 1.1.
-The RTL in `rtl/` stays frozen at commit dae9404, and make applies the patch
-in `eco/` to a copy. Every figure below but the random regression's and the
-mutant cases', whose rows name their runs, comes from one run on a clean clone
-of commit 3ecf8a4 with an empty build folder: `make signoff
-SIGNOFF_FLAGS=--release`, which built both levels and the ECO, made the release
-run of the partition (F7) and then of the ECO'd top (E1L), and then ran the
-own checks on the same build (record Release 1.2 in `runs/`). The last own
-check, `make ir-sum`, stopped on its own check of the report's name, and
-5e99034 passes it the release's sign-off name; it then passed on the same
-build from a clean clone of 5e99034. Between 3ecf8a4 and 5e99034 only records,
-mutant cases, documents and the IR sum's argument changed, and the commits
-after 5e99034 add records and documents only.
+Release 1.3 is commit b805669. Its top is a new layout, T18, of the patched
+RTL (the change of `eco/`, which fixes the stale APB answer after a short
+reset pulse, DR-29), on the partition of release 1.2, which is rebuilt byte
+for byte. The RTL in `rtl/` stays frozen at commit dae9404, and make applies
+the patch in `eco/` to a copy. The layout keeps release 1.1's outline, pins,
+port strip and supply grid. It changes the clock trees (tree buffers in their
+units' regions, a 0.16 um trunk rule that M6 can draw, the DFI command capture
+registers on an early leaf in place of 1,235 hold buffers), plans the band's
+long nets on the upper layers, walks the scan chains in strips, and adds ten
+groups of spare cells (record Top layout of release 1.3, which counts every
+cell class of E1 and T18 and gives the 16 trials). Every figure below but
+the random regression's, whose row names its run, comes from one build of a
+clean clone of commit d7d70ba with an empty build folder (`make all
+bumps-check`, about 30 minutes), fast-forwarded to d045ce2, whose changes are
+records and documents that no stage reads, so make rebuilt nothing: `make
+signoff SIGNOFF_FLAGS=--release` made the release run of the partition (F8) and
+of the top (T18L) and then ran the own checks on the same build (record
+Release 1.3). The scan check stopped on the top's spare flops there, and
+b805669 teaches it that they stand on no chain with their inputs tied low; it
+then passed on the same build from b805669. The commits after b805669 add
+records and documents only. The top's DEF of that build equals T18's, built
+on the main build, byte for byte.
+
 Timing involving the SRAM macros rests on their typical-only timing view with
 a 10% derate, so it is an estimate, and so are power and IR drop, which take
 the macros at 2.5 mW each.
 
-**Both levels are signed off.** Each release run ends in SIGNOFF PASS with
-the release bars: the partition's with 29 checks passed, the ECO'd top's with
-31, nothing open and the lock compared. The ECO's own sign-off configuration
-(`signoff/lepus_rdp_eco1.toml`) holds it to release 1.1's ports, pins, pin
-order, outline, placement and clock tree, and to release 1.1's slack within
-2 ps at every corner and mode.
+**Both levels are signed off.** Each release run ends in SIGNOFF PASS with the
+release bars, nothing open and the lock compared: the partition's (F8) with 29
+checks passed, the top's (T18L) with 30, its record check against T18S, the
+whole run of T18 with `--record` at d7d70ba. The top's configuration
+(`signoff/lepus_rdp_r13.toml`) holds it to the outline of the frozen RTL and
+to the layout's goals of clock slew, latency, hold and setup, which it meets.
+Every own check passes. Two of the layout's targets are not met and stand in
+`signoff/pending`, out of the configuration: the placed cells (22,175 against
+22,000) and the clock skew, which the DFI capture registers widen by design.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| DFI clock at SS, 0.63 V, 100 C, 5% OCV, partition | 909 ps, slack >= 0, hold at FF | setup +36.0 ps, hold +8.2 ps at FF (estimate) | F7 |
-| DFI clock, top | 909 ps, slack >= 0, hold at FF | setup +120.8 ps, hold +2.3 ps at FF, both modes | E1L |
-| ECO's slack, every corner and mode | within 2 ps of T17L or better | functional within 0.001 ps of T17L at every corner; shift setup +3,112.1 ps at SS (T17L +3,110.4) | E1L |
-| ECO's change | cells no more than the change needs, no cell moved | 5 added, 0 removed, resized or moved, 18 nets with new wires (14 rerouted by the stage, 4 neighbours moved by the router) | E1L |
-| ECO's netlist against the patched RTL | proved equal | EQUIVALENT, and NOT-EQUIVALENT against `rtl/` | `make eco-equiv` in the release run |
-| APB answer after a reset pulse (DR-29) | next access ends with its own answer | `apb_reset_short` passes at pulses of 1 to 6 cycles, its short form among sign-off's runs | E1L, `make sim` |
-| Flat timing across both levels, both modes | slack >= 0 | functional: setup +29.1 ps at SS, hold +5.4 ps at FF; shift: hold +7.5 ps at FF | `make flat-timing` on P9 and E1 |
-| Read path, sample pins to DFI pins | 8 cycles or fewer, fixed | 6 cycles in every subchannel, rank and code (7 at W = 24) | bench runs of E1L, `make sim-window` |
-| Rank swap | 3 cycles or fewer | 2 cycles | bench run rank_switch, E1L |
-| Throughput | 2.8 Tb/s | 2,816.3 Gb/s | bench run workload, E1L |
-| Approved cells only, SLVT share | 25% or less at each level | none unapproved, SLVT 1.97% (partition) and 0.23% (top) | `make cells-check` on P9 and E1 |
-| Partition size | 40,000 synthesized cells at W = 16 | 39,669 synthesized, 48,463 placed | F7 |
-| Top size | about 7,500 synthesized cells and a buffer at each port that meets a partition pin | 7,543 synthesized, 26,051 placed | E1L |
-| Static IR drop, partition share | 0.3% | 0.178% | F7 |
-| Static IR drop, top share | 1.7% | 1.327% (VDD), 1.341% (VSS) | E1L |
-| Static IR drop, both levels | 2% per rail | 1.505% (VDD), 1.509% (VSS) | `make ir-sum` on F7 and E1L |
-| Clock slew, top | 60 ps | 59.3 ps at TT, latency 668 ps and skew 63 ps at SS, as in T17L | E1L |
-| Scan shift through every chain | every chain | 8 partition and 69 top chains pass, chain 68 with the new register (457) | `make scan-sim` on P9 and E1 |
+| DFI clock at SS, 0.63 V, 100 C, 5% OCV, partition | 909 ps, slack >= 0, hold at FF | setup +36.0 ps, hold +8.2 ps at FF (estimate) | F8 |
+| DFI clock, top | 909 ps, slack >= 0, hold at FF | setup +101.7 ps at SS, hold +6.3 ps at FF, both modes | T18L |
+| Top's hold at FF | +5 ps or more in both modes | +6.3 ps (E1L +2.3 ps) | T18L |
+| Top's setup at SS | +60 ps or more | +101.7 ps (E1L +120.8 ps) | T18L |
+| Clock slew, registers | 60 ps at TT; 54 ps for release 1.3 | 35.0 ps at TT (E1L 59.3 ps) | T18L |
+| Clock slew, every clock network pin | 60 ps at every corner; 54 ps at TT | 52.5 ps at TT, 55.5 ps at SS and 51.6 ps at FF over 3,539 pins, a trunk buffer input the worst | `make clock-slew` on T18 |
+| Mean `clk_dfi` latency at SS | 624 ps or less | 595.8 ps (E1L 667.7 ps) | T18L |
+| `clk_dfi` skew | no worse than 63 ps (pending) | 129.1 ps; 59.7 ps without the 288 capture registers clocked ahead by design | T18L, the flow's timing of T18 |
+| Top's placed cells, spare cells apart | 22,000 or fewer (pending) | 22,175 (E1L 26,051); 7,543 synthesized, 12,237 port buffers, 1,392 repeaters, 448 hold buffers, 489 clock cells, 66 scan-enable buffers | T18L, `scripts/cell_classes.py` |
+| Hold buffers at the top | a third of E1's 1,760 or fewer | 448 (235 on the DFI command inputs, E1 1,235) | `scripts/cell_classes.py` on T18 |
+| Spare cells | about 100 to 150 in ten groups or more | 120 in 10 groups, each with its tie cell | T18, record Top layout of release 1.3 |
+| Flat timing across both levels, both modes | slack >= 0 | functional: setup +29.1 ps at SS, hold +8.1 ps at FF; shift: hold +8.1 ps at FF | `make flat-timing` on P9 and T18 |
+| Read path, sample pins to DFI pins | 8 cycles or fewer, fixed | 6 cycles in every subchannel, rank and code (7 at W = 24) | bench runs of T18L, `make sim-window` |
+| Rank swap | 3 cycles or fewer | 2 cycles | bench run rank_switch, T18L |
+| Throughput | 2.8 Tb/s | 2,816.3 Gb/s | bench run workload, T18L |
+| Approved cells only, SLVT share | 25% or less at each level | none unapproved, SLVT 1.97% (partition) and 0.78% (top) | `make cells-check` on P9 and T18 |
+| Partition size | 40,000 synthesized cells at W = 16 | 39,669 synthesized, 48,463 placed | F8 |
+| Static IR drop, partition share | 0.3% | 0.178% | F8 |
+| Static IR drop, top share | 1.7% | 1.343% | T18L |
+| Static IR drop, both levels | 2% per rail | 1.507% (VDD), 1.510% (VSS) | `make ir-sum` on F8 and T18L |
+| Scan shift through every chain | every chain | 8 partition and 69 top chains pass; the 20 spare flops on no chain, their inputs tied low | `make scan-sim` on P9 and T18 |
 | Control outputs after reset | none unknown | none unknown at either level | `make xprop-sim` on P9 and the patched RTL |
-| RTL lines and branches covered | 90% | 100% and 100% at both levels | F7, E1L |
-| Mutants caught by sign-off's runs | 26 of 30, 14 of 20 in control | partition 29 of 30 and 19 of 20; top 27 of 30 and 16 of 20 | F7, E1L |
-| Surviving mutants caught by directed runs | each survivor | 7 of release 1.1's 8 and both new ones of E1L's draw | `make test-mutants`, record Mutants of release 1.2 |
-| Outline | partition 20,040 to 20,055 um2, top at most 210,800 um2 | 20,046.7 um2 and 210,784.0 um2 | F7, E1L |
+| RTL lines and branches covered | 90% | 100% and 100% at both levels | F8, T18L |
+| Mutants caught by sign-off's runs | 26 of 30, 14 of 20 in control | partition 29 of 30 and 19 of 20; top 27 of 30 and 16 of 20 | F8, T18L |
+| Outline | partition 20,040 to 20,055 um2, top at most 210,800 um2 | 20,046.7 um2 and 210,784.0 um2 | F8, T18L |
 | Random regression | every seed passes | 240 of 240 seeds (200 at W = 16, 20 each at 12 and 24), lanes at both window edges | `make sim-regress` at 04ab7c9 with the bench of 36ee67d |
-| Sign-off and release bars | SIGNOFF PASS and `--release` at both levels | SIGNOFF PASS in both release runs | F7, E1L |
+
+Release 1.2 (commit 5e99034, runs F7 and E1L) is described in the record
+Release 1.2. `make RELEASE=1.2` selects its top, release 1.1's layout with
+functional ECO 1, and its sign-off configuration. At commit d7d70ba it rebuilt
+the partition and release 1.2's `final.def` and `eco1.def` equal byte for byte
+to those of release 1.2's release run, but was not run to a sign-off.
 
 Release 1.1 (commit 506cd6e, runs F6 and T17L) is described in the record
 Release 1.1. `make RELEASE=1.1` selects its top, its sign-off configuration and
@@ -86,8 +105,8 @@ T17), but was not run to a sign-off.
 ## Status
 
 The RTL is frozen at commit dae9404 (Specification, RTL freeze and outline).
-Release 1.2 changes it only through the patch in `eco/`, which make applies to
-a copy in `build/eco/rtl`.
+Releases 1.2 and 1.3 change it only through the patch in `eco/`, which make
+applies to a copy in `build/eco/rtl`.
 
 Closed:
 
@@ -119,22 +138,30 @@ Closed:
 * the top's static drop in sign-off's own model, with M7 every 2.7 um and M8
   every 7.2 um (record Static drop of the top in sign-off's model);
 * the release runs of release 1.2, F7 and E1L, SIGNOFF PASS;
-* the project's own checks on the ECO'd top: scan shift, reset X, approved
-  cells, flat timing, the top's grid analysis and the IR sum;
-* CI, with coverage and mutants of the ECO'd design, in 17 to 23 minutes.
+* release 1.3's new top T18: the cells of release 1.2's top counted by class
+  and each class's cause removed at its cause (`scripts/cell_classes.py`,
+  record Top layout of release 1.3); clock trees in their units' regions, a
+  0.16 um trunk rule that M6 can draw, tap repeaters, the DFI command capture
+  registers on an early leaf, long nets planned on the upper layers, scan
+  chains in strips, spare cell groups; the release runs F8 and T18L, SIGNOFF
+  PASS, with every goal of the top's configuration;
+* the clock transition limit of both clocks in the constraints, held at every
+  clock network pin by `make clock-slew` where sign-off's electrical check
+  does not judge it;
+* the project's own checks on T18: scan shift, reset X, approved cells, flat
+  timing, the top's grid analysis, the IR sum and the clock slew;
+* `make RELEASE=1.2` rebuilds release 1.2's top and partition byte for byte
+  (checked at commit d7d70ba);
+* CI, with coverage and mutants of the patched design on release 1.3's top.
 
 Open:
 
-* the top's size (`signoff/pending`): 26,051 placed cells (E1L) against the
-  planned 7,500 and a buffer at each of the 11,840 ports that meet a partition
-  pin; the rest are the timing-driven placer's buffers on the band's long nets
-  and hold buffers, most of them on the 288 DFI command inputs (record Hold at
-  the top);
-* the clock flow's two weaknesses traced on T17: the tree builder's buffers
-  stand outside the unit regions of their registers (worst clock slew 59.3 ps
-  at TT against 60 ps), and the trunk's double-width rule is not drawn, since
-  M6 has no width between 0.032 and 0.16 um. Both are for a later layout, since
-  the ECO keeps the clock tree.
+* the top's size (`signoff/pending`): 22,175 placed cells (T18L, without the
+  130 spare cells) against the layout's target of 22,000 and the planned 7,500
+  synthesized cells and 11,840 port buffers;
+* the `clk_dfi` skew target of 63 ps (`signoff/pending`): 129.1 ps on
+  sign-off's figure, since the 288 DFI command capture registers are clocked
+  about 90 ps ahead by design; the other registers spread over 59.7 ps.
 
 Listed misses and weaknesses:
 
@@ -153,11 +180,13 @@ Listed misses and weaknesses:
 * the random draw takes lanes to the window's edges in four subchannels and
   five nibbles only, and its low-edge count is mostly lanes left at the reset
   fill;
-* sign-off's clock slew check reads register pins only; the trunk's tap buffer
-  inputs reach 74.1 ps at TT on T17, which no check judges;
-* sign-off's eleven bench runs of the ECO'd design take 40.6 s together (E1L),
-  over the 40 s that sign-off asks for;
-* the top's hold margin is thin (+2.3 ps at FF);
+* sign-off's electrical check reads the constraints' clock transition limit
+  but judges no clock network pin against it (`signoff/pending`, a 'tool:'
+  row); `make clock-slew` stands in;
+* the `clk_apb` tree spreads over 88 ps at SS in the flow's timing of T18,
+  since its repeaters on long branches were added after the tree was
+  balanced; its paths meet setup by nanoseconds and the hold ECO pads its
+  hold;
 * the router's crosstalk cures are off, because no limit asks for them.
 
 ## Building and testing
@@ -168,7 +197,7 @@ The test command is
 
 It runs the cell-list tests, `signoff run --only lock,design,bench,coverage`
 at both levels and `--only mutants` at the top (whose draw covers every
-module), the top's on the ECO'd design of release 1.2, the directed bench runs
+module), the top's on the patched design of release 1.3, the directed bench runs
 of the review cases and of the mutants in the team's simulator (`make
 sim-directed`), the register block's own bench and its three broken copies
 (`make sim-regs test-regs`), the partition's flow through global placement with
@@ -177,31 +206,35 @@ the floorplan check, the proof of the placed netlist against the RTL, and
 folder. The parts run side by side in two lanes at pinned core counts
 (`mk/ci.mk`), each with its log in `build/ci/`; each prints its verdict lines
 when it ends, and a table of the parts' times closes the run. From a clean
-clone with an empty HOME it passed in 16.6 minutes at commit eaed3d6, and in
-23.2 minutes at commit 3ecf8a4 while release 1.2's release run went on beside
-it. Its longest part is the top's mutants (16.6 and 23.1 minutes).
+clone with an empty HOME it passed in 17.9 minutes at commit eed3362, while
+release 1.3's release run went on beside it. Its longest part is the top's
+mutants (17.8 minutes).
 
 `make` builds every stage from the committed files, to the GDS and views of
-both levels and the ECO'd top (12 minutes from a clean clone with an empty
-build folder in the release run of release 1.2, the proof of the ECO included). A stage is redone when
-the content of its inputs changes. `build/` is a link to a folder under
-`/var/cache`. The top's last stage is the ECO (`eco1`), whose database gives
-the top's GDS (`build/lepus_rdp/eco1.gds`), views and reports; `make eco-equiv`
-proves its netlist equal to the patched RTL. `make RELEASE=1.1` builds
-release 1.1's top instead, from `final`, on `rtl/` as frozen, and `make
-signoff RELEASE=1.1` signs it off with `signoff/lepus_rdp.toml`. `make views`
-writes the hand-off views of both levels into `build/LEVEL/views/`: GDS, LEF,
-the routed netlist, Liberty at SS, TT and FF, SPEF per corner and SDC by mode
+both levels and release 1.3's top (about 30 minutes from a clean clone with
+an empty build folder at commit d7d70ba, the patched RTL's synthesis
+included). A stage is redone when the content of its inputs changes. `build/`
+is a link to a folder under `/var/cache`. The top's last stage is `final`,
+whose database gives the top's GDS (`build/lepus_rdp/final.gds`), views and
+reports, with the settings of release 1.3 (`flow/lepus_rdp/settings_1_3.tcl`)
+on the patched RTL's netlist. `make RELEASE=1.2` builds release 1.2's top
+instead, release 1.1's layout with the ECO (`eco1`), and `make RELEASE=1.1`
+release 1.1's top on `rtl/` as frozen; `make signoff RELEASE=1.2` and
+`RELEASE=1.1` sign them off with their own configurations. `make views` writes
+the hand-off views of both levels into `build/LEVEL/views/`: GDS, LEF, the
+routed netlist, Liberty at SS, TT and FF, SPEF per corner and SDC by mode
 (Integration, Hand-off views). The project's own checks outside CI are `make
 scan-sim`, `make xprop-sim`, `make cells-check`, `make flat-timing`, `make
-ir-grid` and `make ir-sum`. `make signoff` builds both levels, checks that the
-top's bump feed points (`signoff/lepus_rdp.bumps.toml`, written by `make
-bumps`) match the routed top, and runs the whole sign-off of the partition,
-then of the ECO'd top (`signoff/lepus_rdp_eco1.toml`), and the own checks one
-after another; `make signoff SIGNOFF_FLAGS=--release` makes both sign-off runs
-release runs. `make sim` runs all 26 bench runs (`TOP_RTL=frozen` on `rtl/`),
-`make sim-regress` the random run at 240 seeds (about 18 minutes at two runs
-at a time), `make test-mutants` the directed runs on the mutated copies in
+ir-grid`, `make ir-sum` and `make clock-slew`. `make signoff` builds both
+levels, checks that the top's bump feed points (`signoff/lepus_rdp.bumps.toml`,
+written by `make bumps`) match the routed top, and runs the whole sign-off of
+the partition, then of the top (`signoff/lepus_rdp_r13.toml`), and the own
+checks one after another; `make signoff SIGNOFF_FLAGS=--release` makes both
+sign-off runs release runs. `scripts/cell_classes.py` counts a top DEF's cells
+by class and `make trunk-report` times the `clk_dfi` trunk segment by segment.
+`make sim` runs all 26 bench runs (`TOP_RTL=frozen` on `rtl/`), `make
+sim-regress` the random run at 240 seeds (about 18 minutes at two runs at a
+time), `make test-mutants` the directed runs on the mutated copies in
 `tests/cases/mutants`, and `make ir-layers` takes the worst node of the top's
 sign-off IR check apart by layer (about 25 minutes).
 
@@ -221,7 +254,7 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages, one Tcl script each, and per-level settings |
 | `scripts/` | approved cell list, netlist check, floorplan check, own checks |
-| `signoff/`, `designs/` | sign-off configurations (the ECO'd top's in `lepus_rdp_eco1.toml`), locked limits, pending list |
+| `signoff/`, `designs/` | sign-off configurations (release 1.3's top in `lepus_rdp_r13.toml`, release 1.2's ECO'd top in `lepus_rdp_eco1.toml`), locked limits, pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the team's tools |
