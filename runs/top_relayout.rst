@@ -193,6 +193,14 @@ Cells count without the 130 spare cells.
        commands, 92 on the capture registers' fanout, 72 on scan hops, 47 on
        partition pins); the release layout, signed off in T18S
 
+Pictures
+--------
+
+``doc/images/lepus_rdp_t18_routed.png`` shows the routed top of T18 (``make
+lepus_rdp-pictures``), and ``doc/images/lepus_rdp_t18_subchannel5.png`` the
+band above subchannel 5 from x = 1,170 to 1,290 um, with its unit region,
+written by ``flow/picture.tcl`` with ``AREA='1170 96 1290 118.26'``.
+
 Clock trunk
 -----------
 
