@@ -68,3 +68,56 @@ clock slew 55.5 ps at SS and 52.5 ps at TT at the worst clock network pin.
 
 CI passed beside the release run on a clean clone of eed3362 with an empty
 HOME in 17.9 minutes.
+
+A second release run
+--------------------
+
+The run above signed off both levels, but its own checks ended on the scan
+check, which passed only after b805669 on the same build. On another build
+machine, commit c485eeb (b805669 with records and documents only) was cloned
+into an empty folder beside the specification, with ``build/`` linked to an
+empty folder, and one command,
+
+::
+
+   make signoff SIGNOFF_FLAGS=--release
+
+built both levels, the patched RTL's synthesis, the GDS and the views from
+nothing (14 minutes), made the release run of the partition (F8M, 18 minutes)
+and of the top (T18M, 59 minutes), and ran every own check (11 minutes), and
+ended with exit status 0 after 1 hour 42 minutes. Its verdicts::
+
+   SIGNOFF PASS rdp_subch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lepus_rdp-r13: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   SCAN PASS at rdp_subch lepus_rdp
+   XPROP PASS at rdp_subch lepus_rdp
+   CELLS PASS at rdp_subch lepus_rdp
+   flat timing: PASS
+   IR-GRID PASS
+   IR PASS
+   CLOCK-SLEW PASS
+
+T18M's figures in ``report.json`` equal T18L's: setup +101.7 ps at SS, hold
++6.3 ps at FF in both modes, register clock slew 35.0 ps, mean ``clk_dfi``
+latency 595.8 ps at SS, skew 129.1 ps, 22,305 placed cells, static drop
+1.343%. ``make clock-slew`` read 51.59 ps at FF at a trunk buffer's input, as
+on T18. Sign-off was version 1.6d.
+
+CI (``.ci/run``) passed on a clean clone of c485eeb with an empty HOME on the
+same machine in 834 seconds, beside the start of this run.
+
+The clock transition limit and sign-off 1.6d
+--------------------------------------------
+
+Sign-off's electrical check still judges no clock network pin against the
+constraints' ``set_max_transition -clock_path``. In a scratch copy of the
+checkout, with the limit lowered from 60 ps to 30 ps in
+``constraints/lepus_rdp.ports.sdc`` and the build of the run above,
+``signoff run signoff/lepus_rdp_r13.toml --only electrical`` passed with
+``0 pins over`` at every corner and mode, although T18's register clock pins
+read up to 35.0 ps at TT in sign-off's own ``clock_slew_ps`` and its worst
+trunk buffer input 52.5 ps at TT in ``make clock-slew``. Its session
+held the lowered limit (``set_max_transition -clock_path 0.030000`` on both
+clocks in ``effective.sdc``), and its slew report listed one data pin. The
+pending row ``clock_transition`` stays, and ``make clock-slew`` stands in.

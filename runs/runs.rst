@@ -893,3 +893,36 @@ DRC counts router violations. Area is standard cells plus macros.
      - 0
      - 210,784 (die)
      - release_1_3.rst
+   * - F8M
+     - c485eeb
+     - rdp_subch
+     - release run of P9 for release 1.3 on a second build machine, from an empty build folder, SIGNOFF PASS (29 checks)
+     - +36.0
+     - 0
+     - +8.2
+     -
+     - 0
+     - 20,047 (die)
+     - release_1_3.rst
+   * - T18M
+     - c485eeb
+     - lepus_rdp
+     - release run of T18 rebuilt on a second build machine, SIGNOFF PASS (30 checks, goals and record included), every own check PASS
+     - +101.7
+     - 0
+     - +6.3
+     -
+     - 0
+     - 210,784 (die)
+     - release_1_3.rst
+   * - T18q
+     - not committed
+     - lepus_rdp
+     - routed: long-net repairs without buffers weaker than BUFx6f; 21,920 cells; sign-off --only size,structure,placement,electrical,slack,clocks,goals: setup +57.7 (goal +60 missed), hold +6.2
+     - +37.8
+     - 0
+     - +8.0
+     - 0
+     - 0
+     - 210,784 (die)
+     - top_relayout.rst

@@ -192,6 +192,16 @@ Cells count without the 130 spare cells.
      - routed; 22,175 cells, 1,392 repeaters, 448 hold buffers (235 on DFI
        commands, 92 on the capture registers' fanout, 72 on scan hops, 47 on
        partition pins); the release layout, signed off in T18S
+   * - T18q
+     - the two long-net repairs of the resize stage without the buffers
+       weaker than ``BUFx6f``, on T18's files otherwise (not committed)
+     - routed; 21,920 cells, 1,144 repeaters (378 on the 52 broadcast nets,
+       491 on T18), 439 hold buffers, 491 clock cells; sign-off with
+       ``--only size,structure,placement,electrical,slack,clocks,goals``:
+       setup +57.7 ps at SS on a decoder path (``subch[2].u_decode``
+       ``covered_all`` to ``bad_cs``), hold +6.2 ps at FF, clock slew
+       34.9 ps, latency 595.4 ps, skew 121.6 ps; goals fail on setup (and on
+       the bench's figure, which the run left out); not adopted
 
 Pictures
 --------
@@ -411,10 +421,31 @@ clock cells alone moved by up to 107, and the hold ECO's margins that sign-off
 needed (T18o, T18) added about 200 hold buffers. Both targets stay in the
 pending list, out of the sign-off configuration.
 
+A fourth attempt at the cell target, T18q, went at the largest class left.
+On T18 the two long-net repairs of the resize stage put 1,199 buffers on the
+band's long nets, and of T18's 1,392 repeaters 670 are ``BUFx3`` and 521
+``BUFx2``. The broadcast nets got about one every 150 um (491 on 52 nets, 9.4
+a net). On M6, at 11.9 ohm and 0.176 fF a micron, a wire alone reaches the
+320 ps slew limit at about 370 um, and on M4 at about 270 um, by an Elmore
+estimate of 2.2 times half of r c L squared; the spacing was therefore set by
+the weak buffers' drive rather than by the wire. T18q barred the buffers
+weaker than ``BUFx6f`` in those two repairs: they inserted 963 buffers instead
+of 1,199, and the top came to 21,920 cells with the spare cells apart, under
+the target. Sign-off read its setup at SS +57.7 ps (T18 +101.7 ps), though,
+on the decoder path of subchannel 2 from ``covered_all`` to ``bad_cs``, below
+the layout's goal of +60 ps; why that path slowed was not traced. The flow's
+own final setup at SS was +37.8 ps (T18 +46.9 ps), under its repair margin of
+70 ps in both. Hold (+6.2 ps), clock slew, latency and skew held their goals.
+T18q is not the release layout: adopting it needs setup repaired on the
+routed top (the decoder paths, in the ECO stages on extracted wires) and a
+new sign-off and release run.
+
 Sign-off's electrical check reads the constraints' clock transition limit into
 its session but lists no clock network pin against it: T18g passed the check
 while three ``clk_apb`` pins read up to 96 ps at SS in the flow. The pending
-list carries it as a 'tool:' row, and ``make clock-slew`` stands in.
+list carries it as a 'tool:' row, and ``make clock-slew`` stands in. Sign-off
+1.6d, tried again with the limit lowered to 30 ps, still judged no clock pin
+(record Release 1.3).
 
 The release run T18L on a clean clone (record Release 1.3) repeated every
 figure of T18S and passed its record check against it.

@@ -20,7 +20,7 @@ clock.
 | 1.0 | dcfdd49 (design of ef49b29) | first release at full size | SIGNOFF FAIL on the bench's internal probes (F5R) | SIGNOFF FAIL: design, gatesim, power, ir, levels, record (T14L) |
 | 1.1 | 506cd6e | top grid with M7 every 2.7 um and M8 every 7.2 um for sign-off's IR model; random bench runs drawn from the bench's own generator, with a regression over 240 seeds; register block bench | SIGNOFF PASS, 29 checks (F6) | SIGNOFF PASS, 30 checks (T17L) |
 | 1.2 | 5e99034 (release runs at 3ecf8a4) | functional ECO 1 of the routed top for the stale APB answer after a short reset pulse (DR-29), with its own sign-off configuration; directed runs for release 1.1's surviving mutants; random draw to the alignment window's edges | SIGNOFF PASS, 29 checks (F7) | SIGNOFF PASS, 31 checks (E1L) |
-| 1.3 | b805669 (release runs at d045ce2) | the top laid out again from the patched RTL: clock trees in their units' regions, a drawable 0.16 um trunk rule, DFI command capture registers on an early leaf instead of hold buffers, long nets planned on the upper layers, scan chains walked in strips, spare cell groups, a clock transition limit on both clocks | SIGNOFF PASS, 29 checks (F8) | SIGNOFF PASS, 30 checks (T18L) |
+| 1.3 | b805669 (release runs at d045ce2, and again at c485eeb on a second machine) | the top laid out again from the patched RTL: clock trees in their units' regions, a drawable 0.16 um trunk rule, DFI command capture registers on an early leaf instead of hold buffers, long nets planned on the upper layers, scan chains walked in strips, spare cell groups, a clock transition limit on both clocks | SIGNOFF PASS, 29 checks (F8, F8M) | SIGNOFF PASS, 30 checks (T18L, T18M) |
 
 ## Release 1.3
 
@@ -45,7 +45,11 @@ Release 1.3). The scan check stopped on the top's spare flops there, and
 b805669 teaches it that they stand on no chain with their inputs tied low; it
 then passed on the same build from b805669. The commits after b805669 add
 records and documents only. The top's DEF of that build equals T18's, built
-on the main build, byte for byte.
+on the main build, byte for byte. On a second build machine, a clean clone of
+c485eeb with an empty build folder then ran the whole of `make signoff
+SIGNOFF_FLAGS=--release` in one go, in 1 hour 42 minutes: both release runs
+(F8M, T18M) passed again with the same figures, and every own check passed,
+the scan check included (record Release 1.3, A second release run).
 
 Timing involving the SRAM macros rests on their typical-only timing view with
 a 10% derate, so it is an estimate, and so are power and IR drop, which take
@@ -158,7 +162,10 @@ Open:
 
 * the top's size (`signoff/pending`): 22,175 placed cells (T18L, without the
   130 spare cells) against the layout's target of 22,000 and the planned 7,500
-  synthesized cells and 11,840 port buffers;
+  synthesized cells and 11,840 port buffers. A fourth attempt, T18q, with
+  stronger repeaters on the long nets, came to 21,920 cells, but sign-off read
+  its setup at SS +57.7 ps against the layout's goal of +60 ps, so it is not
+  the release layout (record Top layout of release 1.3);
 * the `clk_dfi` skew target of 63 ps (`signoff/pending`): 129.1 ps on
   sign-off's figure, since the 288 DFI command capture registers are clocked
   about 90 ps ahead by design; the other registers spread over 59.7 ps.
@@ -181,7 +188,8 @@ Listed misses and weaknesses:
   five nibbles only, and its low-edge count is mostly lanes left at the reset
   fill;
 * sign-off's electrical check reads the constraints' clock transition limit
-  but judges no clock network pin against it (`signoff/pending`, a 'tool:'
+  but judges no clock network pin against it, also in signoff 1.6d, which
+  passed T18 with the limit lowered to 30 ps (`signoff/pending`, a 'tool:'
   row); `make clock-slew` stands in;
 * the `clk_apb` tree spreads over 88 ps at SS in the flow's timing of T18,
   since its repeaters on long branches were added after the tree was
