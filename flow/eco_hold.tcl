@@ -31,6 +31,16 @@ foreach net [$block getNets] {
     dict set nets_before [$net getName] [net_pins $net]
 }
 global_route -start_incremental
+
+# With eco_slow_setup set, the slow corner's stage writes each endpoint's setup slack, and the
+# faster corners' stages bound their chains by it and pass it on less what they spent (trial T18r
+# of the record Top layout of release 1.3). Release 1.3 leaves it unset.
+set slow_setup_file $reports/eco_slow_setup.tsv
+set bound_by_slow [expr {[info exists eco_slow_setup] && $eco_slow_setup}]
+if {$bound_by_slow && $corner ne "slow"} {
+    read_slow_setup $slow_setup_file
+    puts "eco $corner: slow-corner setup of [dict size $::slow_setup] endpoints read"
+}
 unset_case_analysis [get_ports $scan_enable]
 pad_hold $eco_hold_margin {}
 
@@ -42,6 +52,13 @@ if {[info exists eco_port_hold_margin]} {
 }
 set_case_analysis 0 [get_ports $scan_enable]
 unset_dont_use $others
+if {$bound_by_slow} {
+    if {$corner eq "slow"} {
+        write_slow_setup $slow_setup_file
+    } else {
+        write_slow_setup_dict $slow_setup_file
+    }
+}
 set added [expr {[llength [$block getInsts]] - [llength $cells_before]}]
 puts "eco $corner: $added hold buffers"
 

@@ -236,6 +236,8 @@ proc repair_corners {} {
 # with a chain of hold buffers right in front of the pin, in rounds until every loaded corner meets
 # the margin. Scan-enable pins are left alone, because scan_en is a constant in both of sign-off's
 # modes, and a chain never takes more setup slack than the endpoint has to spare.
+# Where ::slow_setup holds an endpoint's setup slack at the slow corner (read_slow_setup), the
+# spare slack is the lesser of that and the loaded corner's, and each chain's cost is taken off it.
 proc pad_hold {margin estimate {from {}}} {
     set block [ord::get_db_block]
     set inserted 0
@@ -250,7 +252,12 @@ proc pad_hold {margin estimate {from {}}} {
                 continue
             }
             set count [expr {int(ceil(($margin - [get_property $path slack]) / $::hold_buffer_step))}]
-            set spare [expr {int(floor(([get_property $pin slack_max] - $::setup_margin) / $::hold_buffer_setup_cost))}]
+            set setup [get_property $pin slack_max]
+            set name [get_full_name $pin]
+            if {[info exists ::slow_setup] && [dict exists $::slow_setup $name]} {
+                set setup [expr {min($setup, [dict get $::slow_setup $name])}]
+            }
+            set spare [expr {int(floor(($setup - $::setup_margin) / $::hold_buffer_setup_cost))}]
             if {$spare < $count} {
                 lappend skipped [get_full_name $pin]
                 set count $spare
@@ -269,6 +276,9 @@ proc pad_hold {margin estimate {from {}}} {
             }
             if {$count > 0} {
                 incr chains
+                if {[info exists ::slow_setup] && [dict exists $::slow_setup $name]} {
+                    dict set ::slow_setup $name [expr {[dict get $::slow_setup $name] - $count * $::hold_buffer_setup_cost}]
+                }
             }
         }
         puts "hold padding round $round: $chains endpoints"
@@ -341,4 +351,38 @@ proc route_long_nets {} {
     route_nets_on_layers $::long_net_layers $others
     puts "long nets: [llength $broadcast] broadcast nets kept to $::broadcast_net_layers, [llength $others] others to $::long_net_layers"
     return [list $broadcast $others]
+}
+
+# Setup slack at the slow corner of every endpoint within 300 ps, written by the slow corner's hold
+# ECO for those of the faster corners, which time their own corner alone and would otherwise judge
+# a hold chain's setup cost at their own corner.
+proc write_slow_setup {file} {
+    set stream [open $file w]
+    foreach path [find_timing_paths -path_delay max -group_path_count 1000000 -endpoint_path_count 1 -slack_max 300] {
+        puts $stream "[get_full_name [get_property $path endpoint]]\t[get_property $path slack]"
+    }
+    close $stream
+}
+
+proc read_slow_setup {file} {
+    if {![file exists $file]} {
+        fail "no slow-corner setup slacks in $file"
+    }
+    set ::slow_setup [dict create]
+    set stream [open $file]
+    foreach line [split [read $stream] \n] {
+        if {$line ne ""} {
+            lassign [split $line \t] pin slack
+            dict set ::slow_setup $pin $slack
+        }
+    }
+    close $stream
+}
+
+proc write_slow_setup_dict {file} {
+    set stream [open $file w]
+    dict for {pin slack} $::slow_setup {
+        puts $stream "$pin\t$slack"
+    }
+    close $stream
 }

@@ -55,6 +55,22 @@ puts "port buffers at partition pins: $at_partition, $index in the strip"
 # left alone. Global routing times every net on its own layers again.
 if {[info exists long_net_span]} {
     lassign [route_long_nets] broadcast others
+    # With long_net_least_buffer set, these repairs take only buffers of that drive or more, since
+    # the wire, not the driver, should set how far a repeater reaches on these layers (trials T18q
+    # and T18r of the record Top layout of release 1.3). Release 1.3 leaves it unset.
+    set small_buffers {}
+    if {[info exists long_net_least_buffer]} {
+        foreach cell [get_lib_cells -quiet */BUF*] {
+            set name [get_name $cell]
+            if {[regexp {^BUFx([0-9]+)} $name -> drive] && $drive < $long_net_least_buffer
+                    && $name ni $barred && $name ni $small_buffers} {
+                lappend small_buffers $name
+            }
+        }
+    }
+    if {[llength $small_buffers] > 0} {
+        set_dont_use $small_buffers
+    }
     foreach {layer repaired kept} [list $broadcast_net_estimate_layer $broadcast $others $long_net_estimate_layer $others $broadcast] {
         if {[llength $kept] > 0} {
             set_dont_touch [get_nets $kept]
@@ -65,6 +81,9 @@ if {[info exists long_net_span]} {
         if {[llength $kept] > 0} {
             unset_dont_touch [get_nets $kept]
         }
+    }
+    if {[llength $small_buffers] > 0} {
+        unset_dont_use $small_buffers
     }
     source $platform/setRC.tcl
     estimate_parasitics -placement

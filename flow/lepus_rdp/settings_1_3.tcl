@@ -22,6 +22,8 @@ set broadcast_net_estimate_layer M6
 set long_net_span 150.0
 set long_net_layers M4-M7
 set long_net_estimate_layer M4
+# long_net_least_buffer (resize stage) and eco_slow_setup (hold ECO) stay unset in release 1.3;
+# with 6 and 1 they give trial T18r (record Top layout of release 1.3).
 
 # spare cells
 # One group near each subchannel's decoder and register block and two beside the APB interface,
