@@ -107,6 +107,12 @@ on T18. Sign-off was version 1.6d.
 CI (``.ci/run``) passed on a clean clone of c485eeb with an empty HOME on the
 same machine in 834 seconds, beside the start of this run.
 
+Commit 256ee71 adds two flow options for the trials T18q and T18r (record Top
+layout of release 1.3), which release 1.3 leaves unset. On the same machine,
+``make all bumps-check`` at 256ee71 from an empty build folder gave both
+levels' ``final.def`` equal to those of T18M byte for byte; the GDS files
+differ, at least in their time stamps, and were not compared further.
+
 The clock transition limit and sign-off 1.6d
 --------------------------------------------
 

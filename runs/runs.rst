@@ -926,3 +926,14 @@ DRC counts router violations. Area is standard cells plus macros.
      - 0
      - 210,784 (die)
      - top_relayout.rst
+   * - T18r
+     - 256ee71 with two settings
+     - lepus_rdp
+     - routed: T18q with the hold ECO bounded by slow-corner setup; 21,919 cells; sign-off --only size,slack: setup +85.8, hold +6.2
+     - +37.8
+     - 0
+     - +7.2
+     - 0
+     - 0
+     - 210,784 (die)
+     - top_relayout.rst

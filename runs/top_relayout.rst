@@ -202,6 +202,16 @@ Cells count without the 130 spare cells.
        ``covered_all`` to ``bad_cs``), hold +6.2 ps at FF, clock slew
        34.9 ps, latency 595.4 ps, skew 121.6 ps; goals fail on setup (and on
        the bench's figure, which the run left out); not adopted
+   * - T18r
+     - T18q, and the hold ECO's typical and fast stages bound each chain by
+       the endpoint's setup slack at the slow corner, which the slow stage
+       writes (``long_net_least_buffer 6`` and ``eco_slow_setup 1`` in the
+       settings, commit 256ee71)
+     - routed; 21,919 cells, 1,144 repeaters, 438 hold buffers; the fast
+       stage left one endpoint short of its hold margin for setup; sign-off
+       with ``--only size,slack``: setup +85.8 ps at SS, hold +6.2 ps at FF in
+       both modes; its clocks and the other checks not run; not the release
+       layout
 
 Pictures
 --------
@@ -436,9 +446,23 @@ on the decoder path of subchannel 2 from ``covered_all`` to ``bad_cs``, below
 the layout's goal of +60 ps; why that path slowed was not traced. The flow's
 own final setup at SS was +37.8 ps (T18 +46.9 ps), under its repair margin of
 70 ps in both. Hold (+6.2 ps), clock slew, latency and skew held their goals.
-T18q is not the release layout: adopting it needs setup repaired on the
-routed top (the decoder paths, in the ECO stages on extracted wires) and a
-new sign-off and release run.
+Sign-off's path showed where the setup went: two hold buffers in front of
+``subch[2].u_decode.bad_cs``'s D pin added about 56 ps to the path from
+``covered_all``. The pin's tightest hold path starts at the early-clocked
+capture register ``enable_in[1]``. The hold ECO runs once for each corner
+with that corner alone loaded, and its typical and fast stages judge a
+chain's setup cost at their own corner, where sign-off gives that setup
+path 479 ps (FF) and 330 ps (TT) of slack. T18r gives those stages the slow
+corner's setup slack of each endpoint, written by the slow stage, and spends
+it chain by chain: the fast stage then kept one endpoint short of its hold
+margin for setup (``subch[2].u_decode.bad_cs`` is T18r's worst hold
+endpoint in sign-off), and sign-off read setup at SS +85.8 ps and hold at FF +6.2 ps, with
+21,919 cells. T18r meets the cell, setup and hold targets in those checks,
+but its clocks, its other checks and a release run were not made, and it is
+not release 1.3's layout; ``long_net_least_buffer`` and ``eco_slow_setup``
+stay unset in release 1.3, whose top builds as before. With both set at
+256ee71 the top's ``final.def`` was built again equal to T18r's byte for
+byte.
 
 Sign-off's electrical check reads the constraints' clock transition limit into
 its session but lists no clock network pin against it: T18g passed the check

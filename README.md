@@ -164,8 +164,12 @@ Open:
   130 spare cells) against the layout's target of 22,000 and the planned 7,500
   synthesized cells and 11,840 port buffers. A fourth attempt, T18q, with
   stronger repeaters on the long nets, came to 21,920 cells, but sign-off read
-  its setup at SS +57.7 ps against the layout's goal of +60 ps, so it is not
-  the release layout (record Top layout of release 1.3);
+  its setup at SS +57.7 ps against the layout's goal of +60 ps. T18r, with the
+  hold ECO's faster corners bounded by the slow corner's setup slack, read
+  21,919 cells, setup +85.8 ps and hold +6.2 ps in sign-off's size and slack
+  checks only; it was not signed off whole or released, so release 1.3 keeps
+  T18, and the two settings that make T18r stay unset (record Top layout of
+  release 1.3);
 * the `clk_dfi` skew target of 63 ps (`signoff/pending`): 129.1 ps on
   sign-off's figure, since the 288 DFI command capture registers are clocked
   about 90 ps ahead by design; the other registers spread over 59.7 ps.
