@@ -937,3 +937,14 @@ DRC counts router violations. Area is standard cells plus macros.
      - 0
      - 210,784 (die)
      - top_relayout.rst
+   * - T18rS
+     - 256ee71 with two settings
+     - lepus_rdp
+     - whole sign-off of T18r without the partition's run in its build folder: 28 passed, goals 11 of 11; levels fails for the missing partition run, record on power (macro share 0)
+     - +85.8
+     - 0
+     - +6.2
+     -
+     - 0
+     - 210,784 (die)
+     - top_relayout.rst

@@ -210,8 +210,11 @@ Cells count without the 130 spare cells.
      - routed; 21,919 cells, 1,144 repeaters, 438 hold buffers; the fast
        stage left one endpoint short of its hold margin for setup; sign-off
        with ``--only size,slack``: setup +85.8 ps at SS, hold +6.2 ps at FF in
-       both modes; its clocks and the other checks not run; not the release
-       layout
+       both modes; a whole sign-off of it (on a build folder without the
+       partition's own run): 28 checks pass, goals 11 of 11, setup +85.8 ps,
+       hold +6.2 ps, clock slew 34.9 ps, latency 595.4 ps, skew 121.6 ps;
+       ``levels`` fails for the partition's run that the folder lacked, and
+       ``record`` on power, whose macro share read 0; not the release layout
 
 Pictures
 --------
@@ -457,10 +460,17 @@ corner's setup slack of each endpoint, written by the slow stage, and spends
 it chain by chain: the fast stage then kept one endpoint short of its hold
 margin for setup (``subch[2].u_decode.bad_cs`` is T18r's worst hold
 endpoint in sign-off), and sign-off read setup at SS +85.8 ps and hold at FF +6.2 ps, with
-21,919 cells. T18r meets the cell, setup and hold targets in those checks,
-but its clocks, its other checks and a release run were not made, and it is
-not release 1.3's layout; ``long_net_least_buffer`` and ``eco_slow_setup``
-stay unset in release 1.3, whose top builds as before. With both set at
+21,919 cells. A whole sign-off of T18r, with the two settings on a build
+folder of its own that held no run of the partition, passed 28 checks and
+its 11 goals (clock slew 34.9 ps, mean ``clk_dfi`` latency 595.4 ps, skew
+121.6 ps) and failed two: ``levels``, since no run of the partition had
+judged its GDS in that folder, and ``record``, on power 6.37 mW against
+T18S's 250.26 mW: the macro power read 0 mW (243.9 mW in T18M), most likely
+for the same missing run, which was not checked further; its static drop of
+0.348% leaves the partitions' current out in the same way.
+T18r therefore meets the cell, setup and hold targets, but it has no release
+run and is not release 1.3's layout; ``long_net_least_buffer`` and
+``eco_slow_setup`` stay unset in release 1.3, whose top builds as before. With both set at
 256ee71 the top's ``final.def`` was built again equal to T18r's byte for
 byte.
 

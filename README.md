@@ -34,7 +34,7 @@ units' regions, a 0.16 um trunk rule that M6 can draw, the DFI command capture
 registers on an early leaf in place of 1,235 hold buffers), plans the band's
 long nets on the upper layers, walks the scan chains in strips, and adds ten
 groups of spare cells (record Top layout of release 1.3, which counts every
-cell class of E1 and T18 and gives the 16 trials). Every figure below but
+cell class of E1 and T18 and gives the 18 trials). Every figure below but
 the random regression's, whose row names its run, comes from one build of a
 clean clone of commit d7d70ba with an empty build folder (`make all
 bumps-check`, about 30 minutes), fast-forwarded to d045ce2, whose changes are
@@ -166,10 +166,12 @@ Open:
   stronger repeaters on the long nets, came to 21,920 cells, but sign-off read
   its setup at SS +57.7 ps against the layout's goal of +60 ps. T18r, with the
   hold ECO's faster corners bounded by the slow corner's setup slack, read
-  21,919 cells, setup +85.8 ps and hold +6.2 ps in sign-off's size and slack
-  checks only; it was not signed off whole or released, so release 1.3 keeps
-  T18, and the two settings that make T18r stay unset (record Top layout of
-  release 1.3);
+  21,919 cells, setup +85.8 ps and hold +6.2 ps, and passed its 11 goals in a
+  whole sign-off (T18rS) whose `levels` and `record` checks failed on the
+  partition's run that its build folder lacked (record on power, whose macro
+  share read 0 mW there); it has no release run, so
+  release 1.3 keeps T18, and the two settings that make T18r stay unset
+  (record Top layout of release 1.3);
 * the `clk_dfi` skew target of 63 ps (`signoff/pending`): 129.1 ps on
   sign-off's figure, since the 288 DFI command capture registers are clocked
   about 90 ps ahead by design; the other registers spread over 59.7 ps.
