@@ -41,16 +41,22 @@ CELL_DONT_USE ?= build/cells/dont_use.txt
 # functional ECOs of the top
 # rtl/ stays as frozen at release 1.1. The patches in eco/ are applied in order to a copy, which the
 # bench, the top's reset check and the ECO's synthesis and proof read. The partition's RTL is not
-# touched by any patch, so the partition is still built from rtl/.
+# touched by any patch, so the partition is still built from rtl/. Change 1 alone, in build/eco, is
+# the RTL that release 1.3's top is laid out from; changes 1 and 2, in build/eco2, are release 1.4's.
 ECO_PATCHES := eco/eco1_apb_abandoned.patch
 ECO_DIR := build/eco
 ECO_RTL_FILES := $(addprefix $(ECO_DIR)/rtl/,$(notdir $(RTL_FILES)))
+ECO2_PATCHES := $(ECO_PATCHES) eco/eco2_drain_enable.patch
+ECO2_DIR := build/eco2
+ECO2_RTL_FILES := $(addprefix $(ECO2_DIR)/rtl/,$(notdir $(RTL_FILES)))
+
 # releases
-# Release 1.3 lays the top out again from the patched RTL, on release 1.2's partition. Release 1.2
-# is release 1.1's routed top with the ECO applied, signed off on the patched RTL. RELEASE=1.1
-# builds and signs off release 1.1's top on rtl/ as it was. Releases 1.1 and 1.2 share the top's
-# layout flow of release 1.1 (TOP_LAYOUT=1.1).
-RELEASE ?= 1.3
+# Release 1.4 is release 1.3's routed top with the second change made in metal alone, on the spare
+# cells. Release 1.3 lays the top out again from the patched RTL, on release 1.2's partition.
+# Release 1.2 is release 1.1's routed top with the first change applied, signed off on the patched
+# RTL. RELEASE=1.1 builds and signs off release 1.1's top on rtl/ as it was. Releases 1.1 and 1.2
+# share the top's layout flow of release 1.1 (TOP_LAYOUT=1.1), releases 1.3 and 1.4 that of 1.3.
+RELEASE ?= 1.4
 ifeq ($(RELEASE),1.1)
 TOP_FINAL ?= final
 TOP_SIGNOFF ?= lepus_rdp
@@ -65,15 +71,22 @@ TOP_SIGNOFF_NAME ?= lepus_rdp-eco1
 TOP_RTL ?= patched
 TOP_LAYOUT ?= 1.1
 endif
+ifeq ($(RELEASE),1.3)
 TOP_FINAL ?= final
 TOP_SIGNOFF ?= lepus_rdp_r13
 TOP_SIGNOFF_NAME ?= lepus_rdp-r13
 TOP_RTL ?= patched
 TOP_LAYOUT ?= 1.3
+endif
+TOP_FINAL ?= eco2
+TOP_SIGNOFF ?= lepus_rdp_eco2
+TOP_SIGNOFF_NAME ?= lepus_rdp-eco2
+TOP_RTL ?= patched2
+TOP_LAYOUT ?= 1.3
 ifeq ($(TOP_LAYOUT),1.3)
 FLOW_NETLIST_lepus_rdp ?= $(ECO_DIR)/synth/result/lepus_rdp.v
 endif
-TOP_RTL_FILES = $(if $(filter frozen,$(TOP_RTL)),$(RTL_FILES),$(ECO_RTL_FILES))
+TOP_RTL_FILES = $(if $(filter frozen,$(TOP_RTL)),$(RTL_FILES),$(if $(filter patched2,$(TOP_RTL)),$(ECO2_RTL_FILES),$(ECO_RTL_FILES)))
 
 include tools/tools.mk
 include $(wildcard mk/cells.mk)

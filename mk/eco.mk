@@ -1,18 +1,24 @@
 # patched RTL
-# The copy is made again whenever rtl/ or a patch changes in content. A patch that does not apply
-# stops the build.
-$(ECO_DIR)/stamps/rtl.sha: FORCE $(RTL_FILES) $(ECO_PATCHES)
-	@$(call stamp,$@,$(RTL_FILES) $(ECO_PATCHES),eco rtl $(ECO_PATCHES),patch --version | head -n 1)
+# Each copy is made again whenever rtl/ or one of its patches changes in content. A patch that does
+# not apply stops the build.
+# $(call eco_rtl_rules,DIR,PATCHES,FILES,TARGET)
+define eco_rtl_rules
+$(1)/stamps/rtl.sha: FORCE $$(RTL_FILES) $(2)
+	@$$(call stamp,$$@,$$(RTL_FILES) $(2),eco rtl $(2),patch --version | head -n 1)
 
-$(ECO_RTL_FILES) &: $(ECO_DIR)/stamps/rtl.sha
-	@rm -rf $(ECO_DIR)/rtl && mkdir -p $(ECO_DIR)/rtl && cp $(RTL_FILES) $(ECO_DIR)/rtl/
-	@for file in $(ECO_PATCHES); do \
-		patch -s -p1 -d $(ECO_DIR) --no-backup-if-mismatch -r - <$$file || { echo "ERROR $$file does not apply"; exit 1; }; \
+$(3) &: $(1)/stamps/rtl.sha
+	@rm -rf $(1)/rtl && mkdir -p $(1)/rtl && cp $$(RTL_FILES) $(1)/rtl/
+	@for file in $(2); do \
+		patch -s -p1 -d $(1) --no-backup-if-mismatch -r - <$$$$file || { echo "ERROR $$$$file does not apply"; exit 1; }; \
 	done
-	@echo "eco: $(words $(ECO_PATCHES)) patches applied to a copy of rtl/ in $(ECO_DIR)/rtl"
+	@echo "eco: $(words $(2)) patches applied to a copy of rtl/ in $(1)/rtl"
 
-.PHONY: eco-rtl
-eco-rtl: $(ECO_RTL_FILES)
+.PHONY: $(4)
+$(4): $(3)
+endef
+
+$(eval $(call eco_rtl_rules,$(ECO_DIR),$(ECO_PATCHES),$(ECO_RTL_FILES),eco-rtl))
+$(eval $(call eco_rtl_rules,$(ECO2_DIR),$(ECO2_PATCHES),$(ECO2_RTL_FILES),eco2-rtl))
 
 # ECO of the routed top
 # The change is made by script on release 1.1's routed database, one corner loaded, so that the
