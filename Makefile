@@ -98,6 +98,7 @@ include $(wildcard mk/views.mk)
 include $(wildcard mk/ci.mk)
 include $(wildcard mk/checks.mk)
 include $(wildcard mk/eco.mk)
+include $(wildcard mk/eco2.mk)
 
 # content stamps
 # A stage depends on a stamp of its inputs, not on their dates. The stamp is a digest of the input
@@ -185,7 +186,8 @@ equiv-placed: $(PLACED_EQUIV)/equivalence.pass
 # everything, to the hand-off views of both levels
 .PHONY: all
 all: cells synth-subch synth-top rdp_subch-gds rdp_subch-views lepus_rdp-gds lepus_rdp-views \
-	rdp_subch-pictures lepus_rdp-pictures $(if $(filter eco1,$(TOP_FINAL)),eco-synth eco-equiv eco-picture)
+	rdp_subch-pictures lepus_rdp-pictures $(if $(filter eco1,$(TOP_FINAL)),eco-synth eco-equiv eco-picture) \
+	$(if $(filter eco2,$(TOP_FINAL)),eco2-synth eco2-equiv eco2-layers eco2-picture)
 
 # bump feed points of the top's IR run, written from the routed top
 BUMP_ROWS := 27.5 77.5

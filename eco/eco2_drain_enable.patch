@@ -47,9 +47,9 @@ as soon as the written enable is 0
    assign cmd_gate = line[0];
  
 +  // drain
-+  // the decoder is busy while a burst is accepted in this cycle (the next cmd_rank_valid) or an
-+  // accepted burst still waits for its gates, so that a disable lets every accepted burst out whole.
-+  assign busy = (reset_n && accept) || !line_empty;
++  // the decoder is busy while it finds a first phase with the subchannel enabled, or an accepted
++  // burst still waits for its gates, so that a disable lets every accepted burst out whole.
++  assign busy = (start && enable) || !line_empty;
 +
  endmodule
 --- a/rtl/rdp_subch_regs.sv

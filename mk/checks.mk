@@ -72,7 +72,7 @@ SCAN_RESETS_lepus_rdp := rst_dfi_n rst_apb_n
 SCAN_UNCHAINED_lepus_rdp := spare_*
 SCAN_STITCH_LOG_rdp_subch ?= build/rdp_subch/logs/global_place.log
 # The ECO adds a register to a chain and prints the chains it traced on its database afterwards.
-SCAN_STITCH_LOG_lepus_rdp ?= build/lepus_rdp/logs/$(if $(filter final,$(TOP_FINAL)),global_place,$(TOP_FINAL)).log
+SCAN_STITCH_LOG_lepus_rdp ?= build/lepus_rdp/logs/$(if $(filter final eco2,$(TOP_FINAL)),global_place,$(TOP_FINAL)).log
 
 define scan_rules
 .PHONY: scan-sim-$1
