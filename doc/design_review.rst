@@ -382,3 +382,70 @@ before its write-back.
      - Bench run apb_reset_short, which passes at pulses of 1 to 6 cycles on
        the patched RTL and fails on release 1.1's (records APB reset pulses
        and bad chip selects while idle, Functional ECO 1).
+   * - DR-30
+     - high
+     - RL 8, tracking and training off, reads running. A CTRL write with
+       enable 0 reaches the register block in cycle w, ``cfg_enable`` falls in
+       w+2 and the decoder and the partition stop at once. A burst presented in
+       w-7 loses its last four phases, bursts presented in w-6 to w are
+       accepted and return no data, and bursts presented in w+1 and w+2 are
+       dropped while ``dfi_init_complete`` is still high, so a controller that
+       matches data to reads by order goes out of step.
+     - Closed in release 1.4 by change 2, made in metal alone on release 1.3's
+       routed top. A disable waits while ``dfi_init_complete`` is high and
+       while the decoder finds a first phase or holds an accepted burst, and
+       ``dfi_init_complete`` falls once the written enable is 0 (Interface,
+       Disabling a subchannel). Four spare cells of each subchannel's group
+       are wired from nets that the top already carries, and no cell is
+       added, removed, moved or resized (record Metal-only ECO 2).
+     - Bench runs of the record Disable during reads, which fail on release
+       1.3's RTL and pass on release 1.4's, and the top's sign-off of release
+       1.4.
+   * - DR-31
+     - medium
+     - A STATUS read shows ``bad_cs`` alone, the change queue overflows after
+       it, and the STATUS write that clears ``bad_cs`` clears
+       ``queue_overflow`` with it, so the overflow is never seen. Every STATUS
+       write clears every sticky bit whatever its data.
+     - Left as it is in release 1.4. The partition's 21 sticky bits share one
+       clear input, ``cfg_sticky_clear``, so a clear of single bits needs a
+       change of the hardened partition, and a clear that depends on the
+       written data would change the outcome of the runs that clear STATUS by
+       writing zero. Software clears STATUS only while no event can arise
+       (Interface, Subchannel registers).
+     - No bench run raises an event between a STATUS read and its clear.
+       Bench runs overflow, registers and bad_cs_idle read, clear and read
+       STATUS again once their traffic has drained, as the rule asks.
+   * - DR-32
+     - medium
+     - Training on at the reset gains, then one CTRL write with train_en
+       low, track_en high, kp 3 and ki 2. The gains reach the partition only
+       in a cycle that starts with the subchannel disabled or with tracking
+       and training both off, and the write moves the partition from
+       training to tracking at one edge, so tracking runs at kp and ki 1
+       while CTRL reads back 3 and 2.
+     - Left to a rule for software in release 1.4 (Interface, Subchannel
+       registers). A load of the gains in every cycle with tracking off
+       would need no change of the partition and would fit one spare NOR2
+       and one inverter of each subchannel's group, but it changes the
+       partition's quasi-static rule and the reference model, and no run of
+       this release tests it.
+     - Bench run registers sets new gains on subchannel 5 with tracking and
+       training off and then turns tracking on, and bench run loop_lock sets
+       kp and ki 3 in the write that turns tracking on from the disabled
+       state. No run moves from training to tracking in one write.
+   * - DR-33
+     - high
+     - Rank 0 is tracked while software saves its entry, one word per
+       access, ahead of a DFI reset. A UI wrap between the reads of two words
+       of the entry saves some fields of a nibble from before the wrap and the
+       others from after it, so after the restore a lane is read one UI off
+       or more.
+     - Left as it is in release 1.4. A read that is consistent over the entry
+       needs a copy of the entry or a hold of the loop's writes to its tag,
+       both in the partition's rank store. Refusing rank-store reads while
+       tracking is on would change the outcome of runs that read while
+       tracking. Software clears CTRL.track_en before it saves an entry
+       (Interface, Rank-store access), as the restore already needs.
+     - Bench run store_read saves with tracking off and restores across a
+       DFI reset. No run reads a whole entry while tracking is on.

@@ -420,6 +420,13 @@ order of a write against prefetch, swap and write-back is free, and the
 outcome is that every copy that holds the tag and the macro row contain the
 new word when it is acknowledged.
 
+Each access reads one word, so the words of an entry that is tracked can come
+from different cycles. A loop update between the reads of two words, a UI
+wrap in particular, then saves fields of one nibble from before and after the
+update, and a lane restored from such a save can be one UI off or more
+(DR-33). To save a tracked entry, software clears CTRL.track_en first and sets
+it again after the last word has been read.
+
 Top ports
 ---------
 
@@ -538,6 +545,47 @@ not enabled the decoder drops every burst and sets ``dropped_read`` for each.
 A write of a new read latency takes effect in the first cycle in which the
 decoder's delay line holds no phase. Until then bursts keep the old value.
 
+Disabling a subchannel
+~~~~~~~~~~~~~~~~~~~~~~
+
+Cycle w below is the cycle in which a CTRL write reaches the subchannel's
+register block from the handshake. A write with enable 0 to an enabled
+subchannel lowers ``dfi_init_complete`` in cycle w+2. The subchannel stays
+enabled until every burst that it has accepted has left whole. Every burst
+whose first phase is presented while ``dfi_init_complete`` is still high, up
+to cycle w+1, is accepted and delivered with its 8 valid phases and its data,
+in order. No burst is ever cut.
+
+A burst whose first phase is presented in a cycle s from w+2 on is accepted and
+delivered whole when the decoder is busy in cycle s, and is dropped and
+counted in ``dropped_read`` otherwise. The decoder is busy in cycle s when a
+burst that it accepted has its first phase in cycles s-RL-1 to s-1 (s-RL-2 to
+s-1 when that first phase is not phase 0 of its cycle), or when any first
+phase, accepted or not, was presented in cycle s-1. A controller must stop
+presenting reads once ``dfi_init_complete`` is low and must not rely on either
+outcome.
+
+The subchannel is disabled in cycle w+3 when the decoder holds no burst, and
+otherwise RL+3 cycles after the first phase of the last burst that it
+accepted, or RL+4 cycles when that first phase is not phase 0. With no read
+presented after ``dfi_init_complete`` falls, that is no later than cycle
+w+RL+5. A burst presented in the cycle before the subchannel is disabled or
+later is dropped and counted. The partition takes the disable one cycle later,
+after the last gate, so it never receives a gate without its enable.
+
+A CTRL write with enable 1 before the subchannel is disabled keeps it enabled,
+and ``dfi_init_complete`` is high again two cycles after that write reaches
+the register block. A DFI reset during the drain ends every burst in flight
+as any DFI reset does (Resets), and the subchannel is disabled after it. A
+write with enable 0 while tracking or training stays on lowers
+``dfi_init_complete`` in cycle w+2 as well, but the subchannel stays enabled
+and keeps accepting reads until both are off, since the register block
+changes the quasi-static inputs only then (Partition ports). The RTL of release 1.3 lacked this rule (DR-30). It disabled the
+decoder and the partition in cycle w+2 whatever was in flight, so at RL 8 a
+burst presented in cycle w-7 lost its last four phases, bursts presented in
+cycles w-6 to w were accepted and returned no data, and bursts presented in
+cycles w+1 and w+2 were dropped while ``dfi_init_complete`` was high.
+
 Registers
 ---------
 
@@ -610,6 +658,26 @@ Reset values are in brackets. Any write to STATUS clears every sticky bit
 (all but ready). A CTRL write with a read latency outside 8 to 18 ends with an
 error and changes nothing. Other offsets below 0x2000 read as zero and ignore
 writes. Words 24 to 31 of a rank-store entry end with an error.
+
+A STATUS write clears the sticky bits whatever its data, so an event raised
+after a STATUS read and before the write that follows it is lost (DR-31).
+Software therefore clears STATUS while no event can arise, for example before
+it starts the traffic or training whose events it wants to see, and reads it
+once that traffic has drained.
+
+CTRL reads back the last value written. The gains kp and ki reach the phase
+loops only in a cycle that starts with the subchannel disabled or with
+tracking and training both off, because the partition takes them as static.
+A write that turns training off and tracking on at once therefore leaves the
+old gains in use for as long as tracking stays on (DR-32). To change the
+gains, software writes CTRL with track_en and train_en low and the new gains,
+and then writes it again with track_en high. A write that turns tracking on
+while tracking and training are off applies its gains at the same edge as
+tracking. The enable follows the same rule, and a write with enable 0 that
+turns tracking or training on at once leaves the subchannel enabled, because
+its drain (Read commands, Disabling a subchannel) outlasts the cycle in which
+tracking takes effect. Software disables a subchannel with track_en and
+train_en low.
 
 Access outcomes
 ~~~~~~~~~~~~~~~

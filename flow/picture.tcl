@@ -22,5 +22,13 @@ if {[info exists ::env(AREA)] && $::env(AREA) ne ""} {
     set area [list -area $::env(AREA)]
     set width [expr {[lindex $::env(AREA) 2] - [lindex $::env(AREA) 0]}]
 }
+# only the nets named in HIGHLIGHT keep their wires, in this copy of the layout
+if {[info exists ::env(HIGHLIGHT)] && $::env(HIGHLIGHT) ne ""} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getName] ni $::env(HIGHLIGHT) && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
 save_image -display_option {Nets/Power false} -display_option {Nets/Ground false} {*}$area \
     -width [expr {min(4000, int(($area eq {} ? 20 : 60) * $width))}] $::env(IMAGE)

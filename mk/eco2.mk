@@ -68,18 +68,18 @@ $(ECO2_EQUIV)/equivalence.pass: $(ECO2_EQUIV)/inputs.sha
 .PHONY: eco2-equiv
 eco2-equiv: $(ECO2_EQUIV)/equivalence.pass
 
-# pictures of subchannel 3's spare group and the cells it joins, before and after
-ECO2_PICTURE_AREA ?= 764 98 792 118.26
+# pictures of subchannel 3's spare group and the cells it joins, before and after, with the wires of
+# the nets that the change routes again alone
+ECO2_PICTURE_AREA ?= 762 98 794 118.26
+ECO2_PICTURE_SUBCHANNEL ?= 3
+eco2_picture_nets = $$(awk '$$1 == $(ECO2_PICTURE_SUBCHANNEL) && $$2 ~ /^(ctrl_enable_n|init_complete_n|ctrl_enable|cfg_enable|start|line_empty|tie)$$/ \
+	{ print $$3 }' $(ECO2_NETS)/nets.txt) $(foreach name,busy held load written,eco2_subchannel_$(ECO2_PICTURE_SUBCHANNEL)_$(name))
 
-build/lepus_rdp/eco2_before.png: build/lepus_rdp/final.odb flow/picture.tcl
-	@DESIGN=lepus_rdp DEF=build/lepus_rdp/final.def IMAGE=$@ AREA='$(ECO2_PICTURE_AREA)' QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -no_splash -exit flow/picture.tcl >build/lepus_rdp/logs/eco2_before_picture.log 2>&1 \
-		|| { tail -n 20 build/lepus_rdp/logs/eco2_before_picture.log; exit 1; }
-
-build/lepus_rdp/eco2_after.png: build/lepus_rdp/eco2.odb flow/picture.tcl
-	@DESIGN=lepus_rdp DEF=build/lepus_rdp/eco2.def IMAGE=$@ AREA='$(ECO2_PICTURE_AREA)' QT_QPA_PLATFORM=offscreen \
-		$(OPENROAD) -no_splash -exit flow/picture.tcl >build/lepus_rdp/logs/eco2_after_picture.log 2>&1 \
-		|| { tail -n 20 build/lepus_rdp/logs/eco2_after_picture.log; exit 1; }
+build/lepus_rdp/eco2_%.png: build/lepus_rdp/eco2.odb $(ECO2_NETS)/nets.txt flow/picture.tcl
+	@DESIGN=lepus_rdp DEF=build/lepus_rdp/$(if $(filter before,$*),final,eco2).def IMAGE=$@ AREA='$(ECO2_PICTURE_AREA)' \
+		HIGHLIGHT="$(eco2_picture_nets)" QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -no_splash -exit flow/picture.tcl >build/lepus_rdp/logs/eco2_$*_picture.log 2>&1 \
+		|| { tail -n 20 build/lepus_rdp/logs/eco2_$*_picture.log; exit 1; }
 
 .PHONY: eco2-picture
 eco2-picture: build/lepus_rdp/eco2_before.png build/lepus_rdp/eco2_after.png
