@@ -72,8 +72,8 @@ eco2-equiv: $(ECO2_EQUIV)/equivalence.pass
 # the nets that the change routes again alone
 ECO2_PICTURE_AREA ?= 762 98 794 118.26
 ECO2_PICTURE_SUBCHANNEL ?= 3
-eco2_picture_nets = $$(awk '$$1 == $(ECO2_PICTURE_SUBCHANNEL) && $$2 ~ /^(ctrl_enable_n|init_complete_n|ctrl_enable|cfg_enable|start|line_empty|tie)$$/ \
-	{ print $$3 }' $(ECO2_NETS)/nets.txt) $(foreach name,busy held load written,eco2_subchannel_$(ECO2_PICTURE_SUBCHANNEL)_$(name))
+eco2_picture_nets = $$(awk '$$1 == $(ECO2_PICTURE_SUBCHANNEL) && $$2 ~ /^(init_complete_n|reset_n_n|enable_next|ctrl_enable|init_next|cfg_enable|start|line_empty|tie)$$/ \
+	{ print $$3 }' $(ECO2_NETS)/nets.txt) $(foreach name,busy held last enable init,eco2_subchannel_$(ECO2_PICTURE_SUBCHANNEL)_$(name))
 
 build/lepus_rdp/eco2_%.png: build/lepus_rdp/eco2.odb $(ECO2_NETS)/nets.txt flow/picture.tcl
 	@DESIGN=lepus_rdp DEF=build/lepus_rdp/$(if $(filter before,$*),final,eco2).def IMAGE=$@ AREA='$(ECO2_PICTURE_AREA)' \

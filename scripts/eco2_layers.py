@@ -13,15 +13,15 @@ POINT = re.compile(r"\(\s*(-?\d+|\*)\s+(-?\d+|\*)(?:\s+-?\d+)?\s*\)")
 KEYWORDS = {"TAPER", "STYLE", "SHAPE", "MASK", "TAPERRULE", "VIRTUAL", "RECT"}
 
 
-def rerouted(log):
+def changed(log, kind):
     for line in Path(log).read_text().splitlines():
-        match = re.match(r"eco2: (\d+) nets to route again: (.*)$", line)
+        match = re.match(rf"eco2: (\d+) nets to {kind}: ?(.*)$", line)
         if match:
             names = match.group(2).split()
             if len(names) != int(match.group(1)):
                 sys.exit(f"{log}: {match.group(1)} nets announced, {len(names)} listed")
             return names
-    sys.exit(f"{log}: no line with the nets routed again")
+    sys.exit(f"{log}: no line with the nets to {kind}")
 
 
 def unescape(name):
@@ -73,30 +73,38 @@ def main():
     parser.add_argument("-o", "--out", required=True)
     args = parser.parse_args()
 
-    names = set(rerouted(args.log))
+    rerouted = set(changed(args.log, "route again"))
+    branched = set(changed(args.log, "branch"))
+    names = rerouted | branched
     before = routes(args.before, names)
     after = routes(args.after, names)
     missing = names - set(after)
     if missing:
         sys.exit(f"{args.after}: no route for {len(missing)} nets, first {sorted(missing)[0]}")
-    lines = [f"# {len(names)} nets routed again ({len(names) - len(before)} of them new), wire in um and vias by layer"]
+    lines = [f"# {len(rerouted)} nets routed again ({len(rerouted - set(before))} of them new) and {len(branched)} "
+             "nets branched; wire in um and vias by layer, summed over those nets"]
     for title, data in (("wire", 0), ("vias", 1)):
         layers = sorted({layer for table in (before, after) for net in table.values() for layer in net[data]})
-        lines.append(f"{title:6} {'layer':8} {'before':>10} {'after':>10} {'nets after':>10}")
+        lines.append(f"{title:6} {'layer':8} {'before':>10} {'after':>10} {'rerouted':>10} {'branched':>10}")
         for layer in layers:
             total = [sum(net[data].get(layer, 0) for net in table.values()) for table in (before, after)]
-            users = sum(1 for net in after.values() if net[data].get(layer))
+            users = [sum(1 for name in group if after[name][data].get(layer, 0) != before.get(name, ({}, {}))[data].get(layer, 0))
+                     for group in (rerouted, branched)]
             if data == 0:
                 total = [value / args.units for value in total]
-                lines.append(f"{title:6} {layer:8} {total[0]:10.3f} {total[1]:10.3f} {users:10d}")
+                lines.append(f"{title:6} {layer:8} {total[0]:10.3f} {total[1]:10.3f} {users[0]:10d} {users[1]:10d}")
             else:
-                lines.append(f"{title:6} {layer:8} {total[0]:10d} {total[1]:10d} {users:10d}")
-    lines.append("# net, wire layers after, vias after")
+                lines.append(f"{title:6} {layer:8} {total[0]:10d} {total[1]:10d} {users[0]:10d} {users[1]:10d}")
+    shrunk = [name for name in branched
+              if any(after[name][data].get(layer, 0) < value for data in (0, 1) for layer, value in before[name][data].items())]
+    lines.append(f"# branched nets that lost wire or vias: {len(shrunk)} {' '.join(sorted(shrunk))}")
+    lines.append("# net, rerouted or branched, wire layers after, vias after")
     for name in sorted(after):
         wires, vias = after[name]
-        lines.append(f"{name} {','.join(sorted(wires)) or '-'} {','.join(f'{via}:{count}' for via, count in sorted(vias.items())) or '-'}")
+        lines.append(f"{name} {'rerouted' if name in rerouted else 'branched'} {','.join(sorted(wires)) or '-'} "
+                     f"{','.join(f'{via}:{count}' for via, count in sorted(vias.items())) or '-'}")
     Path(args.out).write_text("\n".join(lines) + "\n")
-    print("\n".join(lines[:1 + len(lines)]) if len(lines) < 30 else "\n".join(lines[:24]))
+    print("\n".join(line for line in lines if not line[:1].isalnum() or line.startswith(("wire", "vias"))))
     return 0
 
 

@@ -18,7 +18,8 @@ SUBCHANNELS = 8
 
 # spare cells of each subchannel's group, by index in the group's row (flow/lepus_rdp/spares.tcl)
 SPARES = {"busy_or": (3, "NAND2x1_ASAP7_75t_R"), "held_aoi": (7, "AOI21x1_ASAP7_75t_R"),
-          "enable_nand": (4, "NAND2x1_ASAP7_75t_R"), "written_and": (9, "AO22x1_ASAP7_75t_R")}
+          "next_inv": (0, "INVx2_ASAP7_75t_R"), "enable_oai": (8, "OAI21x1_ASAP7_75t_R"),
+          "written_and": (9, "AO22x1_ASAP7_75t_R")}
 
 
 class SearchError(Exception):
@@ -84,8 +85,8 @@ def search(insts, drivers, loads, k):
     _, init = cell(insts, f"{regs}.init_complete$_DFF_P_", "SDFH")
     _, enable = cell(insts, f"{regs}.cfg_enable$_DFFE_PP_", "SDFH")
     _, reset = cell(insts, f"{regs}.reset_n$_DFF_P_", "SDFH")
-    found["ctrl_enable_n"] = ctrl["QN"]
     found["init_complete_n"] = init["QN"]
+    found["reset_n_n"] = reset["QN"]
 
     # next state of cfg_enable: AO21 with the written enable on one A pin and the reset on the other
     gate, _, pins = driver(insts, drivers, enable["D"], "AO21")
@@ -93,14 +94,16 @@ def search(insts, drivers, loads, k):
     reset_pin = [pin for pin in ("A1", "A2") if inverts(insts, drivers, pins[pin], reset["QN"])]
     expect(len(ctrl_pin) == 1 and len(reset_pin) == 1 and ctrl_pin != reset_pin,
            f"{gate} does not take the written enable and the reset on its A pins")
-    found["enable_gate"] = f"{gate}/{ctrl_pin[0]}"
+    expect(len(loads.get(enable["D"], [])) == 1, f"{gate}'s output feeds more than cfg_enable")
+    found["enable_next"] = enable["D"]
     found["ctrl_enable"] = pins[ctrl_pin[0]]
 
     # next state of init_complete: AND3 of the reset, cfg_enable and ready
     gate, _, pins = driver(insts, drivers, init["D"], "AND3")
     enable_pin = [pin for pin in ("A", "B", "C") if inverts(insts, drivers, pins[pin], enable["QN"])]
     expect(len(enable_pin) == 1, f"{gate} does not take cfg_enable on one pin")
-    found["init_gate"] = f"{gate}/{enable_pin[0]}"
+    expect(len(loads.get(init["D"], [])) == 1, f"{gate}'s output feeds more than init_complete")
+    found["init_next"] = init["D"]
     found["cfg_enable"] = pins[enable_pin[0]]
 
     # a first phase found: the next state of covered_all, which has no reset

@@ -88,34 +88,37 @@ set cells_before [llength [$block getInsts]]
 
 # logic change
 # Each subchannel's cfg_enable loads ctrl_enable || init_complete || (start && cfg_enable) ||
-# !line_empty while quiet, and init_complete takes ctrl_enable as a fourth term, from nets that the
-# top already carries, on four spare cells of the subchannel's group:
-#   busy_or     NAND2 (!ctrl_enable, line_empty)              ctrl_enable || !line_empty
-#   held_aoi    AOI21 (start, cfg_enable; busy_or)            none of those
-#   enable_nand NAND2 (held_aoi, !init_complete)              the new load term, at the enable gate
-#   written_and AO22 (cfg_enable, ctrl_enable; tie, tie)      cfg_enable && ctrl_enable, at the init gate
-# start, the decoder's first-phase term, comes in one gate before the enable gate, because the
-# accept term that follows it arrives about 400 ps later and has no slack for three more gates.
+# !line_empty while quiet, and init_complete takes ctrl_enable as a fourth term. Both registers
+# keep their next-state gates, whose outputs are taken off the register inputs and joined with the
+# new terms on five spare cells of the subchannel's group:
+#   busy_or     NAND2 (!init_complete, line_empty)              init_complete || !line_empty
+#   held_aoi    AOI21 (start, cfg_enable; busy_or)              none of the new terms
+#   next_inv    INV (old next state of cfg_enable)
+#   enable_oai  OAI21 (!reset_n, held_aoi; next_inv)            new next state of cfg_enable
+#   written_and AO22 (old next state of init_complete, ctrl_enable; tie, tie)
+# Only nets that the gates feed are cut, so every net that the change reads keeps its wires and
+# gains a branch. start, the decoder's first-phase term, is two gates from the register, because
+# the accept term that follows it arrives about 400 ps later and has no slack for more gates.
 global_route -start_incremental
 set endpoints {}
 set used {}
 dict for {subchannel roles} $found {
-    foreach role {ctrl_enable_n init_complete_n ctrl_enable cfg_enable start line_empty tie \
-            busy_or held_aoi enable_nand written_and enable_gate init_gate} {
+    foreach role {init_complete_n reset_n_n enable_next ctrl_enable init_next cfg_enable start line_empty tie \
+            busy_or held_aoi next_inv enable_oai written_and} {
         if {![dict exists $roles $role]} {
             fail "subchannel $subchannel: no $role in the net table"
         }
     }
     set tie [dict get $roles tie]
-    lassign [split [dict get $roles enable_gate] /] enable_gate enable_pin
-    lassign [split [dict get $roles init_gate] /] init_gate init_pin
-    if {[pin_net $enable_gate $enable_pin] ne [dict get $roles ctrl_enable]} {
-        fail "subchannel $subchannel: $enable_gate/$enable_pin is not on [dict get $roles ctrl_enable]"
+    set enable_reg "subch\[$subchannel\].u_regs.cfg_enable\$_DFFE_PP_"
+    set init_reg "subch\[$subchannel\].u_regs.init_complete\$_DFF_P_"
+    if {[pin_net $enable_reg D] ne [dict get $roles enable_next]} {
+        fail "subchannel $subchannel: $enable_reg/D is not on [dict get $roles enable_next]"
     }
-    if {[pin_net $init_gate $init_pin] ne [dict get $roles cfg_enable]} {
-        fail "subchannel $subchannel: $init_gate/$init_pin is not on [dict get $roles cfg_enable]"
+    if {[pin_net $init_reg D] ne [dict get $roles init_next]} {
+        fail "subchannel $subchannel: $init_reg/D is not on [dict get $roles init_next]"
     }
-    foreach role {busy_or held_aoi enable_nand written_and} {
+    foreach role {busy_or held_aoi next_inv enable_oai written_and} {
         set inst [find_inst [dict get $roles $role]]
         foreach iterm [$inst getITerms] {
             if {[$iterm isInputSignal] && [[$iterm getNet] getName] ne $tie} {
@@ -132,30 +135,34 @@ dict for {subchannel roles} $found {
 
     set busy_or [dict get $roles busy_or]
     set held_aoi [dict get $roles held_aoi]
-    set enable_nand [dict get $roles enable_nand]
+    set next_inv [dict get $roles next_inv]
+    set enable_oai [dict get $roles enable_oai]
     set written_and [dict get $roles written_and]
-    foreach name {busy held load written} {
+    foreach name {busy held last enable init} {
         set $name eco2_subchannel_${subchannel}_$name
         odb::dbNet_create $block [set $name]
     }
-    connect $busy_or A [dict get $roles ctrl_enable_n]
+    connect $busy_or A [dict get $roles init_complete_n]
     connect $busy_or B [dict get $roles line_empty]
     connect $busy_or Y $busy
     connect $held_aoi A1 [dict get $roles start]
     connect $held_aoi A2 [dict get $roles cfg_enable]
     connect $held_aoi B $busy
     connect $held_aoi Y $held
-    connect $enable_nand A $held
-    connect $enable_nand B [dict get $roles init_complete_n]
-    connect $enable_nand Y $load
-    connect $written_and A1 [dict get $roles cfg_enable]
+    connect $next_inv A [dict get $roles enable_next]
+    connect $next_inv Y $last
+    connect $enable_oai A1 [dict get $roles reset_n_n]
+    connect $enable_oai A2 $held
+    connect $enable_oai B $last
+    connect $enable_oai Y $enable
+    connect $written_and A1 [dict get $roles init_next]
     connect $written_and A2 [dict get $roles ctrl_enable]
-    connect $written_and Y $written
-    connect $enable_gate $enable_pin $load
-    connect $init_gate $init_pin $written
+    connect $written_and Y $init
+    connect $enable_reg D $enable
+    connect $init_reg D $init
 
     [find_net $tie] setDoNotTouch 1
-    lappend endpoints "subch\[$subchannel\].u_regs.cfg_enable\$_DFFE_PP_/D" "subch\[$subchannel\].u_regs.init_complete\$_DFF_P_/D"
+    lappend endpoints $enable_reg/D $init_reg/D
 }
 foreach inst $used {
     $inst setDoNotTouch 1
@@ -166,15 +173,28 @@ if {[llength [$block getInsts]] != $cells_before} {
 puts "eco2: [llength $used] spare cells used, no cell added, removed or moved"
 
 # wiring
-# Nets whose pins changed lose their wires, so that the router joins them again and leaves every
-# other net as it was.
+# A net that lost a pin loses its wires, so that the router joins it again. A net that only gained
+# pins keeps its wires, and the router adds a branch to it. Every other net stays as it was.
 set rerouted {}
+set branched {}
 foreach net [$block getNets] {
     set name [$net getName]
     if {[$net getSigType] in {POWER GROUND}} {
         continue
     }
     if {![dict exists $nets_before $name] || [dict get $nets_before $name] ne [net_pins $net]} {
+        set lost 0
+        if {[dict exists $nets_before $name]} {
+            foreach pin [dict get $nets_before $name] {
+                if {$pin ni [net_pins $net]} {
+                    set lost 1
+                }
+            }
+        }
+        if {[dict exists $nets_before $name] && !$lost} {
+            lappend branched $name
+            continue
+        }
         set wire [$net getWire]
         if {$wire ne "NULL"} {
             odb::dbWire_destroy $wire
@@ -183,6 +203,7 @@ foreach net [$block getNets] {
     }
 }
 puts "eco2: [llength $rerouted] nets to route again: [lsort $rerouted]"
+puts "eco2: [llength $branched] nets to branch: [lsort $branched]"
 global_route -end_incremental
 detailed_route -output_drc $reports/eco2_drc.rpt -verbose 1
 set stream [open $reports/eco2_drc.rpt]
