@@ -16,8 +16,10 @@ $(ECO2_NETS)/nets.txt: $(ECO2_NETS)/inputs.sha
 eco2-nets: $(ECO2_NETS)/nets.txt
 
 # The stage loads the slow corner, at which the new paths' setup is reported.
-FLOW_ENV_eco2 := CLOCK_TREE_BUILT=1 CORNER=slow
-FLOW_EXTRA_eco2 := $(ECO2_PATCHES) $(ECO2_NETS)/nets.txt
+# The tool's own hooks for the change's route stand in ECO_HOOKS.
+ECO_HOOKS ?= tools/eco_hooks.tcl
+FLOW_ENV_eco2 := CLOCK_TREE_BUILT=1 CORNER=slow ECO_HOOKS=$(wildcard $(ECO_HOOKS))
+FLOW_EXTRA_eco2 := $(ECO2_PATCHES) $(ECO2_NETS)/nets.txt $(wildcard $(ECO_HOOKS))
 $(eval $(call flow_stage,lepus_rdp,eco2,final))
 
 build/lepus_rdp/eco2.def build/lepus_rdp/eco2.v: build/lepus_rdp/eco2.odb ;

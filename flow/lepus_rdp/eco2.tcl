@@ -205,6 +205,19 @@ foreach net [$block getNets] {
 puts "eco2: [llength $rerouted] nets to route again: [lsort $rerouted]"
 puts "eco2: [llength $branched] nets to branch: [lsort $branched]"
 global_route -end_incremental
+
+# The router reworks long nets anywhere in the die that miss their planned layers, so their plans
+# are dropped for this route where the tool's hooks can do so.
+if {[info exists ::env(ECO_HOOKS)] && $::env(ECO_HOOKS) ne ""} {
+    source $::env(ECO_HOOKS)
+    set signal_nets {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND} && ![$net isSpecial]} {
+            lappend signal_nets [$net getName]
+        }
+    }
+    release_net_routing $signal_nets
+}
 detailed_route -output_drc $reports/eco2_drc.rpt -verbose 1
 set stream [open $reports/eco2_drc.rpt]
 set markers [read $stream]
