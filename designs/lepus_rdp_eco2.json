@@ -66,7 +66,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=overflow",
-      "+test=apb_reset_short +cases=pulse4"
+      "+test=apb_reset_short +cases=pulse4",
+      "+test=drain_landing +cases=short"
     ]
   },
   "spec": "doc/interface.rst",
@@ -91,4 +92,3 @@
     "documents": []
   }
 }
-

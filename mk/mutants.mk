@@ -3,11 +3,16 @@
 # catch it. It is applied to a copy of the bench's own sources (the patched copy when TOP_RTL=patched),
 # and each named run must end there with BENCH FAIL and mismatches. The same runs must pass on the
 # sources as they are. A mutant of a line that the ECO patch adds is a diff against the patched copy
-# under the same rtl/ path, so it applies only when TOP_RTL=patched. A case with a line 'open:' instead
-# is a survivor that no run catches: its diff must apply, and it is listed. It takes SIM_TOOL_RUN and
-# the settings of mk/sim.mk, so it is included after it.
+# under the same rtl/ path, so it applies only when TOP_RTL=patched. A case with a line 'copy: patched2'
+# is a diff against the copy of release 1.4 (both changes) and is taken only when TOP_RTL=patched2, and
+# its runs with it, since they fail on the other copies. A case with a line 'open:' instead is a
+# survivor that no run catches: its diff must apply, and it is listed. It takes SIM_TOOL_RUN and the
+# settings of mk/sim.mk, so it is included after it.
 MUTANT_DIR ?= $(SIM_DIR)/mutants
-MUTANT_CASES := $(basename $(notdir $(wildcard tests/cases/mutants/*.diff)))
+MUTANT_ALL_CASES := $(basename $(notdir $(wildcard tests/cases/mutants/*.diff)))
+mutant_copy = $(shell sed -n 's/^copy: //p' tests/cases/mutants/$1.diff)
+MUTANT_CASES := $(foreach case,$(MUTANT_ALL_CASES),$(if $(filter-out $(TOP_RTL),$(call mutant_copy,$(case))),,$(case)))
+MUTANT_SKIPPED := $(filter-out $(MUTANT_CASES),$(MUTANT_ALL_CASES))
 MUTANT_RUNS := $(sort $(foreach case,$(MUTANT_CASES),$(shell sed -n 's/^runs: //p' tests/cases/mutants/$(case).diff)))
 
 # bench sources with the RTL taken from the folder @RTL@
@@ -22,6 +27,9 @@ mutant_run = args=$$(printf '%s' "$$run" | tr ',' '\n' | sed 's/^/+/' | tr '\n' 
 test-mutants: $(SIM_DIR)/files.f
 	@mkdir -p $(MUTANT_DIR)/unpatched
 	@status=0; \
+	for case in $(MUTANT_SKIPPED); do \
+		echo "test_mutants: $$case: a case of the $$(sed -n 's/^copy: //p' tests/cases/mutants/$$case.diff) copy, not taken with TOP_RTL=$(TOP_RTL)"; \
+	done; \
 	for run in $(MUTANT_RUNS); do \
 		log=$(MUTANT_DIR)/unpatched/$$(printf '%s' "$$run" | tr '=,' '_-').log; \
 		$(call mutant_run,$(SIM_DIR)/files.f,$$log); \

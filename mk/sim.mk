@@ -11,11 +11,14 @@ SIM_PERIOD := +period_ns=0.909
 # time, so make sim and CI run them.
 SIM_SIGNOFF_RUNS := test=workload test=rank_switch test=tracking test=wrap test=dfi_reset test=apb_reset \
 	test=registers test=random,seed=1 test=random,seed=2 test=overflow
-# sign-off's run for the functional ECO, apb_reset_short at the 4-cycle pulse alone
-SIM_ECO_RUNS := test=apb_reset_short,cases=pulse4
+# sign-off's runs for the functional changes, apb_reset_short at the 4-cycle pulse alone for change 1 and
+# drain_landing at nine of its offsets for change 2 (+test=drain_landing +cases=short)
+SIM_ECO_RUNS := test=apb_reset_short,cases=pulse4 test=drain_landing,cases=short
+# the runs of the disable's drain (DR-30), which fail on the RTL of release 1.3
+SIM_DRAIN_RUNS := test=drain_landing test=drain_reenable test=drain_reset test=drain_tracking
 SIM_DIRECTED_RUNS := test=wrap_burst test=nibble_skew test=gate_phase test=update_edges test=store_read \
 	test=training test=loop_lock test=bad_cs_idle test=apb_reset_short test=preamble_edges test=store_active \
-	test=shadow_write test=align_landing test=request_once
+	test=shadow_write test=align_landing test=request_once $(SIM_DRAIN_RUNS)
 # A run that fails stays in make sim as a listed miss, out of CI's directed runs.
 SIM_MISSED_RUNS := test=ready_edge
 SIM_RUNS ?= $(SIM_SIGNOFF_RUNS) $(SIM_ECO_RUNS) $(SIM_DIRECTED_RUNS) $(SIM_MISSED_RUNS)
@@ -27,8 +30,10 @@ SIM_THREADS ?= 4
 
 SIM_CLOCK_GATE := $(firstword $(wildcard model/ICGx1_ASAP7_75t_R.sv) \
 	$(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v)
+# SIM_PROBE= leaves the probe out, as sign-off's bench does
+SIM_PROBE ?= tb/lepus_rdp_probe.sv
 SIM_FILES := $(SIM_CLOCK_GATE) model/fakeram7_64x256.sv $(TOP_RTL_FILES) \
-	model/rdp_model_pkg.sv tb/rdp_plant_pkg.sv tb/rdp_bench_pkg.sv tb/lepus_rdp_tb.sv tb/lepus_rdp_probe.sv
+	model/rdp_model_pkg.sv tb/rdp_plant_pkg.sv tb/rdp_bench_pkg.sv tb/lepus_rdp_tb.sv $(SIM_PROBE)
 SIM_BINARY := $(SIM_DIR)/obj/V$(SIM_TOP)
 
 # The list is rewritten only when it changes, and it is checked on every call, because TOP_RTL swaps
@@ -66,12 +71,49 @@ endef
 
 sim_tool_run = $(call SIM_TOOL_RUN,$(SIM_DIR)/files.f,$(SIM_TOP),$$args $(SIM_PERIOD),$${seed:-1},$(SIM_RUN_THREADS),$(SIM_TIMESCALE))
 
+# $(call sim_expect_fail,COMMAND,RUNS) runs every entry of RUNS and passes only when each one ends in
+# BENCH FAIL with mismatch lines. A run that passes, crashes, ends without a verdict or names no known
+# test fails the target.
+define sim_expect_fail
+	@status=0; \
+	for run in $2; do \
+		args=$$(printf '%s' "$$run" | tr ',' '\n' | sed 's/^/+/' | tr '\n' ' '); \
+		seed=$$(printf '%s' "$$run" | tr ',' '\n' | sed -n 's/^seed=//p'); \
+		log=$(SIM_DIR)/$$(printf '%s' "$$run" | tr '=,' '_-').log; \
+		start=$$(date +%s.%N); \
+		$1 >$$log 2>&1; \
+		code=$$?; \
+		took=$$(awk "BEGIN { print $$(date +%s.%N) - $$start }"); \
+		verdict=$$(grep -E '^BENCH (PASS|FAIL)$$' $$log | tail -n 1); \
+		mismatches=$$(grep -c '^MISMATCH' $$log); \
+		if grep -q '^MISMATCH cycle [0-9]*: unknown ' $$log; then \
+			verdict="unknown test or case set"; mismatches=0; \
+		fi; \
+		if [ "$$verdict" = "BENCH FAIL" ] && [ $$mismatches -gt 0 ] && [ $$code -le 1 ]; then \
+			printf '%-32s %6.1f s  BENCH FAIL as it must, %s mismatch lines\n' "$$run" "$$took" "$$mismatches"; \
+		else \
+			printf '%-32s %6.1f s  %s, exit %s: FAIL\n' "$$run" "$$took" "$${verdict:-no verdict}" "$$code"; \
+			status=1; \
+		fi; \
+	done; \
+	exit $$status
+endef
+
 .PHONY: sim sim-directed sim-four-state sim-build sim-verilator
 sim: $(SIM_DIR)/files.f
 	$(call sim_report,$(sim_tool_run),)
 
 sim-directed: $(SIM_DIR)/files.f
 	$(call sim_report,$(sim_tool_run),,$(SIM_DIRECTED_RUNS))
+
+# the drain's runs on the RTL of release 1.3 (DR-30), in a folder of their own, each of which must fail
+SIM_DRAIN_BEFORE_DIR ?= build/tb13
+.PHONY: sim-drain-before sim-expect-fail
+sim-drain-before:
+	@$(MAKE) --no-print-directory RELEASE=1.3 SIM_DIR=$(SIM_DRAIN_BEFORE_DIR) SIM_EXPECT_RUNS='$(SIM_DRAIN_RUNS) test=drain_landing,cases=short' sim-expect-fail
+
+sim-expect-fail: $(SIM_DIR)/files.f
+	$(call sim_expect_fail,$(sim_tool_run),$(SIM_EXPECT_RUNS))
 
 # the four-state runs had this name while make sim ran in Verilator
 sim-four-state: sim

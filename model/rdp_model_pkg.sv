@@ -835,6 +835,13 @@ package rdp_model_pkg;
     bit bad_cs;
     bit init_complete;
 
+    // internal enable of the partition and the decoder (cfg_enable), which outlasts the written enable
+    // while the decoder holds an accepted burst
+    bit enabled;
+    longint hold_until;
+    bit written_prev;
+    int tracked_disables;
+
     int rl_active;
     longint line_busy_until;
     bit [3:0] sched_gate[64];
@@ -876,6 +883,9 @@ package rdp_model_pkg;
       dropped_read = 0;
       bad_cs = 0;
       init_complete = 0;
+      enabled = 0;
+      hold_until = -1;
+      written_prev = 0;
       rl_active = 8;
       line_busy_until = -1;
       foreach (sched_gate[i]) begin
@@ -918,10 +928,17 @@ package rdp_model_pkg;
       return value;
     endfunction
 
+    // enable write taken from the cycle in which the pins show it
+    // dfi_init_complete falls two cycles after a disable reaches the register block and rises three
+    // cycles after an enable, so from that cycle on the model is exact. A disable leaves the internal
+    // enable to the drain.
     function void adopt_enable(bit value);
       ctrl[0] = value;
-      applied.enable = value;
-      init_complete = part.ready && value;
+      if (value) begin
+        applied.enable = 1;
+        enabled = 1;
+      end
+      init_complete = part.ready && enabled && value;
     endfunction
 
     function void clear_status();
@@ -971,7 +988,29 @@ package rdp_model_pkg;
         late_first = 0;
       end
 
+      // configuration of this cycle and the enable of the next
+      // the partition stays enabled while the written enable, dfi_init_complete or the decoder keeps
+      // it so: the decoder is busy in the cycle after a first phase found while enabled, accepted or
+      // not, and from an accepted burst's judgement to its last gate cycle
+      applied = cfg();
+      applied.enable = enabled;
+      if (written_prev && !ctrl[0] && !quiet()) tracked_disables++;
+      written_prev = ctrl[0];
+      if (quiet()) enabled = ctrl[0] || init_complete || cycle <= hold_until;
+
+      cmd.rank_valid = sched_pulse[cycle & 63];
+      cmd.rank = sched_rank[cycle & 63];
+      cmd.lead = sched_lead[cycle & 63];
+      cmd.gate = sched_gate[cycle & 63];
+      sched_pulse[cycle & 63] = 0;
+      sched_gate[cycle & 63] = '0;
+      part.step(1, dq, dqs, cmd, applied);
+      events[1] |= part.event_overflow;
+      events[13:4] |= part.event_retrain;
+      events[25:16] |= part.event_miss;
+
       // decoder
+      // a first phase is judged in the next cycle, with the readiness and enable of that cycle
       if (rl_active != ctrl_latency() && cycle > line_busy_until) rl_active = ctrl_latency();
       for (int p = 0; p < 4; p++) begin
         if (!en[p]) begin
@@ -981,13 +1020,14 @@ package rdp_model_pkg;
           bit [7:0] select = cs[8*p +: 8];
           in_burst = 1;
           burst_phases = 1;
+          if (enabled && cycle + 1 > hold_until) hold_until = cycle + 1;
           // a bad chip select while not ready or not enabled sets both sticky bits
           if (!onehot8(select)) begin
             bad_cs = 1;
             events[3] = 1;
             bad_cs_bursts++;
           end
-          if (!init_complete) begin
+          if (!(part.ready && enabled)) begin
             dropped_read = 1;
             events[2] = 1;
             dropped_bursts++;
@@ -1000,6 +1040,7 @@ package rdp_model_pkg;
             sched_lead[pulse & 63] = 5'(rl_active - 2);
             for (int a = 0; a < 8; a++) sched_gate[((first + a) >> 2) & 63][(first + a) & 3] = 1;
             if (cycle + rl_active + 2 > line_busy_until) line_busy_until = cycle + rl_active + 2;
+            if (cycle + rl_active + ((p > 0) ? 2 : 1) > hold_until) hold_until = cycle + rl_active + ((p > 0) ? 2 : 1);
             burst_gate_cycle.push_back(cycle + rl_active);
             burst_phase.push_back(p);
             burst_tag.push_back(tag);
@@ -1012,18 +1053,7 @@ package rdp_model_pkg;
         end
       end
 
-      cmd.rank_valid = sched_pulse[cycle & 63];
-      cmd.rank = sched_rank[cycle & 63];
-      cmd.lead = sched_lead[cycle & 63];
-      cmd.gate = sched_gate[cycle & 63];
-      sched_pulse[cycle & 63] = 0;
-      sched_gate[cycle & 63] = '0;
-      applied = cfg();
-      part.step(1, dq, dqs, cmd, applied);
-      events[1] |= part.event_overflow;
-      events[13:4] |= part.event_retrain;
-      events[25:16] |= part.event_miss;
-      init_complete = part.ready && applied.enable;
+      init_complete = part.ready && applied.enable && ctrl[0];
       cycle++;
     endfunction
 

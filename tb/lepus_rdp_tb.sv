@@ -82,6 +82,9 @@ module lepus_rdp_tb;
   // the bench that sign-off runs stays at the pins.
   bit [7:0] probe_ready = '0;
   bit [7:0] probe_request = '0;
+  bit probe_bound = 0;
+  int drain_sub = 3;
+  longint drain_request = -1;
   bit edge_watch = 0;
   bit [7:0] edge_ready_prev = '0;
   longint edge_rise[SUB];
@@ -124,6 +127,7 @@ module lepus_rdp_tb;
       bench.dut_gate_en = ana_gate_en;
       bench.dut_init = dfi_init_complete;
       if (edge_watch) watch_ready_edge();
+      if (probe_request[drain_sub]) drain_request = bench.cycle;
       bench.on_cycle();
       ana_dq_sample = bench.drive_dq;
       ana_dqs_sample = bench.drive_dqs;
@@ -401,6 +405,9 @@ module lepus_rdp_tb;
       $display("FIGURE rank_swap_cycles %0d", bench.swap_worst);
     end
     if (bench.reset_entries > 0) $display("DFI resets %0d", bench.reset_entries);
+    for (int s = 0; s < SUB; s++)
+      if (bench.sub[s].tracked_disables > 0)
+        $display("subchannel %0d: enable written low %0d times while tracking or training", s, bench.sub[s].tracked_disables);
     if (bench.waived_violations > 0) $display("traffic rules deliberately broken %0d times", bench.waived_violations);
     report_draws();
     bench.report_hazards();
@@ -2350,6 +2357,366 @@ module lepus_rdp_tb;
     if (overtaken < 4) bench.fail($sformatf("only %0d accesses were still outstanding when the DFI reset came", overtaken));
   endtask
 
+  // disables of one subchannel placed against its bursts
+  // A CTRL write takes a fixed number of cycles to reach the register block when its transfer starts
+  // at one phase of clk_apb against clk_dfi. The runs therefore start every write of the subchannel
+  // from a rising edge of clk_apb moved to that phase, and measure the count once from an enable,
+  // whose dfi_init_complete rises 3 cycles after the request. With the probe of make sim each
+  // request's cycle is also checked against its plan.
+  int drain_landing = -1;
+  localparam int DRAIN_PHASE_PS = 300;
+
+  typedef struct {
+    int offset;
+    int phase;
+    int holder;
+    int holder_phase;
+  } drain_case_t;
+
+  task automatic drain_reference(output longint reference);
+    apb_phase(DRAIN_PHASE_PS);
+    reference = bench.cycle;
+  endtask
+
+  function automatic bit [31:0] ctrl_word(bit enable, int latency, bit track = 0);
+    bit [31:0] value = CTRL_RESET;
+    value[0] = enable;
+    value[1] = track;
+    value[20:16] = 5'(latency);
+    return value;
+  endfunction
+
+  // CTRL write of the subchannel, started a number of APB cycles after a reference, with the model
+  // told its landing. One APB cycle is eleven DFI cycles and a picosecond.
+  task automatic drain_write(longint reference, int lead, bit enable, int latency, output longint landing,
+                             input bit track = 0);
+    landing = reference + 11 * lead + drain_landing;
+    drain_request = -1;
+    bench.time_ctrl(drain_sub, landing, ctrl_word(enable, latency, track));
+    repeat (lead) @(posedge clk_apb);
+    write_ctrl(drain_sub, enable, track, 0, latency);
+    if (probe_bound && drain_request != landing)
+      bench.fail($sformatf("subchannel %0d: CTRL write reached the register block in cycle %0d, placed in %0d", drain_sub,
+                           drain_request, landing));
+  endtask
+
+  // first enable of the subchannel, which measures the landing
+  task automatic drain_start(int latency);
+    longint reference;
+    longint rise = -1;
+    drain_reference(reference);
+    drain_request = -1;
+    write_ctrl(drain_sub, 1, 0, 0, latency);
+    for (longint c = reference; c < bench.cycle && rise < 0; c++) if (bench.init_hist[drain_sub][c % HISTORY]) rise = c;
+    if (rise < 0) begin
+      bench.fail($sformatf("subchannel %0d: dfi_init_complete never rose after an enable", drain_sub));
+      return;
+    end
+    drain_landing = int'(rise - 3 - reference);
+    bench.note($sformatf("subchannel %0d: CTRL write lands %0d cycles after its reference, dfi_init_complete rose in cycle %0d",
+                         drain_sub, drain_landing, rise));
+    if (probe_bound && drain_request != rise - 3)
+      bench.fail($sformatf("subchannel %0d: request at the register block in cycle %0d, dfi_init_complete rose in %0d",
+                           drain_sub, drain_request, rise));
+  endtask
+
+  // reads on every other subchannel up to a phase, drawn as in the random run
+  function automatic void drain_traffic(longint limit);
+    for (int s = 0; s < SUB; s++) begin
+      longint at;
+      int rank;
+      if (s == drain_sub) continue;
+      rank = bench.last_request_tag[s];
+      at = bench.now_phase(3) + bench.scenario.below(4) - 8;
+      if (at < bench.last_request_start[s]) at = bench.last_request_start[s];
+      while (at < limit) begin
+        int next = (bench.scenario.below(4) == 0) ? 1 - rank : rank;
+        at += (next != rank) ? 20 + bench.scenario.below(6) : 8 + bench.scenario.below(12);
+        rank = next;
+        bench.issue(s, at, rank);
+      end
+    end
+  endfunction
+
+  // a burst comes out whole when its first phase came while dfi_init_complete was high, or while an
+  // accepted burst still held the decoder
+  function automatic bit drain_whole(longint landing, longint start, int latency, longint held, int held_phase);
+    longint cycle = start >> 2;
+    if (cycle <= landing + 1) return 1;
+    if (held < 0 || held > cycle - 1) return 0;
+    if (held >= cycle - latency - 1) return 1;
+    return held_phase > 0 && held >= cycle - latency - 2;
+  endfunction
+
+  // valid phases of one burst against its expected outcome
+  function automatic void drain_judge(string what, longint start, int latency, bit whole);
+    int phases = bench.valid_phases(drain_sub, start, latency);
+    bit init = bench.init_hist[drain_sub][(start >> 2) % HISTORY];
+    string shape = "torn";
+    string expected = "dropped";
+    if (phases == 8) shape = "whole";
+    if (phases == 0) shape = "lost or dropped";
+    if (whole) expected = "whole";
+    bench.note($sformatf("%s: burst in cycle %0d phase %0d, dfi_init_complete %b, %0d of 8 valid phases (%s), expected %s",
+                         what, start >> 2, start & 3, init, phases, shape, expected));
+    if (phases != (whole ? 8 : 0))
+      bench.fail($sformatf("%s: burst sent in cycle %0d with dfi_init_complete %b came out %s, %0d of 8 valid phases", what,
+                           start >> 2, init, shape, phases));
+  endfunction
+
+  // one disable landing at an offset from one burst's first phase
+  task automatic drain_case(int latency, drain_case_t spec);
+    longint reference;
+    longint landing;
+    longint start;
+    longint held = -1;
+    longint fall = -1;
+    int dropped;
+    bit whole;
+    bit [31:0] status;
+    string what = $sformatf("RL %0d offset %0d", latency, spec.offset);
+
+    drain_reference(reference);
+    landing = reference + 22 + drain_landing;
+    start = 4 * (landing + spec.offset) + spec.phase;
+    if (spec.holder != 0) held = landing + spec.holder;
+    if ((held >= 0 ? 4 * held : start) < bench.now_phase(2)) bench.fail($sformatf("%s: burst placed too late", what));
+    if (held >= 0) bench.issue(drain_sub, 4 * held + spec.holder_phase, 0);
+    bench.issue(drain_sub, start, (held >= 0) ? 1 : 0);
+    drain_traffic(4 * (landing + latency + 16));
+    dropped = bench.sub[drain_sub].dropped_bursts;
+    whole = drain_whole(landing, start, latency, held, spec.holder_phase);
+
+    drain_write(reference, 2, 0, latency, landing);
+    while (bench.cycle < (start >> 2) + latency + 14) @(negedge clk_dfi);
+
+    // dfi_init_complete falls two cycles after the write reaches the register block
+    for (longint c = landing; c < landing + 8 && fall < 0; c++) if (!bench.init_hist[drain_sub][c % HISTORY]) fall = c;
+    if (fall != landing + 2)
+      bench.fail($sformatf("%s: dfi_init_complete fell in cycle %0d, the write reached the register block in %0d", what,
+                           fall, landing));
+    if (held >= 0) drain_judge({what, ", holding burst"}, 4 * held + spec.holder_phase, latency, 1);
+    drain_judge(what, start, latency, whole);
+    if (bench.sub[drain_sub].dropped_bursts - dropped != !whole)
+      bench.fail($sformatf("%s: the model dropped %0d bursts, the rule %0d", what,
+                           bench.sub[drain_sub].dropped_bursts - dropped, !whole));
+    apb_read(bench.subch_address(drain_sub, 4), status);
+    if (status[2] != !whole) bench.fail($sformatf("%s: STATUS.dropped_read %b", what, status[2]));
+    apb_write(bench.subch_address(drain_sub, 4), 32'h0);
+  endtask
+
+  // enable of the subchannel at a placed cycle, dfi_init_complete rising three cycles later
+  task automatic drain_enable(int latency);
+    longint reference;
+    longint landing;
+    drain_reference(reference);
+    drain_write(reference, 0, 1, latency, landing);
+    if (!bench.init_hist[drain_sub][(landing + 3) % HISTORY] || bench.init_hist[drain_sub][(landing + 2) % HISTORY])
+      bench.fail($sformatf("subchannel %0d: enable reached the register block in cycle %0d, dfi_init_complete %b%b%b from %0d",
+                           drain_sub, landing, bench.init_hist[drain_sub][(landing + 2) % HISTORY],
+                           bench.init_hist[drain_sub][(landing + 3) % HISTORY],
+                           bench.init_hist[drain_sub][(landing + 4) % HISTORY], landing + 2));
+  endtask
+
+  // rank 1 of the subchannel gets trims of its own, so that its swap shows on the pins
+  task automatic drain_setup(int latency);
+    entry_t entry;
+    wait_ready();
+    for (int s = 0; s < SUB; s++) begin
+      bench.fill_rank(s, 0);
+      bench.fill_rank(s, 1);
+      if (s != drain_sub) write_ctrl(s, 1, 0, 0, 8 + bench.scenario.below(11));
+    end
+    entry = bench.written[drain_sub][1];
+    for (int k = 0; k < NIBBLES; k++)
+      for (int j = 0; j < 4; j++) entry[76*k +: 76] = with_trim(entry[76*k +: 76], j, 20 + 9 * j + 3 * k);
+    load_changes(drain_sub, 1, entry);
+    drain_start(latency);
+  endtask
+
+  // a disable at every point of a burst's life, one case per offset of its first phase from the write
+  // Offsets from -9 to 1 present the burst while dfi_init_complete is high. At 2 and 3 the burst comes
+  // after the fall, behind an earlier burst that holds the decoder up to the last cycle, one that holds
+  // it a cycle longer because it starts on a later phase, and one that has just let it go. Such a
+  // burst is of another rank, so that its rank pulse, which reaches the partition two cycles after
+  // the decoder accepts it, must find the partition enabled.
+  task automatic test_drain_landing();
+    string case_set = "all";
+    int latencies[2] = '{8, 18};
+    drain_case_t cases[$];
+    int case_latency[$];
+    void'($value$plusargs("cases=%s", case_set));
+    if (case_set != "all" && case_set != "short" && case_set != "rl8") bench.fail($sformatf("unknown case set %s", case_set));
+    bench.watchdog_cycles = 60000;
+    drain_setup(8);
+    for (int n = 0; n < 2; n++) begin
+      int latency = latencies[n];
+      if (n == 1 && case_set == "rl8") break;
+      for (int offset = -9; offset <= 3; offset++) begin
+        drain_case_t spec;
+        spec.offset = offset;
+        spec.phase = (latency == 8) ? 0 : (offset + 9) % 4;
+        spec.holder = 0;
+        spec.holder_phase = 0;
+        if (offset == 2 && latency == 8) spec.holder = offset - latency - 1;
+        if (offset == 3 && latency == 8) begin
+          spec.holder = offset - latency - 2;
+          spec.holder_phase = 1;
+        end
+        if (offset == 2 && latency == 18) begin
+          spec.holder = offset - latency - 2;
+          spec.holder_phase = 2;
+        end
+        if (offset == 3 && latency == 18) spec.holder = offset - latency - 2;
+        if (case_set == "short" && !(offset inside {-8, -7, 0, 1, 2, 3}) && latency == 8) continue;
+        if (case_set == "short" && !(offset inside {-9, 1, 3}) && latency == 18) continue;
+        cases.push_back(spec);
+        case_latency.push_back(latency);
+      end
+    end
+
+    // each case ends with an enable at the next case's read latency
+    foreach (cases[c]) begin
+      drain_case(case_latency[c], cases[c]);
+      drain_enable(case_latency[(c + 1 < cases.size()) ? c + 1 : c]);
+    end
+    drain();
+  endtask
+
+  // an enable written while the subchannel drains
+  // Bursts follow each other without a gap from before the disable until after the enable, so the
+  // decoder holds one in every cycle and the subchannel never becomes disabled, although
+  // dfi_init_complete is low from two cycles after the disable to two cycles after the enable.
+  task automatic test_drain_reenable();
+    longint reference;
+    longint landing;
+    longint again;
+    longint first;
+    longint stop = -1;
+    int count = 0;
+    int dropped;
+    bit [31:0] status;
+    drain_setup(8);
+    drain_reference(reference);
+    landing = reference + drain_landing;
+    first = 4 * (landing - 10);
+    dropped = bench.sub[drain_sub].dropped_bursts;
+    fork
+      begin
+        drain_write(reference, 0, 0, 8, landing);
+        drain_reference(reference);
+        drain_write(reference, 0, 1, 8, again);
+        stop = again + 6;
+      end
+      begin
+        while (stop < 0 || first + 8 * count < 4 * stop) begin
+          bench.issue(drain_sub, first + 8 * count, 0);
+          count++;
+          drain_traffic(first + 8 * count + 40);
+          while (4 * bench.cycle + 24 < first + 8 * count) @(negedge clk_dfi);
+        end
+      end
+    join
+    drain();
+    bench.note($sformatf("subchannel %0d: disable in cycle %0d, enable in %0d, %0d bursts without a gap", drain_sub, landing,
+                         again, count));
+    for (longint c = landing; c <= again + 4; c++) begin
+      bit expected = c < landing + 2 || c >= again + 2;
+      if (bench.init_hist[drain_sub][c % HISTORY] != expected)
+        bench.fail($sformatf("subchannel %0d: dfi_init_complete %b in cycle %0d, disable in %0d, enable in %0d", drain_sub,
+                             !expected, c, landing, again));
+    end
+    for (int n = 0; n < count; n++) drain_judge($sformatf("burst %0d of the stream", n), first + 8 * n, 8, 1);
+    if (bench.sub[drain_sub].dropped_bursts != dropped)
+      bench.fail($sformatf("subchannel %0d: the model dropped %0d bursts of the stream", drain_sub,
+                           bench.sub[drain_sub].dropped_bursts - dropped));
+    apb_read(bench.subch_address(drain_sub, 4), status);
+    if (status[2]) bench.fail($sformatf("subchannel %0d: STATUS.dropped_read set by the stream", drain_sub));
+  endtask
+
+  // a disable written while tracking is on
+  // The partition stays enabled, since its enable changes only while it is quiet, but
+  // dfi_init_complete falls two cycles after the write. Bursts sent after the fall, with nothing
+  // held, are still accepted and delivered whole. The write that turns tracking off then drains the
+  // subchannel, and a burst after that drain is dropped.
+  task automatic test_drain_tracking();
+    longint reference;
+    longint landing;
+    longint again;
+    longint fall = -1;
+    int offsets[5] = '{-3, 1, 4, 9, 20};
+    longint starts[5];
+    longint late;
+    bit [31:0] status;
+    drain_setup(8);
+    write_ctrl(drain_sub, 1, 1, 0, 8);
+    drain_reference(reference);
+    landing = reference + 22 + drain_landing;
+    foreach (offsets[n]) begin
+      starts[n] = 4 * (landing + offsets[n]) + n % 4;
+      bench.issue(drain_sub, starts[n], 0);
+    end
+    drain_traffic(4 * (landing + 40));
+    drain_write(reference, 2, 0, 8, landing, 1);
+    while (bench.cycle < landing + 40) @(negedge clk_dfi);
+    for (longint c = landing; c < landing + 8 && fall < 0; c++) if (!bench.init_hist[drain_sub][c % HISTORY]) fall = c;
+    if (fall != landing + 2)
+      bench.fail($sformatf("subchannel %0d, tracking on: dfi_init_complete fell in cycle %0d, the disable reached the register block in %0d",
+                           drain_sub, fall, landing));
+    for (longint c = landing + 2; c < landing + 40; c++)
+      if (bench.init_hist[drain_sub][c % HISTORY])
+        bench.fail($sformatf("subchannel %0d, tracking on: dfi_init_complete high in cycle %0d after the disable", drain_sub, c));
+    foreach (starts[n]) drain_judge($sformatf("tracking on, offset %0d", offsets[n]), starts[n], 8, 1);
+
+    // tracking off, then one burst once the drain is over
+    drain_reference(reference);
+    landing = reference + drain_landing;
+    late = 4 * (landing + 16);
+    bench.issue(drain_sub, late, 0);
+    drain_write(reference, 0, 0, 8, again);
+    while (bench.cycle < landing + 40) @(negedge clk_dfi);
+    drain_judge("after tracking off", late, 8, 0);
+    apb_read(bench.subch_address(drain_sub, 4), status);
+    if (!status[2]) bench.fail($sformatf("subchannel %0d: STATUS.dropped_read clear after a burst on the disabled subchannel",
+                                         drain_sub));
+  endtask
+
+  // a DFI reset while the subchannel drains
+  // The pin falls seven cycles after the disable reaches the register block, so the domain enters reset
+  // in the drain of a burst sent in the cycle before the fall of dfi_init_complete. The two bursts that
+  // come out before the reset are whole, and the two in flight are lost.
+  task automatic test_drain_reset();
+    longint reference;
+    longint landing;
+    longint starts[4];
+    bit whole[4] = '{1, 1, 0, 0};
+    bit [31:0] data;
+    drain_setup(8);
+    drain_reference(reference);
+    landing = reference + drain_landing;
+    starts = '{4 * (landing - 9), 4 * (landing - 7), 4 * (landing - 4) + 2, 4 * (landing + 1) + 1};
+    foreach (starts[n]) bench.issue(drain_sub, starts[n], 0);
+    drain_traffic(4 * (landing + 30));
+    fork
+      drain_write(reference, 0, 0, 8, landing);
+      begin
+        while (bench.cycle < landing + 7) @(posedge clk_dfi);
+        #0.1;
+        dfi_reset_pulse(8);
+      end
+    join
+    if (bench.reset_fall_cycle != landing + 7)
+      bench.fail($sformatf("rst_dfi_n fell in cycle %0d, planned %0d", bench.reset_fall_cycle, landing + 7));
+    if (bench.reset_fall_cycle + RESET_STAGES >= (starts[3] >> 2) + 8 + 4)
+      bench.fail("the DFI reset came after the disable took effect");
+    wait_cycles(80);
+    wait_ready();
+    foreach (starts[n]) drain_judge($sformatf("burst %0d", n), starts[n], 8, whole[n]);
+    apb_read(bench.subch_address(drain_sub, 0), data);
+    if (data != CTRL_RESET) bench.fail($sformatf("subchannel %0d: CTRL %08h after the DFI reset", drain_sub, data));
+    for (int s = 0; s < SUB; s++) bench.fill_rank(s, 0);
+  endtask
+
   task automatic run_test();
     case (bench.test_name)
       "wrap_burst": test_wrap_burst();
@@ -2367,6 +2734,10 @@ module lepus_rdp_tb;
       "shadow_write": test_shadow_write();
       "align_landing": test_align_landing();
       "request_once": test_request_once();
+      "drain_landing": test_drain_landing();
+      "drain_reenable": test_drain_reenable();
+      "drain_reset": test_drain_reset();
+      "drain_tracking": test_drain_tracking();
       "workload": test_workload();
       "rank_switch": test_rank_switch();
       "tracking": test_tracking();

@@ -90,6 +90,8 @@ package rdp_bench_pkg;
   int reset_entries = 0;
   bit model_rst_n = 0;
   bit ready_hist[SUB][HISTORY];
+  bit init_hist[SUB][HISTORY];
+  bit [3:0] valid_hist[SUB][HISTORY];
 
   // outstanding register access seen by the DFI-side checks
   bit watch_active = 0;
@@ -109,7 +111,13 @@ package rdp_bench_pkg;
   bit [31:0] pending_data;
   bit enable_pending[SUB];
   bit enable_new[SUB];
+  bit [31:0] enable_data[SUB];
   bit [31:0] status_fuzzy[SUB];
+
+  // CTRL write whose cycle at the register block the run has placed
+  bit ctrl_timed[SUB];
+  longint ctrl_land_cycle[SUB];
+  bit [31:0] ctrl_land_data[SUB];
 
   // figures
   longint full_window_start = -1;
@@ -248,7 +256,9 @@ package rdp_bench_pkg;
                        got_gate));
     end
     if (dut_init[s] !== sub[s].init_complete) begin
+      // the whole CTRL word has landed by then, so a tracking enable written with it counts from here
       if (enable_pending[s] && dut_init[s] === (sub[s].part.ready && enable_new[s])) begin
+        sub[s].csr_write(14'h0000, enable_data[s]);
         sub[s].adopt_enable(enable_new[s]);
       end else begin
         fail($sformatf("subchannel %0d dfi_init_complete expected %b got %b", s, sub[s].init_complete,
@@ -466,6 +476,7 @@ package rdp_bench_pkg;
       for (int s = 0; s < SUB; s++) begin
         plant[s].bursts.delete();
         enable_pending[s] = 0;
+        ctrl_land_cycle[s] = -1;
         status_fuzzy[s] = '0;
         last_gate_phase[s] = -1;
         for (int k = 0; k < NIBBLES; k++) swap_waiting[s][k] = 0;
@@ -475,6 +486,10 @@ package rdp_bench_pkg;
 
     // compare the outputs of this cycle
     if (cycle > RESET_STAGES) for (int s = 0; s < SUB; s++) compare_outputs(s);
+    for (int s = 0; s < SUB; s++) begin
+      init_hist[s][cycle % HISTORY] = dut_init[s];
+      valid_hist[s][cycle % HISTORY] = dut_valid[4*s +: 4];
+    end
     if (reset_entries > 0 && cycle == reset_fall_cycle + RESET_STAGES + 1)
       for (int s = 0; s < SUB; s++)
         if (!shows_reset(s))
@@ -563,6 +578,14 @@ package rdp_bench_pkg;
       drive_dqs[320*s +: 320] = dqs[s];
       drive_en[4*s +: 4] = en[s];
       drive_cs[32*s +: 32] = cs[s];
+    end
+
+    // a placed CTRL write is loaded at the end of its cycle at the register block
+    for (int s = 0; s < SUB; s++) begin
+      if (ctrl_land_cycle[s] >= 0 && cycle == ctrl_land_cycle[s] + 1) begin
+        sub[s].csr_write(14'h0000, ctrl_land_data[s]);
+        ctrl_land_cycle[s] = -1;
+      end
     end
 
     // model steps with the same inputs
@@ -767,6 +790,22 @@ package rdp_bench_pkg;
   endfunction
 
 
+  // the model takes the next CTRL write of subchannel s at the end of cycle landing, where the run has
+  // placed it, instead of following the enable that the pins show
+  function void time_ctrl(int s, longint landing, bit [31:0] data);
+    ctrl_timed[s] = 1;
+    ctrl_land_cycle[s] = landing;
+    ctrl_land_data[s] = data;
+  endfunction
+
+  // valid phases on the pins of a burst whose first phase was on dfi_rddata_en at the given phase
+  function int valid_phases(int s, longint start, int latency);
+    int count = 0;
+    longint first = start + 4 * (latency + 7 + VWORDS);
+    for (longint phase = first; phase < first + 8; phase++) count += valid_hist[s][(phase >> 2) % HISTORY][phase & 3];
+    return count;
+  endfunction
+
   // bursts on the DFI, with the rules checked when the decoder passes them on
   function void issue(int s, longint start, int rank, bit bad_cs = 0);
     request_t r;
@@ -817,10 +856,11 @@ package rdp_bench_pkg;
         pending_word = watch_word;
         pending_data = data;
       end
-      if (write && offset == 14'h0000 && strobe == 4'hF && data[20:16] >= 8 && data[20:16] <= 18
-          && data[0] != sub[s].applied.enable) begin
+      if (write && offset == 14'h0000 && strobe == 4'hF && data[20:16] >= 8 && data[20:16] <= 18 && !ctrl_timed[s]
+          && (data[0] != sub[s].applied.enable || data[0] != sub[s].ctrl[0])) begin
         enable_pending[s] = 1;
         enable_new[s] = data[0];
+        enable_data[s] = data;
       end
     end
   endfunction
@@ -842,7 +882,10 @@ package rdp_bench_pkg;
     pending_write = 0;
     apb_accesses++;
     if (aborted) begin
-      if (region >= 1 && region <= 8) enable_pending[s] = 0;
+      if (region >= 1 && region <= 8) begin
+        enable_pending[s] = 0;
+        ctrl_timed[s] = 0;
+      end
       return;
     end
     if (error) apb_errors_seen++;
@@ -904,6 +947,7 @@ package rdp_bench_pkg;
         end
       end
       enable_pending[s] = 0;
+      ctrl_timed[s] = 0;
     end
     if (region >= 1 && region <= 8) rst_apb_recent = 0;
     if (expect_success_next && expect_error < 0) expect_error = 0;
@@ -932,6 +976,8 @@ package rdp_bench_pkg;
       status_fuzzy[s] = '0;
       status_read[s] = 0;
       enable_pending[s] = 0;
+      ctrl_timed[s] = 0;
+      ctrl_land_cycle[s] = -1;
       bench_fsp[s] = '0;
       swap_prev_tag[s] = '0;
       for (int t = 0; t < 64; t++) begin
