@@ -99,7 +99,7 @@ max = 118.27
 [frozen]
 start = "build/lepus_rdp/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "base_layers", "clock_tree"]
-reason = "metal-only change on release 1.3's routed top, which uses four spare cells of each subchannel's group and adds, removes, moves and resizes no cell"
+reason = "metal-only change on release 1.3's routed top, which uses five spare cells of each subchannel's group and adds, removes, moves and resizes no cell"
 
 [[goal]]
 figure = "cells_added"
@@ -117,10 +117,13 @@ max = 0
 figure = "cells_moved"
 max = 0
 
-# eleven nets per subchannel: four new ones, six whose pins changed and the group's tie net
+# fourteen nets per subchannel: five new ones, the two registers' old next-state nets and the
+# group's tie net routed again, and six nets that the change reads, which keep their wires and
+# gain a branch
 [[goal]]
 figure = "nets_rerouted"
-max = 88
+min = 112
+max = 112
 
 # release 1.3's targets of clock slew and latency, hold at the fast corner and setup at the slow
 # corner
