@@ -80,6 +80,11 @@ if {[dict size $found] != $partitions} {
 
 extract
 report_stage eco2_before
+set endpoints {}
+dict for {subchannel roles} $found {
+    lappend endpoints "subch\[$subchannel\].u_regs.cfg_enable\$_DFFE_PP_/D" "subch\[$subchannel\].u_regs.init_complete\$_DFF_P_/D"
+}
+report_endpoints "eco2 before" $endpoints
 set nets_before {}
 foreach net [$block getNets] {
     dict set nets_before [$net getName] [net_pins $net]
@@ -100,7 +105,6 @@ set cells_before [llength [$block getInsts]]
 # gains a branch. start, the decoder's first-phase term, is two gates from the register, because
 # the accept term that follows it arrives about 400 ps later and has no slack for more gates.
 global_route -start_incremental
-set endpoints {}
 set used {}
 dict for {subchannel roles} $found {
     foreach role {init_complete_n reset_n_n enable_next ctrl_enable init_next cfg_enable start line_empty tie \
@@ -162,7 +166,6 @@ dict for {subchannel roles} $found {
     connect $init_reg D $init
 
     [find_net $tie] setDoNotTouch 1
-    lappend endpoints $enable_reg/D $init_reg/D
 }
 foreach inst $used {
     $inst setDoNotTouch 1
