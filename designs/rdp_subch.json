@@ -27,13 +27,13 @@
   "bench": {
     "top": "lepus_rdp_tb",
     "files": [
-      "rtl/rdp_sync.sv",
-      "rtl/rdp_reset_sync.sv",
-      "rtl/rdp_cdc_handshake.sv",
-      "rtl/rdp_apb_if.sv",
-      "rtl/rdp_subch_regs.sv",
-      "rtl/rdp_read_decode.sv",
-      "rtl/lepus_rdp.sv",
+      "build/eco2/rtl/rdp_sync.sv",
+      "build/eco2/rtl/rdp_reset_sync.sv",
+      "build/eco2/rtl/rdp_cdc_handshake.sv",
+      "build/eco2/rtl/rdp_apb_if.sv",
+      "build/eco2/rtl/rdp_subch_regs.sv",
+      "build/eco2/rtl/rdp_read_decode.sv",
+      "build/eco2/rtl/lepus_rdp.sv",
       "model/fakeram7_64x256.sv",
       "model/rdp_model_pkg.sv",
       "tb/rdp_plant_pkg.sv",

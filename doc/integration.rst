@@ -18,6 +18,14 @@ the band's long nets and its hold repair, and adds ten groups of spare cells
 for metal-only changes (record Top layout of release 1.3). Both levels pass
 their release runs of sign-off (release 1.3: F8 and T18L, SIGNOFF PASS).
 
+Release 1.4 is release 1.3's routed top with change 2, which lets a disabled
+subchannel deliver every accepted burst whole (Design review, DR-30), made in
+metal alone on five spare cells of each subchannel's group (record Metal-only
+ECO 2). Cells, fill, taps, pins, outline, clock tree and supply grid are those
+of release 1.3, and the change's wire lies on M2 to M4, so the abstract and the
+pin positions are unchanged. Only the netlist, the GDS, the parasitics and the
+timing views of the top are new.
+
 Placement and keep-outs
 -----------------------
 
@@ -47,6 +55,13 @@ and a 1.08 um margin follows up to the north edge.
      - the top 19.98 um
      - the top's logic, the DFI and scan port buffers in its top rows, and
        ten groups of spare cells in the row at 30% of its height
+
+Each group holds two INVx2, a BUFx4, two NAND2x1, two NOR2x1, an AOI21x1, an
+OAI21x1, an AO22x1 and two SDFHx1, with a tie cell that holds their inputs low.
+Change 2 uses an INVx2, a NAND2x1, the AOI21x1, the OAI21x1 and the AO22x1 of
+each subchannel's group, so 80 of the 120 spare cells stay free: seven in each
+subchannel's group and all twelve in each of the two groups at the APB
+interface.
 
 The top's abstract obstructs M1 to M9 over the whole outline, so no wiring of
 the chip may cross the block. Its signal pins are on M5 at the north and
@@ -338,7 +353,11 @@ short, bursts come in order, their first phases are at least 8 phases apart,
 and at least 20 phases apart when the tag changes. The tag is {FSP, rank}, so
 a change of set point counts as a change of tag. Reads sent before
 ``dfi_init_complete`` is high are dropped and set ``dropped_read`` in
-STATUS.
+STATUS. A CTRL write that disables a subchannel lowers ``dfi_init_complete``
+two cycles after it reaches the register block, and every read sent while it
+was high is delivered whole. The controller stops sending reads once it is
+low, because a read sent after that is delivered or dropped depending on what
+the decoder still holds (Interface, Disabling a subchannel).
 
 Registers
 ---------
@@ -347,6 +366,10 @@ The APB address map, the interface registers and the subchannel registers are
 given in Interface, Registers. The interface registers are at 0, subchannel k
 at (k+1) x 0x4000 with its rank store from offset 0x2000, and the rest of the
 18-bit space ends with an error. Only one access is outstanding at a time.
+Software disables a subchannel with track_en and train_en low, changes the
+gains with both low, clears STATUS only while no event can arise, and clears
+track_en before it saves a rank-store entry (Interface, Subchannel registers
+and Rank-store access; Design review, DR-31 to DR-33).
 
 Hand-off views
 --------------

@@ -37,7 +37,7 @@ CI_COMMAND_top-early = $(SIGNOFF) signoff/$(CI_TOP_EARLY_CONFIG).toml --early $(
 CI_COMMAND_equiv-placed = $(CI_MAKE) equiv-placed
 CI_COMMAND_sim-directed = $(CI_MAKE) sim-directed sim-drain-before sim-regs test-regs
 CI_COMMAND_test-cells = $(CI_MAKE) test-cells
-CI_COMMAND_subch-function = $(SIGNOFF) signoff/rdp_subch.toml --only $(CI_CHECKS) -j $(CI_FUNCTION_CORES) \
+CI_COMMAND_subch-function = $(CI_MAKE) eco2-rtl && $(SIGNOFF) signoff/rdp_subch.toml --only $(CI_CHECKS) -j $(CI_FUNCTION_CORES) \
 	--out $(CI_OUT)/rdp_subch
 CI_COMMAND_top-function = $(CI_MAKE) eco-rtl eco2-rtl && $(SIGNOFF) signoff/$(TOP_SIGNOFF).toml --only $(CI_CHECKS) \
 	-j $(CI_FUNCTION_CORES) --out $(CI_OUT)/$(TOP_SIGNOFF)
