@@ -202,7 +202,7 @@ What was run
    * - ``make test-mutants``
      - passes, the twelve mutants of change 2 and the ten earlier cases as before
    * - ``make sim-regress SIM_REGRESS_JOBS=5``
-     - 240 of 240 seeds pass (200 at 16 UI, 20 each at 12 and 24), in 6 min 49 s
+     - REGRESS PASS, 240 seeds (200 at 16 UI, 20 each at 12 and 24), in 7 min 4 s
    * - ``make RELEASE=1.3 SIM_DIR=build/tb13m test-mutants``
      - passes, the earlier cases as before, the twelve of change 2 not taken
    * - ``make sim-verilator SIM_PROBE=`` (the bench as sign-off builds it)
