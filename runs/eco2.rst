@@ -327,3 +327,71 @@ ends after 9 minutes without a proof (INCONCLUSIVE, exit 2), its diagnosis
 listing paired registers that differ and no trace to a port. The bench runs of
 the drain, which fail on change 1 alone and pass on both changes, show the
 difference at the ports.
+
+Sign-off
+--------
+
+E2S is the whole sign-off of this top with ``--record``
+(``signoff run signoff/lepus_rdp_eco2.toml --record``), on the main build at
+25f8483, after the partition's whole run F9 on the same build::
+
+   SIGNOFF PASS rdp_subch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lepus_rdp-eco2: 30 passed; not applicable: antenna, rebuilt, faults, record
+
+Its 29 goals pass: no cell added, removed, resized or moved, 112 nets routed
+again, and every slack within 2 ps of T18L's. Against T18L the figures are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - T18L
+     - E2S
+   * - setup at SS, TT, FF, functional mode (ps)
+     - +101.7, +205.4, +252.9
+     - +101.7, +205.4, +252.9
+   * - setup at SS, TT, FF, shift mode (ps)
+     - +3,263.1, +3,771.1, +4,037.1
+     - +3,263.2, +3,771.0, +4,037.0
+   * - hold at SS, TT, FF, both modes (ps)
+     - +26.1, +16.4, +6.3
+     - +26.1, +16.4, +6.3
+   * - register clock slew at TT, mean ``clk_dfi`` latency at SS, skew (ps)
+     - 35.0, 595.8, 129.1
+     - 35.0, 595.8, 129.1
+   * - placed cells, spares included
+     - 22,305
+     - 22,305
+   * - synthesized cells of the RTL
+     - 7,543
+     - 7,548
+   * - wire (um)
+     - 400,363
+     - 400,968
+   * - power (mW), static drop of the top
+     - 250.3, 1.343%
+     - 250.3, 1.343%
+   * - mutants caught, all and control
+     - 27 of 30, 16 of 20
+     - 27 of 30, 16 of 20
+
+The bench's short form of ``drain_landing`` passes in the bench check and, in
+the gate-level check, on the synthesized netlist and on the changed routed
+netlist from three random starts and from all ones. The mutant check drew the
+same survivors as T18L's, none on the lines of change 2. The own checks on the
+same build pass: scan shift, reset X, approved cells, flat timing (setup +29.1
+ps at SS, hold +8.1 ps at FF in both modes), the top's grid analysis (0.482%
+and 0.480%) and the clock slew at every clock network pin (55.5 ps at SS, 52.5
+ps at TT, 51.6 ps at FF, the same trunk buffer input as on T18).
+
+Not run
+-------
+
+* The proof against change 1 alone ended without an answer on this netlist; it
+  found its difference only on the first try's netlist.
+* No bench run sends a first phase with a bad chip select, or while the
+  partition is not ready, during a drain, where the first-phase term holds the
+  enable one cycle longer.
+* The release runs of release 1.2 and 1.1 were not made again. Their benches
+  now fail where a run disables a subchannel, since the reference model
+  follows release 1.4's drain.

@@ -948,3 +948,58 @@ DRC counts router violations. Area is standard cells plus macros.
      - 0
      - 210,784 (die)
      - top_relayout.rst
+   * - E2a
+     - not committed
+     - lepus_rdp
+     - routed: change 2 on T18's spare cells with the decoder's accept term three gates from cfg_enable, the moved gate inputs' nets routed again; the stage's timing at SS: -31.0 on subchannel 2's cfg_enable
+     - -31.0
+     - -
+     - +27.1 (SS)
+     - 0
+     - 0
+     - 210,784 (die)
+     - eco2.rst
+   * - E2b
+     - 3083653
+     - lepus_rdp
+     - routed: the first-phase term in place of accept, 88 nets routed again on M2 to M4; sign-off --only frozen,slack: 7 of 7 and 36 of 36 passed
+     - +46.9
+     - 0
+     - +27.2 (SS)
+     - 0
+     - 0
+     - 210,784 (die)
+     - eco2.rst
+   * - E2c
+     - 19dadf7
+     - lepus_rdp
+     - routed: the registers' inputs cut and the nets read kept with a branch; sign-off --only frozen,slack: PASS, nets_rerouted 121, of which nine APB and repeater nets at the interface that the router reworked for their layer plans
+     - +101.7
+     - 0
+     - +6.3
+     - 0
+     - 0
+     - 210,784 (die)
+     - eco2.rst
+   * - F9
+     - 25f8483
+     - rdp_subch
+     - whole sign-off of P9 with the bench inside release 1.4's top RTL, SIGNOFF PASS (29 checks)
+     - +36.0
+     - 0
+     - +8.2
+     -
+     - 0
+     - 20,047 (die)
+     - release_1_4.rst
+   * - E2S
+     - 25f8483
+     - lepus_rdp
+     - whole sign-off of E2 (the layout plans of long nets dropped for the route, 112 nets) with --record, SIGNOFF PASS (30 checks, goals included): no cell added, removed, moved or resized, nets_rerouted 112
+     - +101.7
+     - 0
+     - +6.3
+     -
+     - 0
+     - 210,784 (die)
+     - eco2.rst

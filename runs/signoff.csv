@@ -31,6 +31,22 @@ lepus_rdp-eco1,setup_slack_ns,0.120776
 lepus_rdp-eco1,synth_cells,7543
 lepus_rdp-eco1,timed_endpoints,34884
 lepus_rdp-eco1,wire_length_um,498229
+lepus_rdp-eco2,bench_rank_swap_cycles,2
+lepus_rdp-eco2,bench_read_gbps,2816.3
+lepus_rdp-eco2,bench_read_latency_cycles,6
+lepus_rdp-eco2,cell_area_um2,2545.67
+lepus_rdp-eco2,core_area_um2,208075
+lepus_rdp-eco2,die_area_um2,210784
+lepus_rdp-eco2,excepted_endpoints,3276
+lepus_rdp-eco2,exceptions,10
+lepus_rdp-eco2,hold_slack_ns,0.006285
+lepus_rdp-eco2,max_delays_ns,10.909
+lepus_rdp-eco2,period_ns,0.909
+lepus_rdp-eco2,power_mw,250.26
+lepus_rdp-eco2,setup_slack_ns,0.101712
+lepus_rdp-eco2,synth_cells,7548
+lepus_rdp-eco2,timed_endpoints,34884
+lepus_rdp-eco2,wire_length_um,400968
 lepus_rdp-r13,bench_rank_swap_cycles,2
 lepus_rdp-r13,bench_read_gbps,2816.3
 lepus_rdp-r13,bench_read_latency_cycles,6
