@@ -395,12 +395,14 @@ before its write-back.
        routed top. A disable waits while ``dfi_init_complete`` is high and
        while the decoder finds a first phase or holds an accepted burst, and
        ``dfi_init_complete`` falls once the written enable is 0 (Interface,
-       Disabling a subchannel). Four spare cells of each subchannel's group
+       Disabling a subchannel). Five spare cells of each subchannel's group
        are wired from nets that the top already carries, and no cell is
        added, removed, moved or resized (record Metal-only ECO 2).
-     - Bench runs of the record Disable during reads, which fail on release
-       1.3's RTL and pass on release 1.4's, and the top's sign-off of release
-       1.4.
+     - Bench runs drain_landing, drain_reenable, drain_reset and
+       drain_tracking, which fail on release 1.3's RTL and pass on release
+       1.4's (record Drain of a subchannel disable), and the top's sign-off of
+       release 1.4 (E2L), whose bench and gate-level checks run the short form
+       of drain_landing.
    * - DR-31
      - medium
      - A STATUS read shows ``bad_cs`` alone, the change queue overflows after
