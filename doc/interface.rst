@@ -561,7 +561,8 @@ delivered whole when the decoder is busy in cycle s, and is dropped and
 counted in ``dropped_read`` otherwise. The decoder is busy in cycle s when a
 burst that it accepted has its first phase in cycles s-RL-1 to s-1 (s-RL-2 to
 s-1 when that first phase is not phase 0 of its cycle), or when any first
-phase, accepted or not, was presented in cycle s-1. A controller must stop
+phase, accepted or not, was presented in cycle s-1 and judged while the
+subchannel was still enabled. A controller must stop
 presenting reads once ``dfi_init_complete`` is low and must not rely on either
 outcome.
 
