@@ -1003,3 +1003,25 @@ DRC counts router violations. Area is standard cells plus macros.
      - 0
      - 210,784 (die)
      - eco2.rst
+   * - F9L
+     - c6e804c
+     - rdp_subch
+     - release run of P9 for release 1.4 from a clean clone with an empty build folder, SIGNOFF PASS (29 checks)
+     - +36.0
+     - 0
+     - +8.2
+     -
+     - 0
+     - 20,047 (die)
+     - release_1_4.rst
+   * - E2L
+     - c6e804c
+     - lepus_rdp
+     - release run of E2 from the same clone, SIGNOFF PASS (31 checks, goals and record included), every own check PASS
+     - +101.7
+     - 0
+     - +6.3
+     -
+     - 0
+     - 210,784 (die)
+     - release_1_4.rst

@@ -21,6 +21,71 @@ clock.
 | 1.1 | 506cd6e | top grid with M7 every 2.7 um and M8 every 7.2 um for sign-off's IR model; random bench runs drawn from the bench's own generator, with a regression over 240 seeds; register block bench | SIGNOFF PASS, 29 checks (F6) | SIGNOFF PASS, 30 checks (T17L) |
 | 1.2 | 5e99034 (release runs at 3ecf8a4) | functional ECO 1 of the routed top for the stale APB answer after a short reset pulse (DR-29), with its own sign-off configuration; directed runs for release 1.1's surviving mutants; random draw to the alignment window's edges | SIGNOFF PASS, 29 checks (F7) | SIGNOFF PASS, 31 checks (E1L) |
 | 1.3 | b805669 (release runs at d045ce2, and again at c485eeb on a second machine) | the top laid out again from the patched RTL: clock trees in their units' regions, a drawable 0.16 um trunk rule, DFI command capture registers on an early leaf instead of hold buffers, long nets planned on the upper layers, scan chains walked in strips, spare cell groups, a clock transition limit on both clocks | SIGNOFF PASS, 29 checks (F8, F8M) | SIGNOFF PASS, 30 checks (T18L, T18M) |
+| 1.4 | c6e804c | metal-only ECO 2 of release 1.3's routed top on five spare cells per subchannel, for reads in flight when a subchannel is disabled (DR-30), with its own sign-off configuration; drain runs and reference model; review rows DR-31 to DR-33 with the rules for software | SIGNOFF PASS, 29 checks (F9L) | SIGNOFF PASS, 31 checks (E2L) |
+
+## Release 1.4
+
+Release 1.4 is commit c6e804c. Its top is release 1.3's routed top T18 with a
+second change of the top's RTL made in metal alone (record Metal-only ECO 2).
+Release 1.3's RTL disabled a subchannel two cycles after the CTRL write
+reached its register block, whatever its decoder held, so bursts in flight
+were torn or lost and reads sent while `dfi_init_complete` was still high were
+dropped (DR-30). With change 2 the subchannel stays enabled while
+`dfi_init_complete` is high and while its decoder holds a burst, and
+`dfi_init_complete` falls as soon as the written enable is 0 (Interface,
+Disabling a subchannel). The patch `eco/eco2_drain_enable.patch` is applied
+after change 1 to a copy of `rtl/` in `build/eco2/rtl`. The stage
+`flow/lepus_rdp/eco2.tcl` makes the change on T18's routed database with five
+spare cells of each subchannel's group, wired from nets that T18 already
+carries (`scripts/eco2_nets.py` finds them and proves the decoder's line-empty
+nets). No cell is added, removed, moved or resized, and sign-off's frozen check
+keeps the base layers, placement, clock tree, ports, pins and outline against
+T18. The change routes 64 nets again and branches 48, with its wire on M2 to
+M4 (`make eco2-layers`). The proof of the changed netlist against the RTL of
+both changes passes (`make eco2-equiv`). The directed bench runs of the drain
+fail on release 1.3's RTL (`make sim-drain-before`) and pass on release 1.4's
+(record Drain of a subchannel disable). Three further cases found in the same
+reading, DR-31 to DR-33, are not changed in this release and stand in the
+design review with the rules that software follows (Interface, Subchannel
+registers and Rank-store access).
+
+Every figure in the table below comes from one clean clone of commit c6e804c
+with an empty build folder, beside the specification: `make all bumps-check`
+built both levels, T18, change 2, the synthesis and proofs, GDS, views and
+pictures (13 minutes), and `make signoff SIGNOFF_FLAGS=--release` then made
+the release runs of the partition (F9L) and of the top (E2L) and ran every own
+check on the same build (record Release 1.4). Its DEFs of the partition, of
+T18 and of the changed top equal those of the main build byte for byte, so
+`make RELEASE=1.3` still builds release 1.3's top as released. The commits
+after c6e804c add records and documents only.
+
+**Both levels are signed off.** Both release runs end in SIGNOFF PASS with the
+release bars, nothing open and the lock compared: the partition's (F9L) with
+29 checks passed, the top's (E2L) with 31, its record check against E2S, the
+whole run with `--record` at 25f8483. The top's configuration
+(`signoff/lepus_rdp_eco2.toml`) keeps release 1.3's goals of clock slew,
+latency, hold and setup, bars any cell added, removed, resized or moved, holds
+the change to its 112 nets, freezes T18's base layers, placement, clock tree,
+pins and outline, and asks every slack to stay within 2 ps of T18L's, which it
+does. Every own check passes. The placed cells and the clock skew stay in
+`signoff/pending` as in release 1.3.
+
+| target | limit | measured | run |
+| --- | --- | --- | --- |
+| Cells added, removed, resized, moved by change 2 | none | none; five spare cells per subchannel's group used, 80 of 120 spare cells free | E2L, record Metal-only ECO 2 |
+| Base layers, placement, clock tree, pins, outline | as in T18 | unchanged | E2L (frozen) |
+| Nets that change 2 touches | as few as the router allows | 112: 64 routed again (40 new), 48 branched; wire on M2 to M4, two VIA45 | E2L, `make eco2-layers` |
+| Changed netlist against the RTL of both changes | equal | EQUIVALENT; against change 1 alone no proof (exit 2) | `make eco2-equiv`, E2L (equiv, rtl) |
+| Reads in flight at a disable (DR-30) | every burst sent while `dfi_init_complete` is high delivered whole | drain runs pass; on release 1.3's RTL all five fail | `make sim`, `make sim-drain-before`, E2L (bench, gatesim) |
+| DFI clock, top | 909 ps, slack >= 0, hold at FF | setup +101.7 ps at SS, hold +6.3 ps at FF, both modes | E2L |
+| Slack against release 1.3 | within 2 ps of T18L at every corner and mode | setup SS, TT, FF +101.7, +205.4, +252.9 ps; hold +26.1, +16.4, +6.3 ps, as T18L to 0.1 ps | E2L |
+| Clock slew, registers; every clock network pin | 54 ps at TT; 60 ps at every corner | 35.0 ps; 52.5 ps at TT, 55.5 ps at SS, 51.6 ps at FF | E2L, `make clock-slew` |
+| Mean `clk_dfi` latency at SS | 624 ps or less | 595.8 ps | E2L |
+| Flat timing across both levels, both modes | slack >= 0 | functional: setup +29.1 ps at SS, hold +8.1 ps at FF; shift: hold +8.1 ps at FF | `make flat-timing` |
+| Static IR drop, top share; both levels | 1.7%; 2% per rail | 1.343%; 1.507% (VDD), 1.510% (VSS) | E2L, `make ir-sum` |
+| Mutants caught by sign-off's runs | 26 of 30, 14 of 20 in control | top 27 of 30 and 16 of 20, no survivor on change 2's lines; the 12 mutants of those lines caught by `drain_landing` | E2L, `make test-mutants` |
+| RTL lines and branches covered | 90% | 100% and 100% | E2L |
+| Random regression | every seed passes | 240 of 240 seeds | `make sim-regress` on the bench and RTL of c883b6f |
 
 ## Release 1.3
 
@@ -109,17 +174,18 @@ T17), but was not run to a sign-off.
 ## Status
 
 The RTL is frozen at commit dae9404 (Specification, RTL freeze and outline).
-Releases 1.2 and 1.3 change it only through the patch in `eco/`, which make
-applies to a copy in `build/eco/rtl`.
+Releases 1.2 to 1.4 change it only through the patches in `eco/`, which make
+applies to copies: change 1 in `build/eco/rtl`, the RTL of release 1.3's
+layout, and changes 1 and 2 in `build/eco2/rtl`, release 1.4's.
 
 Closed:
 
 * the specification, the interface chapter, the integration notes and the
-  design review table, DR-1 to DR-29, each row with the test or run that
+  design review table, DR-1 to DR-33, each row with the test or run that
   covers it (`doc/`);
 * the RTL of both levels at full size and the self-checking testbench with its
-  reference model: the ten sign-off runs, the short form of `apb_reset_short`
-  and 14 directed runs pass, and the random run passes at 240 seeds, each seed
+  reference model: the ten sign-off runs, the short forms of
+  `apb_reset_short` and `drain_landing` and 18 directed runs pass, and the random run passes at 240 seeds, each seed
   one scenario in every simulator form, with lanes driven to within one UI of
   both edges of the alignment window at 12, 16 and 24 UI (record Random
   regression);
@@ -156,7 +222,16 @@ Closed:
   timing, the top's grid analysis, the IR sum and the clock slew;
 * `make RELEASE=1.2` rebuilds release 1.2's top and partition byte for byte
   (checked at commit d7d70ba);
-* CI, with coverage and mutants of the patched design on release 1.3's top.
+* the fault DR-30, reads in flight when a subchannel is disabled, fixed by
+  change 2 in metal alone on release 1.3's routed top: five spare cells per
+  subchannel, no cell added, removed, moved or resized, 112 nets, the base
+  layers unchanged, proved equal to the RTL of both changes, with directed
+  runs that fail on release 1.3's RTL and twelve mutants of the change's lines
+  caught (records Metal-only ECO 2 and Drain of a subchannel disable);
+* the release runs of release 1.4, F9L and E2L, SIGNOFF PASS, and every own
+  check on the changed top;
+* CI, with coverage and mutants of the design of both changes on release
+  1.4's top, and the drain runs on release 1.3's RTL, which must fail.
 
 Open:
 
@@ -174,7 +249,14 @@ Open:
   (record Top layout of release 1.3);
 * the `clk_dfi` skew target of 63 ps (`signoff/pending`): 129.1 ps on
   sign-off's figure, since the 288 DFI command capture registers are clocked
-  about 90 ps ahead by design; the other registers spread over 59.7 ps.
+  about 90 ps ahead by design; the other registers spread over 59.7 ps;
+* DR-31 (any STATUS write clears every sticky bit), DR-32 (gains written in
+  the write that switches training to tracking are never applied) and DR-33
+  (an entry saved word by word while tracking can be a UI off) are left to
+  rules for software in release 1.4 (Interface, Subchannel registers and
+  Rank-store access). DR-31 needs a partition change and DR-33 the partition's
+  rank store; a fix of DR-32 would fit two spare cells per subchannel but was
+  not made or tested.
 
 Listed misses and weaknesses:
 
@@ -201,7 +283,20 @@ Listed misses and weaknesses:
   since its repeaters on long branches were added after the tree was
   balanced; its paths meet setup by nanoseconds and the hold ECO pads its
   hold;
-* the router's crosstalk cures are off, because no limit asks for them.
+* the router's crosstalk cures are off, because no limit asks for them;
+* a CTRL write with enable 0 that turns tracking or training on at once
+  leaves release 1.4's subchannel enabled, where release 1.3 disabled it,
+  because the drain outlasts the cycle in which tracking takes effect; the
+  interface chapter tells software to disable with both off, and no output of
+  the bench's `registers` run, which makes such writes, shows the difference;
+* no bench run sends a first phase with a bad chip select, or while the
+  partition is not ready, during a drain, where change 2 holds the enable one
+  cycle longer;
+* the proof of release 1.4's top against change 1 alone ends without an
+  answer (exit 2); the drain runs show the difference at the ports;
+* the reference model follows release 1.4's drain, so the benches of releases
+  1.1 to 1.3 now fail where a run disables a subchannel; their release runs
+  were not made again.
 
 ## Building and testing
 
@@ -211,9 +306,10 @@ The test command is
 
 It runs the cell-list tests, `signoff run --only lock,design,bench,coverage`
 at both levels and `--only mutants` at the top (whose draw covers every
-module), the top's on the patched design of release 1.3, the directed bench runs
-of the review cases and of the mutants in the team's simulator (`make
-sim-directed`), the register block's own bench and its three broken copies
+module), the top's on the design of both changes of release 1.4, the directed
+bench runs of the review cases and of the mutants in the team's simulator
+(`make sim-directed`), the drain runs on release 1.3's RTL, each of which must
+fail (`make sim-drain-before`), the register block's own bench and its three broken copies
 (`make sim-regs test-regs`), the partition's flow through global placement with
 the floorplan check, the proof of the placed netlist against the RTL, and
 `signoff run --early` at both levels. `.ci/run` calls it in a fresh build
@@ -225,13 +321,17 @@ release 1.3's release run went on beside it. Its longest part is the top's
 mutants (17.8 minutes).
 
 `make` builds every stage from the committed files, to the GDS and views of
-both levels and release 1.3's top (about 30 minutes from a clean clone with
-an empty build folder at commit d7d70ba, the patched RTL's synthesis
-included). A stage is redone when the content of its inputs changes. `build/`
-is a link to a folder under `/var/cache`. The top's last stage is `final`,
-whose database gives the top's GDS (`build/lepus_rdp/final.gds`), views and
-reports, with the settings of release 1.3 (`flow/lepus_rdp/settings_1_3.tcl`)
-on the patched RTL's netlist. `make RELEASE=1.2` builds release 1.2's top
+both levels and release 1.4's top (13 minutes from a clean clone with an empty
+build folder at commit c6e804c, the syntheses and proofs included). A stage is
+redone when the content of its inputs changes. `build/` is a link to a folder
+under `/var/cache`. The top is laid out to the stage `final` (T18) with the
+settings of release 1.3 (`flow/lepus_rdp/settings_1_3.tcl`) on the netlist of
+change 1, and the stage `eco2` makes change 2 on it (`make eco2-nets` finds and
+proves its nets first); `eco2`'s database gives the top's GDS
+(`build/lepus_rdp/eco2.gds`), views and reports. `make eco2-equiv`,
+`make eco2-layers` and `make eco2-picture` prove the change, count its wire by
+layer and draw it. `make RELEASE=1.3` builds release 1.3's top, T18, and
+signs it off with `lepus_rdp_r13.toml`, `make RELEASE=1.2` builds release 1.2's top
 instead, release 1.1's layout with the ECO (`eco1`), and `make RELEASE=1.1`
 release 1.1's top on `rtl/` as frozen; `make signoff RELEASE=1.2` and
 `RELEASE=1.1` sign them off with their own configurations. `make views` writes
@@ -242,11 +342,11 @@ scan-sim`, `make xprop-sim`, `make cells-check`, `make flat-timing`, `make
 ir-grid`, `make ir-sum` and `make clock-slew`. `make signoff` builds both
 levels, checks that the top's bump feed points (`signoff/lepus_rdp.bumps.toml`,
 written by `make bumps`) match the routed top, and runs the whole sign-off of
-the partition, then of the top (`signoff/lepus_rdp_r13.toml`), and the own
+the partition, then of the top (`signoff/lepus_rdp_eco2.toml`), and the own
 checks one after another; `make signoff SIGNOFF_FLAGS=--release` makes both
 sign-off runs release runs. `scripts/cell_classes.py` counts a top DEF's cells
 by class and `make trunk-report` times the `clk_dfi` trunk segment by segment.
-`make sim` runs all 26 bench runs (`TOP_RTL=frozen` on `rtl/`), `make
+`make sim` runs all 31 bench runs (`TOP_RTL=frozen` on `rtl/`), `make
 sim-regress` the random run at 240 seeds (about 18 minutes at two runs at a
 time), `make test-mutants` the directed runs on the mutated copies in
 `tests/cases/mutants`, and `make ir-layers` takes the worst node of the top's
@@ -268,7 +368,7 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages, one Tcl script each, and per-level settings |
 | `scripts/` | approved cell list, netlist check, floorplan check, own checks |
-| `signoff/`, `designs/` | sign-off configurations (release 1.3's top in `lepus_rdp_r13.toml`, release 1.2's ECO'd top in `lepus_rdp_eco1.toml`), locked limits, pending list |
+| `signoff/`, `designs/` | sign-off configurations (release 1.4's top in `lepus_rdp_eco2.toml`, release 1.3's in `lepus_rdp_r13.toml`, release 1.2's in `lepus_rdp_eco1.toml`), locked limits, pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the team's tools |
