@@ -562,14 +562,14 @@ counted in ``dropped_read`` otherwise. The decoder is busy in cycle s when a
 burst that it accepted has its first phase in cycles s-RL-1 to s-1 (s-RL-2 to
 s-1 when that first phase is not phase 0 of its cycle), or when any first
 phase, accepted or not, was presented in cycle s-1 and judged while the
-subchannel was still enabled. A controller must stop
-presenting reads once ``dfi_init_complete`` is low and must not rely on either
-outcome.
+subchannel was still enabled. A controller must stop presenting reads once
+``dfi_init_complete`` is low and must not rely on either outcome.
 
 The subchannel is disabled in cycle w+3 when the decoder holds no burst, and
-otherwise RL+3 cycles after the first phase of the last burst that it
-accepted, or RL+4 cycles when that first phase is not phase 0. With no read
-presented after ``dfi_init_complete`` falls, that is no later than cycle
+otherwise in the later of two cycles: RL+3 cycles after the first phase of the
+last burst that it accepted (RL+4 when that first phase is not phase 0), and
+three cycles after the last first phase that it judged while enabled. With no
+read presented after ``dfi_init_complete`` falls, that is no later than cycle
 w+RL+5. A burst presented in the cycle before the subchannel is disabled or
 later is dropped and counted. The partition takes the disable one cycle later,
 after the last gate, so it never receives a gate without its enable.
@@ -581,11 +581,13 @@ as any DFI reset does (Resets), and the subchannel is disabled after it. A
 write with enable 0 while tracking or training stays on lowers
 ``dfi_init_complete`` in cycle w+2 as well, but the subchannel stays enabled
 and keeps accepting reads until both are off, since the register block
-changes the quasi-static inputs only then (Partition ports). The RTL of release 1.3 lacked this rule (DR-30). It disabled the
-decoder and the partition in cycle w+2 whatever was in flight, so at RL 8 a
-burst presented in cycle w-7 lost its last four phases, bursts presented in
-cycles w-6 to w were accepted and returned no data, and bursts presented in
-cycles w+1 and w+2 were dropped while ``dfi_init_complete`` was high.
+changes the quasi-static inputs only then (Partition ports).
+
+The RTL of release 1.3 lacked this rule (DR-30). It disabled the decoder and
+the partition in cycle w+2 whatever was in flight, so at RL 8 a burst presented
+in cycle w-7 lost its last four phases, bursts presented in cycles w-6 to w
+were accepted and returned no data, and bursts presented in cycles w+1 and w+2
+were dropped while ``dfi_init_complete`` was high.
 
 Registers
 ---------
