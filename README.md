@@ -316,9 +316,9 @@ the floorplan check, the proof of the placed netlist against the RTL, and
 folder. The parts run side by side in two lanes at pinned core counts
 (`mk/ci.mk`), each with its log in `build/ci/`; each prints its verdict lines
 when it ends, and a table of the parts' times closes the run. From a clean
-clone with an empty HOME it passed in 17.9 minutes at commit eed3362, while
-release 1.3's release run went on beside it. Its longest part is the top's
-mutants (17.8 minutes).
+clone with an empty HOME it passed in 14.2 minutes at commit 613064e, after
+release 1.4's release run. Its longest part is the top's mutants (14.1
+minutes).
 
 `make` builds every stage from the committed files, to the GDS and views of
 both levels and release 1.4's top (13 minutes from a clean clone with an empty
