@@ -280,8 +280,12 @@ sequence:
    raises ``sts_ready`` 69 ``clk_dfi`` cycles after the pin rose. Until then
    reads are dropped and subchannel accesses end with an error.
 #. Software waits for the subchannel's bit in READY, writes CTRL and loads or
-   trains the rank entries. ``dfi_init_complete`` of the subchannel rises once
-   it is ready and enabled, and reads sent before that are dropped.
+   trains the rank entries. A CTRL write with enable 1 that reaches the
+   disabled subchannel's register block in cycle w (Interface, Disabling a
+   subchannel) accepts bursts presented from cycle w+1 and raises
+   ``dfi_init_complete`` in cycle w+3. Bursts presented before w+1 are
+   dropped and set ``dropped_read``. A controller presents none before
+   ``dfi_init_complete`` is high.
 
 A reset of the DFI domain alone clears the configuration and every trained
 code and refills the rank store, so steps 3 and 4 follow it again. Software
@@ -351,10 +355,14 @@ Traffic rules
 The memory controller must keep the rules of Interface, Traffic rules. In
 short, bursts come in order, their first phases are at least 8 phases apart,
 and at least 20 phases apart when the tag changes. The tag is {FSP, rank}, so
-a change of set point counts as a change of tag. Reads sent before
-``dfi_init_complete`` is high are dropped and set ``dropped_read`` in
-STATUS. A CTRL write that disables a subchannel lowers ``dfi_init_complete``
-two cycles after it reaches the register block, and every read sent while it
+a change of set point counts as a change of tag. A CTRL write with enable 1
+to a disabled subchannel accepts bursts presented from cycle w+1, where w is
+the cycle in which the write reaches the register block, and raises
+``dfi_init_complete`` in cycle w+3. Bursts presented before w+1 are dropped
+and set ``dropped_read`` in STATUS. The controller presents none before
+``dfi_init_complete`` is high. A CTRL write that disables a subchannel lowers
+``dfi_init_complete`` two cycles after it reaches the register block, and
+every read sent while it
 was high is delivered whole. The controller stops sending reads once it is
 low, because a read sent after that is delivered or dropped depending on what
 the decoder still holds (Interface, Disabling a subchannel).

@@ -168,6 +168,14 @@ with the subchannel disabled or tracking and training off, with the exception
 of ``cfg_track_en``, ``cfg_train_en`` and ``cfg_sticky_clear``, which may change
 in any cycle.
 
+``sts_retrain[k]`` is high from cycle c+4 when the loop update of cycle c sets
+it (Phase loop). ``sts_preamble_miss[k]`` is high from cycle c+2 after a search
+in cycle c that finds no preamble, or from c+3 when the window starts on phase
+3 (Preamble detection). ``sts_queue_overflow`` is high from cycle t+3 after a
+pulse in cycle t that finds the queue full. A ``cfg_sticky_clear`` pulse in
+cycle t clears every sticky bit from cycle t+2, and a bit set at that edge
+stays set.
+
 Rank-store entry
 ----------------
 
@@ -315,8 +323,9 @@ makes a tagged write for the tag held by nibble k's active state in cycle c:
 * delta = floor((e * 2^kp + 4) / 8) + floor((integrator' + 128) / 256)
 * code = delay - delta
 
-where integrator and delay are the values of that tag's copy in cycle c+3, so
-that updates in consecutive cycles build on each other. A sample that is one
+where kp and ki are the gains of cycle c+1, and integrator and delay the
+values of that tag's copy in cycle c+3, so that updates in consecutive cycles
+build on each other. A sample that is one
 sample (64 codes) late on all eight UIs gives e = 16, so the proportional path
 corrects 2^kp/32 of the error per update. With the loop's latency of four
 cycles this is stable at every kp and ki, and the integrator path, at most 2
@@ -328,6 +337,9 @@ align code stays within 0..W-1 after the step. The step changes which UI each
 lane reads, so data still in the alignment stages would come out one UI off if
 the wrap were taken during a burst. When no wrap is taken the code is
 saturated to 0..1023 and stored, and a later update in a gap takes the wrap.
+Without such a gap the code is stored up to 1023 or down to 0 and then
+clamped. An idle gap of at least 15 phases in the nibble's window between two
+bursts lets a due wrap that the align limits allow be taken.
 ``sts_retrain[k]`` is set when a due wrap is refused by the align limits,
 whatever the window, and when the code has to be clamped to 0..1023. The write lands at the end of cycle c+3, so its delay
 code is on ``ana_dqs_delay`` in cycle c+4 when the tag is still active.
@@ -346,10 +358,12 @@ the first rising edge r (t set and f high). The preamble matches when a falling
 edge lies at r+3, r+4 or r+5 and a rising edge at r+7, r+8 or r+9, all within
 the span. The expected position of r is 8.
 
-On a match the gate field becomes saturate(gate + 8(r-8)) to 0..255. Without a
+On a match the gate field becomes saturate(gate + 8(r-8)) to 0..255, where gate
+is the tag's value in the cycle of the write. Without a
 match ``sts_preamble_miss[k]`` is set and nothing is written. The update is a
 tagged write for the burst's tag, made at the end of the first cycle after c in
-which the nibble's window is inactive.
+which the nibble's window is inactive. Against a rank-store write of the same
+field the order is free.
 
 Rank switch
 -----------
@@ -542,14 +556,19 @@ A first phase with no bit or more than one bit of ``dfi_rddata_cs`` set is
 dropped and sets the sticky bit ``bad_cs``. While the subchannel is not ready or
 not enabled the decoder drops every burst and sets ``dropped_read`` for each.
 
-A write of a new read latency takes effect in the first cycle in which the
-decoder's delay line holds no phase. Until then bursts keep the old value.
+When a CTRL write of a new read latency reaches the register block in cycle w
+(Disabling a subchannel), a burst presented in cycle s from w on takes the new
+value when no burst accepted before it has a phase on ``dfi_rddata_valid`` in
+cycle s+8+V or later. Until then bursts keep the old value.
 
 Disabling a subchannel
 ~~~~~~~~~~~~~~~~~~~~~~
 
 Cycle w below is the cycle in which a CTRL write reaches the subchannel's
-register block from the handshake. A write with enable 0 to an enabled
+register block from the handshake. For an access that finds the handshake
+idle, cycle w starts with the third rising edge of ``clk_dfi`` after the
+``clk_apb`` edge that ends the transfer's setup phase, or with the fourth where
+the request is captured late. A write with enable 0 to an enabled
 subchannel lowers ``dfi_init_complete`` in cycle w+2. The subchannel stays
 enabled until every burst that it has accepted has left whole. Every burst
 whose first phase is presented while ``dfi_init_complete`` is still high, up
@@ -576,7 +595,11 @@ after the last gate, so it never receives a gate without its enable.
 
 A CTRL write with enable 1 before the subchannel is disabled keeps it enabled,
 and ``dfi_init_complete`` is high again two cycles after that write reaches
-the register block. A DFI reset during the drain ends every burst in flight
+the register block. A write with enable 1 to a disabled subchannel accepts
+bursts presented from cycle w+1 and raises ``dfi_init_complete`` in cycle w+3.
+Bursts presented before w+1 are dropped and set ``dropped_read``. A controller
+presents none before ``dfi_init_complete`` is high. A DFI reset during the
+drain ends every burst in flight
 as any DFI reset does (Resets), and the subchannel is disabled after it. A
 write with enable 0 while tracking or training stays on lowers
 ``dfi_init_complete`` in cycle w+2 as well, but the subchannel stays enabled
@@ -610,7 +633,8 @@ Address map
 Bits 1..0 of the address are ignored. A transfer is decoded in its setup
 phase, and ``apb_pready`` rises no earlier than its first access cycle.
 ``apb_penable`` is read only to tell that a master gave a transfer up (Resets).
-A write whose ``apb_pstrb`` is not 0xF ends with an error and changes nothing.
+A write whose ``apb_pstrb`` is not 0xF ends with an error and changes nothing,
+at every address.
 
 Interface registers
 ~~~~~~~~~~~~~~~~~~~
@@ -631,8 +655,8 @@ Interface registers
      - RO
      - bit k: subchannel k's ``sts_ready``, synchronized to ``clk_apb``
 
-Other offsets read as zero. Writes to interface registers are ignored and end
-without error.
+Other offsets read as zero. Writes to interface registers with ``apb_pstrb``
+0xF are ignored and end without error.
 
 Subchannel registers
 ~~~~~~~~~~~~~~~~~~~~
@@ -668,8 +692,9 @@ Software therefore clears STATUS while no event can arise, for example before
 it starts the traffic or training whose events it wants to see, and reads it
 once that traffic has drained.
 
-CTRL reads back the last value written. The gains kp and ki reach the phase
-loops only in a cycle that starts with the subchannel disabled or with
+CTRL reads back the last value written to its fields, and its other bits read
+as zero. The gains kp and ki reach the phase loops only in a cycle that starts
+with the subchannel disabled or with
 tracking and training both off, because the partition takes them as static.
 A write that turns training off and tracking on at once therefore leaves the
 old gains in use for as long as tracking stays on (DR-32). To change the
@@ -688,7 +713,11 @@ Access outcomes
 The APB interface answers its own registers and errors with ``apb_pready`` in
 the first access cycle. A subchannel access goes through a four-phase request
 and acknowledge handshake into the DFI domain and holds ``apb_pready`` low
-until the answer returns. Only one access is outstanding at a time.
+until the answer returns. Only one access is outstanding at a time. At the
+rated clocks a subchannel access that finds the handshake idle ends within six
+access cycles, and one that follows an access to the same subchannel, whose
+acknowledge must fall first, within seven, unless it waits for the answer of a
+given-up transfer or meets a reset.
 
 A subchannel access ends with ``apb_pslverr`` and has no effect when
 
@@ -724,8 +753,11 @@ A reset of the APB domain alone (``rst_apb_n``) resets the APB interface and
 the APB halves of the handshakes, five ``clk_apb`` cycles after the pin in the
 same way. The DFI domain keeps its configuration and its traffic. An access in
 flight in the DFI domain is completed there and its answer is dropped. A
-transfer that is pending while the interface is in reset is answered in the
-first ``clk_apb`` cycle after the interface leaves reset. The first access
+transfer that is pending while the interface is in reset is decoded in the
+first ``clk_apb`` cycle after it leaves reset. A transfer of an interface
+register, or one that ends with an error at once (Access outcomes), is
+answered in that cycle, and a subchannel transfer is started in that cycle
+and served as any other. The first access
 after the reset is served normally once the DFI side's acknowledge has
 fallen.
 

@@ -998,8 +998,9 @@ buffer (about 110 ps). The top side is a register in the band and up to
 220 um of wire with two repeaters, about 240 ps with OCV. Both levels are
 also timed flat by the project's own script.
 
-Crossings between ``clk_dfi`` and ``clk_apb``, and the asynchronous reset
-inputs, are bounded at one ``clk_dfi`` period with their hold checks removed.
+Crossings into ``clk_dfi`` and paths from ``rst_dfi_n`` are bounded at one
+``clk_dfi`` period, and crossings into ``clk_apb`` and paths from ``rst_apb_n``
+at one ``clk_apb`` period, all with their hold checks removed.
 
 Hold on port paths
 ~~~~~~~~~~~~~~~~~~
