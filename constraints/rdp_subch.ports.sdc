@@ -35,22 +35,25 @@ set_output_delay {*}$dfi -max 320 [get_ports {ana_dq_trim ana_dqs_delay ana_gate
 set_output_delay {*}$dfi -min 0 [get_ports {ana_dq_trim ana_dqs_delay ana_gate_code ana_gate_en}]
 
 # dfi read data
-set_output_delay {*}$dfi -max 410 [get_ports {dfi_rddata dfi_rddata_valid}]
+# The top's own 410 ps budget and 60 ps for the band's wire leave 409 ps inside.
+set_output_delay {*}$dfi -max 470 [get_ports {dfi_rddata dfi_rddata_valid}]
 set_output_delay {*}$dfi -min 0 [get_ports {dfi_rddata dfi_rddata_valid}]
 
 # band above the partition
 # These ports join a register of the read decoder or the register block in the band to a port
-# register here. Each side gets 45% of the period, which leaves 10% for clock skew between the levels.
-set band [expr {0.45 * $period}]
+# register here. The band's register and wire take 579 ps and the port register 300 ps, with the
+# uncertainty counted once.
 set band_inputs [get_ports {rst_dfi_n cmd_* cfg_* mem_req mem_write mem_addr mem_wdata}]
 set band_outputs [get_ports {mem_ack mem_rdata sts_*}]
-set_input_delay {*}$dfi -max $band $band_inputs
+set_input_delay {*}$dfi -max 579 $band_inputs
 set_input_delay {*}$dfi -min 0 $band_inputs
-set_output_delay {*}$dfi -max $band $band_outputs
+set_output_delay {*}$dfi -max 579 $band_outputs
 set_output_delay {*}$dfi -min 0 $band_outputs
 
 # scan
-set_input_delay {*}$dfi -max $band [get_ports {scan_en scan_in}]
+# The specification gives scan no budget, so each side keeps 45% of the period.
+set scan_budget [expr {0.45 * $period}]
+set_input_delay {*}$dfi -max $scan_budget [get_ports {scan_en scan_in}]
 set_input_delay {*}$dfi -min 0 [get_ports {scan_en scan_in}]
-set_output_delay {*}$dfi -max $band [get_ports scan_out]
+set_output_delay {*}$dfi -max $scan_budget [get_ports scan_out]
 set_output_delay {*}$dfi -min 0 [get_ports scan_out]
