@@ -212,6 +212,9 @@ def main():
     parser.add_argument("--limits", required=True, type=Path)
     parser.add_argument("--lef", action="append", default=[], type=Path,
                         help="further LEF files, after the kit's and the settings' own")
+    parser.add_argument("--utilization", type=float, help="starting utilization target, percent")
+    parser.add_argument("--aspect-ratio", type=float, help="core width over height")
+    parser.add_argument("--die", help="frozen die outline, WIDTHxHEIGHT in um")
     args = parser.parse_args()
 
     check = Checker()
@@ -329,6 +332,33 @@ def main():
             (b[2] - b[0]) * (b[3] - b[1]) for b in macros.values())
         core_area = (core[2] - core[0]) * (core[3] - core[1])
         check.figure("utilization_pct", f"{100.0 * total / core_area:.1f}")
+
+    # outline targets
+    # The floorplan sizes the core from the synthesized cells at the flow's utilization, and scan
+    # flops and buffers are added after it, so the settings carry the starting figure.
+    if args.utilization is not None:
+        utilization = 100.0 * float(settings["utilization"][0])
+        check.figure("utilization_setting_pct", f"{utilization:g}")
+        check.expect(abs(utilization - args.utilization) < 1e-6,
+                     f"the flow's utilization is {utilization:g}%, the target is {args.utilization:g}%")
+    if args.aspect_ratio is not None:
+        aspect = float(settings["aspect_ratio"][0])
+        core_aspect = (core[2] - core[0]) / (core[3] - core[1])
+        check.figure("aspect_ratio_setting", f"{aspect:g}")
+        check.figure("core_aspect_ratio", f"{core_aspect:.3f}")
+        check.expect(abs(aspect - args.aspect_ratio) < 1e-6,
+                     f"the flow's aspect ratio is {aspect:g}, the target is {args.aspect_ratio:g}")
+        check.expect(abs(core_aspect / args.aspect_ratio - 1.0) <= 0.01,
+                     f"the core is {core_aspect:.3f}:1, more than 1% off {args.aspect_ratio:g}:1")
+    if args.die is not None:
+        width, height = (float(value) for value in args.die.split("x"))
+        die_width, die_height = die[2] - die[0], die[3] - die[1]
+        margin = float(settings["core_margin"][0])
+        check.expect(abs(die_width - width) < 1e-3 and abs(die_height - height) < 1e-3,
+                     f"the die is {die_width:.3f}x{die_height:.3f} um, the frozen outline is {args.die} um")
+        check.expect(all(abs(side - margin) < 1e-3 for side in (core[0] - die[0], core[1] - die[1],
+                                                                 die[2] - core[2], die[3] - core[3])),
+                     f"the core does not stand {margin:g} um inside the die on every side")
 
     # pins
     wrong_side = []
