@@ -169,15 +169,15 @@ rdp_subch-abstract: $(ABSTRACT_VIEWS)
 # floorplan check
 # The partition is held to the outline targets of the specification (Outline): 52% starting
 # utilization, 2.3:1, and the frozen die.
-FLOORPLAN_TARGETS_rdp_subch := --utilization 52 --aspect-ratio 2.3 --die 213.354x93.960
+FLOORPLAN_TARGETS_rdp_subch := --utilization 52 --aspect-ratio 2.3 --die 213.354x93.960 --netlist $(FLOW_NETLIST_rdp_subch)
 
 # $(1) level, $(2) stage
 define flow_check
-build/$(1)/$(2)_check.txt: build/$(1)/$(2).odb scripts/check_floorplan.py signoff/$(1).limits.toml
+build/$(1)/$(2)_check.txt: build/$(1)/$(2).odb scripts/check_floorplan.py signoff/$(1).limits.toml $$(FLOW_NETLIST_$(1))
 	@$$(PYTHON) scripts/check_floorplan.py --design $(1) --def build/$(1)/$(2).def \
 		--settings build/$(1)/settings.json --limits signoff/$(1).limits.toml $$(FLOORPLAN_TARGETS_$(1)) >$$@.part \
 		|| { cat $$@.part; rm -f $$@.part; exit 1; }
-	@grep -h 'FIGURE utilization\|FIGURE core_aspect\|FIGURE chains\|CHECK' $$@.part
+	@grep -h 'FIGURE utilization\|FIGURE starting\|FIGURE core_aspect\|FIGURE chains\|CHECK' $$@.part
 	@mv $$@.part $$@
 endef
 $(foreach level,rdp_subch lepus_rdp,$(foreach stage,global_place detail_place,\

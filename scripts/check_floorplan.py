@@ -215,6 +215,7 @@ def main():
     parser.add_argument("--utilization", type=float, help="starting utilization target, percent")
     parser.add_argument("--aspect-ratio", type=float, help="core width over height")
     parser.add_argument("--die", help="frozen die outline, WIDTHxHEIGHT in um")
+    parser.add_argument("--netlist", type=Path, help="synthesized netlist, for the starting utilization")
     args = parser.parse_args()
 
     check = Checker()
@@ -334,13 +335,22 @@ def main():
         check.figure("utilization_pct", f"{100.0 * total / core_area:.1f}")
 
     # outline targets
-    # The floorplan sizes the core from the synthesized cells at the flow's utilization, and scan
-    # flops and buffers are added after it, so the settings carry the starting figure.
+    # The starting utilization counts the synthesized cells, macros and taps, before scan flops and
+    # buffers; half a point either way is one or two rows of the core.
     if args.utilization is not None:
         utilization = 100.0 * float(settings["utilization"][0])
         check.figure("utilization_setting_pct", f"{utilization:g}")
         check.expect(abs(utilization - args.utilization) < 1e-6,
                      f"the flow's utilization is {utilization:g}%, the target is {args.utilization:g}%")
+    if args.utilization is not None and args.netlist is not None:
+        area = netlist_area(check, args.netlist, masters)
+        taps = sum(master.width * master.height for master, box in cells.values()
+                   if master.name.startswith("TAPCELL"))
+        core_area = (core[2] - core[0]) * (core[3] - core[1])
+        starting = 100.0 * (area + taps) / core_area
+        check.figure("starting_utilization_pct", f"{starting:.2f}")
+        check.expect(abs(starting - args.utilization) <= 0.5,
+                     f"the starting utilization is {starting:.2f}%, more than half a point off {args.utilization:g}%")
     if args.aspect_ratio is not None:
         aspect = float(settings["aspect_ratio"][0])
         core_aspect = (core[2] - core[0]) / (core[3] - core[1])
@@ -544,6 +554,28 @@ def check_scan(check, design, masters, settings):
         check.expect(spread <= allowed, f"{clock} chains range from {min(values)} to {max(values)} flops")
     missing = scan_flops - on_chain
     check.expect(not missing, f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[:3]}")
+
+
+def netlist_area(check, path, masters):
+    instance = re.compile(r"^\s+([A-Za-z][A-Za-z0-9_]*)\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\($")
+    keywords = {"module", "input", "output", "inout", "wire", "assign", "reg"}
+    area = 0.0
+    count = 0
+    unknown = set()
+    for line in path.read_text().splitlines():
+        match = instance.match(line)
+        if not match or match.group(1) in keywords:
+            continue
+        master = masters.get(match.group(1))
+        if master is None:
+            unknown.add(match.group(1))
+            continue
+        area += master.width * master.height
+        count += 1
+    check.figure("synthesized_instances", count)
+    check.expect(count > 0, f"no cell instance read from {path}")
+    check.expect(not unknown, f"netlist masters without LEF: {sorted(unknown)[:5]}")
+    return area
 
 
 def finish(check):

@@ -6,9 +6,12 @@ set macro_masters {fakeram7_64x256}
 set block_views {}
 
 # floorplan
+# The core stays at the size derived from the frozen RTL (Specification, Outline), which the
+# floorplan check holds to 52% starting utilization.
 set utilization 0.52
 set aspect_ratio 2.3
 set core_margin 1.08
+set core_size {211.194 91.800}
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 
