@@ -34,59 +34,36 @@ SYNTH_LEFS := $(ASAP7_LEF)/asap7_tech_1x_201209.lef \
 PHYSICAL_CELLS := TAPCELL_* FILLER* DECAP*
 
 # design
+# rtl/ stays as frozen at release 1.1. The patches in eco/ are applied in order to copies: change 1
+# in build/eco, changes 1 and 2 in build/eco2, and all three in build/eco3, which is the RTL of
+# release 1.5 that both levels are synthesized and laid out from. RTL_FILES names that copy.
 RTL_ALL := $(sort $(wildcard rtl/*.sv))
-RTL_FILES := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
+RTL_FROZEN_FILES := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
 CELL_DONT_USE ?= build/cells/dont_use.txt
 
-# functional ECOs of the top
-# rtl/ stays as frozen at release 1.1. The patches in eco/ are applied in order to a copy, which the
-# bench, the top's reset check and the ECO's synthesis and proof read. The partition's RTL is not
-# touched by any patch, so the partition is still built from rtl/. Change 1 alone, in build/eco, is
-# the RTL that release 1.3's top is laid out from; changes 1 and 2, in build/eco2, are release 1.4's.
 ECO_PATCHES := eco/eco1_apb_abandoned.patch
 ECO_DIR := build/eco
-ECO_RTL_FILES := $(addprefix $(ECO_DIR)/rtl/,$(notdir $(RTL_FILES)))
+ECO_RTL_FILES := $(addprefix $(ECO_DIR)/rtl/,$(notdir $(RTL_FROZEN_FILES)))
 ECO2_PATCHES := $(ECO_PATCHES) eco/eco2_drain_enable.patch
 ECO2_DIR := build/eco2
-ECO2_RTL_FILES := $(addprefix $(ECO2_DIR)/rtl/,$(notdir $(RTL_FILES)))
+ECO2_RTL_FILES := $(addprefix $(ECO2_DIR)/rtl/,$(notdir $(RTL_FROZEN_FILES)))
+ECO3_PATCHES := $(ECO2_PATCHES) eco/eco3_gate_window.patch
+ECO3_DIR := build/eco3
+ECO3_RTL_FILES := $(addprefix $(ECO3_DIR)/rtl/,$(notdir $(RTL_FROZEN_FILES)))
+RTL_FILES := $(ECO3_RTL_FILES)
 
-# releases
-# Release 1.4 is release 1.3's routed top with the second change made in metal alone, on the spare
-# cells. Release 1.3 lays the top out again from the patched RTL, on release 1.2's partition.
-# Release 1.2 is release 1.1's routed top with the first change applied, signed off on the patched
-# RTL. RELEASE=1.1 builds and signs off release 1.1's top on rtl/ as it was. Releases 1.1 and 1.2
-# share the top's layout flow of release 1.1 (TOP_LAYOUT=1.1), releases 1.3 and 1.4 that of 1.3.
-RELEASE ?= 1.4
-ifeq ($(RELEASE),1.1)
-TOP_FINAL ?= final
-TOP_SIGNOFF ?= lepus_rdp
-TOP_SIGNOFF_NAME ?= lepus_rdp
-TOP_RTL ?= frozen
-TOP_LAYOUT ?= 1.1
-endif
-ifeq ($(RELEASE),1.2)
-TOP_FINAL ?= eco1
-TOP_SIGNOFF ?= lepus_rdp_eco1
-TOP_SIGNOFF_NAME ?= lepus_rdp-eco1
-TOP_RTL ?= patched
-TOP_LAYOUT ?= 1.1
-endif
-ifeq ($(RELEASE),1.3)
-TOP_FINAL ?= final
-TOP_SIGNOFF ?= lepus_rdp_r13
-TOP_SIGNOFF_NAME ?= lepus_rdp-r13
-TOP_RTL ?= patched
-TOP_LAYOUT ?= 1.3
-endif
-TOP_FINAL ?= eco2
-TOP_SIGNOFF ?= lepus_rdp_eco2
-TOP_SIGNOFF_NAME ?= lepus_rdp-eco2
-TOP_RTL ?= patched2
-TOP_LAYOUT ?= 1.3
-ifeq ($(TOP_LAYOUT),1.3)
-FLOW_NETLIST_lepus_rdp ?= $(ECO_DIR)/synth/result/lepus_rdp.v
-endif
-TOP_RTL_FILES = $(if $(filter frozen,$(TOP_RTL)),$(RTL_FILES),$(if $(filter patched2,$(TOP_RTL)),$(ECO2_RTL_FILES),$(ECO_RTL_FILES)))
+# release
+# Release 1.5 lays both levels out again from the RTL of all three changes. The top keeps the
+# layout flow of release 1.3 (TOP_LAYOUT=1.3). The layouts and sign-off of releases 1.1 to 1.4,
+# with the ECO stages of the routed top (mk/eco1.mk, mk/eco2.mk), are made at commit cf53077.
+# TOP_RTL selects the RTL of the top's bench and reset check: frozen (rtl/), patched (release 1.3),
+# patched2 (release 1.4) or patched3 (release 1.5).
+TOP_FINAL := final
+TOP_SIGNOFF := lepus_rdp_r15
+TOP_SIGNOFF_NAME := lepus_rdp-r15
+TOP_RTL ?= patched3
+TOP_LAYOUT := 1.3
+TOP_RTL_FILES = $(if $(filter frozen,$(TOP_RTL)),$(RTL_FROZEN_FILES),$(if $(filter patched3,$(TOP_RTL)),$(ECO3_RTL_FILES),$(if $(filter patched2,$(TOP_RTL)),$(ECO2_RTL_FILES),$(ECO_RTL_FILES))))
 
 include tools/tools.mk
 include $(wildcard mk/cells.mk)
@@ -98,7 +75,6 @@ include $(wildcard mk/views.mk)
 include $(wildcard mk/ci.mk)
 include $(wildcard mk/checks.mk)
 include $(wildcard mk/eco.mk)
-include $(wildcard mk/eco2.mk)
 
 # content stamps
 # A stage depends on a stamp of its inputs, not on their dates. The stamp is a digest of the input
@@ -119,7 +95,7 @@ SUBCH_INPUTS := $(RTL_FILES) $(SUBCH_SDC) constraints/rdp_subch.ports.sdc $(SIGN
 	tools/synth.tcl $(SYNTH_LIBS) $(SYNTH_MACRO_LIBS) $(SYNTH_LEFS) $(CELL_DONT_USE)
 subch_synthesis = $(call synthesize,rdp_subch,$(SUBCH_SYNTH),$(SUBCH_SDC),$(if $(SUBCH_PARAMS),params '$(SUBCH_PARAMS)'))
 
-$(SUBCH_SYNTH)/inputs.sha: FORCE $(CELL_DONT_USE)
+$(SUBCH_SYNTH)/inputs.sha: FORCE $(CELL_DONT_USE) $(RTL_FILES)
 	@$(call stamp,$@,$(SUBCH_INPUTS),$(subch_synthesis),$(SYNTH_VERSION))
 
 $(SUBCH_SYNTH)/result/rdp_subch.v: $(SUBCH_SYNTH)/inputs.sha
@@ -144,7 +120,7 @@ TOP_INPUTS := $(RTL_FILES) $(TOP_SDC) constraints/lepus_rdp.ports.sdc $(SIGNOFF_
 top_synthesis = $(call synthesize,lepus_rdp,$(TOP_SYNTH),$(TOP_SDC),blackbox rdp_subch \
 	$(if $(TOP_BLOCK_LIBS),block_libs '$(TOP_BLOCK_LIBS)'))
 
-$(TOP_SYNTH)/inputs.sha: FORCE $(CELL_DONT_USE)
+$(TOP_SYNTH)/inputs.sha: FORCE $(CELL_DONT_USE) $(RTL_FILES)
 	@$(call stamp,$@,$(TOP_INPUTS),$(top_synthesis),$(SYNTH_VERSION))
 
 $(TOP_SYNTH)/result/lepus_rdp.v: $(TOP_SYNTH)/inputs.sha
@@ -172,7 +148,7 @@ placed_equivalence = $(call scan_equivalence,rdp_subch,$(PLACED_EQUIV),clk_dfi,s
 
 $(PLACED_NETLIST): build/rdp_subch/global_place.odb ;
 
-$(PLACED_EQUIV)/inputs.sha: FORCE $(PLACED_NETLIST)
+$(PLACED_EQUIV)/inputs.sha: FORCE $(PLACED_NETLIST) $(RTL_FILES)
 	@$(call stamp,$@,$(PLACED_INPUTS),$(placed_copy) $(placed_equivalence),$(SYNTH_VERSION); $(EQUIV_VERSION))
 
 $(PLACED_EQUIV)/equivalence.pass: $(PLACED_EQUIV)/inputs.sha
@@ -186,8 +162,7 @@ equiv-placed: $(PLACED_EQUIV)/equivalence.pass
 # everything, to the hand-off views of both levels
 .PHONY: all
 all: cells synth-subch synth-top rdp_subch-gds rdp_subch-views lepus_rdp-gds lepus_rdp-views \
-	rdp_subch-pictures lepus_rdp-pictures $(if $(filter eco1,$(TOP_FINAL)),eco-synth eco-equiv eco-picture) \
-	$(if $(filter eco2,$(TOP_FINAL)),eco2-synth eco2-equiv eco2-layers eco2-picture)
+	rdp_subch-pictures lepus_rdp-pictures
 
 # bump feed points of the top's IR run, written from the routed top
 BUMP_ROWS := 27.5 77.5
@@ -202,10 +177,8 @@ bumps-check: build/lepus_rdp/$(TOP_FINAL).def
 	$(bump_sources) --check
 
 # whole sign-off of both levels, then the project's own checks
-# The partition runs first, because the top's levels check needs its verdict. The top is the
-# release's: release 1.3's new layout, with RELEASE=1.2 the ECO'd top of release 1.1, with
-# RELEASE=1.1 the top as released then. The own checks run one at a time, since scan and reset
-# simulation write the same cell models; release 1.3 adds the clock network slew check.
+# The partition runs first, because the top's levels check needs its verdict. The own checks run
+# one at a time, since scan and reset simulation write the same cell models.
 # SIGNOFF_FLAGS=--release makes both runs release runs.
 SIGNOFF_FLAGS ?=
 
@@ -215,5 +188,5 @@ signoff: all bumps-check
 	signoff run signoff/rdp_subch.toml $(SIGNOFF_FLAGS) --out build/signoff/rdp_subch || status=1; \
 	signoff run signoff/$(TOP_SIGNOFF).toml $(SIGNOFF_FLAGS) --out build/signoff/$(TOP_SIGNOFF) || status=1; \
 	$(MAKE) -k -j1 scan-sim xprop-sim cells-check flat-timing ir-grid ir-sum \
-		$(if $(filter 1.3,$(TOP_LAYOUT)),clock-slew) || status=1; \
+		clock-slew || status=1; \
 	exit $$status

@@ -1,15 +1,15 @@
 {
   "top": "rdp_subch",
   "files": [
-    "rtl/rdp_clock_gate.sv",
-    "rtl/rdp_gated_register.sv",
-    "rtl/rdp_sram.sv",
-    "rtl/rdp_rank_store.sv",
-    "rtl/rdp_edge_detect.sv",
-    "rtl/rdp_preamble.sv",
-    "rtl/rdp_phase_loop.sv",
-    "rtl/rdp_align.sv",
-    "rtl/rdp_subch.sv"
+    "build/eco3/rtl/rdp_clock_gate.sv",
+    "build/eco3/rtl/rdp_gated_register.sv",
+    "build/eco3/rtl/rdp_sram.sv",
+    "build/eco3/rtl/rdp_rank_store.sv",
+    "build/eco3/rtl/rdp_edge_detect.sv",
+    "build/eco3/rtl/rdp_preamble.sv",
+    "build/eco3/rtl/rdp_phase_loop.sv",
+    "build/eco3/rtl/rdp_align.sv",
+    "build/eco3/rtl/rdp_subch.sv"
   ],
   "inc": [],
   "clocks": [
@@ -27,13 +27,13 @@
   "bench": {
     "top": "lepus_rdp_tb",
     "files": [
-      "build/eco2/rtl/rdp_sync.sv",
-      "build/eco2/rtl/rdp_reset_sync.sv",
-      "build/eco2/rtl/rdp_cdc_handshake.sv",
-      "build/eco2/rtl/rdp_apb_if.sv",
-      "build/eco2/rtl/rdp_subch_regs.sv",
-      "build/eco2/rtl/rdp_read_decode.sv",
-      "build/eco2/rtl/lepus_rdp.sv",
+      "build/eco3/rtl/rdp_sync.sv",
+      "build/eco3/rtl/rdp_reset_sync.sv",
+      "build/eco3/rtl/rdp_cdc_handshake.sv",
+      "build/eco3/rtl/rdp_apb_if.sv",
+      "build/eco3/rtl/rdp_subch_regs.sv",
+      "build/eco3/rtl/rdp_read_decode.sv",
+      "build/eco3/rtl/lepus_rdp.sv",
       "model/fakeram7_64x256.sv",
       "model/rdp_model_pkg.sv",
       "tb/rdp_plant_pkg.sv",

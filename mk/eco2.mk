@@ -1,3 +1,6 @@
+# change 2 in metal on release 1.3's routed top (release 1.4), run at commit cf53077; not included
+# by the Makefile since release 1.5
+
 # metal-only change 2 of release 1.3's routed top
 # The nets that the change joins are found in the routed netlist by structure, and the decoder's
 # line-empty net is proved against its registers, before the stage runs.
