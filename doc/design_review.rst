@@ -451,3 +451,50 @@ before its write-back.
        (Interface, Rank-store access), as the restore already needs.
      - Bench run store_read saves with tracking off and restores across a
        DFI reset. No run reads a whole entry while tracking is on.
+   * - DR-34
+     - high
+     - Rank switch to a smaller coarse gate position: tag A at gate 200
+       (c_k 3), tag B at gate 8 (c_k 0), A's first phase on phase 3 of T-5
+       and B's on phase 3 of T. The nibble swaps at the end of T+2 and B's
+       window starts on phase 3 of T+3, but ``ana_gate_en[4k+3]`` was low in
+       T+2, because the enable for T+3 was formed with the c_k of T+2, which
+       is still A's. The gate opened one phase late and cut B's first two
+       beats. (3, 0, 2), (3, 1, 2) and (2, 0, 3) as (c_A, c_B, p) fail alike.
+     - Closed in release 1.5 by change 3. The enable takes the shadow's c_k
+       when the swap is decided (Interface, Nibble window), and the swap
+       timing gives the case of different positions (Specification, Swap
+       timing).
+     - Bench run gate_turnaround, every failing (c_A, c_B, p) and pairs with
+       c_B >= c_A on every nibble, which fails on release 1.4's RTL (``make
+       sim-gate-before``).
+   * - DR-35
+     - high
+     - Training on, tag 0 at gate 128 (c_k 2) with its preamble one sample
+       early (r = 7), burst 1 on phase 0 of cycle a and burst 2 on phase 2 of
+       a+3. Burst 1's update wrote 120 (c_k 1) at the end of a+6, after the
+       window of a+6 and the enable for a+7 were formed with c_k 2, so burst
+       2's window lost its first phase and its search span started 8 samples
+       late. The search wrote 56, and every later search missed.
+     - Closed in release 1.5 by change 3. An update of the tag held by the
+       active state waits for a cycle y in which no burst can have a window
+       phase in y or y+1 at any coarse position, and an update of a tag
+       outside it lands at the first cycle with an inactive window
+       (Interface, Preamble detection). A rank-store write of an active
+       tag's gate field still takes effect at once, and software makes it
+       only while no read is in flight (Interface, Nibble window).
+     - Bench run gate_update_edge, each step of c_k down with burst 1 on every
+       phase, and bench run preamble_merge, whose second round holds the
+       outgoing rank's updates at a 20-phase rank switch. Both fail on
+       release 1.4's RTL (``make sim-gate-before``).
+   * - DR-36
+     - medium
+     - Training on at gate 64, burst 1 with a preamble that gives r = 9 and
+       burst 2 of the same tag 9 phases later without one. Both searches
+       reached the same update edge, and the second overwrote the pending
+       match, so the gate stayed at 64 where 72 was due.
+     - Closed in release 1.5 by change 3. A miss leaves a pending match and
+       its tag, and of several searches that reach one edge the last match
+       makes the update (Interface, Preamble detection).
+     - Bench run preamble_merge, gaps of 9 to 14 phases with a match and a
+       miss in both orders, two matches and none, which fails on release
+       1.4's RTL (``make sim-gate-before``).

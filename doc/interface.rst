@@ -293,9 +293,16 @@ when ``cmd_gate`` had the phase with absolute number 4c+p-12-c_k active, with
 c_k taken from cycle c. The window marks the phases in which the nibble's
 strobe carries the burst.
 
-``ana_gate_en[4k+p]`` in cycle c is high when phase p of the window, computed
-with the c_k of cycle c, is active in cycle c+1. ``ana_gate_code`` drives the
-gate field of the active state. The analog gate opens at the start of the
+``ana_gate_en[4k+p]`` in cycle c is high when phase p of the window of cycle
+c+1, computed with the c_k of cycle c+1, is active. At a swap at the end of
+cycle c the enable therefore takes the incoming rank's c_k (Swap), and a
+training update never changes c_k at an edge next to a window phase
+(Preamble detection). A rank-store write that changes c_k of the active entry
+at the end of cycle c is the exception: the enable of cycle c is formed with
+the c_k of cycle c, and a window that is active across that edge moves with
+the write. Software therefore writes the gate field of an active tag only
+while its subchannel has no read in flight. ``ana_gate_code`` drives the gate
+field of the active state. The analog gate opens at the start of the
 first enabled phase plus bits 5..0 of the gate code (eighths of a sample) and
 closes at the end of the last enabled phase plus the same offset. A burst that
 starts on any phase therefore gets a gate that starts with its own first phase.
@@ -361,9 +368,17 @@ the span. The expected position of r is 8.
 On a match the gate field becomes saturate(gate + 8(r-8)) to 0..255, where gate
 is the tag's value in the cycle of the write. Without a
 match ``sts_preamble_miss[k]`` is set and nothing is written. The update is a
-tagged write for the burst's tag, made at the end of the first cycle after c in
-which the nibble's window is inactive. Against a rank-store write of the same
-field the order is free.
+tagged write for the burst's tag, made at the end of the first cycle y after c
+in which the nibble's window is inactive and, where the tag is held by the
+nibble's active state after that edge, no burst of the nibble can have a window
+phase in cycle y or y+1 at any coarse position, that is, ``cmd_gate`` had no
+active phase with an absolute number from 4y-15 to 4y-5. A new c_k then moves
+no window or gate enable that is already formed. A tag that is not held by the
+active state after that edge, such as one that a swap has just taken out, is
+written at the first cycle with an inactive window. Of several searches of a nibble that reach one
+update edge, the last that matched makes the update, and a miss never cancels
+an earlier match. Against a rank-store write of the same field the order is
+free.
 
 Rank switch
 -----------

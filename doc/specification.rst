@@ -227,22 +227,27 @@ Swap timing
 ~~~~~~~~~~~
 
 Let T be the cycle in which the new rank's first phase is on ``cmd_gate``, p
-that phase and c_k the coarse gate position of nibble k (0 to 3 phases), taken
-from the outgoing rank until the swap and from the new rank after it. The
-nibble's window is ``cmd_gate`` delayed by 12 + c_k phases. Bursts of
-different tags start at least 20 phases apart, so the old rank's last phase on
-``cmd_gate`` is at absolute phase 4T+p-13 or earlier. Its last window phase is
-then at 4T+p-1+c_k, in cycle T+1 at the latest, and the new rank's window
-starts at 4T+p+12+c_k, in cycle T+3 or T+4. The nibble therefore swaps at the
+that phase, and a and b the coarse gate positions of nibble k (0 to 3 phases)
+in the outgoing and the new rank. The nibble's window is ``cmd_gate`` delayed
+by 12 phases and the position in use, a until the swap and b after it. Bursts
+of different tags start at least 20 phases apart, so the old rank's last phase
+on ``cmd_gate`` is at absolute phase 4T+p-13 or earlier. Its last window phase
+is then at 4T+p-1+a, in cycle T+1 at the latest, and the new rank's window
+starts at 4T+p+12+b, in cycle T+3 or T+4. The nibble therefore swaps at the
 end of
 
-  x = T + ceil((p + c_k) / 4)
+  x = T + ceil((p + a) / 4)
 
 at the tightest interval. A longer interval can only move x earlier, to T at
 the earliest, because x is the first cycle from T on in which the window is
 inactive. The new codes are on the pins in x+1. That is at most two cycles
-after the nibble's last beat of the old rank, within the 3 allowed, and at
-least one cycle before its first beat of the new rank.
+after the nibble's last beat of the old rank, within the 3 allowed. It is at
+least one cycle before the new rank's first window cycle, except where
+p + a >= 5 and p + b <= 3 ((a, b, p) = (3, 0, 2), (3, 1, 2), (2, 0, 3) and
+(3, 0, 3)). There the codes reach the pins at the start of the first window
+cycle, ahead of its first window phase (phase 2 or 3). The gate enable of
+cycle x gives the window phases of x+1 and is formed with b (Interface, Nibble
+window), so the new rank's gate opens with its first phase in every case.
 
 The last loop update of the old rank comes from its last window cycle, x-1 or
 earlier, and lands at the end of x+2. The write-back of the outgoing rank is
@@ -352,6 +357,11 @@ with the same coarse position c_k in both ranks.
      - T+4
      - T+4
      - T+3
+
+With different positions the swap follows the outgoing rank's position and
+the first window cycle the new rank's, by the formulas above, and
+``ana_gate_en`` is high from the cycle before the new rank's first window
+cycle.
 
 The next table is back-to-back changes A to B to C at the 5-cycle interval. B
 has its first phase on phase p of cycle T and C on phase p of cycle T+5. The
