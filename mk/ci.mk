@@ -35,7 +35,7 @@ CI_COMMAND_subch-early = $(SIGNOFF) signoff/rdp_subch.toml --early build/rdp_sub
 CI_COMMAND_top-early = $(SIGNOFF) signoff/$(CI_TOP_EARLY_CONFIG).toml --early $(CI_TOP_EARLY_NETLIST) \
 	-j $(CI_EARLY_CORES) --out $(CI_OUT)/$(CI_TOP_EARLY_CONFIG).early
 CI_COMMAND_equiv-placed = $(CI_MAKE) equiv-placed
-CI_COMMAND_sim-directed = $(CI_MAKE) sim-directed sim-drain-before sim-regs test-regs
+CI_COMMAND_sim-directed = $(CI_MAKE) sim-directed sim-drain-before sim-gate-before sim-regs test-regs
 CI_COMMAND_test-cells = $(CI_MAKE) test-cells
 CI_COMMAND_subch-function = $(CI_MAKE) eco3-rtl && $(SIGNOFF) signoff/rdp_subch.toml --only $(CI_CHECKS) -j $(CI_FUNCTION_CORES) \
 	--out $(CI_OUT)/rdp_subch

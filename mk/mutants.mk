@@ -5,13 +5,16 @@
 # sources as they are. A mutant of a line that the ECO patch adds is a diff against the patched copy
 # under the same rtl/ path, so it applies only when TOP_RTL=patched. A case with a line 'copy: patched2'
 # is a diff against the copy of release 1.4 (both changes) and is taken only when TOP_RTL=patched2, and
-# its runs with it, since they fail on the other copies. A case with a line 'open:' instead is a
+# its runs with it, since they fail on the other copies. Change 3 leaves the lines of change 2 as they
+# are, so those cases are also taken when TOP_RTL=patched3, and a case with 'copy: patched3', a diff
+# against the copy of all three changes, only then. A case with a line 'open:' instead is a
 # survivor that no run catches: its diff must apply, and it is listed. It takes SIM_TOOL_RUN and the
 # settings of mk/sim.mk, so it is included after it.
 MUTANT_DIR ?= $(SIM_DIR)/mutants
 MUTANT_ALL_CASES := $(basename $(notdir $(wildcard tests/cases/mutants/*.diff)))
 mutant_copy = $(shell sed -n 's/^copy: //p' tests/cases/mutants/$1.diff)
-MUTANT_CASES := $(foreach case,$(MUTANT_ALL_CASES),$(if $(filter-out $(TOP_RTL),$(call mutant_copy,$(case))),,$(case)))
+mutant_copies = $(TOP_RTL) $(if $(filter patched3,$(TOP_RTL)),patched2)
+MUTANT_CASES := $(foreach case,$(MUTANT_ALL_CASES),$(if $(filter-out $(mutant_copies),$(call mutant_copy,$(case))),,$(case)))
 MUTANT_SKIPPED := $(filter-out $(MUTANT_CASES),$(MUTANT_ALL_CASES))
 MUTANT_RUNS := $(sort $(foreach case,$(MUTANT_CASES),$(shell sed -n 's/^runs: //p' tests/cases/mutants/$(case).diff)))
 

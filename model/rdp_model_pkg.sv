@@ -169,6 +169,7 @@ package rdp_model_pkg;
 
     loop_update_t loop_pending[$];
     bit train_pending[NIBBLES];
+    bit [5:0] search_tag[NIBBLES];
     bit [5:0] train_tag[NIBBLES];
     bit train_match[NIBBLES];
     int train_r[NIBBLES];
@@ -238,6 +239,7 @@ package rdp_model_pkg;
         hold_open[k] = -1;
         window_seen[k] = '0;
         train_pending[k] = 0;
+        train_match[k] = 0;
         for (int j = 0; j < 4; j++) held_align[k][j] = '0;
       end
       shadow_tag = '0;
@@ -283,6 +285,20 @@ package rdp_model_pkg;
 
     function int coarse_of(int k);
       return gate_of(active[k]) >> 6;
+    endfunction
+
+    // no burst of a nibble can have a window phase in cycle y or y+1 at any coarse position: the
+    // accepted cmd_gate had no active phase from absolute phase 4y-15 to 4y-5
+    function bit update_clear(longint y);
+      for (longint phase = 4 * y - 15; phase <= 4 * y - 5; phase++) if (gate_at(phase)) return 0;
+      return 1;
+    endfunction
+
+    // nibble k swaps at the end of the next cycle: the head change is loaded and due then, the nibble
+    // has not swapped for it, and its window of that cycle, at the c_k it has then, is inactive
+    function bit swap_ahead(int k);
+      if (queue_tag.size() == 0 || !head_loaded || swapped[k] || cycle + 1 < queue_start[0]) return 0;
+      return window_of(cycle + 1, coarse_of(k)) == 0;
     endfunction
 
     // fine gate position in whole samples
@@ -479,8 +495,13 @@ package rdp_model_pkg;
             for (int i = rise + 7; i <= rise + 9; i++)
               if (i < 24 && (both[start+i] ^ both[start+i-1]) && both[start+i]) rise_ok = 1;
           end
-          train_match[k] = fall_ok && rise_ok;
-          train_r[k] = rise;
+          // of several searches that reach one update edge the last match makes the update, with its
+          // tag and r, and a miss leaves an earlier match waiting for its write
+          if (fall_ok && rise_ok) begin
+            train_match[k] = 1;
+            train_r[k] = rise;
+            train_tag[k] = search_tag[k];
+          end
           if (!(fall_ok && rise_ok)) begin
             preamble_miss[k] = 1;
             event_miss[k] = 1;
@@ -496,9 +517,7 @@ package rdp_model_pkg;
             if (window_now[k][p] && !previous) begin
               if (train_pending[k]) train_overlaps++;
               train_pending[k] = 1;
-              train_tag[k] = active_tag[k];
-              train_match[k] = 0;
-              train_r[k] = -1;
+              search_tag[k] = active_tag[k];
               train_cycle[k] = cycle;
               // span index in {next, this, previous cycle}
               span_wait[k] = 1;
@@ -678,9 +697,14 @@ package rdp_model_pkg;
         loop_updates++;
       end
 
-      // preamble updates at the first inactive cycle after the burst start
+      // preamble updates at the first cycle after the burst start with an inactive window. A tag that
+      // is active after the edge also waits until no burst can have a window phase in this cycle or the
+      // next at any coarse position. Without a match waiting, the last search's tag decides when the
+      // search is dropped, as in the RTL.
       for (int k = 0; k < NIBBLES; k++) begin
-        if (train_pending[k] && cycle > train_cycle[k] && !window_active[k]) begin
+        bit [5:0] pending_tag = train_match[k] ? train_tag[k] : search_tag[k];
+        if (train_pending[k] && cycle > train_cycle[k] && !window_active[k]
+            && (active_tag[k] != pending_tag || update_clear(cycle))) begin
           train_pending[k] = 0;
           if (train_match[k]) begin
             nibble_t source;
@@ -705,6 +729,7 @@ package rdp_model_pkg;
               dropped_updates++;
             end
           end
+          train_match[k] = 0;
         end
       end
 
@@ -769,9 +794,13 @@ package rdp_model_pkg;
         for (int p = 0; p < 4; p++)
           out_rddata[8*i + 2*p +: 2] = out_valid[p] ? word[2*p +: 2] : 2'b00;
       end
+      // the enable of the next cycle shows the window of the cycle after it at the c_k of that cycle, so a
+      // swap at the end of the next cycle gives it the shadow's c_k. A rank-store write that lands at the
+      // end of the next cycle is not seen, and the bench hands the model such a write only later.
       for (int k = 0; k < NIBBLES; k++) begin
         bit [3:0] ahead;
-        for (int p = 0; p < 4; p++) ahead[p] = gate_at(4 * (cycle + 2) + p - 12 - coarse_of(k));
+        int coarse = swap_ahead(k) ? gate_of(shadow[k]) >> 6 : coarse_of(k);
+        for (int p = 0; p < 4; p++) ahead[p] = gate_at(4 * (cycle + 2) + p - 12 - coarse);
         out_gate_en[4*k +: 4] = ahead;
       end
 

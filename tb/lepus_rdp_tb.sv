@@ -2717,6 +2717,316 @@ module lepus_rdp_tb;
     for (int s = 0; s < SUB; s++) bench.fill_rank(s, 0);
   endtask
 
+  // change 3, fault 1: a rank switch to a smaller coarse gate position at the tightest turnaround
+  // Rank A's first phase on cmd_gate is 20 phases before rank B's, tracking and training off. In the
+  // first round B's first phase is on phase 3, in the second on phase 2, and nibble k of subchannel s
+  // takes the pair (c_A, c_B) at (k+s) mod 5 of the round's list: the four pairs of the fault, (3,0)
+  // and (2,0) on phase 3, (3,0) and (3,1) on phase 2, and one pair with c_B above c_A. The strobe of
+  // each rank sits on its gate, so the data is checked end to end. The gate enable of every cycle
+  // around both bursts must be each burst's window at its own rank's c_k, and the enable of B's first
+  // window phase in the cycle before it must be high. The short form (+cases=short) keeps both rounds
+  // in subchannel 0 alone, which holds every pair of both lists at read latency 8.
+  task automatic test_gate_turnaround();
+    int pairs[2][5][2] = '{'{'{3, 0}, '{2, 0}, '{3, 0}, '{2, 0}, '{1, 3}},
+                           '{'{3, 0}, '{3, 1}, '{3, 0}, '{3, 1}, '{0, 2}}};
+    int phases[2] = '{3, 2};
+    int latency[SUB];
+    int named = 0;
+    string case_set = "all";
+    bit [SUB-1:0] used = '1;
+    void'($value$plusargs("cases=%s", case_set));
+    if (case_set == "short") used = 8'b0000_0001;
+    else if (case_set != "all") bench.fail($sformatf("unknown case set %s", case_set));
+    wait_ready();
+    for (int s = 0; s < SUB; s++) begin
+      latency[s] = 8 + s % 3;
+      for (int tag = 0; tag < 5; tag++) bench.fill_rank(s, tag);
+      if (used[s]) write_ctrl(s, 1, 0, 0, latency[s]);
+    end
+    for (int round = 0; round < 2; round++) begin
+      int a = 1 + 2 * round;
+      int b = 2 + 2 * round;
+      int p = phases[round];
+      longint start;
+      for (int s = 0; s < SUB; s++) begin
+        entry_t entry_a = bench.written[s][a];
+        entry_t entry_b = bench.written[s][b];
+        if (!used[s]) continue;
+        for (int k = 0; k < NIBBLES; k++) begin
+          int pair[2] = pairs[round][(k + s) % 5];
+          entry_a = bench.with_strobe(s, a, entry_a, k, 8.0 * pair[0] + 1.0);
+          entry_b = bench.with_strobe(s, b, entry_b, k, 8.0 * pair[1] + 1.0);
+        end
+        load_changes(s, a, entry_a);
+        load_changes(s, b, entry_b);
+      end
+      start = bench.now_phase(3);
+      for (int s = 0; s < SUB; s++) begin
+        if (!used[s]) continue;
+        bench.issue(s, start + p, a);
+        bench.issue(s, start + p + 20, b);
+      end
+      drain();
+      for (int s = 0; s < SUB; s++) begin
+        longint first_a = start + p + 4 * latency[s];
+        longint first_b = first_a + 20;
+        longint t = first_b >> 2;
+        if (!used[s]) continue;
+        for (int k = 0; k < NIBBLES; k++) begin
+          int pair[2] = pairs[round][(k + s) % 5];
+          longint window_b = first_b + 12 + pair[1];
+          string what = $sformatf("gate_turnaround round %0d (c_A %0d, c_B %0d, p %0d)", round, pair[0], pair[1], p);
+          if (gate_of(bench.written[s][a][76*k +: 76]) != 64 * pair[0] + 8
+              || gate_of(bench.written[s][b][76*k +: 76]) != 64 * pair[1] + 8)
+            bench.fail($sformatf("%s: subchannel %0d nibble %0d gates %0d and %0d not as planned", what, s, k,
+                                 gate_of(bench.written[s][a][76*k +: 76]), gate_of(bench.written[s][b][76*k +: 76])));
+          void'(bench.check_enable_bursts(s, k, (first_a >> 2) - 2, t + 8, '{first_a, first_b}, '{pair[0], pair[1]},
+                                          what));
+          if (pair[1] < pair[0]) begin
+            // the case of the fault: B's first window phase, enabled in the cycle before it
+            named++;
+            if (!bench.gate_en_hist[s][((window_b >> 2) - 1) % HISTORY][4 * k + int'(window_b & 3)])
+              bench.fail($sformatf("%s: subchannel %0d nibble %0d ana_gate_en[%0d] low in cycle T+%0d, B's first window phase",
+                                   what, s, k, 4 * k + int'(window_b & 3), (window_b >> 2) - 1 - t));
+          end
+        end
+      end
+    end
+    bench.note($sformatf("rank switches to a smaller coarse position checked %0d", named));
+  endtask
+
+  // change 3, fault 2: a training update that lowers c_k just before the next burst's window
+  // Training on, tag 0 alone. Nibble k < 9 has gate 64c with c = 3 - k mod 3 and its strobe a sample
+  // earlier, so every search gives r = 7 and the update is 64c-8, one coarse position down; nibble 9
+  // has gate 152 and stays at its coarse position. Burst 1's first phase is on phase s mod 4, burst 2
+  // follows it 14 phases later in subchannels 0 to 3, and in subchannels 4 to 7 15 to 18 phases later,
+  // where its first phase falls in 4y-8..4y-5 of the first cycle y whose phases 4y-15..4y-9 are idle
+  // after burst 1. Burst 3 follows burst 2 40 phases later. The update of bursts 1 and 2 lands after
+  // both windows, so burst 3 alone has the new c_k, and every enable covers its burst's eight phases
+  // from the first. The gate ends at 8 below its start and no search misses.
+  task automatic test_gate_update_edge();
+    int gaps[SUB] = '{14, 14, 14, 14, 16, 15, 18, 17};
+    int gate_start[NIBBLES];
+    longint start;
+    int lowered = 0;
+    wait_ready();
+    bench.train_overlap_allowed = 1;
+    for (int k = 0; k < NIBBLES; k++) gate_start[k] = (k < 9) ? 64 * (3 - k % 3) : 152;
+    for (int s = 0; s < SUB; s++) begin
+      entry_t entry;
+      bench.fill_rank(s, 0);
+      entry = bench.written[s][0];
+      for (int k = 0; k < NIBBLES; k++) begin
+        entry = bench.with_strobe(s, 0, entry, k, real'(gate_start[k]) / 8.0 - 1.5);
+        entry[76*k +: 76] = with_gate(entry[76*k +: 76], gate_start[k]);
+      end
+      load_changes(s, 0, entry);
+      bench.trained[s][0] = 0;
+      apb_write(bench.subch_address(s, 4), 32'h0);
+      write_ctrl(s, 1, 0, 1, 8);
+    end
+    start = bench.now_phase(3);
+    for (int s = 0; s < SUB; s++) begin
+      bench.issue(s, start + s % 4, 0);
+      bench.issue(s, start + s % 4 + gaps[s], 0);
+      bench.issue(s, start + s % 4 + gaps[s] + 40, 0);
+    end
+    drain(4);
+    for (int s = 0; s < SUB; s++) begin
+      bit [31:0] status;
+      longint first = start + s % 4 + 32;
+      write_ctrl(s, 1, 0, 0, 8);
+      for (int k = 0; k < NIBBLES; k++) begin
+        int coarse = gate_start[k] >> 6;
+        int lower = (gate_start[k] - 8) >> 6;
+        string what = $sformatf("gate_update_edge (gate %0d, first phase %0d, gap %0d)", gate_start[k], s % 4, gaps[s]);
+        if (ana_gate_code[80*s + 8*k +: 8] != 8'(gate_start[k] - 8))
+          bench.fail($sformatf("%s: subchannel %0d nibble %0d gate %0d at the end, expected %0d", what, s, k,
+                               ana_gate_code[80*s + 8*k +: 8], gate_start[k] - 8));
+        if (lower < coarse) lowered++;
+        void'(bench.check_enable_bursts(s, k, (first >> 2) - 2, ((first + gaps[s] + 40) >> 2) + 8,
+                                        '{first, first + gaps[s], first + gaps[s] + 40}, '{coarse, coarse, lower},
+                                        what));
+      end
+      apb_read(bench.subch_address(s, 4), status);
+      if (status[25:16] != '0)
+        bench.fail($sformatf("gate_update_edge: subchannel %0d STATUS.preamble_miss %b, expected none", s, status[25:16]));
+    end
+    bench.note($sformatf("training updates one coarse position down checked %0d", lowered));
+  endtask
+
+  // change 3, fault 3: two searches of a nibble whose updates land at one edge
+  // Training on, each strobe half a sample after its whole gate position, so that a preamble gives r = 9.
+  // Round 1, tag 0: burst 2 follows burst 1 9 to 14 phases later (9 + s on phase 0 in subchannels 0 to 5,
+  // 11 on phase 1 and 10 on phase 3 in subchannels 6 and 7), so their windows have no idle cycle
+  // between, and its strobe comes a sample later (r = 10 with a preamble). Nibbles 0 to 5 have a
+  // preamble in burst 1 alone (gates 64, 64, 64, 72, 128, 0), nibbles 6 and 7 in burst 2 alone, nibble 8
+  // in both and nibble 9 in neither. At a gap of 9 phases burst 1's last strobe cycle and burst 2's
+  // preamble look like one strobe, so there nibbles 6 to 8 leave the preamble out of burst 2 as well.
+  // Burst 3, 40 phases after burst 2, has no preamble anywhere and its strobe a sample later, so that
+  // its own first strobe cycle does not match either (r of 16 or more); it must write nothing. Round 2: rank 1
+  // and rank 2 follow each other 20 phases apart on phase 2 or 3, rank 1 with a preamble in nibbles 0 to 4
+  // and rank 2 in nibbles 5 to 9; each update must go to the tag of the burst that matched. Rank 1's
+  // update cannot wait for a quiet cmd_gate, which rank 2's burst delays past rank 1's write-back, so it
+  // lands at the swap. Rank 3 and rank 0 follow, and rank 1's updates must then be read from the rank
+  // store. The short form (+cases=short) runs subchannels 1 and 6 alone: gaps of 10 and 11 phases in
+  // round 1, and phases 3 and 2 in round 2.
+  task automatic test_preamble_merge();
+    int gaps[SUB] = '{9, 10, 11, 12, 13, 14, 11, 10};
+    int firsts[SUB] = '{0, 0, 0, 0, 0, 0, 1, 3};
+    int gate_start[NIBBLES] = '{64, 64, 64, 72, 128, 0, 64, 64, 64, 64};
+    int gate_a[NIBBLES] = '{64, 72, 64, 136, 8, 64, 72, 64, 136, 8};
+    int gate_b[NIBBLES] = '{72, 64, 192, 64, 64, 72, 64, 192, 64, 64};
+    bit [NIBBLES-1:0] drop_first = 10'b10_1100_0000;
+    bit [NIBBLES-1:0] drop_second = 10'b10_0011_1111;
+    longint start;
+    string case_set = "all";
+    bit [SUB-1:0] used = '1;
+    void'($value$plusargs("cases=%s", case_set));
+    if (case_set == "short") used = 8'b0100_0010;
+    else if (case_set != "all") bench.fail($sformatf("unknown case set %s", case_set));
+    wait_ready();
+    bench.train_overlap_allowed = 1;
+    for (int s = 0; s < SUB; s++) begin
+      entry_t entry;
+      for (int tag = 0; tag < 4; tag++) bench.fill_rank(s, tag);
+      if (!used[s]) continue;
+      entry = bench.written[s][0];
+      for (int k = 0; k < NIBBLES; k++) begin
+        entry = bench.with_strobe(s, 0, entry, k, real'(gate_start[k]) / 8.0 + 0.5);
+        entry[76*k +: 76] = with_gate(entry[76*k +: 76], gate_start[k]);
+      end
+      load_changes(s, 0, entry);
+      bench.trained[s][0] = 0;
+      apb_write(bench.subch_address(s, 4), 32'h0);
+      write_ctrl(s, 1, 0, 1, 8);
+    end
+
+    // round 1
+    start = bench.now_phase(3);
+    for (int s = 0; s < SUB; s++) begin
+      if (!used[s]) continue;
+      bench.plant[s].preamble_drop.push_back(drop_first);
+      bench.plant[s].preamble_drop.push_back((gaps[s] == 9) ? (drop_second | 10'b01_1100_0000) : drop_second);
+      bench.plant[s].preamble_drop.push_back('1);
+      bench.plant[s].strobe_late.push_back(0);
+      bench.plant[s].strobe_late.push_back(1);
+      bench.plant[s].strobe_late.push_back(1);
+      bench.issue(s, start + firsts[s], 0);
+      bench.issue(s, start + firsts[s] + gaps[s], 0);
+      bench.issue(s, start + firsts[s] + gaps[s] + 40, 0);
+    end
+    drain(4);
+    for (int s = 0; s < SUB; s++) begin
+      bit [31:0] status;
+      longint first = start + firsts[s] + 32;
+      if (!used[s]) continue;
+      for (int k = 0; k < NIBBLES; k++) begin
+        int coarse = gate_start[k] >> 6;
+        int expected = gate_start[k] + 8;
+        string what = $sformatf("preamble_merge (gap %0d, first phase %0d)", gaps[s], firsts[s]);
+        if (k == 9 || (gaps[s] == 9 && (k == 6 || k == 7))) expected = gate_start[k];
+        else if (gaps[s] > 9 && k >= 6) expected = gate_start[k] + 16;
+        if (ana_gate_code[80*s + 8*k +: 8] != 8'(expected))
+          bench.fail($sformatf("%s: subchannel %0d nibble %0d gate %0d at the end, expected %0d", what, s, k,
+                               ana_gate_code[80*s + 8*k +: 8], expected));
+        void'(bench.check_enable_bursts(s, k, (first >> 2) - 2, ((first + gaps[s] + 40) >> 2) + 8,
+                                        '{first, first + gaps[s], first + gaps[s] + 40},
+                                        '{coarse, coarse, expected >> 6}, what));
+      end
+      apb_read(bench.subch_address(s, 4), status);
+      if (status[25:16] != 10'h3FF)
+        bench.fail($sformatf("preamble_merge: subchannel %0d STATUS.preamble_miss %b, expected every nibble", s,
+                             status[25:16]));
+    end
+
+    // round 2, two ranks
+    for (int s = 0; s < SUB; s++) begin
+      entry_t entry_a = bench.written[s][1];
+      entry_t entry_b = bench.written[s][2];
+      if (!used[s]) continue;
+      for (int k = 0; k < NIBBLES; k++) begin
+        entry_a = bench.with_strobe(s, 1, entry_a, k, real'(gate_a[k]) / 8.0 + 0.5);
+        entry_a[76*k +: 76] = with_gate(entry_a[76*k +: 76], gate_a[k]);
+        entry_b = bench.with_strobe(s, 2, entry_b, k, real'(gate_b[k]) / 8.0 + 0.5);
+        entry_b[76*k +: 76] = with_gate(entry_b[76*k +: 76], gate_b[k]);
+      end
+      load_changes(s, 1, entry_a);
+      load_changes(s, 2, entry_b);
+      bench.trained[s][1] = 0;
+      bench.trained[s][2] = 0;
+    end
+    start = bench.now_phase(3);
+    for (int s = 0; s < SUB; s++) begin
+      if (!used[s]) continue;
+      bench.plant[s].preamble_drop.push_back(10'b11_1110_0000);
+      bench.plant[s].preamble_drop.push_back(10'b00_0001_1111);
+      bench.issue(s, start + 2 + s % 2, 1);
+      bench.issue(s, start + 2 + s % 2 + 20, 2);
+    end
+    drain(4);
+    for (int s = 0; s < SUB; s++) begin
+      longint first = start + 2 + s % 2 + 32;
+      if (!used[s]) continue;
+      write_ctrl(s, 1, 0, 0, 8);
+      for (int k = 0; k < NIBBLES; k++) begin
+        int expected_a = (k < 5) ? gate_a[k] + 8 : gate_a[k];
+        int expected_b = (k < 5) ? gate_b[k] : gate_b[k] + 8;
+        bit [31:0] low;
+        bit [31:0] high;
+        bit [63:0] both;
+        int got_a;
+        string what = $sformatf("preamble_merge, ranks 1 and 2 on phase %0d", 2 + s % 2);
+        apb_read(bench.store_address(s, 1, (76 * k + 58) / 32), low);
+        high = '0;
+        if ((76 * k + 65) / 32 != (76 * k + 58) / 32) apb_read(bench.store_address(s, 1, (76 * k + 58) / 32 + 1), high);
+        both = {high, low};
+        got_a = int'(both[(76 * k + 58) % 32 +: 8]);
+        if (got_a != expected_a)
+          bench.fail($sformatf("%s: subchannel %0d nibble %0d rank 1's gate %0d, expected %0d", what, s, k, got_a,
+                               expected_a));
+        if (ana_gate_code[80*s + 8*k +: 8] != 8'(expected_b))
+          bench.fail($sformatf("%s: subchannel %0d nibble %0d rank 2's gate %0d at the end, expected %0d", what, s, k,
+                               ana_gate_code[80*s + 8*k +: 8], expected_b));
+        void'(bench.check_enable_bursts(s, k, (first >> 2) - 2, ((first + 20) >> 2) + 8, '{first, first + 20},
+                                        '{gate_a[k] >> 6, gate_b[k] >> 6}, what));
+      end
+    end
+
+    // rank 1's updates land before its write-back, so two more swaps, which reload the write-back
+    // buffer, must leave them in the rank store
+    start = bench.now_phase(3);
+    for (int s = 0; s < SUB; s++) begin
+      if (!used[s]) continue;
+      bench.issue(s, start, 3);
+      bench.issue(s, start + 40, 0);
+    end
+    drain(4);
+    begin
+      int kept = 0;
+      for (int s = 0; s < SUB; s++) begin
+        if (!used[s]) continue;
+        for (int k = 0; k < 5; k++) begin
+          bit [31:0] low;
+          bit [31:0] high = '0;
+          bit [63:0] both;
+          int got_a;
+          apb_read(bench.store_address(s, 1, (76 * k + 58) / 32), low);
+          if ((76 * k + 65) / 32 != (76 * k + 58) / 32)
+            apb_read(bench.store_address(s, 1, (76 * k + 58) / 32 + 1), high);
+          both = {high, low};
+          got_a = int'(both[(76 * k + 58) % 32 +: 8]);
+          if (got_a == gate_a[k] + 8) kept++;
+          else
+            bench.fail($sformatf("preamble_merge, rank 1 after two further swaps: subchannel %0d nibble %0d gate %0d in the rank store, expected its training result %0d",
+                                 s, k, got_a, gate_a[k] + 8));
+        end
+      end
+      bench.note($sformatf("rank 1's training results of round 2 kept after two further swaps %0d of %0d", kept,
+                           5 * $countones(used)));
+    end
+  endtask
+
   task automatic run_test();
     case (bench.test_name)
       "wrap_burst": test_wrap_burst();
@@ -2738,6 +3048,9 @@ module lepus_rdp_tb;
       "drain_reenable": test_drain_reenable();
       "drain_reset": test_drain_reset();
       "drain_tracking": test_drain_tracking();
+      "gate_turnaround": test_gate_turnaround();
+      "gate_update_edge": test_gate_update_edge();
+      "preamble_merge": test_preamble_merge();
       "workload": test_workload();
       "rank_switch": test_rank_switch();
       "tracking": test_tracking();

@@ -63,6 +63,8 @@ package rdp_bench_pkg;
   bit rules_waived = 0;
   bit overflow_allowed = 0;
   bit expect_lock = 0;
+  // runs in which several preamble searches of a nibble reach one update edge by design
+  bit train_overlap_allowed = 0;
   bit [31:0] status_seen[SUB];
   bit status_read[SUB];
   int rule_violations = 0;
@@ -92,6 +94,7 @@ package rdp_bench_pkg;
   bit ready_hist[SUB][HISTORY];
   bit init_hist[SUB][HISTORY];
   bit [3:0] valid_hist[SUB][HISTORY];
+  bit [39:0] gate_en_hist[SUB][HISTORY];
 
   // outstanding register access seen by the DFI-side checks
   bit watch_active = 0;
@@ -265,6 +268,28 @@ package rdp_bench_pkg;
                        dut_init[s]));
       end
     end
+  endfunction
+
+  // gate enable of nibble k in cycles from..to against bursts whose first phases were on cmd_gate at the
+  // absolute phases firsts, each at its coarse position: the enable of cycle c is high on phase p exactly
+  // when phase 4(c+1)+p lies in one of the bursts' windows. Returns the number of cycles that differ.
+  function int check_enable_bursts(int s, int k, longint from, longint to, longint firsts[$], int coarse[$],
+                                   string what);
+    int wrong = 0;
+    for (longint c = from; c <= to; c++) begin
+      bit [3:0] expected = '0;
+      bit [3:0] got = gate_en_hist[s][c % HISTORY][4*k +: 4];
+      for (int p = 0; p < 4; p++)
+        foreach (firsts[b])
+          if (4 * (c + 1) + p >= firsts[b] + 12 + coarse[b] && 4 * (c + 1) + p < firsts[b] + 20 + coarse[b]) expected[p] = 1;
+      if (got !== expected) begin
+        if (wrong == 0)
+          fail($sformatf("%s: subchannel %0d nibble %0d ana_gate_en in cycle %0d %b, expected %b", what, s, k, c, got,
+                         expected));
+        wrong++;
+      end
+    end
+    return wrong;
   endfunction
 
   // end-to-end data of delivered bursts
@@ -489,6 +514,7 @@ package rdp_bench_pkg;
     for (int s = 0; s < SUB; s++) begin
       init_hist[s][cycle % HISTORY] = dut_init[s];
       valid_hist[s][cycle % HISTORY] = dut_valid[4*s +: 4];
+      gate_en_hist[s][cycle % HISTORY] = dut_gate_en[40*s +: 40];
     end
     if (reset_entries > 0 && cycle == reset_fall_cycle + RESET_STAGES + 1)
       for (int s = 0; s < SUB; s++)
@@ -626,7 +652,7 @@ package rdp_bench_pkg;
       end
     end
     if (sub[0].part.train_overlaps > 0) begin
-      fail("bench let two training bursts share one window gap");
+      if (!train_overlap_allowed) fail("bench let two training bursts share one window gap");
       sub[0].part.train_overlaps = 0;
     end
 

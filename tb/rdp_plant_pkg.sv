@@ -56,6 +56,8 @@ package rdp_plant_pkg;
     int offset[LANES];
     bit disturbed[LANES];
     longint presented[LANES][16];
+    bit [NIBBLES-1:0] no_preamble;
+    int strobe_shift;
   endclass
 
   class rdp_plant;
@@ -67,6 +69,10 @@ package rdp_plant_pkg;
     int preamble_ui[64][NIBBLES];
     int glitch_per_mille;
     int glitch_wait[NIBBLES];
+    // nibbles whose strobe leaves out the preamble, one entry for each of the next bursts in order
+    bit [NIBBLES-1:0] preamble_drop[$];
+    // samples by which the strobe of each of the next bursts comes later than its rank's, data left in place
+    int strobe_late[$];
     int glitches;
     int burst_glitches;
     rdp_plant_burst bursts[$];
@@ -168,6 +174,8 @@ package rdp_plant_pkg;
       b.tag = tag;
       b.enable_cycle = enable_cycle;
       b.latency = latency;
+      b.no_preamble = (preamble_drop.size() > 0) ? preamble_drop.pop_front() : '0;
+      b.strobe_shift = (strobe_late.size() > 0) ? strobe_late.pop_front() : 0;
       for (int i = 0; i < LANES; i++) begin
         if (random_data) begin
           bit [31:0] value = generator.word();
@@ -215,7 +223,7 @@ package rdp_plant_pkg;
         longint burst_sample = 32 * (b.gate_cycle + 3) + 8 * b.phase;
         longint burst_position = 8 * (b.gate_cycle + 3) + 2 * b.phase;
         for (int k = 0; k < NIBBLES; k++) begin
-          real start = real'(burst_sample) + strobe_position(b.tag, k, code_now[k]);
+          real start = real'(burst_sample) + strobe_position(b.tag, k, code_now[k]) + real'(b.strobe_shift);
 
           // strobe toggles, and the preamble pulse where no burst toggles
           if (start - 16.0 <= real'(first_sample + 32) && start + 64.0 >= real'(first_sample)) begin
@@ -225,7 +233,7 @@ package rdp_plant_pkg;
               if (x >= 0.0 && x < 64.0) begin
                 toggles[k][j] = (ui % 2) == 0;
                 covered[k][j] = 1;
-              end else if (x >= -16.0 && x < 0.0 && ui == preamble_ui[b.tag][k]) begin
+              end else if (x >= -16.0 && x < 0.0 && ui == preamble_ui[b.tag][k] && !b.no_preamble[k]) begin
                 preamble[k][j] = 1;
               end
             end
