@@ -127,6 +127,9 @@ foreach inst $trunk_cells {
 foreach net $trunk_nets {
     assign_ndr -ndr clock_trunk -net $net
 }
+if {[info exists trunk_layers]} {
+    route_nets_on_layers $trunk_layers $trunk_nets
+}
 
 # The trunk is legalized and held in place, so that later repairs and legalizing keep its
 # segments equal.

@@ -51,6 +51,10 @@ set clock_buffers_in_regions 1
 set trunk_rule {-width {M6 0.16} -spacing {M6 0.072}}
 set trunk_buffer BUFx24_ASAP7_75t_L
 set trunk_tap_repeats 1
+# The trunk keeps to M6, with M5 for its drops. Left to the router, one segment of release 1.5's
+# first top ran 58 um on M4 beside the band's long nets and reached the next trunk buffer with
+# 55.6 ps at TT.
+set trunk_layers M5-M6
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set limit_clock_transition 1
 
