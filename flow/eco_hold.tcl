@@ -32,6 +32,19 @@ foreach net [$block getNets] {
 }
 global_route -start_incremental
 
+# slew and load on the routed wires
+# On the first tops of release 1.5 two repeaters of the band's long nets read 320.1 and 322.8 ps
+# at SS against 320 ps, where the routed wire ran longer than the global route's estimate. The
+# slow corner's stage therefore repairs slew and load once more on its own extraction, with 5% of
+# margin for the new wires, and its buffers are placed and routed with the hold buffers below.
+if {$corner eq "slow"} {
+    unset_dont_use $others
+    unset_case_analysis [get_ports $scan_enable]
+    repair_design -slew_margin 5
+    set_case_analysis 0 [get_ports $scan_enable]
+    set_dont_use $others
+}
+
 # With eco_slow_setup set, the slow corner's stage writes each endpoint's setup slack, and the
 # faster corners' stages bound their chains by it and pass it on less what they spent (trial T18r
 # of the record Top layout of release 1.3). Release 1.3 leaves it unset.
@@ -60,7 +73,7 @@ if {$bound_by_slow} {
     }
 }
 set added [expr {[llength [$block getInsts]] - [llength $cells_before]}]
-puts "eco $corner: $added hold buffers"
+puts "eco $corner: $added buffers"
 
 # placement and wiring of the new buffers
 # Every cell that stood before is locked while the new ones are legalized, and the nets whose pins
