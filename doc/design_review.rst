@@ -409,7 +409,7 @@ before its write-back.
        it, and the STATUS write that clears ``bad_cs`` clears
        ``queue_overflow`` with it, so the overflow is never seen. Every STATUS
        write clears every sticky bit whatever its data.
-     - Left as it is in release 1.4. The partition's 21 sticky bits share one
+     - Left as it is in releases 1.4 and 1.5. The partition's 21 sticky bits share one
        clear input, ``cfg_sticky_clear``, so a clear of single bits needs a
        change of the hardened partition, and a clear that depends on the
        written data would change the outcome of the runs that clear STATUS by
@@ -426,7 +426,7 @@ before its write-back.
        and training both off, and the write moves the partition from
        training to tracking at one edge, so tracking runs at kp and ki 1
        while CTRL reads back 3 and 2.
-     - Left to a rule for software in release 1.4 (Interface, Subchannel
+     - Left to a rule for software in releases 1.4 and 1.5 (Interface, Subchannel
        registers). A load of the gains in every cycle with tracking off
        would need no change of the partition and would fit one spare NOR2
        and one inverter of each subchannel's group, but it changes the
@@ -443,7 +443,7 @@ before its write-back.
        of the entry saves some fields of a nibble from before the wrap and the
        others from after it, so after the restore a lane is read one UI off
        or more.
-     - Left as it is in release 1.4. A read that is consistent over the entry
+     - Left as it is in releases 1.4 and 1.5. A read that is consistent over the entry
        needs a copy of the entry or a hold of the loop's writes to its tag,
        both in the partition's rank store. Refusing rank-store reads while
        tracking is on would change the outcome of runs that read while

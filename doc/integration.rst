@@ -9,22 +9,15 @@ north edge. A processor with twelve channels places three blocks. The ports
 and registers are defined in the Interface chapter, and the floorplan and
 budgets in the Specification.
 
-Release 1.3 lays the top out again from the patched RTL, which fixes the APB
-interface's answer after a short APB reset pulse (Design review, DR-29) and
-makes ``apb_penable`` an input that is read. The partition is that of
-release 1.2, rebuilt unchanged. The top keeps the outline, pins, port strip
-and supply grid of release 1.1, and changes its clock trees, its buffering of
-the band's long nets and its hold repair, and adds ten groups of spare cells
-for metal-only changes (record Top layout of release 1.3). Both levels pass
-their release runs of sign-off (release 1.3: F8 and T18L, SIGNOFF PASS).
-
-Release 1.4 is release 1.3's routed top with change 2, which lets a disabled
-subchannel deliver every accepted burst whole (Design review, DR-30), made in
-metal alone on five spare cells of each subchannel's group (record Metal-only
-ECO 2). Cells, fill, taps, pins, outline, clock tree and supply grid are those
-of release 1.3, and the change's wire lies on M2 to M4, so the abstract and the
-pin positions are unchanged. Only the netlist, the GDS, the parasitics and the
-timing views of the top are new.
+Release 1.5 lays both levels out again from the RTL of three changes. Change 1
+fixes the APB interface's answer after a short APB reset pulse (Design
+review, DR-29) and makes ``apb_penable`` an input that is read. Change 2 lets
+a disabled subchannel deliver every accepted burst whole (DR-30). Change 3
+corrects the partition's gate enable at a rank switch and its training
+updates (DR-34 to DR-36). Both levels keep the outlines, pin placement, port
+strip and supply grid of release 1.1, and the partition's timing views follow
+its port budgets of the Specification (Timing budgets). The netlists, GDS,
+parasitics and timing views of both levels are new.
 
 Placement and keep-outs
 -----------------------
