@@ -46,7 +46,7 @@ CI_COMMAND_top-function = $(CI_MAKE) eco3-rtl && $(SIGNOFF) signoff/$(TOP_SIGNOF
 # changes. Its early run checks the synthesized netlist that the top is laid out from.
 CI_TOP_SYNTH_TARGET := synth-top
 CI_TOP_EARLY_CONFIG := $(TOP_SIGNOFF)
-CI_TOP_EARLY_NETLIST := $(TOP_SYNTH)/result/lepus_rdp.v
+CI_TOP_EARLY_NETLIST = $(TOP_SYNTH)/result/lepus_rdp.v
 
 # parts that read another part's results, and are not run when that one failed
 CI_NEEDS_subch-early := flow-ci
