@@ -496,7 +496,8 @@ root. In release 1.3 the last level also has a repeater on each side, so that
 each trunk buffer below it drives one tap's two inputs and no more. The trunk
 has 41 buffers, all ``BUFx24_ASAP7_75t_L``, and its wires take a rule of
 0.16 um width and 72 nm spacing on M6, the layer's next drawable width after
-the least one. Its cells are fixed after legalization, because every
+the least one. The trunk nets are planned on M6, with M5 for their drops,
+so that the router keeps every segment on the wide rule. Its cells are fixed after legalization, because every
 picosecond of trunk is derated against the partitions' port budgets. Each tap
 has two buffers, one for the partition pin alone and one for the top's
 registers nearest to it, which include the read decoder and register block
@@ -722,8 +723,8 @@ in the port strip. The analog ones stand in the port strip under the
 partitions, and the DFI and scan ones in the band's top rows. On the analog
 inputs the buffer also adds hold delay against the trunk's derate, and the
 partition's own hold margin on those inputs covers the rest (Hold on port
-paths). T18S meets hold at every corner, with +6.3 ps at FF (+2.3 ps on
-release 1.2's top, E1L).
+paths). T19S meets hold at every corner, with +6.9 ps at FF (T18S +6.3 ps,
+release 1.2's top +2.3 ps).
 
 The port strip is the 4.32 um between the south edge and the partitions, which
 start on the 2.16 um grid where rows and the placement grid meet. Its lowest
@@ -1047,7 +1048,9 @@ The top pads what still misses with a chain of hold buffers in front of the
 endpoint's pin. Before routing it pads only below -20 ps, because the
 placement's and global route's estimates overstate hold misses at these
 inputs, and the hold ECO on the routed top then times each corner alone on its
-extracted wires and pads what misses 8 ps there. The reference register that
+extracted wires and pads what misses 8 ps there. The slow corner's stage first repairs
+slew and load once more on its extraction, where a routed wire of the band
+runs longer than the global route's estimate. The reference register that
 sign-off picks on its own extraction can stand some picoseconds off the
 flow's.
 
@@ -1160,7 +1163,8 @@ RTL freeze and outline
 The RTL is frozen at the sources of commit dae9404, which hold the per-phase
 gate enables, the current rank-store reads, the training span and the loop
 gains. From the freeze on, an RTL change names in its commit the report,
-review row or failing test that asks for it.
+review row or failing test that asks for it. The changes are kept as patches
+of ``rtl/``, and release 1.5 builds both levels from all three.
 
 Planned size
 ~~~~~~~~~~~~
@@ -1191,6 +1195,10 @@ counts its placed cells by class (record Top layout of release 1.3). T18 has
 buffers, 1,392 repeaters, 448 hold buffers, 489 clock cells and 66 scan-enable
 buffers. That is 3,876 cells fewer than E1, and 175 over the layout's target
 of 22,000, so the top's size stays open against its planned 19,100 cells.
+In release 1.5 the partition synthesizes to 40,103 cells and P10 has 49,109
+placed (F10), and T19 has 22,318 placed cells and 130 spare cells: 7,548
+synthesized, 12,237 port buffers, 1,648 repeaters, 449 hold buffers, 370 clock
+cells and 66 scan-enable buffers.
 Sign-off's size check holds each synthesized netlist to 1.5 times the locked
 planned sizes, which are 48,000 cells for the partition and 24,000 for the
 top.
@@ -1225,6 +1233,12 @@ the die.
 
 With scan flops the partition's cells take 54.6% of its core (P8).
 
+The outline stays that of the frozen RTL. The RTL of release 1.5 synthesizes
+to 5,323.4 um2, which at 52% would add a row of 0.27 um, so the floorplan
+takes the core above from its settings, and the floorplan check holds the
+synthesized cells, macros and taps to 52% of it within half a point (51.85%
+in P10).
+
 Both outlines are sign-off goals on die area, and the width and height goals
 stay beside them.
 
@@ -1254,14 +1268,13 @@ Status of the figures
 ---------------------
 
 The outline, the bands, the pin order and the grid are those of the layouts
-P9 and T17 of release 1.1, which T18 of release 1.3 keeps. The swap path and
+P9 and T17 of release 1.1, which P10 and T19 of release 1.5 keep. The swap path and
 port figures are derived from the kit's SS Liberty tables with estimated wire
 loads, and the prefetch figure rests on the typical-only macro model. The IR
 estimates were made by hand on the planned grid.
 
-The measured figures of the current design are those of release 1.3's release
-runs, F8 of the partition and T18L of the top, both SIGNOFF PASS with the
-release bars; T18L repeats T18S, the whole run of T18. The top's size and its skew target stay open
-(record Top layout of release 1.3). Timing across the macros rests on the
+The measured figures of the current design are those of release 1.5's
+sign-off runs, F10 of the partition and T19S of the top. The top's size and its skew
+target stay open (record Release 1.5). Timing across the macros rests on the
 typical-only macro model, and power and IR drop take each macro at 2.5 mW, so
 these figures are estimates. The run table and the records give every figure.

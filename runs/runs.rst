@@ -1025,3 +1025,80 @@ DRC counts router violations. Area is standard cells plus macros.
      - 0
      - 210,784 (die)
      - release_1_4.rst
+   * - P10
+     - 8153a46
+     - rdp_subch
+     - routed: RTL of changes 1 to 3, the specification's port budgets, frozen core; 40,103 synthesized cells
+     - +27.2
+     - 0
+     - +8.7
+     -
+     - 0
+     - 20,047 (die)
+     - release_1_5.rst
+   * - T19a
+     - ca3b371
+     - lepus_rdp
+     - routed on the partition of change 3's first form; sign-off's slack and electrical checks pass (setup +96.9 ps, hold +5.9 ps)
+     - +59.9
+     - 0
+     - -1.3
+     -
+     - 0
+     - 210,784 (die)
+     - release_1_5.rst
+   * - T19b
+     - 8153a46
+     - lepus_rdp
+     - routed on P10; make clock-slew FAIL, 55.6 ps at TT at a trunk buffer whose input segment ran 58 um on M4
+     - +41.8
+     - 0
+     - -5.0
+     -
+     - 0
+     - 210,784 (die)
+     - release_1_5.rst
+   * - T19c
+     - c96f601
+     - lepus_rdp
+     - routed, trunk planned on M5-M6; sign-off electrical FAIL, two repeaters at 320.1 and 322.8 ps against 320 ps at SS
+     - +30.3
+     - 0
+     - +1.1
+     -
+     - 0
+     - 210,784 (die)
+     - release_1_5.rst
+   * - T19
+     - 47e5c2c
+     - lepus_rdp
+     - routed, slew repaired once more in the slow corner's ECO; sign-off's placement, electrical and slack checks pass (setup +96.0 ps, hold +6.9 ps), make clock-slew PASS
+     - +30.3
+     - 0
+     - +1.1
+     -
+     - 0
+     - 210,784 (die)
+     - release_1_5.rst
+   * - F10
+     - 8153a46
+     - rdp_subch
+     - whole sign-off of P10 with --record, SIGNOFF PASS (28 checks, goals included)
+     - +35.1
+     - 0
+     - +8.6
+     -
+     - 0
+     - 20,047 (die)
+     - release_1_5.rst
+   * - T19S
+     - 47e5c2c
+     - lepus_rdp
+     - whole sign-off of T19 with --record, SIGNOFF PASS (29 checks, goals and levels included), every own check PASS
+     - +96.0
+     - 0
+     - +6.9
+     -
+     - 0
+     - 210,784 (die)
+     - release_1_5.rst

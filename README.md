@@ -15,177 +15,106 @@ clock.
 
 ## Releases
 
-| release | commit | what changed | partition, release run | top, release run |
+| release | commit | what changed | partition, sign-off | top, sign-off |
 | --- | --- | --- | --- | --- |
 | 1.0 | dcfdd49 (design of ef49b29) | first release at full size | SIGNOFF FAIL on the bench's internal probes (F5R) | SIGNOFF FAIL: design, gatesim, power, ir, levels, record (T14L) |
 | 1.1 | 506cd6e | top grid with M7 every 2.7 um and M8 every 7.2 um for sign-off's IR model; random bench runs drawn from the bench's own generator, with a regression over 240 seeds; register block bench | SIGNOFF PASS, 29 checks (F6) | SIGNOFF PASS, 30 checks (T17L) |
 | 1.2 | 5e99034 (release runs at 3ecf8a4) | functional ECO 1 of the routed top for the stale APB answer after a short reset pulse (DR-29), with its own sign-off configuration; directed runs for release 1.1's surviving mutants; random draw to the alignment window's edges | SIGNOFF PASS, 29 checks (F7) | SIGNOFF PASS, 31 checks (E1L) |
 | 1.3 | b805669 (release runs at d045ce2, and again at c485eeb on a second machine) | the top laid out again from the patched RTL: clock trees in their units' regions, a drawable 0.16 um trunk rule, DFI command capture registers on an early leaf instead of hold buffers, long nets planned on the upper layers, scan chains walked in strips, spare cell groups, a clock transition limit on both clocks | SIGNOFF PASS, 29 checks (F8, F8M) | SIGNOFF PASS, 30 checks (T18L, T18M) |
 | 1.4 | c6e804c | metal-only ECO 2 of release 1.3's routed top on five spare cells per subchannel, for reads in flight when a subchannel is disabled (DR-30), with its own sign-off configuration; drain runs and reference model; review rows DR-31 to DR-33 with the rules for software | SIGNOFF PASS, 29 checks (F9L) | SIGNOFF PASS, 31 checks (E2L) |
+| 1.5 | 47e5c2c | change 3 of the partition for the gate enable at a rank switch and the training update (DR-34 to DR-36), with directed runs and mutants; the specification's port budgets at the partition; the floorplan check on utilization, aspect and outline; both levels laid out again from the RTL of three changes, the trunk planned on M6 | SIGNOFF PASS, 28 checks (F10, whole run) | SIGNOFF PASS, 29 checks (T19S, whole run) |
 
-## Release 1.4
+## Release 1.5
 
-Release 1.4 is commit c6e804c. Its top is release 1.3's routed top T18 with a
-second change of the top's RTL made in metal alone (record Metal-only ECO 2).
-Release 1.3's RTL disabled a subchannel two cycles after the CTRL write
-reached its register block, whatever its decoder held, so bursts in flight
-were torn or lost and reads sent while `dfi_init_complete` was still high were
-dropped (DR-30). With change 2 the subchannel stays enabled while
-`dfi_init_complete` is high and while its decoder holds a burst, and
-`dfi_init_complete` falls as soon as the written enable is 0 (Interface,
-Disabling a subchannel). The patch `eco/eco2_drain_enable.patch` is applied
-after change 1 to a copy of `rtl/` in `build/eco2/rtl`. The stage
-`flow/lepus_rdp/eco2.tcl` makes the change on T18's routed database with five
-spare cells of each subchannel's group, wired from nets that T18 already
-carries (`scripts/eco2_nets.py` finds them and proves the decoder's line-empty
-nets). No cell is added, removed, moved or resized, and sign-off's frozen check
-keeps the base layers, placement, clock tree, ports, pins and outline against
-T18. The change routes 64 nets again and branches 48, with its wire on M2 to
-M4 (`make eco2-layers`). The proof of the changed netlist against the RTL of
-both changes passes (`make eco2-equiv`). The directed bench runs of the drain
-fail on release 1.3's RTL (`make sim-drain-before`) and pass on release 1.4's
-(record Drain of a subchannel disable). Three further cases found in the same
-reading, DR-31 to DR-33, are not changed in this release and stand in the
-design review with the rules that software follows (Interface, Subchannel
-registers and Rank-store access).
+Release 1.5 lays both levels out again from the RTL of changes 1 to 3. Change
+3 (`eco/eco3_gate_window.patch`) mends three faults of the partition's
+preamble unit (DR-34 to DR-36, record Gate window and training update). The
+gate enable now takes the incoming rank's coarse gate position when a swap is
+decided, so the gate opens with the first phase of a burst of a rank at a
+smaller position. A training update of the active entry waits until no window
+can fall in its cycle or the next at any coarse position, so a lower position
+no longer cuts the tag's next window. A later miss no longer erases a pending
+match. Make applies the three patches to a copy of `rtl/` in `build/eco3`,
+from which both levels are synthesized, laid out and signed off. The
+partition is constrained to the port budgets of Specification, Timing budgets
+(409 ps inside for the read data, 300 ps for the ports to the band), where
+release 1.4 left it 469 and 470 ps, and its floorplan takes the frozen core,
+which the floorplan check holds to 52% starting utilization, 2.3:1 and the
+frozen die. The top is laid out again on the new partition with release
+1.3's layout flow, its `clk_dfi` trunk now planned on M6, and its hold ECO
+repairs slew once more on the routed wires (record Release 1.5).
 
-Every figure in the table below comes from one clean clone of commit c6e804c
-with an empty build folder, beside the specification: `make all bumps-check`
-built both levels, T18, change 2, the synthesis and proofs, GDS, views and
-pictures (13 minutes), and `make signoff SIGNOFF_FLAGS=--release` then made
-the release runs of the partition (F9L) and of the top (E2L) and ran every own
-check on the same build (record Release 1.4). Its DEFs of the partition, of
-T18 and of the changed top equal those of the main build byte for byte, so
-`make RELEASE=1.3` still builds release 1.3's top as released. The commits
-after c6e804c add records and documents only.
-
-**Both levels are signed off.** Both release runs end in SIGNOFF PASS with the
-release bars, nothing open and the lock compared: the partition's (F9L) with
-29 checks passed, the top's (E2L) with 31, its record check against E2S, the
-whole run with `--record` at 25f8483. The top's configuration
-(`signoff/lepus_rdp_eco2.toml`) keeps release 1.3's goals of clock slew,
-latency, hold and setup, bars any cell added, removed, resized or moved, holds
-the change to its 112 nets, freezes T18's base layers, placement, clock tree,
-pins and outline, and asks every slack to stay within 2 ps of T18L's, which it
-does. Every own check passes. The placed cells and the clock skew stay in
+Both levels are signed off on the main build, by whole runs of sign-off
+with `--record` at commit 47e5c2c: the partition's (F10) ends in SIGNOFF PASS
+with 28 checks passed and the top's (T19S) with 29, its goals of release 1.3
+(clock slew, latency, hold and setup) and the `levels` check on F10 included,
+and every own check passes on the same build. A clean clone of commit 799a4e7
+with an empty build folder rebuilt both levels in 16.4 minutes (`make all
+bumps-check`), and its DEFs of the partition and the top equal the main
+build's byte for byte. The placed cells and the clock skew stay in
 `signoff/pending` as in release 1.3.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| Cells added, removed, resized, moved by change 2 | none | none; five spare cells per subchannel's group used, 80 of 120 spare cells free | E2L, record Metal-only ECO 2 |
-| Base layers, placement, clock tree, pins, outline | as in T18 | unchanged | E2L (frozen) |
-| Nets that change 2 touches | as few as the router allows | 112: 64 routed again (40 new), 48 branched; wire on M2 to M4, two VIA45 | E2L, `make eco2-layers` |
-| Changed netlist against the RTL of both changes | equal | EQUIVALENT; against change 1 alone no proof (exit 2) | `make eco2-equiv`, E2L (equiv, rtl) |
-| Reads in flight at a disable (DR-30) | every burst sent while `dfi_init_complete` is high delivered whole | drain runs pass; on release 1.3's RTL all five fail | `make sim`, `make sim-drain-before`, E2L (bench, gatesim) |
-| DFI clock, top | 909 ps, slack >= 0, hold at FF | setup +101.7 ps at SS, hold +6.3 ps at FF, both modes | E2L |
-| Slack against release 1.3 | within 2 ps of T18L at every corner and mode | setup SS, TT, FF +101.7, +205.4, +252.9 ps; hold +26.1, +16.4, +6.3 ps, as T18L to 0.1 ps | E2L |
-| Clock slew, registers; every clock network pin | 54 ps at TT; 60 ps at every corner | 35.0 ps; 52.5 ps at TT, 55.5 ps at SS, 51.6 ps at FF | E2L, `make clock-slew` |
-| Mean `clk_dfi` latency at SS | 624 ps or less | 595.8 ps | E2L |
-| Flat timing across both levels, both modes | slack >= 0 | functional: setup +29.1 ps at SS, hold +8.1 ps at FF; shift: hold +8.1 ps at FF | `make flat-timing` |
-| Static IR drop, top share; both levels | 1.7%; 2% per rail | 1.343%; 1.507% (VDD), 1.510% (VSS) | E2L, `make ir-sum` |
-| Mutants caught by sign-off's runs | 26 of 30, 14 of 20 in control | top 27 of 30 and 16 of 20, no survivor on change 2's lines; the 12 mutants of those lines caught by `drain_landing` | E2L, `make test-mutants` |
-| RTL lines and branches covered | 90% | 100% and 100% | E2L |
-| Random regression | every seed passes | 240 of 240 seeds | `make sim-regress` on the bench and RTL of c883b6f |
-
-## Release 1.3
-
-Release 1.3 is commit b805669. Its top is a new layout, T18, of the patched
-RTL (the change of `eco/`, which fixes the stale APB answer after a short
-reset pulse, DR-29), on the partition of release 1.2, which is rebuilt byte
-for byte. The RTL in `rtl/` stays frozen at commit dae9404, and make applies
-the patch in `eco/` to a copy. The layout keeps release 1.1's outline, pins,
-port strip and supply grid. It changes the clock trees (tree buffers in their
-units' regions, a 0.16 um trunk rule that M6 can draw, the DFI command capture
-registers on an early leaf in place of 1,235 hold buffers), plans the band's
-long nets on the upper layers, walks the scan chains in strips, and adds ten
-groups of spare cells (record Top layout of release 1.3, which counts every
-cell class of E1 and T18 and gives the 18 trials). Every figure below but
-the random regression's, whose row names its run, comes from one build of a
-clean clone of commit d7d70ba with an empty build folder (`make all
-bumps-check`, about 30 minutes), fast-forwarded to d045ce2, whose changes are
-records and documents that no stage reads, so make rebuilt nothing: `make
-signoff SIGNOFF_FLAGS=--release` made the release run of the partition (F8) and
-of the top (T18L) and then ran the own checks on the same build (record
-Release 1.3). The scan check stopped on the top's spare flops there, and
-b805669 teaches it that they stand on no chain with their inputs tied low; it
-then passed on the same build from b805669. The commits after b805669 add
-records and documents only. The top's DEF of that build equals T18's, built
-on the main build, byte for byte. On a second build machine, a clean clone of
-c485eeb with an empty build folder then ran the whole of `make signoff
-SIGNOFF_FLAGS=--release` in one go, in 1 hour 42 minutes: both release runs
-(F8M, T18M) passed again with the same figures, and every own check passed,
-the scan check included (record Release 1.3, A second release run).
+| Gate enable at a rank switch, training update, two searches at one edge (DR-34 to DR-36) | every burst's gate from its first phase; updates as Interface, Preamble detection gives them | runs gate_turnaround, gate_update_edge and preamble_merge pass, and fail on release 1.4's RTL | `make sim`, `make sim-gate-before` |
+| DFI clock at SS, 0.63 V, 100 C, 5% OCV, partition | 909 ps, slack >= 0, hold at FF | setup +35.1 ps, hold +8.6 ps at FF (estimate) | F10 |
+| Partition port budgets | 409 ps inside for `dfi_*`, 300 ps for `cmd_*`, `cfg_*`, `mem_*`, `sts_*` | met, worst output +76.8 ps at SS | F10 |
+| Starting utilization, aspect, outline of the partition | 52% at 2.3:1, frozen outline | 51.85%, 2.301:1, 213.354 x 93.960 um (20,046.7 um2) | floorplan check, F10 |
+| DFI clock, top | 909 ps, slack >= 0, hold at FF | setup +96.0 ps at SS, hold +6.9 ps at FF, both modes | T19S |
+| Top's hold at FF and setup at SS | +5 ps and +60 ps or more | +6.9 ps (T18L +6.3 ps) and +96.0 ps (T18L +101.7 ps) | T19S |
+| Clock slew, registers | 54 ps at TT | 31.4 ps (T18L 35.0 ps) | T19S |
+| Clock slew, every clock network pin | 60 ps at every corner; 54 ps at TT | 44.2 ps at TT, 54.6 ps at SS, 41.0 ps at FF over 3,301 pins | `make clock-slew` |
+| Mean `clk_dfi` latency at SS | 624 ps or less | 587.2 ps (T18L 595.8 ps) | T19S |
+| `clk_dfi` skew | no worse than 63 ps (pending) | 117.5 ps, with the 288 capture registers clocked ahead by design (T18L 129.1 ps) | T19S |
+| Top's placed cells, spare cells apart | 22,000 or fewer (pending) | 22,318: 7,548 synthesized, 12,237 port buffers, 1,648 repeaters, 449 hold buffers, 370 clock cells, 66 scan-enable buffers | `scripts/cell_classes.py` on T19 |
+| Flat timing across both levels, both modes | slack >= 0 | functional: setup +27.2 ps at SS, hold +8.2 ps at FF; shift: hold +8.5 ps at FF | `make flat-timing` |
+| Read path, rank swap, throughput | 8 cycles or fewer, 3 cycles or fewer, 2.8 Tb/s | 6 cycles, 2 cycles, 2,816.3 Gb/s | bench runs of T19S |
+| Approved cells only, SLVT share | 25% or less at each level | none unapproved, SLVT 2.32% (partition) and 0.73% (top) | `make cells-check` |
+| Static IR drop, top share; both levels | 1.7%; 2% per rail | 1.344%; 1.513% (VDD), 1.548% (VSS) | T19S, `make ir-sum` |
+| Scan shift through every chain | every chain | 8 partition and 69 top chains pass | `make scan-sim` |
+| Control outputs after reset | none unknown | none unknown at either level | `make xprop-sim` |
+| Outline of the top | at most 210,800 um2 | 210,784.0 um2 | T19S |
+| Partition size | 40,000 synthesized cells at W = 16 | 40,103 synthesized, 49,109 placed | F10 |
+| Static IR drop, partition share | 0.3% | 0.203% | F10 |
+| RTL lines and branches covered | 90% | 100% and 100% at both levels | F10, T19S |
+| Mutants caught by sign-off's runs | 26 of 30, 14 of 20 in control | partition 29 of 30 and 18 of 20; top 27 of 30 and 16 of 20 | F10, T19S |
+| Mutants of change 3's lines | every one caught, or listed | 13 of 15 caught, 2 listed as open (no legal traffic tells them apart) | `make test-mutants` |
+| Random regression | every seed passes | 240 of 240 seeds (200 at W = 16, 20 each at 12 and 24) | `make sim-regress` |
 
 Timing involving the SRAM macros rests on their typical-only timing view with
 a 10% derate, so it is an estimate, and so are power and IR drop, which take
 the macros at 2.5 mW each.
 
-**Both levels are signed off.** Each release run ends in SIGNOFF PASS with the
-release bars, nothing open and the lock compared: the partition's (F8) with 29
-checks passed, the top's (T18L) with 30, its record check against T18S, the
-whole run of T18 with `--record` at d7d70ba. The top's configuration
-(`signoff/lepus_rdp_r13.toml`) holds it to the outline of the frozen RTL and
-to the layout's goals of clock slew, latency, hold and setup, which it meets.
-Every own check passes. Two of the layout's targets are not met and stand in
-`signoff/pending`, out of the configuration: the placed cells (22,175 against
-22,000) and the clock skew, which the DFI capture registers widen by design.
+## Earlier releases
 
-| target | limit | measured | run |
-| --- | --- | --- | --- |
-| DFI clock at SS, 0.63 V, 100 C, 5% OCV, partition | 909 ps, slack >= 0, hold at FF | setup +36.0 ps, hold +8.2 ps at FF (estimate) | F8 |
-| DFI clock, top | 909 ps, slack >= 0, hold at FF | setup +101.7 ps at SS, hold +6.3 ps at FF, both modes | T18L |
-| Top's hold at FF | +5 ps or more in both modes | +6.3 ps (E1L +2.3 ps) | T18L |
-| Top's setup at SS | +60 ps or more | +101.7 ps (E1L +120.8 ps) | T18L |
-| Clock slew, registers | 60 ps at TT; 54 ps for release 1.3 | 35.0 ps at TT (E1L 59.3 ps) | T18L |
-| Clock slew, every clock network pin | 60 ps at every corner; 54 ps at TT | 52.5 ps at TT, 55.5 ps at SS and 51.6 ps at FF over 3,539 pins, a trunk buffer input the worst | `make clock-slew` on T18 |
-| Mean `clk_dfi` latency at SS | 624 ps or less | 595.8 ps (E1L 667.7 ps) | T18L |
-| `clk_dfi` skew | no worse than 63 ps (pending) | 129.1 ps; 59.7 ps without the 288 capture registers clocked ahead by design | T18L, the flow's timing of T18 |
-| Top's placed cells, spare cells apart | 22,000 or fewer (pending) | 22,175 (E1L 26,051); 7,543 synthesized, 12,237 port buffers, 1,392 repeaters, 448 hold buffers, 489 clock cells, 66 scan-enable buffers | T18L, `scripts/cell_classes.py` |
-| Hold buffers at the top | a third of E1's 1,760 or fewer | 448 (235 on the DFI command inputs, E1 1,235) | `scripts/cell_classes.py` on T18 |
-| Spare cells | about 100 to 150 in ten groups or more | 120 in 10 groups, each with its tie cell | T18, record Top layout of release 1.3 |
-| Flat timing across both levels, both modes | slack >= 0 | functional: setup +29.1 ps at SS, hold +8.1 ps at FF; shift: hold +8.1 ps at FF | `make flat-timing` on P9 and T18 |
-| Read path, sample pins to DFI pins | 8 cycles or fewer, fixed | 6 cycles in every subchannel, rank and code (7 at W = 24) | bench runs of T18L, `make sim-window` |
-| Rank swap | 3 cycles or fewer | 2 cycles | bench run rank_switch, T18L |
-| Throughput | 2.8 Tb/s | 2,816.3 Gb/s | bench run workload, T18L |
-| Approved cells only, SLVT share | 25% or less at each level | none unapproved, SLVT 1.97% (partition) and 0.78% (top) | `make cells-check` on P9 and T18 |
-| Partition size | 40,000 synthesized cells at W = 16 | 39,669 synthesized, 48,463 placed | F8 |
-| Static IR drop, partition share | 0.3% | 0.178% | F8 |
-| Static IR drop, top share | 1.7% | 1.343% | T18L |
-| Static IR drop, both levels | 2% per rail | 1.507% (VDD), 1.510% (VSS) | `make ir-sum` on F8 and T18L |
-| Scan shift through every chain | every chain | 8 partition and 69 top chains pass; the 20 spare flops on no chain, their inputs tied low | `make scan-sim` on P9 and T18 |
-| Control outputs after reset | none unknown | none unknown at either level | `make xprop-sim` on P9 and the patched RTL |
-| RTL lines and branches covered | 90% | 100% and 100% at both levels | F8, T18L |
-| Mutants caught by sign-off's runs | 26 of 30, 14 of 20 in control | partition 29 of 30 and 19 of 20; top 27 of 30 and 16 of 20 | F8, T18L |
-| Outline | partition 20,040 to 20,055 um2, top at most 210,800 um2 | 20,046.7 um2 and 210,784.0 um2 | F8, T18L |
-| Random regression | every seed passes | 240 of 240 seeds (200 at W = 16, 20 each at 12 and 24), lanes at both window edges | `make sim-regress` at 04ab7c9 with the bench of 36ee67d |
-
-Release 1.2 (commit 5e99034, runs F7 and E1L) is described in the record
-Release 1.2. `make RELEASE=1.2` selects its top, release 1.1's layout with
-functional ECO 1, and its sign-off configuration. At commit d7d70ba it rebuilt
-the partition and release 1.2's `final.def` and `eco1.def` equal byte for byte
-to those of release 1.2's release run, but was not run to a sign-off.
-
-Release 1.1 (commit 506cd6e, runs F6 and T17L) is described in the record
-Release 1.1. `make RELEASE=1.1` selects its top, its sign-off configuration and
-`rtl/` as frozen. At 3ecf8a4 it built release 1.1's top GDS and views again
-(`make RELEASE=1.1 lepus_rdp-gds lepus_rdp-views`, with the flow's reports of
-T17), but was not run to a sign-off.
+Releases 1.1 to 1.4 are described in their records (Release 1.1 to Release
+1.4). Release 1.3 laid the top out again as T18 from the RTL of change 1,
+and release 1.4 made change 2 (DR-30) in metal alone on T18's spare cells.
+Their ECO stages (`mk/eco1.mk`, `mk/eco2.mk`, `flow/lepus_rdp/eco1.tcl`,
+`flow/lepus_rdp/eco2.tcl`, `scripts/eco2_nets.py`, `scripts/eco2_layers.py`,
+`tools/eco_hooks.tcl`) and sign-off configurations (`signoff/lepus_rdp.toml`,
+`lepus_rdp_eco1.toml`, `lepus_rdp_r13.toml`, `lepus_rdp_eco2.toml`) stay in the
+tree outside the build and CI. They run at commit cf53077, where `make
+RELEASE=1.1` to `RELEASE=1.4` select each release's top, RTL and
+configuration. Release 1.5's partition constraints and floorplan differ, so
+the partition built here is not the one those releases were signed off with.
 
 ## Status
 
 The RTL is frozen at commit dae9404 (Specification, RTL freeze and outline).
-Releases 1.2 to 1.4 change it only through the patches in `eco/`, which make
-applies to copies: change 1 in `build/eco/rtl`, the RTL of release 1.3's
-layout, and changes 1 and 2 in `build/eco2/rtl`, release 1.4's.
+Later releases change it only through the patches in `eco/`, which make
+applies to copies: change 1 in `build/eco/rtl` (release 1.3), changes 1 and 2
+in `build/eco2/rtl` (release 1.4), and all three in `build/eco3/rtl`, the RTL
+of release 1.5, from which both levels are built.
 
 Closed:
 
 * the specification, the interface chapter, the integration notes and the
-  design review table, DR-1 to DR-33, each row with the test or run that
+  design review table, DR-1 to DR-36, each row with the test or run that
   covers it (`doc/`);
 * the RTL of both levels at full size and the self-checking testbench with its
   reference model: the ten sign-off runs, the short forms of
-  `apb_reset_short` and `drain_landing` and 18 directed runs pass, and the random run passes at 240 seeds, each seed
+  `apb_reset_short` and `drain_landing` and 21 directed runs pass, and the random run passes at 240 seeds, each seed
   one scenario in every simulator form, with lanes driven to within one UI of
   both edges of the alignment window at 12, 16 and 24 UI (record Random
   regression);
@@ -230,33 +159,39 @@ Closed:
   caught (records Metal-only ECO 2 and Drain of a subchannel disable);
 * the release runs of release 1.4, F9L and E2L, SIGNOFF PASS, and every own
   check on the changed top;
-* CI, with coverage and mutants of the design of both changes on release
-  1.4's top, and the drain runs on release 1.3's RTL, which must fail.
+* the faults DR-34 to DR-36 of the partition's gate enable and training
+  update, fixed by change 3 with directed runs that fail on release 1.4's RTL
+  and thirteen of fifteen mutants of the change's lines caught (record Gate
+  window and training update);
+* the partition's port budgets of the specification, and the floorplan check's
+  hold on the starting utilization, the aspect ratio and the frozen outline;
+* release 1.5's layouts of both levels, P10 and T19, with the `clk_dfi` trunk
+  planned on M6 and a slew repair on the routed top, and their whole sign-off
+  runs F10 and T19S, SIGNOFF PASS, with the project's own checks (record Release 1.5);
+* CI, with coverage and mutants of release 1.5's RTL, the drain runs on
+  release 1.3's RTL and the gate runs on release 1.4's, which must fail there.
 
 Open:
 
-* the top's size (`signoff/pending`): 22,175 placed cells (T18L, without the
-  130 spare cells) against the layout's target of 22,000 and the planned 7,500
-  synthesized cells and 11,840 port buffers. A fourth attempt, T18q, with
-  stronger repeaters on the long nets, came to 21,920 cells, but sign-off read
-  its setup at SS +57.7 ps against the layout's goal of +60 ps. T18r, with the
-  hold ECO's faster corners bounded by the slow corner's setup slack, read
-  21,919 cells, setup +85.8 ps and hold +6.2 ps, and passed its 11 goals in a
-  whole sign-off (T18rS) whose `levels` and `record` checks failed on the
-  partition's run that its build folder lacked (record on power, whose macro
-  share read 0 mW there); it has no release run, so
-  release 1.3 keeps T18, and the two settings that make T18r stay unset
-  (record Top layout of release 1.3);
-* the `clk_dfi` skew target of 63 ps (`signoff/pending`): 129.1 ps on
+* the top's size (`signoff/pending`): 22,318 placed cells in T19 (without
+  the 130 spare cells) against the layout's target of 22,000 and the planned
+  7,500 synthesized cells and 11,840 port buffers. Release 1.3's trials T18q and
+  T18r came below the target but were not taken (record Top layout of release
+  1.3), and their settings stay unset;
+* the `clk_dfi` skew target of 63 ps (`signoff/pending`): 117.5 ps in T19S on
   sign-off's figure, since the 288 DFI command capture registers are clocked
-  about 90 ps ahead by design; the other registers spread over 59.7 ps;
+  about 90 ps ahead by design;
 * DR-31 (any STATUS write clears every sticky bit), DR-32 (gains written in
   the write that switches training to tracking are never applied) and DR-33
   (an entry saved word by word while tracking can be a UI off) are left to
-  rules for software in release 1.4 (Interface, Subchannel registers and
-  Rank-store access). DR-31 needs a partition change and DR-33 the partition's
+  rules for software in releases 1.4 and 1.5 (Interface, Subchannel registers
+  and Rank-store access). DR-31 needs a partition change and DR-33 the partition's
   rank store; a fix of DR-32 would fit two spare cells per subchannel but was
-  not made or tested.
+  not made or tested;
+* a rank-store write that changes the gate field of an active tag still takes
+  effect at once, so a window active across its edge moves with it; software
+  makes such writes only while no read is in flight (Interface, Nibble window),
+  and no run makes one during reads.
 
 Listed misses and weaknesses:
 
@@ -277,12 +212,14 @@ Listed misses and weaknesses:
   fill;
 * sign-off's electrical check reads the constraints' clock transition limit
   but judges no clock network pin against it, also in signoff 1.6d, which
-  passed T18 with the limit lowered to 30 ps (`signoff/pending`, a 'tool:'
-  row); `make clock-slew` stands in;
+  passed T18 and again T19 with the limit lowered to 30 ps
+  (`signoff/pending`, a 'tool:' row); `make clock-slew` stands in;
 * the `clk_apb` tree spreads over 88 ps at SS in the flow's timing of T18,
   since its repeaters on long branches were added after the tree was
   balanced; its paths meet setup by nanoseconds and the hold ECO pads its
-  hold;
+  hold. The flow's own timing reads the hold of the output `apb_pslverr` at
+  +1.1 ps at FF on T19 (-5.0 ps on T19b) against its reference register, where
+  sign-off reads +30.4 ps, and the hold ECO does not pad output ports;
 * the router's crosstalk cures are off, because no limit asks for them;
 * a CTRL write with enable 0 that turns tracking or training on at once
   leaves release 1.4's subchannel enabled, where release 1.3 disabled it,
@@ -292,11 +229,19 @@ Listed misses and weaknesses:
 * no bench run sends a first phase with a bad chip select, or while the
   partition is not ready, during a drain, where change 2 holds the enable one
   cycle longer;
-* the proof of release 1.4's top against change 1 alone ends without an
-  answer (exit 2); the drain runs show the difference at the ports;
-* the reference model follows release 1.4's drain, so the benches of releases
-  1.1 to 1.3 now fail where a run disables a subchannel; their release runs
-  were not made again.
+* the reference model follows release 1.5's RTL, so the benches of earlier
+  releases fail where a run disables a subchannel (releases 1.1 to 1.3) or
+  meets a case of DR-34 to DR-36 (releases 1.1 to 1.4); their release runs
+  were not made again;
+* two mutants of change 3's lines survive as listed cases (the training tag
+  taken at every search, and the update edge without its inactive-window
+  term), since no legal traffic tells them from the change; the argument is
+  read from the RTL, not proved, and sign-off's draw of the partition also
+  leaves the first of them (survivor 98 of F10);
+* a training update of a tag that a swap has just taken out lands at the
+  first cycle with an inactive window, so under traffic of the next rank with
+  no such cycle it can land after the tag's write-back and be lost, as in
+  release 1.4.
 
 ## Building and testing
 
@@ -306,51 +251,44 @@ The test command is
 
 It runs the cell-list tests, `signoff run --only lock,design,bench,coverage`
 at both levels and `--only mutants` at the top (whose draw covers every
-module), the top's on the design of both changes of release 1.4, the directed
-bench runs of the review cases and of the mutants in the team's simulator
-(`make sim-directed`), the drain runs on release 1.3's RTL, each of which must
-fail (`make sim-drain-before`), the register block's own bench and its three broken copies
+module), all on the RTL of release 1.5, the directed bench runs of the review
+cases and of the mutants in the team's simulator (`make sim-directed`), the
+drain runs on release 1.3's RTL and the gate runs of change 3 on release 1.4's,
+each of which must fail there (`make sim-drain-before`, `make
+sim-gate-before`), the register block's own bench and its three broken copies
 (`make sim-regs test-regs`), the partition's flow through global placement with
 the floorplan check, the proof of the placed netlist against the RTL, and
 `signoff run --early` at both levels. `.ci/run` calls it in a fresh build
 folder. The parts run side by side in two lanes at pinned core counts
 (`mk/ci.mk`), each with its log in `build/ci/`; each prints its verdict lines
 when it ends, and a table of the parts' times closes the run. From a clean
-clone with an empty HOME it passed in 14.2 minutes at commit 613064e, after
-release 1.4's release run. Its longest part is the top's mutants (14.1
-minutes).
+clone with an empty HOME it passed at commit @@CICOMMIT@@ in @@CITIME@@ minutes, while
+release 1.5's release runs used the same machine. Its longest part is the
+top's mutants.
 
 `make` builds every stage from the committed files, to the GDS and views of
-both levels and release 1.4's top (13 minutes from a clean clone with an empty
-build folder at commit c6e804c, the syntheses and proofs included). A stage is
-redone when the content of its inputs changes. `build/` is a link to a folder
-under `/var/cache`. The top is laid out to the stage `final` (T18) with the
-settings of release 1.3 (`flow/lepus_rdp/settings_1_3.tcl`) on the netlist of
-change 1, and the stage `eco2` makes change 2 on it (`make eco2-nets` finds and
-proves its nets first); `eco2`'s database gives the top's GDS
-(`build/lepus_rdp/eco2.gds`), views and reports. `make eco2-equiv`,
-`make eco2-layers` and `make eco2-picture` prove the change, count its wire by
-layer and draw it. `make RELEASE=1.3` builds release 1.3's top, T18, and
-signs it off with `lepus_rdp_r13.toml`, `make RELEASE=1.2` builds release 1.2's top
-instead, release 1.1's layout with the ECO (`eco1`), and `make RELEASE=1.1`
-release 1.1's top on `rtl/` as frozen; `make signoff RELEASE=1.2` and
-`RELEASE=1.1` sign them off with their own configurations. `make views` writes
-the hand-off views of both levels into `build/LEVEL/views/`: GDS, LEF, the
-routed netlist, Liberty at SS, TT and FF, SPEF per corner and SDC by mode
-(Integration, Hand-off views). The project's own checks outside CI are `make
-scan-sim`, `make xprop-sim`, `make cells-check`, `make flat-timing`, `make
-ir-grid`, `make ir-sum` and `make clock-slew`. `make signoff` builds both
+both levels (16.4 minutes from a clean clone with an empty build folder at commit 799a4e7, the syntheses and proofs included). A stage is redone when the content of its inputs
+changes. `build/` is a link to a folder under `/var/cache`. Make applies the
+three patches of `eco/` to a copy of `rtl/` in `build/eco3/rtl`, the RTL of
+release 1.5, from which both levels are synthesized. The top is laid out to
+the stage `final` with the settings of release 1.3
+(`flow/lepus_rdp/settings_1_3.tcl`) on the partition's routed views. `make
+views` writes the hand-off views of both levels into `build/LEVEL/views/`:
+GDS, LEF, the routed netlist, Liberty at SS, TT and FF, SPEF per corner and SDC
+by mode (Integration, Hand-off views). The project's own checks outside CI
+are `make scan-sim`, `make xprop-sim`, `make cells-check`, `make flat-timing`,
+`make ir-grid`, `make ir-sum` and `make clock-slew`. `make signoff` builds both
 levels, checks that the top's bump feed points (`signoff/lepus_rdp.bumps.toml`,
 written by `make bumps`) match the routed top, and runs the whole sign-off of
-the partition, then of the top (`signoff/lepus_rdp_eco2.toml`), and the own
+the partition, then of the top (`signoff/lepus_rdp_r15.toml`), and the own
 checks one after another; `make signoff SIGNOFF_FLAGS=--release` makes both
 sign-off runs release runs. `scripts/cell_classes.py` counts a top DEF's cells
 by class and `make trunk-report` times the `clk_dfi` trunk segment by segment.
-`make sim` runs all 31 bench runs (`TOP_RTL=frozen` on `rtl/`), `make
-sim-regress` the random run at 240 seeds (about 18 minutes at two runs at a
-time), `make test-mutants` the directed runs on the mutated copies in
-`tests/cases/mutants`, and `make ir-layers` takes the worst node of the top's
-sign-off IR check apart by layer (about 25 minutes).
+`make sim` runs all 34 bench runs (`TOP_RTL=patched2`, `patched` or `frozen`
+take the RTL of release 1.4, 1.3 or `rtl/` instead), `make sim-regress` the
+random run at 240 seeds, `make test-mutants` the directed runs on the mutated
+copies in `tests/cases/mutants`, and `make ir-layers` takes the worst node of
+the top's sign-off IR check apart by layer (about 25 minutes).
 
 The project needs the machine's sign-off command `signoff`, whose SIGNOFF PASS
 alone counts as signed off, and the synthesis, layout, simulation and
@@ -363,12 +301,12 @@ ASAP7 platform is read from `$FLOW_HOME/platforms/asap7`.
 | folder | content |
 | --- | --- |
 | `rtl/` | SystemVerilog of both levels, frozen |
-| `eco/` | patches of the functional ECOs, applied to a copy of `rtl/` |
+| `eco/` | patches of the three functional changes, applied in order to a copy of `rtl/` |
 | `model/`, `tb/` | reference model, SRAM model and the self-checking testbench |
 | `constraints/` | SDC by level and mode |
 | `flow/` | layout stages, one Tcl script each, and per-level settings |
 | `scripts/` | approved cell list, netlist check, floorplan check, own checks |
-| `signoff/`, `designs/` | sign-off configurations (release 1.4's top in `lepus_rdp_eco2.toml`, release 1.3's in `lepus_rdp_r13.toml`, release 1.2's in `lepus_rdp_eco1.toml`), locked limits, pending list |
+| `signoff/`, `designs/` | sign-off configurations (release 1.5's top in `lepus_rdp_r15.toml`; those of the tops of releases 1.1 to 1.4, which run at commit cf53077), locked limits, pending list |
 | `doc/` | specification, interface, integration notes, design review |
 | `runs/` | run table and run records |
 | `tools/` | everything that names the team's tools |
