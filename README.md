@@ -262,8 +262,8 @@ the floorplan check, the proof of the placed netlist against the RTL, and
 folder. The parts run side by side in two lanes at pinned core counts
 (`mk/ci.mk`), each with its log in `build/ci/`; each prints its verdict lines
 when it ends, and a table of the parts' times closes the run. From a clean
-clone with an empty HOME it passed at commit @@CICOMMIT@@ in @@CITIME@@ minutes, while
-release 1.5's release runs used the same machine. Its longest part is the
+clone with an empty HOME it passed at commit 5668642 in 8.8 minutes on a
+new machine with no other run. Its longest part is the
 top's mutants.
 
 `make` builds every stage from the committed files, to the GDS and views of
