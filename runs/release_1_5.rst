@@ -221,3 +221,50 @@ ce26cbd passed every part but the top's early run, whose netlist name the
 Makefile expanded before it was set (1,182 s, with T19S on the same machine);
 commit 5ba8e5d mends ``mk/ci.mk``, and the top's early run then passed on the
 main build (SIGNOFF PARTIAL, 4 passed).
+
+Release runs
+------------
+
+On a second machine, a clean clone of commit 5668642 beside the
+specification, with ``build/`` linked to an empty folder, ran
+
+::
+
+   make signoff SIGNOFF_FLAGS=--release
+
+which built both levels from the committed files (about 4 minutes), made the
+release run of the partition (F10L, 7.8 minutes) and of the top (T19L, 21.3
+minutes), one after the other, and then ran the own checks on the same build
+(4 minutes). The command ended with exit status 0 after 37.2 minutes. CI
+passed from a clean clone of the same commit with an empty HOME on that
+machine in 8.8 minutes before it.
+
+The verdicts::
+
+   SIGNOFF PASS rdp_subch: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lepus_rdp-r15: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+   SCAN PASS at rdp_subch lepus_rdp
+   XPROP PASS at rdp_subch lepus_rdp
+   CELLS PASS at rdp_subch lepus_rdp
+   flat timing: PASS
+   IR-GRID PASS
+   IR PASS
+   CLOCK-SLEW PASS
+
+Against F10 and T19S, each release run adds the record check, which
+compares its figures with the rows that those runs wrote to
+``runs/signoff.csv`` (17 of 17 items at the partition and 18 of 18 at the
+top, every figure equal to its row at the six digits that the row holds).
+F10L's figures in ``report.json`` equal F10's: setup +35.1 ps at SS, hold +8.6 ps at FF, 40,103 synthesized and 49,109 placed cells, static drop
+0.203%, mutants 29 of 30 and 18 of 20. T19L's equal T19S's: setup +96.0 ps at
+SS, hold +6.9 ps at FF, register clock slew 31.4 ps, mean ``clk_dfi`` latency
+587.2 ps at SS, skew 117.5 ps, 22,448 placed cells, static drop 1.344%,
+mutants 27 of 30 and 16 of 20, its 11 goals passed. The own checks read the
+same figures as on the main build: flat setup +27.2 ps at SS, flat hold +8.2
+and +8.5 ps at FF, grid drops of 0.563% and 0.540%, IR sums of 1.513% and
+1.548%, SLVT shares of 2.32% and 0.73%, and clock network pins up to 54.6 ps
+at SS, 44.2 ps at TT and 41.0 ps at FF. The layouts were not compared byte
+for byte with the first machine's, whose build folder is gone; every figure
+above equals its first run's to the last digit printed. Sign-off was version
+1.6d.

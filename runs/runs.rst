@@ -1102,3 +1102,25 @@ DRC counts router violations. Area is standard cells plus macros.
      - 0
      - 210,784 (die)
      - release_1_5.rst
+   * - F10L
+     - 5668642
+     - rdp_subch
+     - release run of P10 for release 1.5 from a clean clone with an empty build folder on a second machine, SIGNOFF PASS (29 checks)
+     - +35.1
+     - 0
+     - +8.6
+     -
+     - 0
+     - 20,047 (die)
+     - release_1_5.rst
+   * - T19L
+     - 5668642
+     - lepus_rdp
+     - release run of T19 from the same clone, SIGNOFF PASS (30 checks, goals, levels and record included), every own check PASS
+     - +96.0
+     - 0
+     - +6.9
+     -
+     - 0
+     - 210,784 (die)
+     - release_1_5.rst

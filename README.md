@@ -22,7 +22,7 @@ clock.
 | 1.2 | 5e99034 (release runs at 3ecf8a4) | functional ECO 1 of the routed top for the stale APB answer after a short reset pulse (DR-29), with its own sign-off configuration; directed runs for release 1.1's surviving mutants; random draw to the alignment window's edges | SIGNOFF PASS, 29 checks (F7) | SIGNOFF PASS, 31 checks (E1L) |
 | 1.3 | b805669 (release runs at d045ce2, and again at c485eeb on a second machine) | the top laid out again from the patched RTL: clock trees in their units' regions, a drawable 0.16 um trunk rule, DFI command capture registers on an early leaf instead of hold buffers, long nets planned on the upper layers, scan chains walked in strips, spare cell groups, a clock transition limit on both clocks | SIGNOFF PASS, 29 checks (F8, F8M) | SIGNOFF PASS, 30 checks (T18L, T18M) |
 | 1.4 | c6e804c | metal-only ECO 2 of release 1.3's routed top on five spare cells per subchannel, for reads in flight when a subchannel is disabled (DR-30), with its own sign-off configuration; drain runs and reference model; review rows DR-31 to DR-33 with the rules for software | SIGNOFF PASS, 29 checks (F9L) | SIGNOFF PASS, 31 checks (E2L) |
-| 1.5 | 47e5c2c | change 3 of the partition for the gate enable at a rank switch and the training update (DR-34 to DR-36), with directed runs and mutants; the specification's port budgets at the partition; the floorplan check on utilization, aspect and outline; both levels laid out again from the RTL of three changes, the trunk planned on M6 | SIGNOFF PASS, 28 checks (F10, whole run) | SIGNOFF PASS, 29 checks (T19S, whole run) |
+| 1.5 | 47e5c2c (release runs at 5668642 on a second machine) | change 3 of the partition for the gate enable at a rank switch and the training update (DR-34 to DR-36), with directed runs and mutants; the specification's port budgets at the partition; the floorplan check on utilization, aspect and outline; both levels laid out again from the RTL of three changes, the trunk planned on M6 | SIGNOFF PASS, 29 checks (F10L; F10) | SIGNOFF PASS, 30 checks (T19L; T19S) |
 
 ## Release 1.5
 
@@ -51,7 +51,12 @@ with 28 checks passed and the top's (T19S) with 29, its goals of release 1.3
 and every own check passes on the same build. A clean clone of commit 799a4e7
 with an empty build folder rebuilt both levels in 16.4 minutes (`make all
 bumps-check`), and its DEFs of the partition and the top equal the main
-build's byte for byte. The placed cells and the clock skew stay in
+build's byte for byte. On a second machine, a clean clone of commit 5668642
+with an empty build folder ran `make signoff SIGNOFF_FLAGS=--release` in 37.2
+minutes: it rebuilt both levels, and the release runs of the partition (F10L)
+and the top (T19L) ended in SIGNOFF PASS with 29 and 30 checks passed, their
+record checks finding F10's and T19S's figures again, and every own check
+passed with the same figures. The placed cells and the clock skew stay in
 `signoff/pending` as in release 1.3.
 
 | target | limit | measured | run |
@@ -167,7 +172,8 @@ Closed:
   hold on the starting utilization, the aspect ratio and the frozen outline;
 * release 1.5's layouts of both levels, P10 and T19, with the `clk_dfi` trunk
   planned on M6 and a slew repair on the routed top, and their whole sign-off
-  runs F10 and T19S, SIGNOFF PASS, with the project's own checks (record Release 1.5);
+  runs F10 and T19S and release runs F10L and T19L, SIGNOFF PASS, with the
+  project's own checks (record Release 1.5);
 * CI, with coverage and mutants of release 1.5's RTL, the drain runs on
   release 1.3's RTL and the gate runs on release 1.4's, which must fail there.
 
