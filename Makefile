@@ -35,8 +35,9 @@ PHYSICAL_CELLS := TAPCELL_* FILLER* DECAP*
 
 # design
 # rtl/ stays as frozen at release 1.1. The patches in eco/ are applied in order to copies: change 1
-# in build/eco, changes 1 and 2 in build/eco2, and all three in build/eco3, which is the RTL of
-# release 1.5 that both levels are synthesized and laid out from. RTL_FILES names that copy.
+# in build/eco, changes 1 and 2 in build/eco2, changes 1 to 3 in build/eco3, and all four in
+# build/eco4, which is the RTL of release 1.6 that both levels are synthesized and laid out from.
+# RTL_FILES names that copy.
 RTL_ALL := $(sort $(wildcard rtl/*.sv))
 RTL_FROZEN_FILES := $(filter %_pkg.sv,$(RTL_ALL)) $(filter-out %_pkg.sv,$(RTL_ALL))
 CELL_DONT_USE ?= build/cells/dont_use.txt
@@ -50,20 +51,24 @@ ECO2_RTL_FILES := $(addprefix $(ECO2_DIR)/rtl/,$(notdir $(RTL_FROZEN_FILES)))
 ECO3_PATCHES := $(ECO2_PATCHES) eco/eco3_gate_window.patch
 ECO3_DIR := build/eco3
 ECO3_RTL_FILES := $(addprefix $(ECO3_DIR)/rtl/,$(notdir $(RTL_FROZEN_FILES)))
-RTL_FILES := $(ECO3_RTL_FILES)
+ECO4_PATCHES := $(ECO3_PATCHES) eco/eco4_preamble_clear.patch
+ECO4_DIR := build/eco4
+ECO4_RTL_FILES := $(addprefix $(ECO4_DIR)/rtl/,$(notdir $(RTL_FROZEN_FILES)))
+RTL_FILES := $(ECO4_RTL_FILES)
 
 # release
-# Release 1.5 lays both levels out again from the RTL of all three changes. The top keeps the
+# Release 1.6 lays both levels out again from the RTL of all four changes. The top keeps the
 # layout flow of release 1.3 (TOP_LAYOUT=1.3). The layouts and sign-off of releases 1.1 to 1.4,
-# with the ECO stages of the routed top (mk/eco1.mk, mk/eco2.mk), are made at commit cf53077.
+# with the ECO stages of the routed top (mk/eco1.mk, mk/eco2.mk), are made at commit cf53077, and
+# those of release 1.5 (signoff/lepus_rdp_r15.toml) at commit 5668642.
 # TOP_RTL selects the RTL of the top's bench and reset check: frozen (rtl/), patched (release 1.3),
-# patched2 (release 1.4) or patched3 (release 1.5).
+# patched2 (release 1.4), patched3 (release 1.5) or patched4 (release 1.6).
 TOP_FINAL := final
-TOP_SIGNOFF := lepus_rdp_r15
-TOP_SIGNOFF_NAME := lepus_rdp-r15
-TOP_RTL ?= patched3
+TOP_SIGNOFF := lepus_rdp_r16
+TOP_SIGNOFF_NAME := lepus_rdp-r16
+TOP_RTL ?= patched4
 TOP_LAYOUT := 1.3
-TOP_RTL_FILES = $(if $(filter frozen,$(TOP_RTL)),$(RTL_FROZEN_FILES),$(if $(filter patched3,$(TOP_RTL)),$(ECO3_RTL_FILES),$(if $(filter patched2,$(TOP_RTL)),$(ECO2_RTL_FILES),$(ECO_RTL_FILES))))
+TOP_RTL_FILES = $(if $(filter frozen,$(TOP_RTL)),$(RTL_FROZEN_FILES),$(if $(filter patched4,$(TOP_RTL)),$(ECO4_RTL_FILES),$(if $(filter patched3,$(TOP_RTL)),$(ECO3_RTL_FILES),$(if $(filter patched2,$(TOP_RTL)),$(ECO2_RTL_FILES),$(ECO_RTL_FILES)))))
 
 include tools/tools.mk
 include $(wildcard mk/cells.mk)

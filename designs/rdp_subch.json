@@ -1,15 +1,15 @@
 {
   "top": "rdp_subch",
   "files": [
-    "build/eco3/rtl/rdp_clock_gate.sv",
-    "build/eco3/rtl/rdp_gated_register.sv",
-    "build/eco3/rtl/rdp_sram.sv",
-    "build/eco3/rtl/rdp_rank_store.sv",
-    "build/eco3/rtl/rdp_edge_detect.sv",
-    "build/eco3/rtl/rdp_preamble.sv",
-    "build/eco3/rtl/rdp_phase_loop.sv",
-    "build/eco3/rtl/rdp_align.sv",
-    "build/eco3/rtl/rdp_subch.sv"
+    "build/eco4/rtl/rdp_clock_gate.sv",
+    "build/eco4/rtl/rdp_gated_register.sv",
+    "build/eco4/rtl/rdp_sram.sv",
+    "build/eco4/rtl/rdp_rank_store.sv",
+    "build/eco4/rtl/rdp_edge_detect.sv",
+    "build/eco4/rtl/rdp_preamble.sv",
+    "build/eco4/rtl/rdp_phase_loop.sv",
+    "build/eco4/rtl/rdp_align.sv",
+    "build/eco4/rtl/rdp_subch.sv"
   ],
   "inc": [],
   "clocks": [
@@ -27,13 +27,13 @@
   "bench": {
     "top": "lepus_rdp_tb",
     "files": [
-      "build/eco3/rtl/rdp_sync.sv",
-      "build/eco3/rtl/rdp_reset_sync.sv",
-      "build/eco3/rtl/rdp_cdc_handshake.sv",
-      "build/eco3/rtl/rdp_apb_if.sv",
-      "build/eco3/rtl/rdp_subch_regs.sv",
-      "build/eco3/rtl/rdp_read_decode.sv",
-      "build/eco3/rtl/lepus_rdp.sv",
+      "build/eco4/rtl/rdp_sync.sv",
+      "build/eco4/rtl/rdp_reset_sync.sv",
+      "build/eco4/rtl/rdp_cdc_handshake.sv",
+      "build/eco4/rtl/rdp_apb_if.sv",
+      "build/eco4/rtl/rdp_subch_regs.sv",
+      "build/eco4/rtl/rdp_read_decode.sv",
+      "build/eco4/rtl/lepus_rdp.sv",
       "model/fakeram7_64x256.sv",
       "model/rdp_model_pkg.sv",
       "tb/rdp_plant_pkg.sv",

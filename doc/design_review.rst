@@ -498,3 +498,18 @@ before its write-back.
      - Bench run preamble_merge, gaps of 9 to 14 phases with a match and a
        miss in both orders, two matches and none, which fails on release
        1.4's RTL (``make sim-gate-before``).
+   * - DR-37
+     - high
+     - Training on, tag 0 at gate 80 (c_k 1, g = 2), burst 1 on phase 0 of
+       cycle a and burst 2 of the same tag 9 phases later, so that their
+       windows are one phase apart and the strobe toggles without a break
+       from burst 1's preamble to the end of burst 2. Burst 2's span started
+       on burst 1's last rising strobe edge, which the detector took as
+       r = 0, with burst 2's preamble edge at r+8, and the update wrote 16.
+       With the gate 8 samples early every later search missed.
+     - Closed in release 1.6 by change 4. A burst is searched only when the
+       three window phases before its first phase are inactive, so that the
+       span holds neither the last phase nor a postamble of up to 1.5 tCK of
+       the burst before (Interface, Preamble detection).
+     - Bench runs preamble_close and training_close, which fail on release
+       1.5's RTL (``make sim-preamble-before``).

@@ -356,14 +356,22 @@ Preamble detection
 
 When ``cfg_train_en`` is high, the partition is ready, and cycle c holds the
 first active window phase of a burst (absolute phase F whose preceding phase is
-inactive), nibble k searches the filtered samples of the span that starts 16 - g
-samples before sample 8F and is 24 samples long (the 2 tCK preamble and the
-first phase). Here g is bits 5..3 of the nibble's gate field in cycle c, the
-fine gate position in whole samples, so the span follows the whole gate
-position 8c_k + g. Samples are numbered 0 to 23 within the span. The detector takes
-the first rising edge r (t set and f high). The preamble matches when a falling
+inactive) and the nibble's window phases F-3, F-2 and F-1 are all inactive,
+nibble k searches the filtered samples of the span that starts 16 - g samples
+before sample 8F and is 24 samples long (the 2 tCK preamble and the first
+phase). Here g is bits 5..3 of the nibble's gate field in cycle c, the fine
+gate position in whole samples, so the span follows the whole gate position
+8c_k + g. Samples are numbered 0 to 23 within the span. The detector takes the
+first rising edge r (t set and f high). The preamble matches when a falling
 edge lies at r+3, r+4 or r+5 and a rising edge at r+7, r+8 or r+9, all within
 the span. The expected position of r is 8.
+
+A burst whose window follows the window of the burst before after one or two
+inactive phases is not searched, since its span would hold that burst's last
+phase or its postamble of up to 1.5 tCK, whose rising edge the detector would
+take for the preamble's. Such a burst sets no ``sts_preamble_miss`` bit and
+makes no update, and neither does a burst whose window continues the one
+before without a gap.
 
 On a match the gate field becomes saturate(gate + 8(r-8)) to 0..255, where gate
 is the tag's value in the cycle of the write. Without a

@@ -26,7 +26,7 @@ CI_PARTS := top-mutants flow-ci synth-top subch-early top-early equiv-placed sim
 
 # The nested makes run one recipe at a time, as a plain make call does, and print as they go.
 CI_MAKE = $(MAKE) -j1 -Onone --no-print-directory
-CI_COMMAND_top-mutants = $(CI_MAKE) eco3-rtl && $(SIGNOFF) signoff/$(TOP_SIGNOFF).toml --only mutants -j $(CI_MUTANT_CORES) \
+CI_COMMAND_top-mutants = $(CI_MAKE) eco4-rtl && $(SIGNOFF) signoff/$(TOP_SIGNOFF).toml --only mutants -j $(CI_MUTANT_CORES) \
 	--out $(CI_OUT)/$(TOP_SIGNOFF).mutants
 CI_COMMAND_flow-ci = $(CI_MAKE) flow-ci
 CI_COMMAND_synth-top = $(CI_MAKE) $(CI_TOP_SYNTH_TARGET)
@@ -35,14 +35,14 @@ CI_COMMAND_subch-early = $(SIGNOFF) signoff/rdp_subch.toml --early build/rdp_sub
 CI_COMMAND_top-early = $(SIGNOFF) signoff/$(CI_TOP_EARLY_CONFIG).toml --early $(CI_TOP_EARLY_NETLIST) \
 	-j $(CI_EARLY_CORES) --out $(CI_OUT)/$(CI_TOP_EARLY_CONFIG).early
 CI_COMMAND_equiv-placed = $(CI_MAKE) equiv-placed
-CI_COMMAND_sim-directed = $(CI_MAKE) sim-directed sim-drain-before sim-gate-before sim-regs test-regs
+CI_COMMAND_sim-directed = $(CI_MAKE) sim-directed sim-drain-before sim-gate-before sim-preamble-before sim-regs test-regs
 CI_COMMAND_test-cells = $(CI_MAKE) test-cells
-CI_COMMAND_subch-function = $(CI_MAKE) eco3-rtl && $(SIGNOFF) signoff/rdp_subch.toml --only $(CI_CHECKS) -j $(CI_FUNCTION_CORES) \
+CI_COMMAND_subch-function = $(CI_MAKE) eco4-rtl && $(SIGNOFF) signoff/rdp_subch.toml --only $(CI_CHECKS) -j $(CI_FUNCTION_CORES) \
 	--out $(CI_OUT)/rdp_subch
-CI_COMMAND_top-function = $(CI_MAKE) eco3-rtl && $(SIGNOFF) signoff/$(TOP_SIGNOFF).toml --only $(CI_CHECKS) \
+CI_COMMAND_top-function = $(CI_MAKE) eco4-rtl && $(SIGNOFF) signoff/$(TOP_SIGNOFF).toml --only $(CI_CHECKS) \
 	-j $(CI_FUNCTION_CORES) --out $(CI_OUT)/$(TOP_SIGNOFF)
 
-# The top's function checks and mutants are those of the release's top, on the RTL of all three
+# The top's function checks and mutants are those of the release's top, on the RTL of all four
 # changes. Its early run checks the synthesized netlist that the top is laid out from.
 CI_TOP_SYNTH_TARGET := synth-top
 CI_TOP_EARLY_CONFIG := $(TOP_SIGNOFF)

@@ -20,3 +20,4 @@ endef
 $(eval $(call eco_rtl_rules,$(ECO_DIR),$(ECO_PATCHES),$(ECO_RTL_FILES),eco-rtl))
 $(eval $(call eco_rtl_rules,$(ECO2_DIR),$(ECO2_PATCHES),$(ECO2_RTL_FILES),eco2-rtl))
 $(eval $(call eco_rtl_rules,$(ECO3_DIR),$(ECO3_PATCHES),$(ECO3_RTL_FILES),eco3-rtl))
+$(eval $(call eco_rtl_rules,$(ECO4_DIR),$(ECO4_PATCHES),$(ECO4_RTL_FILES),eco4-rtl))

@@ -7,13 +7,15 @@
 # is a diff against the copy of release 1.4 (both changes) and is taken only when TOP_RTL=patched2, and
 # its runs with it, since they fail on the other copies. Change 3 leaves the lines of change 2 as they
 # are, so those cases are also taken when TOP_RTL=patched3, and a case with 'copy: patched3', a diff
-# against the copy of all three changes, only then. A case with a line 'open:' instead is a
+# against the copy of changes 1 to 3, only then or when TOP_RTL=patched4. Change 4 leaves the lines
+# of changes 2 and 3 as they are, so TOP_RTL=patched4 takes the cases of both, and a case with
+# 'copy: patched4', a diff against the copy of all four changes, only then. A case with a line 'open:' instead is a
 # survivor that no run catches: its diff must apply, and it is listed. It takes SIM_TOOL_RUN and the
 # settings of mk/sim.mk, so it is included after it.
 MUTANT_DIR ?= $(SIM_DIR)/mutants
 MUTANT_ALL_CASES := $(basename $(notdir $(wildcard tests/cases/mutants/*.diff)))
 mutant_copy = $(shell sed -n 's/^copy: //p' tests/cases/mutants/$1.diff)
-mutant_copies = $(TOP_RTL) $(if $(filter patched3,$(TOP_RTL)),patched2)
+mutant_copies = $(TOP_RTL) $(if $(filter patched3 patched4,$(TOP_RTL)),patched2) $(if $(filter patched4,$(TOP_RTL)),patched3)
 MUTANT_CASES := $(foreach case,$(MUTANT_ALL_CASES),$(if $(filter-out $(mutant_copies),$(call mutant_copy,$(case))),,$(case)))
 MUTANT_SKIPPED := $(filter-out $(MUTANT_CASES),$(MUTANT_ALL_CASES))
 MUTANT_RUNS := $(sort $(foreach case,$(MUTANT_CASES),$(shell sed -n 's/^runs: //p' tests/cases/mutants/$(case).diff)))

@@ -6,6 +6,7 @@ design = "designs/lepus_rdp_r15.json"
 patience = 3
 
 # the top of release 1.5, laid out again from the RTL of all three changes on release 1.5's partition
+# it runs at commit 5668642, where the build makes release 1.5's layouts
 [files]
 synth = "build/lepus_rdp/synth/result/lepus_rdp.v"
 def = "build/lepus_rdp/final.def"
