@@ -449,6 +449,10 @@ proc mean_arrival {registers} {
 }
 
 if {[info exists dfi_input_lead]} {
+    # a delay buffer goes in only where it brings the registers nearer their target
+    if {![info exists dfi_input_step]} {
+        set dfi_input_step $balance_buffer_delay
+    }
     set by_tap [lrepeat [llength $tap_x] {}]
     foreach inst [capture_registers $dfi_input_ports] {
         set x [microns [lindex [[$inst findITerm CLK] getAvgXY] 1]]
@@ -526,7 +530,7 @@ if {[info exists dfi_input_lead]} {
         set leaf [$block findInst dfi_inputs_leaf_$index]
         for {set step 0} {$step < $balance_buffer_limit} {incr step} {
             set arrival [mean_arrival $registers]
-            if {$target - $dfi_input_lead - $arrival < $balance_buffer_delay / 2} {
+            if {$target - $dfi_input_lead - $arrival < $dfi_input_step / 2} {
                 break
             }
             lassign [[$leaf findITerm A] getAvgXY] found x y

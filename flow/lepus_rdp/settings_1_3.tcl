@@ -22,8 +22,11 @@ set broadcast_net_estimate_layer M6
 set long_net_span 150.0
 set long_net_layers M4-M7
 set long_net_estimate_layer M4
-# long_net_least_buffer (resize stage) and eco_slow_setup (hold ECO) stay unset in release 1.3;
-# with 6 and 1 they give trial T18r (record Top layout of release 1.3).
+# The long-net repairs take BUFx6f and stronger, since the wire rather than a weak driver should
+# set a repeater's reach on these layers. With BUFx2 and BUFx3 allowed, release 1.5's top left
+# many nets just inside their slew limits, and the repair after global routing buffered 450 of
+# them again (record Release 1.6).
+set long_net_least_buffer 6
 
 # spare cells
 # One group near each subchannel's decoder and register block and two beside the APB interface,
@@ -76,6 +79,10 @@ set partition_clock_lead 12
 set dfi_input_ports {^dfi_rddata_(en|cs)\[}
 set dfi_input_leaf_buffer BUFx12_ASAP7_75t_L
 set dfi_input_lead 85
+# One delay buffer in front of a capture leaf adds about 32 ps at the slow corner. Added whenever
+# the registers were 8 ps short, it put those of release 1.6's first top 21 ps past their target,
+# and the DFI command inputs took 583 hold buffers where 209 do now.
+set dfi_input_step 32
 
 # repair
 # Hold is padded only below -20 ps on the placement's and global routes' estimates, and to the
@@ -95,3 +102,9 @@ set hold_margin -20
 # did, and still read 3.8 ps on a partition's scan input.
 set setup_margin 70
 set eco_port_hold_margin 20
+
+# The faster corners' hold chains are bounded by each endpoint's setup slack at the slow corner,
+# which the slow corner's stage writes. Judged at its own corner, a chain in front of a decoder
+# register took 56 ps of setup that only the slow corner lacked (trials T18q and T18r, record Top
+# layout of release 1.3).
+set eco_slow_setup 1
