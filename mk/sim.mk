@@ -18,9 +18,11 @@ SIM_ECO_RUNS := test=apb_reset_short,cases=pulse4 test=drain_landing,cases=short
 SIM_DRAIN_RUNS := test=drain_landing test=drain_reenable test=drain_reset test=drain_tracking
 # the runs of change 3's gate window and training update, which fail on the RTL of release 1.4
 SIM_GATE_RUNS := test=gate_turnaround test=gate_update_edge test=preamble_merge
+# the runs of change 4's preamble search after close bursts, which fail on the RTL of release 1.5
+SIM_PREAMBLE_RUNS := test=preamble_close test=training_close
 SIM_DIRECTED_RUNS := test=wrap_burst test=nibble_skew test=gate_phase test=update_edges test=store_read \
 	test=training test=loop_lock test=bad_cs_idle test=apb_reset_short test=preamble_edges test=store_active \
-	test=shadow_write test=align_landing test=request_once $(SIM_DRAIN_RUNS) $(SIM_GATE_RUNS)
+	test=shadow_write test=align_landing test=request_once $(SIM_DRAIN_RUNS) $(SIM_GATE_RUNS) $(SIM_PREAMBLE_RUNS)
 # A run that fails stays in make sim as a listed miss, out of CI's directed runs.
 SIM_MISSED_RUNS := test=ready_edge
 SIM_RUNS ?= $(SIM_SIGNOFF_RUNS) $(SIM_ECO_RUNS) $(SIM_DIRECTED_RUNS) $(SIM_MISSED_RUNS)
@@ -120,6 +122,13 @@ SIM_GATE_BEFORE_DIR ?= build/tb_gate_before
 .PHONY: sim-gate-before
 sim-gate-before:
 	@$(MAKE) --no-print-directory TOP_RTL=patched2 SIM_DIR=$(SIM_GATE_BEFORE_DIR) SIM_EXPECT_RUNS='$(SIM_GATE_RUNS)' sim-expect-fail
+
+# the runs of change 4 on the RTL of release 1.5 (changes 1 to 3), in a folder of their own, each of
+# which must fail
+SIM_PREAMBLE_BEFORE_DIR ?= build/tb_preamble_before
+.PHONY: sim-preamble-before
+sim-preamble-before:
+	@$(MAKE) --no-print-directory TOP_RTL=patched3 SIM_DIR=$(SIM_PREAMBLE_BEFORE_DIR) SIM_EXPECT_RUNS='$(SIM_PREAMBLE_RUNS)' sim-expect-fail
 
 sim-expect-fail: $(SIM_DIR)/files.f
 	$(call sim_expect_fail,$(sim_tool_run),$(SIM_EXPECT_RUNS))

@@ -512,9 +512,11 @@ package rdp_model_pkg;
       // preamble detection launch
       if (cfg.train_en && ready) begin
         for (int k = 0; k < NIBBLES; k++) begin
+          bit [7:0] history = {window_now[k], window_prev[k]};
           for (int p = 0; p < 4; p++) begin
-            bit previous = (p == 0) ? window_prev[k][3] : window_now[k][p-1];
-            if (window_now[k][p] && !previous) begin
+            // window phases F-3 to F-1 inactive
+            bit clear = history[4 + p - 3 +: 3] == 3'b000;
+            if (window_now[k][p] && clear) begin
               if (train_pending[k]) train_overlaps++;
               train_pending[k] = 1;
               search_tag[k] = active_tag[k];

@@ -2857,23 +2857,26 @@ module lepus_rdp_tb;
 
   // change 3, fault 3: two searches of a nibble whose updates land at one edge
   // Training on, each strobe half a sample after its whole gate position, so that a preamble gives r = 9.
-  // Round 1, tag 0: burst 2 follows burst 1 9 to 14 phases later (9 + s on phase 0 in subchannels 0 to 5,
-  // 11 on phase 1 and 10 on phase 3 in subchannels 6 and 7), so their windows have no idle cycle
-  // between, and its strobe comes a sample later (r = 10 with a preamble). Nibbles 0 to 5 have a
+  // Round 1, tag 0: burst 2 follows burst 1 11 to 14 phases later, so that its window follows burst 1's
+  // after three idle phases or more and is searched, and so that the update of burst 1 cannot land
+  // before burst 2's search. The gaps are 11 on phase 2 in subchannel 0, 12 on phase 0 in subchannel 1,
+  // 11 to 14 on phase 0 in subchannels 2 to 5, 11 on phase 1 in subchannel 6 and 11 on phase 3 in
+  // subchannel 7. Burst 2's strobe comes a sample later (r = 10 with a preamble). Nibbles 0 to 5 have a
   // preamble in burst 1 alone (gates 64, 64, 64, 72, 128, 0), nibbles 6 and 7 in burst 2 alone, nibble 8
-  // in both and nibble 9 in neither. At a gap of 9 phases burst 1's last strobe cycle and burst 2's
-  // preamble look like one strobe, so there nibbles 6 to 8 leave the preamble out of burst 2 as well.
+  // in both and nibble 9 in neither. Every subchannel must show two searches of a nibble waiting for
+  // one update edge.
   // Burst 3, 40 phases after burst 2, has no preamble anywhere and its strobe a sample later, so that
   // its own first strobe cycle does not match either (r of 16 or more); it must write nothing. Round 2: rank 1
   // and rank 2 follow each other 20 phases apart on phase 2 or 3, rank 1 with a preamble in nibbles 0 to 4
   // and rank 2 in nibbles 5 to 9; each update must go to the tag of the burst that matched. Rank 1's
   // update cannot wait for a quiet cmd_gate, which rank 2's burst delays past rank 1's write-back, so it
   // lands at the swap. Rank 3 and rank 0 follow, and rank 1's updates must then be read from the rank
-  // store. The short form (+cases=short) runs subchannels 1 and 6 alone: gaps of 10 and 11 phases in
+  // store. The short form (+cases=short) runs subchannels 1 and 6 alone: gaps of 12 and 11 phases in
   // round 1, and phases 3 and 2 in round 2.
   task automatic test_preamble_merge();
-    int gaps[SUB] = '{9, 10, 11, 12, 13, 14, 11, 10};
-    int firsts[SUB] = '{0, 0, 0, 0, 0, 0, 1, 3};
+    int gaps[SUB] = '{11, 12, 11, 12, 13, 14, 11, 11};
+    int firsts[SUB] = '{2, 0, 0, 0, 0, 0, 1, 3};
+    int overlaps[SUB];
     int gate_start[NIBBLES] = '{64, 64, 64, 72, 128, 0, 64, 64, 64, 64};
     int gate_a[NIBBLES] = '{64, 72, 64, 136, 8, 64, 72, 64, 136, 8};
     int gate_b[NIBBLES] = '{72, 64, 192, 64, 64, 72, 64, 192, 64, 64};
@@ -2906,8 +2909,9 @@ module lepus_rdp_tb;
     start = bench.now_phase(3);
     for (int s = 0; s < SUB; s++) begin
       if (!used[s]) continue;
+      overlaps[s] = bench.sub[s].part.train_overlaps;
       bench.plant[s].preamble_drop.push_back(drop_first);
-      bench.plant[s].preamble_drop.push_back((gaps[s] == 9) ? (drop_second | 10'b01_1100_0000) : drop_second);
+      bench.plant[s].preamble_drop.push_back(drop_second);
       bench.plant[s].preamble_drop.push_back('1);
       bench.plant[s].strobe_late.push_back(0);
       bench.plant[s].strobe_late.push_back(1);
@@ -2925,8 +2929,8 @@ module lepus_rdp_tb;
         int coarse = gate_start[k] >> 6;
         int expected = gate_start[k] + 8;
         string what = $sformatf("preamble_merge (gap %0d, first phase %0d)", gaps[s], firsts[s]);
-        if (k == 9 || (gaps[s] == 9 && (k == 6 || k == 7))) expected = gate_start[k];
-        else if (gaps[s] > 9 && k >= 6) expected = gate_start[k] + 16;
+        if (k == 9) expected = gate_start[k];
+        else if (k >= 6) expected = gate_start[k] + 16;
         if (ana_gate_code[80*s + 8*k +: 8] != 8'(expected))
           bench.fail($sformatf("%s: subchannel %0d nibble %0d gate %0d at the end, expected %0d", what, s, k,
                                ana_gate_code[80*s + 8*k +: 8], expected));
@@ -2938,6 +2942,8 @@ module lepus_rdp_tb;
       if (status[25:16] != 10'h3FF)
         bench.fail($sformatf("preamble_merge: subchannel %0d STATUS.preamble_miss %b, expected every nibble", s,
                              status[25:16]));
+      if (bench.sub[s].part.train_overlaps == overlaps[s])
+        bench.fail($sformatf("preamble_merge: subchannel %0d had no two searches waiting for one update edge", s));
     end
 
     // round 2, two ranks
@@ -3027,6 +3033,196 @@ module lepus_rdp_tb;
     end
   endtask
 
+  // strobe offset in samples from the gate in round 2 of preamble_close
+  function automatic int offset_of(int s, int k);
+    int offsets[NIBBLES] = '{2, -2, 3, -3, 1, -1, 2, -2, 3, -3};
+    return (s < 4) ? offsets[k] : -offsets[k];
+  endfunction
+
+  // change 4: a burst whose window follows the one before after fewer than three idle phases
+  // Training on, tracking off, each strobe on its gate (r = 8). Nibble k has gate 64c+16 with c = k mod 4,
+  // so that the second window of a pair starts on every phase in nibbles 0 to 3 and again in 4 to 7.
+  // Round 1, rank 0: burst 2 follows burst 1 with 0 to 3 idle window phases between, and nibbles 4 to 7
+  // leave the preamble out of burst 2. Subchannel 0 is the pair of the fault (burst 1 on phase 0, burst
+  // 2 nine phases later), the others vary the gap, the phase and a 1.5 tCK postamble after burst 1.
+  // Burst 2's strobe comes a sample late (r = 9), except in subchannel 4. A burst after one or two idle
+  // phases, or none, is not searched, so the gates stay and no miss is set. After three it is searched,
+  // its missing preambles set the miss bits of nibbles 4 to 7, and the other nibbles move their gates
+  // by one sample, except in subchannel 4, where the match leaves them. Round 2, rank 1: each strobe
+  // sits 1 to 3 samples off its gate 64c+24, on the other side in subchannels 4 to 7, and burst B follows
+  // burst A after one or two idle phases with its strobe a sample earlier. Only A moves the gate, by
+  // the strobe's offset. Burst C follows alone, its strobe a sample later in the even subchannels, and
+  // moves the gate there by one sample more.
+  task automatic test_preamble_close();
+    int gaps[SUB] = '{1, 1, 2, 2, 3, 3, 0, 3};
+    bit [SUB-1:0] postamble = 8'b1001_1010;
+    int gaps_b[SUB] = '{1, 2, 1, 2, 1, 2, 1, 2};
+    bit [SUB-1:0] postamble_a = 8'b1100_1100;
+    int gate_start[NIBBLES];
+    bit [NIBBLES-1:0] drop_second = 10'b00_1111_0000;
+    longint start;
+    wait_ready();
+    bench.train_overlap_allowed = 1;
+    for (int k = 0; k < NIBBLES; k++) gate_start[k] = 64 * (k % 4) + 16;
+    for (int s = 0; s < SUB; s++) begin
+      entry_t entry;
+      for (int tag = 0; tag < 2; tag++) bench.fill_rank(s, tag);
+      entry = bench.written[s][0];
+      for (int k = 0; k < NIBBLES; k++) begin
+        entry = bench.with_strobe(s, 0, entry, k, real'(gate_start[k]) / 8.0 - 0.5);
+        entry[76*k +: 76] = with_gate(entry[76*k +: 76], gate_start[k]);
+      end
+      load_changes(s, 0, entry);
+      bench.trained[s][0] = 0;
+      apb_write(bench.subch_address(s, 4), 32'h0);
+      write_ctrl(s, 1, 0, 1, 8);
+    end
+
+    // round 1, close pairs on their preambles
+    start = bench.now_phase(3);
+    for (int s = 0; s < SUB; s++) begin
+      longint first = start + s % 4;
+      bench.plant[s].postamble_add.push_back(postamble[s] ? 10'h3FF : 10'h000);
+      bench.plant[s].preamble_drop.push_back('0);
+      bench.plant[s].preamble_drop.push_back(drop_second);
+      bench.plant[s].strobe_late.push_back(0);
+      bench.plant[s].strobe_late.push_back((s == 4) ? 0 : 1);
+      bench.issue(s, first, 0);
+      bench.issue(s, first + 8 + gaps[s], 0);
+    end
+    drain(4);
+    for (int s = 0; s < SUB; s++) begin
+      bit [31:0] status;
+      bit [NIBBLES-1:0] misses = (gaps[s] >= 3) ? drop_second : '0;
+      string what = $sformatf("preamble_close (%0d-phase gap, first phase %0d%s)", gaps[s], s % 4,
+                              postamble[s] ? ", 1.5 tCK postamble" : "");
+      for (int k = 0; k < NIBBLES; k++) begin
+        int expected = (gaps[s] >= 3 && s != 4 && !drop_second[k]) ? gate_start[k] + 8 : gate_start[k];
+        if (ana_gate_code[80*s + 8*k +: 8] != 8'(expected))
+          bench.fail($sformatf("%s: subchannel %0d nibble %0d gate %0d after the pair, expected %0d", what, s, k,
+                               ana_gate_code[80*s + 8*k +: 8], expected));
+      end
+      apb_read(bench.subch_address(s, 4), status);
+      if (status[25:16] != misses)
+        bench.fail($sformatf("%s: subchannel %0d STATUS.preamble_miss %b, expected %b", what, s, status[25:16],
+                             misses));
+    end
+
+    // round 2, gates off their preambles
+    for (int s = 0; s < SUB; s++) begin
+      entry_t entry = bench.written[s][1];
+      for (int k = 0; k < NIBBLES; k++) begin
+        entry = bench.with_strobe(s, 1, entry, k, real'(gate_start[k] + 8 + 8 * offset_of(s, k)) / 8.0 - 0.5);
+        entry[76*k +: 76] = with_gate(entry[76*k +: 76], gate_start[k] + 8);
+      end
+      write_ctrl(s, 1, 0, 0, 8);
+      load_changes(s, 1, entry);
+      bench.trained[s][1] = 0;
+      apb_write(bench.subch_address(s, 4), 32'h0);
+      write_ctrl(s, 1, 0, 1, 8);
+    end
+    start = bench.now_phase(3);
+    for (int s = 0; s < SUB; s++) begin
+      longint first = start + s % 4;
+      bench.plant[s].postamble_add.push_back(postamble_a[s] ? 10'h3FF : 10'h000);
+      bench.plant[s].strobe_late.push_back(0);
+      bench.plant[s].strobe_late.push_back(-1);
+      bench.plant[s].strobe_late.push_back((s % 2) ? 0 : 1);
+      bench.issue(s, first, 1);
+      bench.issue(s, first + 8 + gaps_b[s], 1);
+    end
+    drain(4);
+    for (int n = 0; n < 2; n++) begin
+      for (int s = 0; s < SUB; s++) begin
+        bit [31:0] status;
+        int moved = (n == 1 && s % 2 == 0) ? 16 : 8;
+        string what = (n == 0) ? $sformatf("preamble_close, gate off (%0d-phase gap, first phase %0d%s)", gaps_b[s],
+                                           s % 4, postamble_a[s] ? ", 1.5 tCK postamble" : "")
+                               : "preamble_close, gate off, burst C";
+        for (int k = 0; k < NIBBLES; k++)
+          if (ana_gate_code[80*s + 8*k +: 8] != 8'(gate_start[k] + 8 * offset_of(s, k) + moved))
+            bench.fail($sformatf("%s: subchannel %0d nibble %0d gate %0d, expected %0d", what, s, k,
+                                 ana_gate_code[80*s + 8*k +: 8], gate_start[k] + 8 * offset_of(s, k) + moved));
+        apb_read(bench.subch_address(s, 4), status);
+        if (status[25:16] != '0)
+          bench.fail($sformatf("%s: subchannel %0d STATUS.preamble_miss %b, expected none", what, s, status[25:16]));
+      end
+      if (n == 0) begin
+        start = bench.now_phase(3);
+        for (int s = 0; s < SUB; s++) bench.issue(s, start + s % 4, 1);
+        drain(4);
+      end
+    end
+    for (int s = 0; s < SUB; s++) write_ctrl(s, 1, 0, 0, 8);
+  endtask
+
+  // change 4: training from gates 6 samples off their preambles under close traffic
+  // Rank 0 alone, training on, tracking off. Each nibble's strobe lies at a random position and its gate
+  // starts 6 samples early or late. Single bursts follow each other every 3 to 12 cycles on random
+  // phases, so some follow the one before by 9 or 10 phases, and the odd subchannels end every burst
+  // with a 1.5 tCK postamble. Every gate must end on its preamble.
+  task automatic test_training_close();
+    rdp_random draw = bench.scenario;
+    int target[SUB][NIBBLES];
+    int close_pairs = 0;
+    int gates_off = 0;
+    int worst = 0;
+    wait_ready();
+    bench.train_overlap_allowed = 1;
+    for (int s = 0; s < SUB; s++) begin
+      entry_t entry;
+      bench.fill_rank(s, 0);
+      entry = bench.written[s][0];
+      for (int k = 0; k < NIBBLES; k++) begin
+        int whole = draw.range(7, 25);
+        int eighths = draw.range(1, 7);
+        int fine = draw.below(8);
+        int side = draw.below(2);
+        entry = bench.with_strobe(s, 0, entry, k, real'(whole) - real'(eighths) / 8.0);
+        target[s][k] = 8 * whole + fine;
+        entry[76*k +: 76] = with_gate(entry[76*k +: 76], target[s][k] + (side ? 48 : -48));
+      end
+      load_changes(s, 0, entry);
+      bench.trained[s][0] = 0;
+      apb_write(bench.subch_address(s, 4), 32'h0);
+      write_ctrl(s, 1, 0, 1, 8);
+    end
+
+    // bursts every 3 to 12 cycles
+    for (int s = 0; s < SUB; s++) begin
+      longint at = bench.now_phase(3) + draw.below(4);
+      for (int n = 0; n < 48; n++) begin
+        longint next = 4 * ((at >> 2) + draw.range(3, 12)) + draw.below(4);
+        bench.plant[s].postamble_add.push_back((s % 2) ? 10'h3FF : 10'h000);
+        bench.issue(s, at, 0);
+        if (n < 47 && next - at <= 10) close_pairs++;
+        at = next;
+      end
+    end
+    drain(4);
+    for (int s = 0; s < SUB; s++) begin
+      bit [31:0] status;
+      write_ctrl(s, 1, 0, 0, 8);
+      for (int k = 0; k < NIBBLES; k++) begin
+        int gate = int'(ana_gate_code[80*s + 8*k +: 8]);
+        int error = (gate > target[s][k]) ? gate - target[s][k] : target[s][k] - gate;
+        if (error > worst) worst = error;
+        if (gate != target[s][k]) begin
+          gates_off++;
+          bench.fail($sformatf("training_close: subchannel %0d nibble %0d gate %0d at the end, its preamble at %0d", s,
+                               k, gate, target[s][k]));
+        end
+      end
+      apb_read(bench.subch_address(s, 4), status);
+      if (status[25:16] != '0)
+        bench.fail($sformatf("training_close: subchannel %0d STATUS.preamble_miss %b, expected none", s, status[25:16]));
+    end
+    if (close_pairs == 0) bench.fail("training_close: the draw gave no burst 9 or 10 phases after the one before");
+    $display("FIGURE close_bursts %0d", close_pairs);
+    $display("FIGURE gates_off_preamble %0d", gates_off);
+    $display("FIGURE gate_error_eighths %0d", worst);
+  endtask
+
   task automatic run_test();
     case (bench.test_name)
       "wrap_burst": test_wrap_burst();
@@ -3051,6 +3247,8 @@ module lepus_rdp_tb;
       "gate_turnaround": test_gate_turnaround();
       "gate_update_edge": test_gate_update_edge();
       "preamble_merge": test_preamble_merge();
+      "preamble_close": test_preamble_close();
+      "training_close": test_training_close();
       "workload": test_workload();
       "rank_switch": test_rank_switch();
       "tracking": test_tracking();

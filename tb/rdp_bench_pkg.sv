@@ -651,8 +651,8 @@ package rdp_bench_pkg;
         if (measure_swaps) note_burst_for_swap(s, gate_cycle, phase, tag);
       end
     end
-    if (sub[0].part.train_overlaps > 0) begin
-      if (!train_overlap_allowed) fail("bench let two training bursts share one window gap");
+    if (sub[0].part.train_overlaps > 0 && !train_overlap_allowed) begin
+      fail("bench let two training bursts share one window gap");
       sub[0].part.train_overlaps = 0;
     end
 

@@ -57,6 +57,7 @@ package rdp_plant_pkg;
     bit disturbed[LANES];
     longint presented[LANES][16];
     bit [NIBBLES-1:0] no_preamble;
+    bit [NIBBLES-1:0] long_postamble;
     int strobe_shift;
   endclass
 
@@ -71,6 +72,9 @@ package rdp_plant_pkg;
     int glitch_wait[NIBBLES];
     // nibbles whose strobe leaves out the preamble, one entry for each of the next bursts in order
     bit [NIBBLES-1:0] preamble_drop[$];
+    // nibbles whose strobe ends each of the next bursts with a 1.5 tCK postamble, high for the UI
+    // after the last beat
+    bit [NIBBLES-1:0] postamble_add[$];
     // samples by which the strobe of each of the next bursts comes later than its rank's, data left in place
     int strobe_late[$];
     int glitches;
@@ -175,6 +179,7 @@ package rdp_plant_pkg;
       b.enable_cycle = enable_cycle;
       b.latency = latency;
       b.no_preamble = (preamble_drop.size() > 0) ? preamble_drop.pop_front() : '0;
+      b.long_postamble = (postamble_add.size() > 0) ? postamble_add.pop_front() : '0;
       b.strobe_shift = (strobe_late.size() > 0) ? strobe_late.pop_front() : 0;
       for (int i = 0; i < LANES; i++) begin
         if (random_data) begin
@@ -202,6 +207,7 @@ package rdp_plant_pkg;
       bit [31:0] toggles[NIBBLES];
       bit [31:0] covered[NIBBLES];
       bit [31:0] preamble[NIBBLES];
+      bit [31:0] postamble[NIBBLES];
       bit [7:0] taken[LANES];
 
       for (int k = 0; k < NIBBLES; k++) begin
@@ -209,6 +215,7 @@ package rdp_plant_pkg;
         toggles[k] = '0;
         covered[k] = '0;
         preamble[k] = '0;
+        postamble[k] = '0;
       end
       for (int lane = 0; lane < LANES; lane += 8) begin
         bit [63:0] value = generator.next();
@@ -224,9 +231,10 @@ package rdp_plant_pkg;
         longint burst_position = 8 * (b.gate_cycle + 3) + 2 * b.phase;
         for (int k = 0; k < NIBBLES; k++) begin
           real start = real'(burst_sample) + strobe_position(b.tag, k, code_now[k]) + real'(b.strobe_shift);
+          real tail = b.long_postamble[k] ? 68.0 : 64.0;
 
-          // strobe toggles, and the preamble pulse where no burst toggles
-          if (start - 16.0 <= real'(first_sample + 32) && start + 64.0 >= real'(first_sample)) begin
+          // strobe toggles, and the preamble and postamble pulses where no burst toggles
+          if (start - 16.0 <= real'(first_sample + 32) && start + tail >= real'(first_sample)) begin
             for (int j = 0; j < 32; j++) begin
               real x = real'(first_sample + j) - start;
               int ui = int'($floor(x / 4.0));
@@ -235,6 +243,8 @@ package rdp_plant_pkg;
                 covered[k][j] = 1;
               end else if (x >= -16.0 && x < 0.0 && ui == preamble_ui[b.tag][k] && !b.no_preamble[k]) begin
                 preamble[k][j] = 1;
+              end else if (x >= 64.0 && x < tail) begin
+                postamble[k][j] = 1;
               end
             end
           end
@@ -265,7 +275,7 @@ package rdp_plant_pkg;
       // the gap to the next glitch, in samples whose neighbours are equal, is drawn once per glitch
       // and is uniform up to twice its mean, which keeps the draws few in long runs
       for (int k = 0; k < NIBBLES; k++) begin
-        bit [31:0] raw = (toggles[k] & covered[k]) | (preamble[k] & ~covered[k]);
+        bit [31:0] raw = (toggles[k] & covered[k]) | ((preamble[k] | postamble[k]) & ~covered[k]);
         dqs[32*k +: 32] = raw;
         if (glitch_per_mille > 0) begin
           for (int j = 1; j < 31; j++) begin
