@@ -66,14 +66,14 @@ dict for {name root} $macro_clocks {
     }
     $pin connect $best
 
-    # The macro's clock pin loads its leaf like some 50 registers, so the leaf gets the tree's
-    # largest buffer to keep the registers' clock slew.
+    # The macro's clock pin loads its leaf like some 50 registers, so the leaf gets a larger
+    # buffer to keep the registers' clock slew.
     foreach iterm [$best getITerms] {
         if {[$iterm isOutputSignal]} {
             set driver [$iterm getInst]
         }
     }
-    $driver swapMaster [[ord::get_db] findMaster $clock_root_buffer]
+    $driver swapMaster [[ord::get_db] findMaster $macro_leaf_buffer]
     puts "macro clock $name: leaf [$best getName], driver [$driver getName] [format %.1f [microns $best_distance]] um away"
 }
 

@@ -52,6 +52,9 @@ set clock_root_buffer BUFx12_ASAP7_75t_L
 set clock_wire_layer M5
 set min_clock_layer M4
 set macro_clock_pin clk
+# A macro's leaf keeps its registers besides the macro's 25 fF clock pin. With BUFx12, a leaf of 57
+# registers and a macro in release 1.6's first partition read 63 ps at TT at its far registers.
+set macro_leaf_buffer BUFx16f_ASAP7_75t_L
 
 # The skew and slew limits are options of the router's own tree builder, which the hook file
 # passes in clock_tree_options.
