@@ -9,12 +9,13 @@ north edge. A processor with twelve channels places three blocks. The ports
 and registers are defined in the Interface chapter, and the floorplan and
 budgets in the Specification.
 
-Release 1.5 lays both levels out again from the RTL of three changes. Change 1
+Release 1.6 lays both levels out again from the RTL of four changes. Change 1
 fixes the APB interface's answer after a short APB reset pulse (Design
 review, DR-29) and makes ``apb_penable`` an input that is read. Change 2 lets
 a disabled subchannel deliver every accepted burst whole (DR-30). Change 3
 corrects the partition's gate enable at a rank switch and its training
-updates (DR-34 to DR-36). Both levels keep the outlines, pin placement, port
+updates (DR-34 to DR-36). Change 4 keeps the preamble search off a burst that
+follows another within two idle window phases (DR-37). Both levels keep the outlines, pin placement, port
 strip and supply grid of release 1.1, and the partition's timing views follow
 its port budgets of the Specification (Timing budgets). The netlists, GDS,
 parasitics and timing views of both levels are new.

@@ -723,8 +723,8 @@ in the port strip. The analog ones stand in the port strip under the
 partitions, and the DFI and scan ones in the band's top rows. On the analog
 inputs the buffer also adds hold delay against the trunk's derate, and the
 partition's own hold margin on those inputs covers the rest (Hold on port
-paths). T19S meets hold at every corner, with +6.9 ps at FF (T18S +6.3 ps,
-release 1.2's top +2.3 ps).
+paths). T20S meets hold at every corner, with +7.1 ps at FF (T19S +6.9 ps,
+T18S +6.3 ps, release 1.2's top +2.3 ps).
 
 The port strip is the 4.32 um between the south edge and the partitions, which
 start on the 2.16 um grid where rows and the placement grid meet. Its lowest
@@ -1164,7 +1164,7 @@ The RTL is frozen at the sources of commit dae9404, which hold the per-phase
 gate enables, the current rank-store reads, the training span and the loop
 gains. From the freeze on, an RTL change names in its commit the report,
 review row or failing test that asks for it. The changes are kept as patches
-of ``rtl/``, and release 1.5 builds both levels from all three.
+of ``rtl/``, and release 1.6 builds both levels from all four.
 
 Planned size
 ~~~~~~~~~~~~
@@ -1198,7 +1198,11 @@ of 22,000, so the top's size stays open against its planned 19,100 cells.
 In release 1.5 the partition synthesizes to 40,103 cells and P10 has 49,109
 placed (F10), and T19 has 22,318 placed cells and 130 spare cells: 7,548
 synthesized, 12,237 port buffers, 1,648 repeaters, 449 hold buffers, 370 clock
-cells and 66 scan-enable buffers.
+cells and 66 scan-enable buffers. In release 1.6 the partition synthesizes to
+40,055 cells, 55 over the plan, and P11 has 49,070 placed (F11). T20 has
+22,046 placed cells and 130 spare cells: 7,548 synthesized, 12,237 port
+buffers, 1,360 repeaters, 468 hold buffers, 367 clock cells and 66
+scan-enable buffers, so the top stays 46 cells over the layout's target.
 Sign-off's size check holds each synthesized netlist to 1.5 times the locked
 planned sizes, which are 48,000 cells for the partition and 24,000 for the
 top.
@@ -1233,11 +1237,11 @@ the die.
 
 With scan flops the partition's cells take 54.6% of its core (P8).
 
-The outline stays that of the frozen RTL. The RTL of release 1.5 synthesizes
-to 5,323.4 um2, which at 52% would add a row of 0.27 um, so the floorplan
+The outline stays that of the frozen RTL. The RTL of release 1.6 synthesizes
+to 5,329.7 um2, which at 52% would add a row of 0.27 um, so the floorplan
 takes the core above from its settings, and the floorplan check holds the
-synthesized cells, macros and taps to 52% of it within half a point (51.85%
-in P10).
+synthesized cells, macros and taps to 52% of it within half a point (51.88%
+in P11).
 
 Both outlines are sign-off goals on die area, and the width and height goals
 stay beside them.
@@ -1268,13 +1272,14 @@ Status of the figures
 ---------------------
 
 The outline, the bands, the pin order and the grid are those of the layouts
-P9 and T17 of release 1.1, which P10 and T19 of release 1.5 keep. The swap path and
+P9 and T17 of release 1.1, which P11 and T20 of release 1.6 keep. The swap path and
 port figures are derived from the kit's SS Liberty tables with estimated wire
 loads, and the prefetch figure rests on the typical-only macro model. The IR
 estimates were made by hand on the planned grid.
 
-The measured figures of the current design are those of release 1.5's
-sign-off runs, F10 of the partition and T19S of the top. The top's size and its skew
-target stay open (record Release 1.5). Timing across the macros rests on the
+The measured figures of the current design are those of release 1.6's
+sign-off runs, F11 of the partition and T20S of the top. The partition's
+planned size, the top's size and its skew target stay open (record Release
+1.6). Timing across the macros rests on the
 typical-only macro model, and power and IR drop take each macro at 2.5 mW, so
 these figures are estimates. The run table and the records give every figure.

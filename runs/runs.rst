@@ -1124,3 +1124,146 @@ DRC counts router violations. Area is standard cells plus macros.
      - 0
      - 210,784 (die)
      - release_1_5.rst
+   * - T18 (rebuilt)
+     - cf53077
+     - lepus_rdp
+     - routed with make RELEASE=1.3 on this machine, 22,175 cells as recorded; the repair after global routing inserted 171 buffers in 144 nets
+     - +46.9 (flow)
+     - 0
+     - +8.1 (flow)
+     - -
+     - 0
+     - 210,784 (die)
+     - release_1_6.rst
+   * - T19 (rebuilt)
+     - dafb2f2
+     - lepus_rdp
+     - routed on this machine, 22,318 cells as recorded; the repair after global routing inserted 479 buffers in 450 nets
+     - +30.3 (flow)
+     - 0
+     - +1.1 (flow, apb_pslverr)
+     - -
+     - 0
+     - 210,784 (die)
+     - release_1_6.rst
+   * - T19d
+     - dafb2f2 and a scratch setting
+     - lepus_rdp
+     - routed, T19 without the trunk's M5-M6 plan: 22,400 cells, 451 buffers after global routing
+     - +41.8 (flow)
+     - 0
+     - -5.0 (flow)
+     - -
+     - 0
+     - 210,784 (die)
+     - release_1_6.rst
+   * - T19e
+     - dafb2f2 and scratch settings
+     - lepus_rdp
+     - routed, T19 with long_net_least_buffer 6 and eco_slow_setup 1: 22,083 cells
+     - +30.2 (flow)
+     - 0
+     - +8.2 (flow)
+     - -
+     - 0
+     - 210,784 (die)
+     - release_1_6.rst
+   * - P11a
+     - a9d3dad
+     - rdp_subch
+     - routed from the RTL of changes 1 to 4, 40,055 synthesized cells
+     - +35.7
+     - 0
+     - +8.2
+     - -
+     - 0
+     - 20,047 (die)
+     - release_1_6.rst
+   * - T20a
+     - a9d3dad and T19e's settings
+     - lepus_rdp
+     - routed on P11a: 22,351 cells, 775 hold buffers, capture registers 21 ps past their target; sign-off's slack and electrical pass
+     - +102.9
+     - 0
+     - +7.4
+     - -
+     - 0
+     - 210,784 (die)
+     - release_1_6.rst
+   * - T20b
+     - 290f5d0
+     - lepus_rdp
+     - routed on P11a with the capture leaves rounded: 22,034 cells
+     - +99.0
+     - 0
+     - +6.1
+     - -
+     - 0
+     - 210,784 (die)
+     - release_1_6.rst
+   * - F11a
+     - 9b3aec4
+     - rdp_subch
+     - whole sign-off of P11a with --record, SIGNOFF FAIL on clocks: 63.01 ps at TT against 60 ps at six registers of one macro leaf
+     - +35.7
+     - 0
+     - +8.2
+     - -
+     - 0
+     - 20,047 (die)
+     - release_1_6.rst
+   * - T20bS
+     - 9b3aec4
+     - lepus_rdp
+     - whole sign-off of T20b with --record, SIGNOFF FAIL on levels alone (F11a failed)
+     - +99.0
+     - 0
+     - +6.1
+     - -
+     - 0
+     - 210,784 (die)
+     - release_1_6.rst
+   * - P11
+     - 2e7586e
+     - rdp_subch
+     - routed, the macro leaves on BUFx16f; 49,070 placed cells
+     - +41.6
+     - 0
+     - +8.6
+     - -
+     - 0
+     - 20,047 (die)
+     - release_1_6.rst
+   * - T20
+     - 2e7586e
+     - lepus_rdp
+     - routed on P11: 22,046 cells, spare cells apart
+     - +102.3
+     - 0
+     - +7.1
+     - -
+     - 0
+     - 210,784 (die)
+     - release_1_6.rst
+   * - F11
+     - 59e4754
+     - rdp_subch
+     - whole sign-off of P11 with --record, SIGNOFF PASS (28 checks, goals included)
+     - +41.6
+     - 0
+     - +8.6
+     - -
+     - 0
+     - 20,047 (die)
+     - release_1_6.rst
+   * - T20S
+     - 59e4754
+     - lepus_rdp
+     - whole sign-off of T20 with --record, SIGNOFF PASS (29 checks, goals and levels included), every own check PASS
+     - +102.3
+     - 0
+     - +7.1
+     - -
+     - 0
+     - 210,784 (die)
+     - release_1_6.rst

@@ -79,18 +79,34 @@ lepus_rdp-r15,setup_slack_ns,0.096037
 lepus_rdp-r15,synth_cells,7548
 lepus_rdp-r15,timed_endpoints,34884
 lepus_rdp-r15,wire_length_um,386890
+lepus_rdp-r16,bench_rank_swap_cycles,2
+lepus_rdp-r16,bench_read_gbps,2816.3
+lepus_rdp-r16,bench_read_latency_cycles,6
+lepus_rdp-r16,cell_area_um2,2560.53
+lepus_rdp-r16,core_area_um2,208075
+lepus_rdp-r16,die_area_um2,210784
+lepus_rdp-r16,excepted_endpoints,3276
+lepus_rdp-r16,exceptions,10
+lepus_rdp-r16,hold_slack_ns,0.007103
+lepus_rdp-r16,max_delays_ns,10.909
+lepus_rdp-r16,period_ns,0.909
+lepus_rdp-r16,power_mw,250.327
+lepus_rdp-r16,setup_slack_ns,0.102285
+lepus_rdp-r16,synth_cells,7548
+lepus_rdp-r16,timed_endpoints,34884
+lepus_rdp-r16,wire_length_um,386294
 rdp_subch,bench_rank_swap_cycles,2
 rdp_subch,bench_read_gbps,2816.3
 rdp_subch,bench_read_latency_cycles,6
-rdp_subch,cell_area_um2,6591.72
+rdp_subch,cell_area_um2,6587.62
 rdp_subch,core_area_um2,19387.6
 rdp_subch,die_area_um2,20046.7
 rdp_subch,excepted_endpoints,0
 rdp_subch,exceptions,2
-rdp_subch,hold_slack_ns,0.008648
+rdp_subch,hold_slack_ns,0.008623
 rdp_subch,period_ns,0.909
-rdp_subch,power_mw,30.5323
-rdp_subch,setup_slack_ns,0.035071
-rdp_subch,synth_cells,40103
+rdp_subch,power_mw,30.5424
+rdp_subch,setup_slack_ns,0.041592
+rdp_subch,synth_cells,40055
 rdp_subch,timed_endpoints,32050
-rdp_subch,wire_length_um,394644
+rdp_subch,wire_length_um,399117

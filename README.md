@@ -11,7 +11,7 @@ partition eight times in one row along the analog edge and adds the DFI
 read-command decoders, the register blocks and an APB4 interface on its own
 clock.
 
-![rdp_subch after routing](doc/images/rdp_subch_routed.png)
+![rdp_subch after routing](doc/images/rdp_subch_p11_routed.png)
 
 ## Releases
 
@@ -23,67 +23,63 @@ clock.
 | 1.3 | b805669 (release runs at d045ce2, and again at c485eeb on a second machine) | the top laid out again from the patched RTL: clock trees in their units' regions, a drawable 0.16 um trunk rule, DFI command capture registers on an early leaf instead of hold buffers, long nets planned on the upper layers, scan chains walked in strips, spare cell groups, a clock transition limit on both clocks | SIGNOFF PASS, 29 checks (F8, F8M) | SIGNOFF PASS, 30 checks (T18L, T18M) |
 | 1.4 | c6e804c | metal-only ECO 2 of release 1.3's routed top on five spare cells per subchannel, for reads in flight when a subchannel is disabled (DR-30), with its own sign-off configuration; drain runs and reference model; review rows DR-31 to DR-33 with the rules for software | SIGNOFF PASS, 29 checks (F9L) | SIGNOFF PASS, 31 checks (E2L) |
 | 1.5 | 47e5c2c (release runs at 5668642 on a second machine) | change 3 of the partition for the gate enable at a rank switch and the training update (DR-34 to DR-36), with directed runs and mutants; the specification's port budgets at the partition; the floorplan check on utilization, aspect and outline; both levels laid out again from the RTL of three changes, the trunk planned on M6 | SIGNOFF PASS, 29 checks (F10L; F10) | SIGNOFF PASS, 30 checks (T19L; T19S) |
+| 1.6 | 59e4754 | change 4 of the partition for the preamble search after a close burst (DR-37), with directed runs, a 1.5 tCK postamble in the bench and mutants; the partition's macro leaves on BUFx16f; the top's long-net repairs with BUFx6f and stronger, hold chains bounded by slow-corner setup and DFI capture leaves rounded to the nearest delay buffer, 22,046 placed cells; both levels laid out again | SIGNOFF PASS, 28 checks (F11) | SIGNOFF PASS, 29 checks (T20S) |
 
-## Release 1.5
+## Release 1.6
 
-Release 1.5 lays both levels out again from the RTL of changes 1 to 3. Change
-3 (`eco/eco3_gate_window.patch`) mends three faults of the partition's
-preamble unit (DR-34 to DR-36, record Gate window and training update). The
-gate enable now takes the incoming rank's coarse gate position when a swap is
-decided, so the gate opens with the first phase of a burst of a rank at a
-smaller position. A training update of the active entry waits until no window
-can fall in its cycle or the next at any coarse position, so a lower position
-no longer cuts the tag's next window. A later miss no longer erases a pending
-match. Make applies the three patches to a copy of `rtl/` in `build/eco3`,
-from which both levels are synthesized, laid out and signed off. The
-partition is constrained to the port budgets of Specification, Timing budgets
-(409 ps inside for the read data, 300 ps for the ports to the band), where
-release 1.4 left it 469 and 470 ps, and its floorplan takes the frozen core,
-which the floorplan check holds to 52% starting utilization, 2.3:1 and the
-frozen die. The top is laid out again on the new partition with release
-1.3's layout flow, its `clk_dfi` trunk now planned on M6, and its hold ECO
-repairs slew once more on the routed wires (record Release 1.5).
+Release 1.6 lays both levels out again from the RTL of changes 1 to 4. Change
+4 (`eco/eco4_preamble_clear.patch`) mends a fault of the partition's preamble
+detection (DR-37, record Preamble search after a close burst). A burst whose
+window followed the one before after a single idle phase had its search span
+start on the earlier burst's last rising strobe edge, so training moved a
+correct gate 8 samples early, from where every later search missed. A burst
+is now searched only when the three window phases before its first phase are
+idle, so that the span holds neither the burst before nor its postamble of up
+to 1.5 tCK (Interface, Preamble detection). Make applies the four patches to a
+copy of `rtl/` in `build/eco4`, from which both levels are synthesized, laid
+out and signed off. The partition's three macro leaves now take `BUFx16f`,
+since the first layout read 63 ps of clock slew at TT on a leaf that also
+drives a macro's clock pin. The top takes the two settings of release 1.3's
+trial T18r, BUFx6f and stronger on the long nets and hold chains bounded by
+the slow corner's setup, and its DFI capture leaves are rounded to the nearest
+delay buffer instead of being pushed past their target. That brings the top
+from T19's 22,318 placed cells to 22,046, below release 1.3's 22,175 but 46
+over the layout's target of 22,000 (record Release 1.6).
 
 Both levels are signed off on the main build, by whole runs of sign-off
-with `--record` at commit 47e5c2c: the partition's (F10) ends in SIGNOFF PASS
-with 28 checks passed and the top's (T19S) with 29, its goals of release 1.3
-(clock slew, latency, hold and setup) and the `levels` check on F10 included,
-and every own check passes on the same build. A clean clone of commit 799a4e7
-with an empty build folder rebuilt both levels in 16.4 minutes (`make all
-bumps-check`), and its DEFs of the partition and the top equal the main
-build's byte for byte. On a second machine, a clean clone of commit 5668642
-with an empty build folder ran `make signoff SIGNOFF_FLAGS=--release` in 37.2
-minutes: it rebuilt both levels, and the release runs of the partition (F10L)
-and the top (T19L) ended in SIGNOFF PASS with 29 and 30 checks passed, their
-record checks finding F10's and T19S's figures again, and every own check
-passed with the same figures. The placed cells and the clock skew stay in
-`signoff/pending` as in release 1.3.
+with `--record` at commit 59e4754: the partition's (F11) ends in SIGNOFF PASS
+with 28 checks passed and the top's (T20S) with 29, its goals of release 1.3
+(clock slew, latency, hold and setup) and the `levels` check on F11 included,
+and every own check passes on the same build. The top's placed cells, its
+clock skew and the partition's planned size stay open.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
+| Preamble search after a close burst (DR-37) | a correct gate stays; training converges with close bursts | runs preamble_close and training_close pass, and fail on release 1.5's RTL | `make sim`, `make sim-preamble-before` |
 | Gate enable at a rank switch, training update, two searches at one edge (DR-34 to DR-36) | every burst's gate from its first phase; updates as Interface, Preamble detection gives them | runs gate_turnaround, gate_update_edge and preamble_merge pass, and fail on release 1.4's RTL | `make sim`, `make sim-gate-before` |
-| DFI clock at SS, 0.63 V, 100 C, 5% OCV, partition | 909 ps, slack >= 0, hold at FF | setup +35.1 ps, hold +8.6 ps at FF (estimate) | F10 |
-| Partition port budgets | 409 ps inside for `dfi_*`, 300 ps for `cmd_*`, `cfg_*`, `mem_*`, `sts_*` | met, worst output +76.8 ps at SS | F10 |
-| Starting utilization, aspect, outline of the partition | 52% at 2.3:1, frozen outline | 51.85%, 2.301:1, 213.354 x 93.960 um (20,046.7 um2) | floorplan check, F10 |
-| DFI clock, top | 909 ps, slack >= 0, hold at FF | setup +96.0 ps at SS, hold +6.9 ps at FF, both modes | T19S |
-| Top's hold at FF and setup at SS | +5 ps and +60 ps or more | +6.9 ps (T18L +6.3 ps) and +96.0 ps (T18L +101.7 ps) | T19S |
-| Clock slew, registers | 54 ps at TT | 31.4 ps (T18L 35.0 ps) | T19S |
-| Clock slew, every clock network pin | 60 ps at every corner; 54 ps at TT | 44.2 ps at TT, 54.6 ps at SS, 41.0 ps at FF over 3,301 pins | `make clock-slew` |
-| Mean `clk_dfi` latency at SS | 624 ps or less | 587.2 ps (T18L 595.8 ps) | T19S |
-| `clk_dfi` skew | no worse than 63 ps (pending) | 117.5 ps, with the 288 capture registers clocked ahead by design (T18L 129.1 ps) | T19S |
-| Top's placed cells, spare cells apart | 22,000 or fewer (pending) | 22,318: 7,548 synthesized, 12,237 port buffers, 1,648 repeaters, 449 hold buffers, 370 clock cells, 66 scan-enable buffers | `scripts/cell_classes.py` on T19 |
-| Flat timing across both levels, both modes | slack >= 0 | functional: setup +27.2 ps at SS, hold +8.2 ps at FF; shift: hold +8.5 ps at FF | `make flat-timing` |
-| Read path, rank swap, throughput | 8 cycles or fewer, 3 cycles or fewer, 2.8 Tb/s | 6 cycles, 2 cycles, 2,816.3 Gb/s | bench runs of T19S |
-| Approved cells only, SLVT share | 25% or less at each level | none unapproved, SLVT 2.32% (partition) and 0.73% (top) | `make cells-check` |
-| Static IR drop, top share; both levels | 1.7%; 2% per rail | 1.344%; 1.513% (VDD), 1.548% (VSS) | T19S, `make ir-sum` |
+| DFI clock at SS, 0.63 V, 100 C, 5% OCV, partition | 909 ps, slack >= 0, hold at FF | setup +41.6 ps, hold +8.6 ps at FF (estimate) | F11 |
+| Partition clock slew | 60 ps at TT | 54.8 ps | F11 |
+| Partition port budgets | 409 ps inside for `dfi_*`, 300 ps for `cmd_*`, `cfg_*`, `mem_*`, `sts_*` | met | F11 |
+| Starting utilization, aspect, outline of the partition | 52% at 2.3:1, frozen outline | 51.88%, 2.301:1, 213.354 x 93.960 um (20,046.7 um2) | floorplan check, F11 |
+| DFI clock, top | 909 ps, slack >= 0, hold at FF | setup +102.3 ps at SS, hold +7.1 ps at FF, both modes | T20S |
+| Top's hold at FF and setup at SS | +5 ps and +60 ps or more | +7.1 ps (T19S +6.9 ps) and +102.3 ps (T19S +96.0 ps) | T20S |
+| Clock slew, registers | 54 ps at TT | 31.4 ps (T19S 31.4 ps) | T20S |
+| Clock slew, every clock network pin | 60 ps at every corner; 54 ps at TT | 40.8 ps at TT, 51.2 ps at SS, 37.4 ps at FF over 3,295 pins | `make clock-slew` |
+| Mean `clk_dfi` latency at SS | 624 ps or less | 593.7 ps (T19S 587.2 ps) | T20S |
+| `clk_dfi` skew | no worse than 63 ps (pending) | 125.7 ps, with the 288 capture registers clocked ahead by design (T19S 117.5 ps) | T20S |
+| Top's placed cells, spare cells apart | 22,000 or fewer (pending) | 22,046: 7,548 synthesized, 12,237 port buffers, 1,360 repeaters, 468 hold buffers, 367 clock cells, 66 scan-enable buffers (T19 22,318) | `scripts/cell_classes.py` on T20 |
+| Flat timing across both levels, both modes | slack >= 0 | functional: setup +34.0 ps at SS, hold +8.1 ps at FF; shift: hold +8.3 ps at FF | `make flat-timing` |
+| Read path, rank swap, throughput | 8 cycles or fewer, 3 cycles or fewer, 2.8 Tb/s | 6 cycles, 2 cycles, 2,816.3 Gb/s | bench runs of F11 and T20S |
+| Approved cells only, SLVT share | 25% or less at each level | none unapproved, SLVT 3.62% (partition) and 0.61% (top) | `make cells-check` |
+| Static IR drop, top share; both levels | 1.7%; 2% per rail | 1.345%; 1.537% (VDD), 1.555% (VSS) | T20S, `make ir-sum` |
 | Scan shift through every chain | every chain | 8 partition and 69 top chains pass | `make scan-sim` |
 | Control outputs after reset | none unknown | none unknown at either level | `make xprop-sim` |
-| Outline of the top | at most 210,800 um2 | 210,784.0 um2 | T19S |
-| Partition size | 40,000 synthesized cells at W = 16 | 40,103 synthesized, 49,109 placed | F10 |
-| Static IR drop, partition share | 0.3% | 0.203% | F10 |
-| RTL lines and branches covered | 90% | 100% and 100% at both levels | F10, T19S |
-| Mutants caught by sign-off's runs | 26 of 30, 14 of 20 in control | partition 29 of 30 and 18 of 20; top 27 of 30 and 16 of 20 | F10, T19S |
-| Mutants of change 3's lines | every one caught, or listed | 13 of 15 caught, 2 listed as open (no legal traffic tells them apart) | `make test-mutants` |
+| Outline of the top | at most 210,800 um2 | 210,784.0 um2 | T20S |
+| Partition size | 40,000 synthesized cells at W = 16 | missed: 40,055 synthesized (F10 40,103), 49,070 placed | F11 |
+| Static IR drop, partition share | 0.3% | 0.210% | F11 |
+| RTL lines and branches covered | 90% | 100% and 100% at both levels | F11, T20S |
+| Mutants caught by sign-off's runs | 26 of 30, 14 of 20 in control | partition 29 of 30 and 18 of 20; top 27 of 30 and 16 of 20 | F11, T20S |
+| Mutants of changes 3 and 4 | every one caught, or listed | change 3: 13 of 15 caught; change 4: 15 of 17 caught; 4 listed as open (no legal traffic tells them apart) | `make test-mutants` |
 | Random regression | every seed passes | 240 of 240 seeds (200 at W = 16, 20 each at 12 and 24) | `make sim-regress` |
 
 Timing involving the SRAM macros rests on their typical-only timing view with
@@ -104,22 +100,30 @@ RELEASE=1.1` to `RELEASE=1.4` select each release's top, RTL and
 configuration. Release 1.5's partition constraints and floorplan differ, so
 the partition built here is not the one those releases were signed off with.
 
+Release 1.5 (record Release 1.5) made change 3 of the partition for DR-34 to
+DR-36, gave the partition the port budgets of Specification, Timing budgets
+and the floorplan check on utilization, aspect and outline, and laid both
+levels out again as P10 and T19, signed off in F10 and T19S and in the
+release runs F10L and T19L. Its build and its top's configuration
+`signoff/lepus_rdp_r15.toml` run at commit 5668642.
+
 ## Status
 
 The RTL is frozen at commit dae9404 (Specification, RTL freeze and outline).
 Later releases change it only through the patches in `eco/`, which make
 applies to copies: change 1 in `build/eco/rtl` (release 1.3), changes 1 and 2
-in `build/eco2/rtl` (release 1.4), and all three in `build/eco3/rtl`, the RTL
-of release 1.5, from which both levels are built.
+in `build/eco2/rtl` (release 1.4), changes 1 to 3 in `build/eco3/rtl`
+(release 1.5), and all four in `build/eco4/rtl`, the RTL of release 1.6, from
+which both levels are built.
 
 Closed:
 
 * the specification, the interface chapter, the integration notes and the
-  design review table, DR-1 to DR-36, each row with the test or run that
+  design review table, DR-1 to DR-37, each row with the test or run that
   covers it (`doc/`);
 * the RTL of both levels at full size and the self-checking testbench with its
   reference model: the ten sign-off runs, the short forms of
-  `apb_reset_short` and `drain_landing` and 21 directed runs pass, and the random run passes at 240 seeds, each seed
+  `apb_reset_short` and `drain_landing` and 23 directed runs pass, and the random run passes at 240 seeds, each seed
   one scenario in every simulator form, with lanes driven to within one UI of
   both edges of the alignment window at 12, 16 and 24 UI (record Random
   regression);
@@ -174,23 +178,38 @@ Closed:
   planned on M6 and a slew repair on the routed top, and their whole sign-off
   runs F10 and T19S and release runs F10L and T19L, SIGNOFF PASS, with the
   project's own checks (record Release 1.5);
-* CI, with coverage and mutants of release 1.5's RTL, the drain runs on
-  release 1.3's RTL and the gate runs on release 1.4's, which must fail there.
+* the fault DR-37, a search after a close burst that moved a correct gate,
+  fixed by change 4 with directed runs that fail on release 1.5's RTL and
+  fifteen of seventeen mutants of the change's lines caught (record Preamble
+  search after a close burst);
+* release 1.6's layouts of both levels, P11 and T20, with the partition's
+  macro leaves on `BUFx16f`, the top's long-net repairs with `BUFx6f` and
+  stronger, its hold chains bounded by the slow corner's setup and its DFI
+  capture leaves rounded to the nearest delay buffer, and their whole sign-off
+  runs F11 and T20S, SIGNOFF PASS, with the project's own checks (record
+  Release 1.6);
+* CI, with coverage and mutants of release 1.6's RTL, the drain runs on
+  release 1.3's RTL, the gate runs on release 1.4's and the close-burst runs
+  on release 1.5's, which must fail there.
 
 Open:
 
-* the top's size (`signoff/pending`): 22,318 placed cells in T19 (without
+* the top's size (`signoff/pending`): 22,046 placed cells in T20 (without
   the 130 spare cells) against the layout's target of 22,000 and the planned
-  7,500 synthesized cells and 11,840 port buffers. Release 1.3's trials T18q and
-  T18r came below the target but were not taken (record Top layout of release
-  1.3), and their settings stay unset;
-* the `clk_dfi` skew target of 63 ps (`signoff/pending`): 117.5 ps in T19S on
+  7,500 synthesized cells and 11,840 port buffers. T19 had 22,318 and T18
+  22,175. Why T19's repair after global routing buffered 450 nets against
+  T18's 144 was not traced to its end (record Release 1.6);
+* the partition's planned size of 40,000 synthesized cells at W = 16
+  (Specification, Planned size) is missed: release 1.6 synthesizes to 40,055
+  cells (F11), release 1.5 to 40,103 (F10). Sign-off's size check, at 1.5 times
+  the locked 48,000, passes;
+* the `clk_dfi` skew target of 63 ps (`signoff/pending`): 125.7 ps in T20S on
   sign-off's figure, since the 288 DFI command capture registers are clocked
   about 90 ps ahead by design;
 * DR-31 (any STATUS write clears every sticky bit), DR-32 (gains written in
   the write that switches training to tracking are never applied) and DR-33
   (an entry saved word by word while tracking can be a UI off) are left to
-  rules for software in releases 1.4 and 1.5 (Interface, Subchannel registers
+  rules for software in releases 1.4 to 1.6 (Interface, Subchannel registers
   and Rank-store access). DR-31 needs a partition change and DR-33 the partition's
   rank store; a fix of DR-32 would fit two spare cells per subchannel but was
   not made or tested;
@@ -223,9 +242,10 @@ Listed misses and weaknesses:
 * the `clk_apb` tree spreads over 88 ps at SS in the flow's timing of T18,
   since its repeaters on long branches were added after the tree was
   balanced; its paths meet setup by nanoseconds and the hold ECO pads its
-  hold. The flow's own timing reads the hold of the output `apb_pslverr` at
-  +1.1 ps at FF on T19 (-5.0 ps on T19b) against its reference register, where
-  sign-off reads +30.4 ps, and the hold ECO does not pad output ports;
+  hold. The flow's own timing read the hold of the output `apb_pslverr` at
+  +1.1 ps at FF on T19, -5.0 ps on T19b and -1.3 ps on T20b against its
+  reference register, where sign-off read +30.4 ps on T19, and the hold ECO
+  does not pad output ports. On T20 the flow's worst hold at FF is +8.2 ps;
 * the router's crosstalk cures are off, because no limit asks for them;
 * a CTRL write with enable 0 that turns tracking or training on at once
   leaves release 1.4's subchannel enabled, where release 1.3 disabled it,
@@ -235,15 +255,25 @@ Listed misses and weaknesses:
 * no bench run sends a first phase with a bad chip select, or while the
   partition is not ready, during a drain, where change 2 holds the enable one
   cycle longer;
-* the reference model follows release 1.5's RTL, so the benches of earlier
-  releases fail where a run disables a subchannel (releases 1.1 to 1.3) or
-  meets a case of DR-34 to DR-36 (releases 1.1 to 1.4); their release runs
-  were not made again;
+* the reference model follows release 1.6's RTL, so the benches of earlier
+  releases fail where a run disables a subchannel (releases 1.1 to 1.3),
+  meets a case of DR-34 to DR-36 (releases 1.1 to 1.4) or trains on a burst
+  that follows another within two idle phases (releases 1.1 to 1.5); their
+  release runs were not made again;
 * two mutants of change 3's lines survive as listed cases (the training tag
   taken at every search, and the update edge without its inactive-window
   term), since no legal traffic tells them from the change; the argument is
   read from the RTL, not proved, and sign-off's draw of the partition also
-  leaves the first of them (survivor 98 of F10);
+  leaves the first of them (survivor 98 of F10 and F11);
+* two mutants of change 4's lines survive as listed cases (the F-2 and the
+  F-1 terms of the search condition), since the other terms and 8-phase
+  bursts already hold them; the argument is read from the RTL and the traffic
+  rules, not proved;
+* a burst that follows another within two idle window phases is never
+  trained on, so traffic with no wider gaps makes no training update and sets
+  no miss bit; the random draw never trains on close bursts, and only
+  `preamble_close`, `training_close` (one seed) and `preamble_merge` drive
+  them, the first two with a 1.5 tCK postamble in the plant;
 * a training update of a tag that a swap has just taken out lands at the
   first cycle with an inactive window, so under traffic of the next rank with
   no such cycle it can land after the tag's write-back and be lost, as in
@@ -257,26 +287,27 @@ The test command is
 
 It runs the cell-list tests, `signoff run --only lock,design,bench,coverage`
 at both levels and `--only mutants` at the top (whose draw covers every
-module), all on the RTL of release 1.5, the directed bench runs of the review
+module), all on the RTL of release 1.6, the directed bench runs of the review
 cases and of the mutants in the team's simulator (`make sim-directed`), the
-drain runs on release 1.3's RTL and the gate runs of change 3 on release 1.4's,
-each of which must fail there (`make sim-drain-before`, `make
-sim-gate-before`), the register block's own bench and its three broken copies
+drain runs on release 1.3's RTL, the gate runs of change 3 on release 1.4's
+and the close-burst runs of change 4 on release 1.5's, each of which must fail
+there (`make sim-drain-before`, `make sim-gate-before`, `make
+sim-preamble-before`), the register block's own bench and its three broken copies
 (`make sim-regs test-regs`), the partition's flow through global placement with
 the floorplan check, the proof of the placed netlist against the RTL, and
 `signoff run --early` at both levels. `.ci/run` calls it in a fresh build
 folder. The parts run side by side in two lanes at pinned core counts
 (`mk/ci.mk`), each with its log in `build/ci/`; each prints its verdict lines
 when it ends, and a table of the parts' times closes the run. From a clean
-clone with an empty HOME it passed at commit 5668642 in 8.8 minutes on a
-new machine with no other run. Its longest part is the
+clone with an empty HOME it passed at commit @CI_COMMIT@ in @CI_MIN@ minutes with
+no other run. Its longest part is the
 top's mutants.
 
 `make` builds every stage from the committed files, to the GDS and views of
-both levels (16.4 minutes from a clean clone with an empty build folder at commit 799a4e7, the syntheses and proofs included). A stage is redone when the content of its inputs
+both levels (@MAKE_MIN@ minutes from a clean clone with an empty build folder at commit @MAKE_COMMIT@). A stage is redone when the content of its inputs
 changes. `build/` is a link to a folder under `/var/cache`. Make applies the
-three patches of `eco/` to a copy of `rtl/` in `build/eco3/rtl`, the RTL of
-release 1.5, from which both levels are synthesized. The top is laid out to
+four patches of `eco/` to a copy of `rtl/` in `build/eco4/rtl`, the RTL of
+release 1.6, from which both levels are synthesized. The top is laid out to
 the stage `final` with the settings of release 1.3
 (`flow/lepus_rdp/settings_1_3.tcl`) on the partition's routed views. `make
 views` writes the hand-off views of both levels into `build/LEVEL/views/`:
@@ -286,12 +317,12 @@ are `make scan-sim`, `make xprop-sim`, `make cells-check`, `make flat-timing`,
 `make ir-grid`, `make ir-sum` and `make clock-slew`. `make signoff` builds both
 levels, checks that the top's bump feed points (`signoff/lepus_rdp.bumps.toml`,
 written by `make bumps`) match the routed top, and runs the whole sign-off of
-the partition, then of the top (`signoff/lepus_rdp_r15.toml`), and the own
+the partition, then of the top (`signoff/lepus_rdp_r16.toml`), and the own
 checks one after another; `make signoff SIGNOFF_FLAGS=--release` makes both
 sign-off runs release runs. `scripts/cell_classes.py` counts a top DEF's cells
 by class and `make trunk-report` times the `clk_dfi` trunk segment by segment.
-`make sim` runs all 34 bench runs (`TOP_RTL=patched2`, `patched` or `frozen`
-take the RTL of release 1.4, 1.3 or `rtl/` instead), `make sim-regress` the
+`make sim` runs all 36 bench runs (`TOP_RTL=patched3`, `patched2`, `patched`
+or `frozen` take the RTL of release 1.5, 1.4, 1.3 or `rtl/` instead), `make sim-regress` the
 random run at 240 seeds, `make test-mutants` the directed runs on the mutated
 copies in `tests/cases/mutants`, and `make ir-layers` takes the worst node of
 the top's sign-off IR check apart by layer (about 25 minutes).
