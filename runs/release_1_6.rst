@@ -239,3 +239,19 @@ The clock transition limit's 'tool:' row was not tried again on T20; signoff
 1.6d is the version that was tried on T19, and ``make clock-slew`` stands
 in.
 
+Release runs
+------------
+
+A clean clone of commit 3006f33 with an empty build folder on the same
+machine ran ``make signoff SIGNOFF_FLAGS=--release`` in 46.0 minutes. It
+rebuilt both levels, and the release runs of the partition (F11L) and the top
+(T20L) ended in SIGNOFF PASS with 28 and 29 checks passed, their record checks
+finding F11's and T20S's figures again (17 and 18 items). Their lock check was
+not applicable, because the clone stood outside the project's folder, where
+sign-off looks for the lock; F11 and T20S compared it. Every own check passed
+with the same figures as on the main build.
+
+::
+
+   SIGNOFF PASS rdp_subch: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lepus_rdp-r16: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults

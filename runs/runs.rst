@@ -1267,3 +1267,25 @@ DRC counts router violations. Area is standard cells plus macros.
      - 0
      - 210,784 (die)
      - release_1_6.rst
+   * - F11L
+     - 3006f33
+     - rdp_subch
+     - release run of P11 for release 1.6 from a clean clone with an empty build folder, SIGNOFF PASS (28 checks, record included; lock not applicable there)
+     - +41.6
+     - 0
+     - +8.6
+     - -
+     - 0
+     - 20,047 (die)
+     - release_1_6.rst
+   * - T20L
+     - 3006f33
+     - lepus_rdp
+     - release run of T20 from the same clone, SIGNOFF PASS (29 checks, goals, levels and record included), every own check PASS
+     - +102.3
+     - 0
+     - +7.1
+     - -
+     - 0
+     - 210,784 (die)
+     - release_1_6.rst

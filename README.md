@@ -23,7 +23,7 @@ clock.
 | 1.3 | b805669 (release runs at d045ce2, and again at c485eeb on a second machine) | the top laid out again from the patched RTL: clock trees in their units' regions, a drawable 0.16 um trunk rule, DFI command capture registers on an early leaf instead of hold buffers, long nets planned on the upper layers, scan chains walked in strips, spare cell groups, a clock transition limit on both clocks | SIGNOFF PASS, 29 checks (F8, F8M) | SIGNOFF PASS, 30 checks (T18L, T18M) |
 | 1.4 | c6e804c | metal-only ECO 2 of release 1.3's routed top on five spare cells per subchannel, for reads in flight when a subchannel is disabled (DR-30), with its own sign-off configuration; drain runs and reference model; review rows DR-31 to DR-33 with the rules for software | SIGNOFF PASS, 29 checks (F9L) | SIGNOFF PASS, 31 checks (E2L) |
 | 1.5 | 47e5c2c (release runs at 5668642 on a second machine) | change 3 of the partition for the gate enable at a rank switch and the training update (DR-34 to DR-36), with directed runs and mutants; the specification's port budgets at the partition; the floorplan check on utilization, aspect and outline; both levels laid out again from the RTL of three changes, the trunk planned on M6 | SIGNOFF PASS, 29 checks (F10L; F10) | SIGNOFF PASS, 30 checks (T19L; T19S) |
-| 1.6 | 59e4754 | change 4 of the partition for the preamble search after a close burst (DR-37), with directed runs, a 1.5 tCK postamble in the bench and mutants; the partition's macro leaves on BUFx16f; the top's long-net repairs with BUFx6f and stronger, hold chains bounded by slow-corner setup and DFI capture leaves rounded to the nearest delay buffer, 22,046 placed cells; both levels laid out again | SIGNOFF PASS, 28 checks (F11) | SIGNOFF PASS, 29 checks (T20S) |
+| 1.6 | 59e4754 (release runs at 3006f33) | change 4 of the partition for the preamble search after a close burst (DR-37), with directed runs, a 1.5 tCK postamble in the bench and mutants; the partition's macro leaves on BUFx16f; the top's long-net repairs with BUFx6f and stronger, hold chains bounded by slow-corner setup and DFI capture leaves rounded to the nearest delay buffer, 22,046 placed cells; both levels laid out again | SIGNOFF PASS, 28 checks (F11L; F11) | SIGNOFF PASS, 29 checks (T20L; T20S) |
 
 ## Release 1.6
 
@@ -50,8 +50,14 @@ Both levels are signed off on the main build, by whole runs of sign-off
 with `--record` at commit 59e4754: the partition's (F11) ends in SIGNOFF PASS
 with 28 checks passed and the top's (T20S) with 29, its goals of release 1.3
 (clock slew, latency, hold and setup) and the `levels` check on F11 included,
-and every own check passes on the same build. The top's placed cells, its
-clock skew and the partition's planned size stay open.
+and every own check passes on the same build. A clean clone of commit
+3006f33 with an empty build folder ran `make signoff SIGNOFF_FLAGS=--release`
+in 46.0 minutes: it rebuilt both levels, and the release runs F11L and T20L
+ended in SIGNOFF PASS with 28 and 29 checks passed, their record checks
+finding F11's and T20S's figures again (lock was not applicable in that
+clone, record Release 1.6), and every own check passed with the same
+figures. The top's placed cells, its clock skew and the partition's
+planned size stay open.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -186,8 +192,8 @@ Closed:
   macro leaves on `BUFx16f`, the top's long-net repairs with `BUFx6f` and
   stronger, its hold chains bounded by the slow corner's setup and its DFI
   capture leaves rounded to the nearest delay buffer, and their whole sign-off
-  runs F11 and T20S, SIGNOFF PASS, with the project's own checks (record
-  Release 1.6);
+  runs F11 and T20S and release runs F11L and T20L, SIGNOFF PASS, with the
+  project's own checks (record Release 1.6);
 * CI, with coverage and mutants of release 1.6's RTL, the drain runs on
   release 1.3's RTL, the gate runs on release 1.4's and the close-burst runs
   on release 1.5's, which must fail there.
