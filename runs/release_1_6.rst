@@ -235,9 +235,12 @@ routed layouts are drawn in ``doc/images/rdp_subch_p11_routed.png`` (make's
 picture scaled to 1,200 pixels) and ``doc/images/lepus_rdp_t20_routed.png``. The whole
 ``make signoff SIGNOFF_FLAGS=--record`` took 41.2 minutes.
 
-The clock transition limit's 'tool:' row was not tried again on T20; signoff
-1.6d is the version that was tried on T19, and ``make clock-slew`` stands
-in.
+The clock transition limit's 'tool:' row was tried again on T20 with signoff
+1.6d. With the limit at 30 ps in a scratch copy of the constraints,
+``signoff run --only electrical`` read it into every corner's
+``effective.sdc`` (``set_max_transition -clock_path 0.030000``) and passed
+its 13 items, while ``make clock-slew`` reads T20's clock network pins up to
+51.2 ps at SS, so the row stays and ``make clock-slew`` stands in.
 
 Release runs
 ------------

@@ -243,7 +243,7 @@ Listed misses and weaknesses:
   fill;
 * sign-off's electrical check reads the constraints' clock transition limit
   but judges no clock network pin against it, also in signoff 1.6d, which
-  passed T18 and again T19 with the limit lowered to 30 ps
+  passed T18, T19 and T20 with the limit lowered to 30 ps
   (`signoff/pending`, a 'tool:' row); `make clock-slew` stands in;
 * the `clk_apb` tree spreads over 88 ps at SS in the flow's timing of T18,
   since its repeaters on long branches were added after the tree was
